@@ -1,0 +1,448 @@
+Interface
+=========
+
+timpani has three ports: the input port from the panel's readout controller on the west side, the
+output port back to that controller on the east side, and an SPI slave for registers and weights on
+the north side. The core runs on ``clk`` at 100 MHz. This document gives everything that can be seen
+at the pins and through the registers, with the numbers that verification needs. The arithmetic of
+the pixel path is in the Specification, section Pixel arithmetic.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - north
+     - 
+     - core clock, 100 MHz (25 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - 1 puts every flop on ``clk`` and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - north
+     - ``clk``
+     - scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - north
+     - ``clk``
+     - four scan chains
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - ``spi_sclk``
+     - SPI mode 0, 12.5 MHz at most
+   * - ``spi_miso``
+     - out
+     - north
+     - ``spi_sclk``
+     - SPI read data, driven low outside the read data phase
+   * - ``in_clk``
+     - in
+     - west
+     - 
+     - input port clock, 25 MHz, asynchronous to ``clk``
+   * - ``in_data[12:0]``
+     - in
+     - west
+     - ``in_clk``, both edges
+     - one word in two halves
+   * - ``in_valid``, ``in_frame``
+     - in
+     - west
+     - ``in_clk``, rising edge
+     - word present, first word of a frame
+   * - ``out_clk``
+     - out
+     - east
+     - 
+     - output port clock, ``clk`` divided by four
+   * - ``out_data[12:0]``
+     - out
+     - east
+     - ``out_clk``, both edges
+     - one word in two halves, 0 when no word is sent
+   * - ``out_valid``, ``out_frame``
+     - out
+     - east
+     - ``out_clk``, rising edge
+     - word present, first word of a frame
+
+All digital pins use the kit's I/O cells: ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA``
+for outputs. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Words
+-----
+
+A word on either port is 26 bits. On the input it holds the raw pixel and the previous state of
+that pixel, which the controller keeps in its frame store. On the output it holds the display pixel
+and the new state, which the controller writes back to its frame store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Input word
+     - Output word
+   * - ``[13:0]``
+     - raw pixel ``x`` (unsigned, 14 bits)
+     - display pixel (unsigned, 14 bits)
+   * - ``[25:14]``
+     - previous state ``s`` (unsigned 8.4, 12 bits)
+     - new state (unsigned 8.4, 12 bits)
+
+A word is sent in two halves. The first half is ``word[12:0]`` and the second half is
+``word[25:13]``. Bit ``i`` of a half is on ``in_data[i]`` or ``out_data[i]``.
+
+Input port
+----------
+
+Timing
+~~~~~~
+
+The controller launches ``in_valid``, ``in_frame`` and the first half of a word at a rising edge
+of ``in_clk``, and the second half at the following falling edge. Each launch reaches the pins
+between 2 ns and 8 ns after its edge. timpani samples the first half at that falling edge, and the
+second half, ``in_valid`` and ``in_frame`` at the next rising edge. A word is therefore complete at
+the rising edge that ends the ``in_clk`` cycle in which it was launched.
+
+::
+
+   time (ns)        0         20        40        60        80
+   in_clk           _/~~~~~~~~~\_________/~~~~~~~~~\_________/~~
+   in_valid         ==X[  1  for word A  ]X[ 0 ...
+   in_data          ==X[ A[12:0] ]X[ A[25:13] ]X[ idle ...
+   launch           ^ A first half, valid   ^ A second half
+                              (20) sample A[12:0]
+                                        (40) sample A[25:13], in_valid, in_frame
+
+In every half the data is stable from 8 ns after its launching edge to 2 ns after the next edge,
+so each sampling edge sits inside a window of at least 12 ns setup and 2 ns hold at the pin.
+``in_data`` carries no meaning while ``in_valid`` is 0.
+
+Cadence and framing
+~~~~~~~~~~~~~~~~~~~
+
+The controller sends at most one word every ``ceil(P/4)`` ``in_clk`` cycles, where
+``P = ceil(216/LANES)`` is the pixel slot length in core cycles (the ``CONFIG`` register gives
+both). At LANES = 27 that is one word every two ``in_clk`` cycles. Words of a frame go in raster
+order, row by row and left to right. Each line is exactly ``W`` words, sent at that cadence
+without a pause. Between two lines of a frame there are at least 32 ``in_clk`` cycles without a
+word. Between the last word of one frame and the first word of the next there are at least eight
+line periods, where a line period is the time from the first word of one line to the first word of
+the next.
+
+``in_frame`` is 1 with the first word of a frame (pixel (0, 0)) and 0 with every other word.
+Lines are counted, not marked. ``W`` and ``H`` come from the ``WIDTH`` and ``HEIGHT`` registers,
+which are copied into shadow registers when a word with ``in_frame`` is accepted. The copies hold
+for that whole frame, so a write to ``WIDTH`` or ``HEIGHT`` during a frame takes effect from the
+next frame.
+
+Accepted and dropped words
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is open from an accepted ``in_frame`` word until its last word, pixel (H-1, W-1). A word is
+accepted when ``CONTROL.run`` is 1, no reset holds the input path (``rst_n``, ``pipe_reset``,
+``in_reset``), and either it carries ``in_frame`` or a frame is open. Every other word that the
+receiver sees is dropped and counted in ``DROP_COUNT``. Words that arrive while ``rst_n`` or
+``in_reset`` holds the receiver itself in reset are not seen and are not counted.
+
+Framing errors set ``STATUS.framing``:
+
+* A word with ``in_frame`` while a frame is still open, or while the previous frame's four padding
+  lines are still being processed. The old frame is aborted and the new word starts a new frame,
+  which is processed normally.
+* A word without ``in_frame`` after the last word of a frame and before the next ``in_frame``. The
+  word is dropped and counted.
+
+A word that finds the input FIFO full sets ``STATUS.overflow`` and is dropped and counted. This
+can only happen when the controller breaks the cadence.
+
+When a frame is aborted (by an early ``in_frame``, by ``in_reset``, or by clearing
+``CONTROL.run``), no further slot of it starts. Output words of the aborted frame that were already
+in the pipeline may still be sent, in order and with correct values, before the output goes quiet;
+no word of the aborted frame is sent after the first word of the next frame.
+
+Output port
+-----------
+
+``out_clk`` is ``clk`` divided by four, 25 MHz, forwarded from a divider flop through an output
+pad. It starts toggling after ``rst_n`` is released and keeps running through ``pipe_reset``. The
+output port sends each word in one ``out_clk`` cycle. ``out_valid``, ``out_frame`` and the first
+half of a word are launched one core cycle before a rising edge of ``out_clk``; the second half is
+launched one core cycle after that rising edge, which is one core cycle before the falling edge.
+Every half is therefore centred on the ``out_clk`` edge that samples it, with 10 ns (one core
+cycle) on either side at the core, and the controller samples:
+
+* the first half, ``out_valid`` and ``out_frame`` at the rising edge of ``out_clk``,
+* the second half at the falling edge that follows.
+
+::
+
+   core edge         -1    0     1     2     3     4
+   out_clk          _____/~~~~~~~~~~~\___________/~~~~
+   out_valid        ==X[ 1 ..................... ]X
+   out_data         ==X[ first half ]X[second half]X[ next first half
+                          ^ rising edge samples   ^ falling edge samples
+
+The pin budget is 8 ns of setup at the controller for every half, into 10 pF, and 0 ns of hold.
+``out_data`` is 0 and ``out_frame`` is 0 while ``out_valid`` is 0. ``out_frame`` is 1 with the
+word of pixel (0, 0) of each frame.
+
+Within a line the output words follow the input cadence: one word every ``4 * ceil(P/4)`` core
+cycles (eight at LANES = 27). The word of pixel (r, c) leaves at a fixed delay after the input word
+of pixel (r+4, c), as the next section defines.
+
+Latency
+-------
+
+The latency of output pixel (r, c) is the time from the rising edge of ``in_clk`` that launches the
+first half of input word (r+4, c) to the rising edge of ``out_clk`` at which the first half of
+output word (r, c) is sampled, counted in core cycles of 10 ns. For the last four rows, where
+input row r+4 does not exist, the input word is taken to arrive where it would have arrived had
+the controller sent four more lines at the same line period and cadence as its last line.
+
+The latency is at most 160 core cycles for every pixel of a frame, at every LANES from 18 to 32.
+Within a frame it is constant to within one ``out_clk`` period (four core cycles), because
+``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``out_clk``. This holds for the
+last columns of each line and for the last four rows, which timpani produces in padding slots and
+padding lines of its own (Specification, section Sequencing).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Resets
+     - Afterwards
+   * - ``rst_n`` low
+     - pin, asynchronous assert, synchronous release in each domain
+     - everything, registers to their reset values, ``out_clk`` divider
+     - ``CONTROL.run`` is 0, so input words are dropped and counted until software sets it
+   * - ``CONTROL.pipe_reset`` = 1
+     - register
+     - the ``clk`` datapath, the output port (not its divider) and the input FIFO on both sides
+     - the receiver drops and counts words while the bit is 1, and afterwards until the next ``in_frame``
+   * - ``CONTROL.in_reset`` = 1
+     - register
+     - the ``in_clk`` receiver and the input FIFO on both sides, and aborts the open frame (no framing error)
+     - words are not seen while the bit is 1; afterwards they are dropped until the next ``in_frame``
+   * - ``spi_cs_n`` high
+     - pin
+     - the SPI shifter and bit counter, asynchronously
+     - the next transfer starts at bit 0
+
+``pipe_reset`` and ``in_reset`` are levels: the domain stays in reset while the bit is 1. Neither
+touches the register file or the weights. ``out_valid`` and ``out_frame`` fall at the first rising
+edge of ``out_clk`` after ``pipe_reset`` is written to 1, and ``out_clk`` keeps toggling.
+
+Ready times, measured from the end of the event, are:
+
+* after ``rst_n`` rises, the first SPI transfer may start (``spi_cs_n`` fall) 100 ns later;
+* after the SPI write that clears ``pipe_reset`` or ``in_reset`` (``spi_cs_n`` rise), the input
+  port accepts a word with ``in_frame`` whose first half is launched at the 12th rising edge of
+  ``in_clk`` or later;
+* after the SPI write that sets ``CONTROL.run``, likewise from the 12th rising edge of ``in_clk``.
+
+SPI
+---
+
+The SPI slave works in mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled at rising edges and
+``spi_miso`` changes at falling edges. A transfer is 40 clocks with ``spi_cs_n`` low, most
+significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 1
+     - 1 for a write, 0 for a read
+     - 0
+   * - 2 to 16
+     - register address ``[14:0]``
+     - 0
+   * - 17 to 24
+     - ignored (turnaround)
+     - 0
+   * - 25 to 40
+     - write data ``[15:0]`` (ignored on a read)
+     - read data ``[15:0]`` on a read, else 0
+
+A transfer with fewer than 40 clocks does nothing. Clocks after the 40th are ignored. A write
+takes effect within 10 core cycles after the 40th rising edge of ``spi_sclk``. A read returns the
+register's value as of one core cycle between the 16th and the 24th rising edge. ``spi_cs_n`` must
+stay high for at least 100 ns between transfers. ``spi_sclk`` must be low when ``spi_cs_n`` falls.
+Addresses with no register read 0, and writes to them are ignored. Read-only fields ignore writes.
+
+Registers
+---------
+
+Registers are 16 bits. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x000
+     - ``CONFIG``
+     - ``[5:0]`` LANES, ``[11:8]`` P
+     - LANES, P
+     - R
+     - build parameters
+   * - 0x001
+     - ``CONTROL``
+     - ``[0]`` run, ``[1]`` pipe_reset, ``[2]`` in_reset
+     - 0
+     - RW
+     - see Resets; clearing run aborts the open frame
+   * - 0x002
+     - ``STATUS``
+     - ``[0]`` overflow, ``[1]`` framing, ``[2]`` weight_refused, ``[3]`` reserved, ``[4]`` dropped
+     - 0
+     - R, clear on read
+     - sticky event flags
+   * - 0x003
+     - ``DROP_COUNT``
+     - ``[15:0]``
+     - 0
+     - R, clear on read
+     - dropped input words, saturating at 0xFFFF
+   * - 0x004
+     - ``WIDTH``
+     - ``[10:0]``
+     - 1024
+     - RW
+     - line width W; a write is clamped into 16 to 1024
+   * - 0x005
+     - ``HEIGHT``
+     - ``[10:0]``
+     - 1024
+     - RW
+     - frame height H; a write is clamped into 16 to 1024
+   * - 0x008
+     - ``GAT_GAIN``
+     - ``[15:0]``
+     - 0x4000
+     - RW
+     - transform gain, unsigned 12.4
+   * - 0x009
+     - ``GAT_OFFSET_LO``
+     - ``[15:0]``
+     - 0
+     - RW
+     - transform offset bits 15:0
+   * - 0x00A
+     - ``GAT_OFFSET_HI``
+     - ``[9:0]``
+     - 0
+     - RW
+     - transform offset bits 25:16; the offset is signed 26 bits
+   * - 0x00B
+     - ``IN_OFFSET``
+     - ``[11:0]``
+     - 0
+     - RW
+     - layer-1 input offset, unsigned 8.4
+   * - 0x00C
+     - ``SHIFTS``
+     - ``[2:0]`` input, ``[7:4]`` layer 1, ``[11:8]`` layer 2, ``[15:12]`` layer 3
+     - 0
+     - RW
+     - right shifts of the four requantizers
+   * - 0x00D
+     - ``FILTER``
+     - ``[2:0]`` residual shift, ``[6:4]`` motion shift
+     - 0
+     - RW
+     - noise estimate scaling and motion difference scaling
+   * - 0x00E
+     - ``INV_GAIN``
+     - ``[15:0]``
+     - 0x0400
+     - RW
+     - inverse transform gain
+   * - 0x00F
+     - ``INV_OFFSET``
+     - ``[15:0]``
+     - 0
+     - RW
+     - inverse transform offset, signed
+   * - 0x010 to 0x018
+     - ``BIAS0`` to ``BIAS8``
+     - ``[15:0]``
+     - 0
+     - RW
+     - signed biases: layer 1 channels 0 to 3, layer 2 channels 0 to 3, layer 3
+   * - 0x020 to 0x03F
+     - ``BLEND0`` to ``BLEND31``
+     - ``[7:0]``
+     - 0
+     - RW
+     - blend weight w for motion index 0 to 31, unsigned, in 1/256
+   * - 0x040 to 0x04F
+     - ``INV_BIAS0`` to ``INV_BIAS15``
+     - ``[7:0]``
+     - 0
+     - RW
+     - signed bias correction for state bits ``[11:8]`` = 0 to 15
+   * - 0x800 to 0xFFF
+     - ``WEIGHT``
+     - ``[7:0]``
+     - unknown
+     - RW while stopped
+     - weight bytes, address 0x800 + 32 * row + byte
+
+Status flags are set by events and cleared when ``STATUS`` is read. An event in the same core cycle
+as the read's sampling cycle is not lost: the read returns the flag as it was before that cycle, and
+the flag stays set for the next read. ``DROP_COUNT`` behaves alike: the read returns the count
+before the sampling cycle, and drops counted in that cycle remain in the counter. ``STATUS[4]`` is
+set whenever ``DROP_COUNT`` counts. ``STATUS[3]`` is reserved and reads 0.
+
+Weights
+~~~~~~~
+
+The weight store holds 64 rows of 32 signed bytes. Row ``t`` is read in cycle ``t`` of every pixel
+slot, and byte ``j`` of it feeds lane ``j``. The 216 products of a pixel are numbered as the
+Specification's section Pixel arithmetic gives, and product ``k`` is computed in cycle
+``k div LANES`` by lane ``k mod LANES``. Software therefore writes weight ``k`` to address
+``0x800 + 32 * (k div LANES) + (k mod LANES)``, after reading LANES from ``CONFIG``. Bytes of unused
+lanes and rows are never read.
+
+The weights may be written and read only while ``CONTROL.run`` is 0 and no pixel slot is in
+progress or in the pipeline (about 200 core cycles after the last word of a frame, its padding
+lines included). A weight access at any other time is refused: a write is ignored, a read returns
+0, and either sets ``STATUS.weight_refused``.
+
+Parameter writes during a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``WIDTH`` and ``HEIGHT`` are shadowed, as the input port section says. Every other parameter
+(transform, offsets, shifts, biases, tables) is used directly: a write during a frame changes the
+output from a pixel that is not specified. Software changes them between frames, after the last
+output word of the previous frame.

@@ -1,0 +1,162 @@
+Specification
+=============
+
+timpani denoises fluoroscopy frames as they stream from the panel's readout controller. Every raw
+14-bit pixel passes a generalized Anscombe transform (GAT) that makes its noise roughly constant,
+a three-layer 3x3 convolutional network estimates the noise in the transformed image, and the
+estimate is subtracted. A recursive filter then blends the result with the pixel's previous state,
+with a blend weight chosen by a local motion measure, and an inverse transform gives the display
+pixel. The new state goes back to the controller's frame store with the display pixel.
+
+The chip runs at 100 MHz and computes one pixel every ``P = ceil(216/LANES)`` core cycles, with
+LANES multipliers in the MAC array. LANES is a build parameter from 18 to 32. At LANES = 27, P is 8
+and a 1024 x 1024 frame takes 84 ms, enough for 10 pulses per second.
+
+Pixel arithmetic
+----------------
+
+All values are integers. ``>>`` is an arithmetic right shift (rounding toward minus infinity),
+``clamp(v, lo, hi)`` limits v to the range, and ``isqrt(v)`` is the floor of the square root. Rows
+``r`` run from 0 to H-1 and columns ``c`` from 0 to W-1. Register names are those of the Interface
+document, section Registers.
+
+Transform
+~~~~~~~~~
+
+For raw pixel ``x`` (0 to 16383)::
+
+   t = ((GAT_GAIN * x) >> 4) + GAT_OFFSET          (GAT_OFFSET signed 26 bits)
+   z = isqrt(clamp(t, 0, 2^24 - 1))                (0 to 4095, unsigned 8.4)
+
+With a panel gain of ``a`` ADU per electron, offset ``g`` and read-noise variance ``s2``, the
+transform ``2/a * sqrt(a*x + 3/8*a^2 + s2 - a*g)`` in 8.4 format is obtained with
+``GAT_GAIN = 16384/a`` and ``GAT_OFFSET = 1024*(3/8 + (s2 - a*g)/a^2)``. At a = 1 and no offset the
+reset values give ``z = isqrt(1024 x)``, so a noise of one electron maps to 16 LSB of z.
+
+Network input
+~~~~~~~~~~~~~
+
+::
+
+   v  = (z - IN_OFFSET) >> SHIFTS.input
+   a1 = clamp(v, 0, 255)
+   saturated when v > 255
+
+Layers
+~~~~~~
+
+Layer 1 maps the single input channel ``a1`` to four hidden channels ``h1``, layer 2 maps four to
+four (``h2``), and layer 3 maps four channels to one noise estimate ``n``. Each output is a 3x3
+convolution with zero padding: an input value outside the frame is 0. For output channel ``o`` of
+layer ``l`` at (r, c)::
+
+   acc = BIAS[o] + sum over i, dy, dx of W[k] * in_i(r + dy - 1, c + dx - 1)
+   v   = acc >> SHIFTS.layer_l
+   h1, h2:  clamp(v, 0, 255), saturated when v > 255
+   n:       clamp(v, -128, 127), saturated when v > 127 or v < -128
+
+Weights ``W[k]`` are signed 8-bit and activations unsigned 8-bit. ``dy`` and ``dx`` run from 0 to
+2, and the tap is ``t = 3*dy + dx``. The product index ``k`` fixes the order of the MAC schedule
+and the weight layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Products
+     - k
+     - Bias register
+   * - 1 (in: a1, out: o = 0..3)
+     - 36
+     - ``9*o + t``
+     - ``BIAS0`` to ``BIAS3``
+   * - 2 (in: i = 0..3, out: o = 0..3)
+     - 144
+     - ``36 + 36*o + 9*i + t``
+     - ``BIAS4`` to ``BIAS7``
+   * - 3 (in: i = 0..3, out: n)
+     - 36
+     - ``180 + 9*i + t``
+     - ``BIAS8``
+
+The sum of 36 products lies within 22 signed bits, and with the bias within 23.
+
+Residual
+~~~~~~~~
+
+::
+
+   y = clamp(z(r, c) - (n << FILTER.residual_shift), 0, 4095)
+
+Motion and temporal filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s`` is the previous state that arrived with the input word of (r, c)::
+
+   e     = y - s                                       (signed, 13 bits)
+   m     = |e| >> FILTER.motion_shift
+   sad   = sum of m over the 3x3 window around (r, c), with m = 0 outside the frame
+   index = min(sad, 31)
+   w     = BLEND[index]
+   s_new = s + ((w * e) >> 8)
+
+``s_new`` always lies between ``s`` and ``y``, so it needs no clamp. The motion shift lets software
+put the index's range above the residual noise: with noise of 16 LSB per electron in z, a shift of
+3 or 4 keeps a static area's index low while a moving edge still reaches 31.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+::
+
+   d = clamp(((INV_GAIN * s_new * s_new) >> 20) + INV_OFFSET + INV_BIAS[s_new >> 8], 0, 16383)
+
+``INV_BIAS`` entries are signed 8-bit. The output word of (r, c) holds ``d`` and ``s_new``.
+
+Saturation signals
+~~~~~~~~~~~~~~~~~~
+
+Each of the ten requantizers (network input, four channels of layer 1, four of layer 2, layer 3)
+gives a saturation signal for every pixel. A0 brings them out of the MAC array unused, and
+``STATUS[3]`` reads 0. The A1 stepping turns that bit into a clear-on-read flag that records any of
+them.
+
+Sequencing
+----------
+
+The sequencer runs one pixel slot of P core cycles for each input word. Input words come at most
+one every ``T = 4 * ceil(P/4)`` core cycles, so the sequencer waits for each word and starts its
+slot when the word leaves the input FIFO.
+
+The three layers are packed into one slot. In the slot of input pixel (R, C), layer 1 computes
+(R-1, C-1), layer 2 computes (R-2, C-3) from layer-1 results of earlier slots, and layer 3 computes
+(R-3, C-5); the motion window then closes for (R-4, C-6). Each layer needs the one below it one row
+and one column ahead, and it takes that from the previous slot. The output of (r, c) therefore
+comes from the slot of input word (r+4, c+6), six slots after word (r+4, c): the look-ahead is
+``k = 6`` slots.
+
+To finish the last six columns of a line, the sequencer runs six padding slots after the W-th word,
+with a zero input. After line H-1 it runs four padding lines of W + 6 padding slots each. Every
+padding slot starts T core cycles after the previous slot, in right-edge padding and in padding
+lines alike, so that it stands exactly where an input word would have started one. Each padding
+line starts one line period after the previous line, where the line period is the number of core
+cycles from the first word of line H-2 to the first word of line H-1 of the same frame. The
+minimum line gap of 32 ``in_clk`` cycles leaves room for the six padding slots (at most 72 core
+cycles against 128).
+
+Latency
+~~~~~~~
+
+The latency of the Interface document is ``k * T`` plus a fixed pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Core cycles
+   * - six slots of look-ahead, ``6 * T``
+     - 48 at LANES = 27, 72 at LANES = 18
+   * - pipeline (port, FIFO, transform, slot, filter, output alignment)
+     - at most 88
+
+LANES = 18 sets the bound: 72 + 88 = 160.
