@@ -1,0 +1,177 @@
+Design review
+=============
+
+The architecture plan was reviewed twice before the RTL was written. Each finding below is a
+concrete case that broke the plan, with the fix that went into the plan and the specification, and
+the test or run of this project that shows the fix holds. Bench runs are named as in the
+testbench's README (``+test=NAME``). Severity is high where the chip would give wrong pixels or
+lose frames, medium where a target would be missed, and low where only margin was at stake.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1-1
+     - With the three layers packed into one slot, each layer takes the layer below from the
+       previous slot, so the output of column C closes six slots after its input, not four.
+       With four padding slots, pixels (r, W-2) and (r, W-1) would wait for the next line.
+     - high
+     - Six padding slots per line (k = 6); the minimum line gap is 32 ``in_clk`` cycles; the
+       latency budget counts 6 slots.
+     - bench ``workload``: latency of the last columns of every line
+   * - R1-2
+     - The transformed value x̃(r, c) is needed by the residual three rows later, but a two-line
+       image buffer overwrites it one row earlier.
+     - high
+     - The image buffer holds three lines (36 of 64 bits); the oldest feeds the residual.
+     - bench ``basic`` and ``rect``: every output word against the model
+   * - R1-3
+     - Storing only abs(y - s) loses the sign: y = 98 and y = 102 against s = 100 give the same
+       value, so the filter cannot move the state the right way.
+     - high
+     - The difference line memory keeps signed e for two lines and the previous state for one;
+       s_new = s + w·e.
+     - bench ``motion``: moving content against the model
+   * - R1-4
+     - Only the first word of a frame is marked and any line gap is legal, so the end of a frame
+       cannot be seen, and the last four rows would be late or collide with the next frame.
+     - high
+     - A frame height register; W and H shadowed at ``in_frame``; padding lines timed from the
+       measured line period.
+     - bench ``workload``: frames back to back at the minimum gap, last-row latency
+   * - R1-5
+     - int8 x int8 lanes wrap the 8.4 transform value, and a ReLU on layer 3 would remove the
+       negative half of the noise estimate.
+     - medium
+     - A layer-1 input requantizer (offset, shift, saturate to uint8); int8 weights times uint8
+       activations; no ReLU on layer 3.
+     - model tests; bench ``saturation``
+   * - R2-1
+     - A soft reset that clears one side of the input FIFO leaves stale words: after
+       ``in_reset`` the read side still counts old entries, and after ``pipe_reset`` the write
+       side keeps writing.
+     - high
+     - Each soft reset empties both sides, the read side stays empty until the write side is
+       out of reset, and words are dropped until the next ``in_frame``.
+     - bench ``resets``: each reset alone in mid-line, then a frame in the first allowed cycle
+   * - R2-2
+     - Padding lines timed by the sequencer's own line length made rows H-4 to H-1 leave 32 to
+       128 cycles early, and a width change during padding broke the line end.
+     - high
+     - As R1-4: shadowed W and H, measured line period, framing errors.
+     - bench ``widthchange``; ``workload`` last-row latency
+   * - R2-3
+     - The A1 blend index change (about 28 gates, five mux2) needs about 1.9 ns, more than the
+       stage had, and synthesis would remove an unread centre-difference register.
+     - high
+     - A0 registers the saturated SAD and a kept pre-saturated centre term; that stage keeps
+       3 ns of slack; six spare mux2 within 100 um; trial ECO on the first routed database.
+     - trial A1 ECO with sign-off timing (not run yet); spare distribution check (not written yet)
+   * - R2-4
+     - A reset synchronizer on the SPI clock releases only on ``spi_sclk`` edges, which run only
+       inside a transfer, so the first bits after every ``rst_n`` are lost.
+     - medium
+     - The SPI shifter is reset asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high;
+       the first transfer may start 100 ns after ``rst_n`` rises.
+     - bench ``resets``: an SPI write 100 ns after ``rst_n`` release
+   * - R2-5
+     - A ``pipe_reset`` that also reset the ``out_clk`` divider cut the forwarded clock in
+       mid-word, giving the controller a runt pulse.
+     - medium
+     - The divider is reset by ``rst_n`` only; ``out_valid`` and ``out_frame`` fall at the next
+       ``out_clk`` rise.
+     - bench ``resets``: ``out_clk`` phases checked through ``pipe_reset``
+   * - R3-1
+     - 53% utilization held only with SRAM halos of 18 um or less, and the kit's SRAMs need
+       about 40.
+     - medium
+     - 40 um halos; a core near 2010 x 1550 um, recomputed from the measured area at RTL freeze.
+     - floorplan check script; utilization at placement
+   * - R3-2
+     - Channel C3 (184 um) could not hold the MAC array: at least 96,000 um² of cells against
+       81,000 placeable.
+     - medium
+     - East channels C1 and C4 at 150 um and C3 takes the rest (about 310 um); channels resized
+       after the first synthesis.
+     - placement utilization per channel; global-route overflow
+   * - R3-3
+     - Half the weight row starts two channels from the lanes, and a 45 um column gap has 188
+       tracks for about 312 wires.
+     - medium
+     - A 100 um routing gap between the columns; the ``u_weight3`` row goes up the east strip;
+       extra register stages on the row.
+     - global-route congestion map; timing of the weight row at placement
+   * - R3-4
+     - An SRAM and its 64 capture flops cannot share one clock leaf under the kit's fanout limit
+       of 8.
+     - low
+     - One parent buffer per SRAM and its capture band, leaves of at most 8 sinks.
+     - clock tree report (not built yet)
+
+Second review
+-------------
+
+The second review worked cases through the plan and the requirements only, without running
+anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S2-1
+     - The transform scales one electron of noise to 16 LSB, so a static area where every pixel
+       differs from its state by a quarter of the noise already sums to 36 and saturates the
+       blend index at 31, the same as a moving edge.
+     - high
+     - A motion shift register scales abs(e) before both the 3x3 sum and the A1 centre term.
+     - bench ``motion`` with the shift at 3; model tests
+   * - S2-2
+     - At LANES = 24 the slot is 9 cycles but words come every 12, so padding slots paced at P
+       would make the last columns and the last four rows leave early, by about 3,000 cycles in
+       the padding lines. LANES = 27 hides it.
+     - high
+     - Every padding slot starts T = 4·ceil(P/4) cycles after the previous slot, at the right
+       edge and in padding lines.
+     - bench latency checks (minimum and maximum); the bench at LANES = 24 and 32 (not run yet)
+   * - S2-3
+     - The plan did not say which two DDR halves form a word; pairing the second half of one
+       word with the first half of the next passes a bench with the same reading and passes STA.
+     - high
+     - The Interface document draws both ports' launch and sample edges, with the bit order.
+     - bench drives the halves at 2 and 8 ns after their edges; every run compares words
+   * - S2-4
+     - After ``in_reset`` in mid-frame the reset rule accepted the next frame, but the framing
+       rule saw an early ``in_frame`` and dropped it, losing a good frame and flagging a false
+       error.
+     - high
+     - An early ``in_frame`` is flagged, aborts the old frame and starts the new one;
+       ``in_reset`` aborts the open frame without an error.
+     - bench ``resets`` and ``framing``
+   * - S2-5
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in no mode, so a hold miss
+       between the ``in_clk`` and ``clk`` trees on one clock goes unseen.
+     - medium
+     - A capture mode with every flop on ``clk`` and no asynchronous cuts, closed at both
+       corners.
+     - sign-off timing in mode ``capture`` (not run yet)
+   * - S2-6
+     - Power stripes, followpins, routing and fill were not kept out of the process monitor's
+       square, which would short to the monitor or cover its probe pads at mask merge.
+     - medium
+     - The square is a keep-out on every layer: rows cut, stripes end at its edge, routing and
+       fill blocked.
+     - floorplan check script on the placed design; a GDS check for shapes inside the square
+       (not written yet)
