@@ -55,7 +55,9 @@ layer ``l`` at (r, c)::
    h1, h2:  clamp(v, 0, 255), saturated when v > 255
    n:       clamp(v, -128, 127), saturated when v > 127 or v < -128
 
-Weights ``W[k]`` are signed 8-bit and activations unsigned 8-bit. ``dy`` and ``dx`` run from 0 to
+Zero padding applies to the layer inputs themselves: ``a1``, ``h1`` and ``h2`` are 0 at every
+position outside the frame, whatever the transform of a zero pixel would give, and a layer's result
+at a position outside the frame is never used. Weights ``W[k]`` are signed 8-bit and activations unsigned 8-bit. ``dy`` and ``dx`` run from 0 to
 2, and the tap is ``t = 3*dy + dx``. The product index ``k`` fixes the order of the MAC schedule
 and the weight layout:
 
@@ -160,3 +162,130 @@ The latency of the Interface document is ``k * T`` plus a fixed pipeline:
      - at most 88
 
 LANES = 18 sets the bound: 72 + 88 = 160.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Clock
+     - Job
+   * - ``in_port``
+     - ``in_clk``, ``clk``
+     - DDR capture, word assembly, 8-deep asynchronous FIFO with Gray pointers into ``clk``;
+       overflow and write-side drops
+   * - ``sequencer``
+     - ``clk``
+     - framing, shadowed W and H, row and column counters, one slot per word, six padding slots
+       per line and four padding lines paced at T
+   * - ``datapath``
+     - ``clk``
+     - holds the pixel units below, from the raw pixel to the output word
+   * - ``gat``
+     - ``clk``
+     - transform with a pipelined integer square root
+   * - ``line_buffer`` (x3)
+     - ``clk``
+     - previous lines per column in one 64-bit word: three lines of z, two lines of each hidden
+       layer (4 channels x 8 bits)
+   * - ``window``
+     - ``clk``
+     - 3x3 windows of the three layers with zero padding
+   * - ``mac_array``
+     - ``clk``
+     - LANES int8 x uint8 lanes on the static schedule, segmented reduction into nine channel
+       accumulators, bias and requantizers with saturation signals
+   * - ``weight_store``
+     - ``clk``
+     - four 64x64 banks read every cycle as one 256-bit row; SPI access while idle
+   * - ``residual``, ``state_delay``, ``motion``, ``temporal``, ``inverse_gat``
+     - ``clk``
+     - the filter stages of the Pixel arithmetic section
+   * - ``out_port``
+     - ``clk``
+     - ``out_clk`` divider, 2-word holding FIFO, centre-aligned DDR launch
+   * - ``spi_regs``
+     - ``spi_sclk``, ``clk``
+     - SPI slave, register file, status, weight access
+   * - ``clock_reset``
+     - all
+     - test-mode clock muxes, reset synchronizers, soft resets
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Accesses
+   * - ``u_lb_image``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - z of three lines (36 bits)
+     - one read and one write per slot
+   * - ``u_lb_hidden1``, ``u_lb_hidden2``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - two lines of four 8-bit channels (64 bits)
+     - one read and one write per slot
+   * - ``u_state_delay``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - previous states of earlier lines
+     - one read and one write per slot
+   * - ``u_diff_lines``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - e for two lines and the previous state for one line
+     - one read and one write per slot
+   * - ``u_weight0`` to ``u_weight3``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - weight bytes 0-7, 8-15, 16-23 and 24-31 of each row
+     - one read every cycle while running
+
+Each SRAM sits behind a wrapper (``sram_1024x64``, ``sram_64x64``) that ties ``A_DLY`` to 1 and the
+BIST inputs to 0. At the slow corner a 1024x64 read takes up to 7.4 ns, or 7.8 ns with the 5% late
+derate. Of the 10 ns period, 0.3 ns goes to uncertainty and about 0.1 ns to setup, which leaves
+about 1.8 ns for wire and clock skew. Its read data is therefore captured by flops with no logic
+in front of them, placed along the macro's pin edge, and the macro and its capture band hang under
+one parent clock buffer. The 64x64 read takes 5.2 ns; its row is registered at the pins and again
+beside the lanes, which costs only flops because the row address is known a cycle ahead.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk``
+     - pad ``clk``, north
+     - 10 ns (func), 40 ns (shift)
+     - core; every flop in test mode
+   * - ``in_clk``
+     - pad ``in_clk``, west
+     - 40 ns
+     - input port, asynchronous to ``clk``, both edges
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, north
+     - 80 ns
+     - SPI, asynchronous to ``clk``
+   * - ``out_clk``
+     - divider flop in ``clk``, forwarded on pad ``out_clk``, east
+     - 40 ns
+     - output port
+
+The functional mode has ``test_mode`` = 0 and ``scan_en`` = 0. In test mode a clock mux per domain
+puts every flop on ``clk``, every reset comes straight from ``rst_n``, and the clock gates are held
+open by their test enable. The shift mode has ``scan_en`` = 1 with ``clk`` at 40 ns, and the
+capture mode ``scan_en`` = 0, also at 40 ns, where the domains' flops are timed against each
+other on one clock.
+
+Crossings between the domains go through two-flop synchronizers (``sync_cell``): Gray pointers of
+the input FIFO, toggle handshakes of the SPI requests, toggles that count dropped words, and the
+soft resets. Data that crosses beside them (FIFO entries, SPI address and data, read data) is held
+stable until the handshake has been seen.
