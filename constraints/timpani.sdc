@@ -1,0 +1,53 @@
+# timpani constraints for one mode: func (default), shift or capture, from SIGNOFF_MODE
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift capture}} {
+  error "unknown mode $mode (func, shift or capture)"
+}
+set constraints_dir [file dirname [file normalize [info script]]]
+
+source $constraints_dir/clocks.sdc
+
+# Mode straps
+# test_mode is static: 0 in functional operation, 1 on the tester, where the clock muxes put every
+# flop on clk and the reset synchronizers are bypassed.
+# scan_en is held per mode so that shift times only the chains and capture only the functional paths.
+# rst_n stays high on the tester while it shifts and captures, so it is held in the test modes.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  set_case_analysis 1 [get_ports rst_n]
+}
+
+# Test clock muxes
+# The timer does not stop a clock at a mux whose select is held, so the unselected input of the
+# in_clk and spi_sclk muxes is disabled by hand: clk in functional operation, and the idle pins
+# in_clk and spi_sclk in test mode.
+set clock_muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" {*u_in_clk_mux* *u_spi_clk_mux*}]
+if {$mode eq "func"} {
+  set_disable_timing -from A1 -to X $clock_muxes
+} else {
+  set_disable_timing -from A0 -to X $clock_muxes
+}
+
+# Board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+if {$mode eq "func"} {
+  source $constraints_dir/input_port.sdc
+  source $constraints_dir/output_port.sdc
+  source $constraints_dir/spi.sdc
+  source $constraints_dir/reset.sdc
+  source $constraints_dir/crossings.sdc
+}
+source $constraints_dir/scan.sdc
