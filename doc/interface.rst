@@ -165,17 +165,20 @@ receiver sees is dropped and counted in ``DROP_COUNT``. Words that arrive while 
 
 Framing errors set ``STATUS.framing``:
 
-* A word with ``in_frame`` while a frame is still open, or while the previous frame's four padding
-  lines are still being processed. The old frame is aborted and the new word starts a new frame,
-  which is processed normally.
-* A word without ``in_frame`` after the last word of a frame and before the next ``in_frame``. The
-  word is dropped and counted.
+* A word with ``in_frame`` while a frame is still open, or while the previous frame's padding
+  slots and padding lines are still being processed. The old frame is aborted and the new word
+  starts a new frame, which is processed normally.
+* A word without ``in_frame`` after the last word of a complete frame and before the next
+  ``in_frame``. The word is dropped and counted. After an aborted frame such words are dropped and
+  counted without an error.
 
 A word that finds the input FIFO full sets ``STATUS.overflow`` and is dropped and counted. This
 can only happen when the controller breaks the cadence.
 
 When a frame is aborted (by an early ``in_frame``, by ``in_reset``, or by clearing
-``CONTROL.run``), no further slot of it starts. Output words of the aborted frame that were already
+``CONTROL.run``), no further slot of it starts. ``in_reset`` and clearing ``run`` abort only an
+open frame: once the last word of a frame has been accepted, its padding lines still run and its
+last four rows are sent. Output words of the aborted frame that were already
 in the pipeline may still be sent, in order and with correct values, before the output goes quiet;
 no word of the aborted frame is sent after the first word of the next frame.
 
@@ -289,7 +292,9 @@ significant bit first:
      - write data ``[15:0]`` (ignored on a read)
      - read data ``[15:0]`` on a read, else 0
 
-A transfer with fewer than 40 clocks does nothing. Clocks after the 40th are ignored. A write
+A write needs all 40 clocks: a shorter write transfer does nothing. A read is carried out at
+its 16th clock, so a read transfer cut short after that still reads the register and, for
+``STATUS`` and ``DROP_COUNT``, clears it. Clocks after the 40th are ignored. A write
 takes effect within 10 core cycles after the 40th rising edge of ``spi_sclk``. A read returns the
 register's value as of one core cycle between the 16th and the 24th rising edge. ``spi_cs_n`` must
 stay high for at least 100 ns between transfers. ``spi_sclk`` must be low when ``spi_cs_n`` falls.
@@ -437,7 +442,8 @@ lanes and rows are never read.
 The weights may be written and read only while ``CONTROL.run`` is 0 and no pixel slot is in
 progress or in the pipeline (about 200 core cycles after the last word of a frame, its padding
 lines included). A weight access at any other time is refused: a write is ignored, a read returns
-0, and either sets ``STATUS.weight_refused``.
+0, and either sets ``STATUS.weight_refused``. A weight access while ``pipe_reset`` is 1 is
+refused likewise, since the weight store's port is then in reset.
 
 Parameter writes during a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -142,7 +142,9 @@ with a zero input. After line H-1 it runs four padding lines of W + 6 padding sl
 padding slot starts T core cycles after the previous slot, in right-edge padding and in padding
 lines alike, so that it stands exactly where an input word would have started one. Each padding
 line starts one line period after the previous line, where the line period is the number of core
-cycles from the first word of line H-2 to the first word of line H-1 of the same frame. The
+cycles from the first word of line H-2 to the first word of line H-1 of the same frame, rounded to
+a multiple of four. The rounding keeps the one-cycle uncertainty of the FIFO's synchronizers from
+adding up over the four padding lines. The
 minimum line gap of 32 ``in_clk`` cycles leaves room for the six padding slots (at most 72 core
 cycles against 128).
 
