@@ -1,0 +1,63 @@
+#!/bin/bash
+# Four-state reset of a netlist in Poppy: xprop_sim.sh [--cut-reset INSTANCE] NETLIST WORK
+# --cut-reset ties the named flop's RESET_B high in a copy of the netlist, and the run must then fail.
+set -euo pipefail
+
+cut=
+if [ "${1:-}" = "--cut-reset" ]; then
+  cut=$2
+  shift 2
+fi
+netlist=$1
+work=$2
+here=$(cd "$(dirname "$0")/.." && pwd)
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+
+if [ ! -s "$netlist" ]; then
+  echo "xprop_sim: FAIL, no netlist at $netlist"
+  exit 1
+fi
+mkdir -p "$work"
+
+# Run-time copy of the cell models with a 0.1 ns clock-to-output delay on flops and latches, as in
+# the scan shift, so that no flop behind a clock buffer races its neighbours
+sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
+    -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/cells.v"
+if [ "$(grep -c 'buf #0.1 (Q' "$work/cells.v")" -lt 14 ]; then
+  echo "xprop_sim: FAIL, the cell models no longer have the expected flop outputs"
+  exit 1
+fi
+
+design=$netlist
+if [ -n "$cut" ]; then
+  design=$work/cut.v
+  awk -v name="$cut" '
+    index($0, name) && /^ *sg13g2_/ { inside = 1 }
+    inside && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); inside = 0; found = 1 }
+    { print }
+    END { exit !found }' "$netlist" > "$design" || { echo "xprop_sim: FAIL, no flop $cut with a reset"; exit 1; }
+  echo "xprop_sim: reset of $cut cut in a copy of the netlist"
+fi
+
+cat > "$work/files.f" <<FILES
+$work/cells.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_io/verilog/sg13g2_io.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$design
+$here/tests/xprop/reset_xprop_tb.sv
+FILES
+
+status=0
+poppy sim -f "$work/files.f" --top reset_xprop_tb -nospecify --threads 4 --build-threads 4 --seed 1 \
+  > "$work/sim.log" 2>&1 || status=$?
+grep -E '^(out_|spi_|scan_out|reset x-propagation)' "$work/sim.log" || true
+if [ $status -ne 0 ] || ! grep -q '^reset x-propagation: PASS' "$work/sim.log"; then
+  grep -E '^(ERROR|FATAL|Error)|error:' "$work/sim.log" | head -5 || true
+  echo "xprop_sim: FAIL (simulator exit $status), log in $work/sim.log"
+  exit 1
+fi
+echo "xprop_sim: PASS"
