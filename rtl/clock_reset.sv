@@ -64,10 +64,12 @@ module clock_reset (
     end
   end
 
-  assign datapath_source_n = rst_n & ~pipe_reset;
-  assign receiver_source_n = rst_n & ~in_reset;
-  assign write_flush_source_n = rst_n & ~flush_request;
-  assign read_flush_source_n = rst_n & ~flush_request & write_side_ready;
+  // Soft reset sources are scan flops themselves, so in test mode the synchronizers take rst_n alone,
+  // or a pattern shifting through pipe_reset or in_reset would clear their chain mid-shift.
+  assign datapath_source_n = test_mode ? rst_n : (rst_n & ~pipe_reset);
+  assign receiver_source_n = test_mode ? rst_n : (rst_n & ~in_reset);
+  assign write_flush_source_n = test_mode ? rst_n : (rst_n & ~flush_request);
+  assign read_flush_source_n = test_mode ? rst_n : (rst_n & ~flush_request & write_side_ready);
 
   // clk domain
   sync_cell u_core_reset (
