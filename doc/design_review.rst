@@ -61,7 +61,7 @@ First review
      - high
      - Each soft reset empties both sides, the read side stays empty until the write side is
        out of reset, and words are dropped until the next ``in_frame``.
-     - bench ``resets``: each reset alone in mid-line, then a frame in the first allowed cycle
+     - bench ``softresets`` and ``hardresets``: each reset alone in mid-line, then a frame in the first allowed cycle
    * - R2-2
      - Padding lines timed by the sequencer's own line length made rows H-4 to H-1 leave 32 to
        128 cycles early, and a width change during padding broke the line end.
@@ -81,14 +81,14 @@ First review
      - medium
      - The SPI shifter is reset asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high;
        the first transfer may start 100 ns after ``rst_n`` rises.
-     - bench ``resets``: an SPI write 100 ns after ``rst_n`` release
+     - bench ``hardresets``: an SPI write 100 ns after ``rst_n`` release
    * - R2-5
      - A ``pipe_reset`` that also reset the ``out_clk`` divider cut the forwarded clock in
        mid-word, giving the controller a runt pulse.
      - medium
      - The divider is reset by ``rst_n`` only; ``out_valid`` and ``out_frame`` fall at the next
        ``out_clk`` rise.
-     - bench ``resets``: ``out_clk`` phases checked through ``pipe_reset``
+     - bench ``softresets``: ``out_clk`` phases checked through ``pipe_reset``
    * - R3-1
      - 53% utilization held only with SRAM halos of 18 um or less, and the kit's SRAMs need
        about 40.
@@ -145,7 +145,7 @@ anything.
      - high
      - Every padding slot starts T = 4·ceil(P/4) cycles after the previous slot, at the right
        edge and in padding lines.
-     - bench latency checks (minimum and maximum); the bench at LANES = 24 and 32 (not run yet)
+     - bench latency checks (minimum and maximum) on every run; ``make bench-lanes`` runs the bench at LANES = 18, 24 and 32
    * - S2-3
      - The plan did not say which two DDR halves form a word; pairing the second half of one
        word with the first half of the next passes a bench with the same reading and passes STA.
@@ -159,7 +159,7 @@ anything.
      - high
      - An early ``in_frame`` is flagged, aborts the old frame and starts the new one;
        ``in_reset`` aborts the open frame without an error.
-     - bench ``resets`` and ``framing``
+     - bench ``softresets`` and ``framing``
    * - S2-5
      - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in no mode, so a hold miss
        between the ``in_clk`` and ``clk`` trees on one clock goes unseen.

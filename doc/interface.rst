@@ -222,10 +222,15 @@ input row r+4 does not exist, the input word is taken to arrive where it would h
 the controller sent four more lines at the same line period and cadence as its last line.
 
 The latency is at most 160 core cycles for every pixel of a frame, at every LANES from 18 to 32.
-Within a frame it is constant to within one ``out_clk`` period (four core cycles), because
-``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``out_clk``. This holds for the
-last columns of each line and for the last four rows, which timpani produces in padding slots and
-padding lines of its own (Specification, section Sequencing).
+Within a frame, rows 0 to H-5 stay within one ``out_clk`` period (four core cycles) of each other,
+because ``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``out_clk``. The last six
+columns of a line come from padding slots timed by ``clk``, so they may also move by the drift of
+``in_clk`` against ``clk`` over six word periods. The last four rows come from padding lines
+(Specification, section Sequencing) whose start is extrapolated from a line period measured in
+whole core cycles. Row H-4+j (j = 0 to 3) may therefore lie up to j+1 core cycles further outside
+the window of the other rows, plus the drift of the two clocks over one line. With both clocks at
+their nominal frequencies the drift is zero, and the frame's whole spread is at most eight core
+cycles.
 
 Resets
 ------
