@@ -291,3 +291,49 @@ Crossings between the domains go through two-flop synchronizers (``sync_cell``):
 the input FIFO, toggle handshakes of the SPI requests, toggles that count dropped words, and the
 soft resets. Data that crosses beside them (FIFO entries, SPI address and data, read data) is held
 stable until the handshake has been seen.
+
+Size and LANES
+--------------
+
+The first synthesis of the whole chip at LANES = 27 (RTL of commit b75618e, slow corner, before
+scan and layout) gave these cells, not counting the nine SRAMs and 62 pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um²)
+   * - ``u_datapath.u_mac_array``
+     - 16,215
+     - 224,712
+   * - ``u_datapath.u_inverse_gat``
+     - 2,406
+     - 30,832
+   * - ``u_datapath.u_gat``
+     - 1,662
+     - 24,950
+   * - ``u_datapath`` windows (three)
+     - 2,594
+     - 51,326
+   * - ``u_datapath``, the rest
+     - 4,927
+     - 97,962
+   * - ``u_spi_regs``
+     - 2,625
+     - 66,848
+   * - ``u_in_port``, ``u_sequencer``, ``u_out_port``, ``u_clock_reset``
+     - 2,157
+     - 43,570
+   * - top-level glue
+     - 441
+     - 4,053
+   * - total
+     - 33,027
+     - 544,253
+
+Each lane costs about 640 cells (LANES = 18 gave 22,000 cells for the datapath against 27,800 at
+27). LANES = 24 would come nearest 31,000 cells, but its slot of nine cycles stretches the word
+period to twelve cycles, which gives 8.3 Mpixel/s and misses both the throughput goal of one pixel
+every eight cycles and the 10 pulses per second of a 1024 x 1024 frame. LANES = 27 is the smallest
+value that keeps P at 8, and of the values that do it comes nearest 31,000 cells, so it stays.
