@@ -1,4 +1,4 @@
-# timpani: synthesis, floorplan and placement
+# timpani: synthesis, floorplan, placement, clock trees, routing and the chip's GDS
 # The tools and their options are in tools/tools.mk. Each stage writes build/timpani/<stage>/ and
 # reruns only when the content of its inputs changes (scripts/stamp.sh).
 
@@ -8,25 +8,36 @@ DESIGN := timpani
 LANES ?= 27
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/timpani.sdc
+SPARES := flow/spares.tcl
 BUILD ?= build/$(DESIGN)
-CORE_HEIGHT ?= 1550
+UTILIZATION ?= 0.53
+AREA_GROWTH ?= 1.17
 STAMP := scripts/stamp.sh
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME
+PDK_ROOT ?= /opt/pdk
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+export FLOW_HOME PDK_ROOT
 
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/report.tcl tools/tools.mk $(SDC_FILES) $(STAMP)
 FLOOR_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl
 
-.PHONY: all synth floorplan global_place place picture equivalence flow-checks ci-flow clean-flow FORCE
+# From the clock tree on, every stage times all three modes at the slow and the fast corner
+SCENES := CORNERS="slow fast" MODES="func shift capture"
+
+.PHONY: all synth floorplan global_place place cts route gds layout picture equivalence flow-checks ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: layout
 
 synth: $(BUILD)/synth/$(DESIGN).odb
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 global_place: $(BUILD)/global_place/$(DESIGN).odb
 place: $(BUILD)/detail_place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+gds: $(BUILD)/gds/$(DESIGN).gds
+layout: gds
 picture: $(BUILD)/detail_place/$(DESIGN).png
 equivalence: $(BUILD)/equivalence/passed
 ci-flow: global_place flow-checks equivalence
@@ -45,16 +56,17 @@ $(BUILD)/synth/$(DESIGN).odb: $(BUILD)/synth/inputs.sha
 
 # Layout stages
 $(BUILD)/floorplan/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/synth/$(DESIGN).v $(FLOOR_SCRIPTS) $(FLOW_COMMON) CORE_HEIGHT=$(CORE_HEIGHT) \
-	  "LAYOUT=$(LAYOUT_VERSION)"
+	@$(STAMP) $@ $(BUILD)/synth/$(DESIGN).v $(FLOOR_SCRIPTS) $(FLOW_COMMON) UTILIZATION=$(UTILIZATION) \
+	  AREA_GROWTH=$(AREA_GROWTH) "LAYOUT=$(LAYOUT_VERSION)"
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	@echo "== floorplan"
-	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(SDC) CORE_HEIGHT=$(CORE_HEIGHT) RESULTS=$(@D) \
+	NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(SDC) UTILIZATION=$(UTILIZATION) AREA_GROWTH=$(AREA_GROWTH) RESULTS=$(@D) \
 	  $(LAYOUT_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(BUILD)/global_place/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/floorplan/$(DESIGN).odb flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) "LAYOUT=$(LAYOUT_VERSION)"
+	@$(STAMP) $@ $(BUILD)/floorplan/$(DESIGN).odb flow/global_place.tcl flow/scan.tcl $(SPARES) $(FLOW_COMMON) \
+	  "LAYOUT=$(LAYOUT_VERSION)"
 
 $(BUILD)/global_place/$(DESIGN).odb: $(BUILD)/global_place/inputs.sha
 	@echo "== global placement"
@@ -69,10 +81,53 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/detail_place/inputs.sha
 	INPUT_DB=$(BUILD)/global_place/$(DESIGN).odb SDC=$(SDC) RESULTS=$(@D) \
 	  $(LAYOUT_RUN) -log $(@D)/detail_place.log flow/detail_place.tcl > /dev/null || { tail -20 $(@D)/detail_place.log; exit 1; }
 
+$(BUILD)/cts/inputs.sha: FORCE
+	@$(STAMP) $@ $(BUILD)/detail_place/$(DESIGN).odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) \
+	  "CTS_OPTIONS=$(CTS_OPTIONS)" "LAYOUT=$(LAYOUT_VERSION)"
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	@echo "== clock trees"
+	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb SDC=$(SDC) $(SCENES) CTS_OPTIONS="$(CTS_OPTIONS)" RESULTS=$(@D) \
+	  $(LAYOUT_RUN) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
+
+$(BUILD)/route/inputs.sha: FORCE
+	@$(STAMP) $@ $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON) \
+	  "LAYOUT=$(LAYOUT_VERSION)"
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	@echo "== routing"
+	INPUT_DB=$(BUILD)/cts/$(DESIGN).odb SDC=$(SDC) $(SCENES) RESULTS=$(@D) \
+	  $(LAYOUT_RUN) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
+
+# Chip GDS: the routed DEF with the kit's layouts, fill and seal ring, then the keep-out check
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+  $(addsuffix .lef,$(MEMORIES)))
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/,$(addsuffix .gds,$(MEMORIES)))
+
+$(BUILD)/gds/inputs.sha: FORCE
+	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).def flow/gds.py flow/check_keepout.py $(GDS_LEFS) $(GDS_CELLS) \
+	  $(PLATFORM_DIR)/sg13g2.map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py $(STAMP)
+
+$(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha
+	@echo "== GDS"
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/route/$(DESIGN).def $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --cell-gds ,$(GDS_CELLS)) --layer-map $(PLATFORM_DIR)/sg13g2.map --work $(@D) \
+	  --output $(@D)/unchecked.gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/check_keepout.py --self-test > $(@D)/keepout.rpt
+	$(KLAYOUT_PYTHON) flow/check_keepout.py --gds $(@D)/unchecked.gds --def $(BUILD)/route/$(DESIGN).def >> $(@D)/keepout.rpt \
+	  || { cat $(@D)/keepout.rpt; exit 1; }
+	mv $(@D)/unchecked.gds $@
+
 # The stage databases pass between stages in order, so each one waits for the one before
 $(BUILD)/floorplan/inputs.sha: | $(BUILD)/synth/$(DESIGN).odb
 $(BUILD)/global_place/inputs.sha: | $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/detail_place/inputs.sha: | $(BUILD)/global_place/$(DESIGN).odb
+$(BUILD)/cts/inputs.sha: | $(BUILD)/detail_place/$(DESIGN).odb
+$(BUILD)/route/inputs.sha: | $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/gds/inputs.sha: | $(BUILD)/route/$(DESIGN).odb
 
 # The stage checks, each fed a bad floorplan or constraint once
 flow-checks: $(BUILD)/floorplan/$(DESIGN).odb
@@ -97,6 +152,10 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 	@date -u +%FT%TZ > $@
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/route \
+	  $(BUILD)/gds $(BUILD)/equivalence
 
 FORCE:
+
+# Verification, sign-off and CI targets
+include $(sort $(wildcard mk/*.mk))

@@ -48,7 +48,9 @@ proc place_memory {name x y orient} {
 set pin_channel 150
 set column_gap 100
 set east_x [expr {$column_width + $column_gap}]
-set top_y [expr {$core_height - $line_height}]
+# The top memories stand one grid step below the core's top edge, so that a reader that adds their
+# height to their origin in floating point still finds them inside the core.
+set top_y [expr {$core_height - $line_height - 0.005}]
 
 # West column
 place_memory u_lb_image 0 $top_y R0

@@ -154,3 +154,32 @@ proc report_stage {stage} {
   report_tns -digits 3
   report_checks -path_delay max -group_path_count 1 -format end -digits 3
 }
+
+# Worst slack and total negative slack of each scene, setup and hold
+proc scene_slack {scene delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 1e30]
+  if {$paths == {}} {
+    error "no $delay paths in scene $scene"
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  set total 0.0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
+}
+
+proc report_scenes {file} {
+  set out [open $file w]
+  puts $out [format "%-14s %10s %10s %10s %10s" scene "WNS (ns)" "TNS (ns)" "hold (ns)" "hold TNS"]
+  foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+    puts $out [format "%-14s %10.3f %10.3f %10.3f %10.3f" $scene {*}[scene_slack $scene max] {*}[scene_slack $scene min]]
+  }
+  close $out
+  utl::report "Slack by scene in $file"
+}

@@ -102,10 +102,10 @@ reason = "the board load of the specification exceeds the pad's max_capacitance,
 # One on the core ring beside each core supply pad, at the pad's middle, on the ring layer that runs
 # along that side. The floorplan check holds these points to the pads of the current layout.
 [power]
-sources.VDD = [["TopMetal1", 337.5, 910.0], ["TopMetal2", 898.0, 1938.96], ["TopMetal2", 591.0, 340.38],
-               ["TopMetal2", 1835.0, 340.38]]
-sources.VSS = [["TopMetal1", 350.5, 1540.0], ["TopMetal2", 2237.0, 1925.96], ["TopMetal2", 902.0, 353.38],
-               ["TopMetal2", 2146.0, 353.38]]
+sources.VDD = [["TopMetal2", 928.0, 2025.62], ["TopMetal2", 606.0, 336.88], ["TopMetal2", 1910.0, 336.88],
+               ["TopMetal1", 334.0, 938.0]]
+sources.VSS = [["TopMetal2", 2332.0, 2012.62], ["TopMetal2", 932.0, 349.88], ["TopMetal2", 2236.0, 349.88],
+               ["TopMetal1", 347.0, 1596.0]]
 
 # Scan
 # The layout swaps every flop for its scan twin and stitches four chains between the scan pads,

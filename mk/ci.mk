@@ -1,0 +1,36 @@
+# Verification and CI targets
+
+PYTHON ?= python3
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/timpani.toml
+SIGNOFF_OUT := build/signoff
+PLACED_DEF := $(BUILD)/global_place/$(DESIGN).def
+
+.PHONY: test-model function-check early-check floorplan-check ci
+
+# Reference model unit tests
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Lock, design description and every bench run on the RTL
+function-check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# Constraints of every mode on the globally placed design
+early-check: global_place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Floorplan and scan targets on the globally placed design
+floorplan-check: global_place
+	$(PYTHON) scripts/check_floorplan.py --self-test
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
+	  --signoff $(SIGNOFF_CONFIG) --stage placed --chains 4
+
+CI_STEPS := test-model function-check ci-flow early-check floorplan-check
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
