@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/timpani.toml
 SIGNOFF_OUT := build/signoff
 PLACED_DEF := $(BUILD)/global_place/$(DESIGN).def
 
-.PHONY: test-model function-check early-check floorplan-check ci
+.PHONY: test-model function-check early-check floorplan-check ci doc-picture
 
 # Reference model unit tests
 test-model:
@@ -34,3 +34,9 @@ ci:
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# The README's picture, drawn from the routed DEF without the top-metal mesh
+doc-picture: $(BUILD)/route/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(BUILD)/route/picture.png \
+	  openroad -exit -no_init -threads 4 -log $(BUILD)/route/picture.log flow/picture.tcl > /dev/null
+	convert $(BUILD)/route/picture_cells.png -resize 640x -colors 64 PNG8:doc/layout.png

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is a layout that decided something. Slack is from the sign-off command where a run was
+made, otherwise from the flow's own reports, as marked. Overflow is the global router's, DRC the
+detailed router's marker count. Area is the standard-cell area of that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - first placement
+     - 44e0278 (flow), RTL before b75618e
+     - detailed placement, ideal clocks
+     - -3.377 (flow; ``clk`` +1.344)
+     - -49.0
+     - -0.61
+     - 
+     - 
+     - 544,253 (synthesis); rows 63.7%
+     - ``01_first_placement.rst``
+   * - so_1
+     - before f69eabe
+     - routed, fill
+     - -0.510 (sign-off)
+     - -0.51
+     - +0.066
+     - 0
+     - 0
+     - 
+     - ``03_route_closure.rst``
+   * - so_5
+     - f69eabe
+     - routed, GDS
+     - +0.191 (sign-off)
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 737,287; utilization 52.7%
+     - ``03_route_closure.rst``
+
+Function checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - ``--only lock,design,bench``
+     - c456f93 and the bench of 3102530
+     - 11 runs pass, 26.4 s of simulation; pixel_cycles 8, latency_cycles 102
+   * - ``--only coverage,mutants``
+     - c456f93
+     - coverage passes; mutants 28 of 30 and 20 of 20 in control logic
+   * - scan shift simulation
+     - b75618e
+     - ``02_scan_shift.rst``
