@@ -74,7 +74,8 @@
       "+test=softresets",
       "+test=hardresets",
       "+test=spi",
-      "+test=framing"
+      "+test=framing",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,6 +87,17 @@ Pins
 All digital pins use the kit's I/O cells: ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA``
 for outputs. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
+With ``test_mode`` = 1 and ``scan_en`` = 0 the chip runs on ``clk`` alone and every reset follows
+``rst_n``. The input port then samples at the edges of ``clk`` instead of ``in_clk``, the first half
+at a falling edge and the second half, ``in_valid`` and ``in_frame`` at the next rising edge. Words
+may come at the functional rates counted in core cycles, at most one every ``4 * ceil(P/4)`` cycles
+and with at least 128 cycles between lines. The clock gates of the ``BIAS``, ``BLEND`` and
+``INV_BIAS`` registers are held open, so at every rising edge of ``clk`` each of these registers
+loads the data of the last SPI write (its low byte for ``BLEND`` and ``INV_BIAS``). The SPI port
+can't be used, because its shifter runs on ``clk`` and ignores ``spi_cs_n``. With ``spi_cs_n`` high
+and ``spi_mosi`` held at 0 the shifter only reads ``CONFIG`` once, and ``spi_miso`` carries no
+meaning.
+
 Words
 -----
 

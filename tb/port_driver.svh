@@ -70,3 +70,15 @@ endtask
 function automatic realtime word_time(input int width, input int row, input int col);
   return tx_frame_start + real'(row * line_period(width) + col * cadence) * in_period;
 endfunction
+
+// In test mode the input port samples at the clk edges: one clk cycle per call
+task automatic clk_cycle(input bit valid, input bit frame, input logic [25:0] word);
+  @(posedge clk);
+  #(rise_delay);
+  in_valid = valid;
+  in_frame = valid & frame;
+  in_data = valid ? word[12:0] : 13'($urandom);
+  @(negedge clk);
+  #(fall_delay);
+  in_data = valid ? word[25:13] : 13'($urandom);
+endtask

@@ -1,7 +1,9 @@
 // Output port monitor: samples as the controller does and checks against the expected frames
 
+// A FULL frame must arrive whole and on time, an UNTIMED one whole, a PREFIX one only in order
 localparam int FULL = 0;
 localparam int PREFIX = 1;
+localparam int UNTIMED = 2;
 
 bit monitor_on = 1'b0;
 bit clock_check_on = 1'b0;
@@ -58,7 +60,7 @@ endfunction
 
 function automatic bit frames_done();
   for (int s = 0; s < sent_count; s++)
-    if (sent_mode[s] == FULL && !sent_closed[s]) return 1'b0;
+    if (sent_mode[s] != PREFIX && !sent_closed[s]) return 1'b0;
   return 1'b1;
 endfunction
 
@@ -131,7 +133,7 @@ function automatic void take_word(input logic valid, input logic frame, input lo
 
   if (frame) begin
     if (current >= 0 && !sent_closed[current]) begin
-      if (sent_mode[current] == FULL)
+      if (sent_mode[current] != PREFIX)
         fail($sformatf("frame %0d: out_frame after %0d of %0d words", current, position,
                        frame_w[sent_index[current]] * frame_h[sent_index[current]]));
       sent_closed[current] = 1'b1;

@@ -138,6 +138,39 @@ task automatic run_soft_resets();
   expect_clean("after run cleared");
 endtask
 
+// Register map: address, implemented bits, reset value
+typedef struct {
+  logic [14:0] address;
+  logic [15:0] mask;
+  logic [15:0] reset;
+} register_t;
+
+register_t registers [$];
+
+function automatic void list_registers();
+  registers.delete();
+  registers.push_back('{15'h001, 16'h0007, 16'h0000});
+  registers.push_back('{15'h004, 16'h07FF, 16'd1024});
+  registers.push_back('{15'h005, 16'h07FF, 16'd1024});
+  registers.push_back('{15'h008, 16'hFFFF, 16'h4000});
+  registers.push_back('{15'h009, 16'hFFFF, 16'h0000});
+  registers.push_back('{15'h00A, 16'h03FF, 16'h0000});
+  registers.push_back('{15'h00B, 16'h0FFF, 16'h0000});
+  registers.push_back('{15'h00C, 16'hFFF7, 16'h0000});
+  registers.push_back('{15'h00D, 16'h0077, 16'h0000});
+  registers.push_back('{15'h00E, 16'hFFFF, 16'h0400});
+  registers.push_back('{15'h00F, 16'hFFFF, 16'h0000});
+  for (int i = 0; i < 9; i++) registers.push_back('{15'h010 + 15'(i), 16'hFFFF, 16'h0000});
+  for (int i = 0; i < 32; i++) registers.push_back('{15'h020 + 15'(i), 16'h00FF, 16'h0000});
+  for (int i = 0; i < 16; i++) registers.push_back('{15'h040 + 15'(i), 16'h00FF, 16'h0000});
+endfunction
+
+function automatic logic [15:0] clamp_size(input logic [15:0] value);
+  if (value < 16) return 16;
+  if (value > 1024) return 1024;
+  return value;
+endfunction
+
 task automatic run_hard_resets();
   int sent;
   int width, height;
@@ -184,14 +217,15 @@ task automatic run_hard_resets();
   join
   #(3 * in_period + 0.7);
   release_reset();
-  spi_write(WIDTH, width);
-  spi_expect(WIDTH, width, "write as the first access after rst_n");
-  spi_expect(CONTROL, 16'h0000, "after rst_n");
+
+  // The first access goes to the weights, which have no reset value, so that every register the
+  // case had written is seen back at its reset value
+  spi_write(WEIGHT, {8'h00, ~case_weights[0]});
+  spi_expect(WEIGHT, {8'h00, ~case_weights[0]}, "weight write as the first access after rst_n");
+  list_registers();
+  foreach (registers[i]) spi_expect(registers[i].address, registers[i].reset, "after rst_n");
   spi_expect(STATUS, 16'h0000, "after rst_n");
   spi_expect(DROP_COUNT, 16'h0000, "after rst_n");
-  spi_expect(HEIGHT, 16'd1024, "after rst_n");
-  spi_expect(GAT_GAIN, 16'h4000, "after rst_n");
-  spi_expect(INV_GAIN, 16'h0400, "after rst_n");
   configure();
   start_run();
   sent = add_sent(0, FULL);
@@ -201,41 +235,7 @@ task automatic run_hard_resets();
   expect_clean("after rst_n");
 endtask
 
-// Register map: address, implemented bits, reset value
-typedef struct {
-  logic [14:0] address;
-  logic [15:0] mask;
-  logic [15:0] reset;
-} register_t;
-
-function automatic int register_list(output register_t list [64]);
-  int n = 0;
-  list[n++] = '{15'h001, 16'h0007, 16'h0000};
-  list[n++] = '{15'h004, 16'h07FF, 16'd1024};
-  list[n++] = '{15'h005, 16'h07FF, 16'd1024};
-  list[n++] = '{15'h008, 16'hFFFF, 16'h4000};
-  list[n++] = '{15'h009, 16'hFFFF, 16'h0000};
-  list[n++] = '{15'h00A, 16'h03FF, 16'h0000};
-  list[n++] = '{15'h00B, 16'h0FFF, 16'h0000};
-  list[n++] = '{15'h00C, 16'hFFF7, 16'h0000};
-  list[n++] = '{15'h00D, 16'h0077, 16'h0000};
-  list[n++] = '{15'h00E, 16'hFFFF, 16'h0400};
-  list[n++] = '{15'h00F, 16'hFFFF, 16'h0000};
-  for (int i = 0; i < 9; i++) list[n++] = '{15'h010 + 15'(i), 16'hFFFF, 16'h0000};
-  for (int i = 0; i < 32; i++) list[n++] = '{15'h020 + 15'(i), 16'h00FF, 16'h0000};
-  for (int i = 0; i < 16; i++) list[n++] = '{15'h040 + 15'(i), 16'h00FF, 16'h0000};
-  return n;
-endfunction
-
-function automatic logic [15:0] clamp_size(input logic [15:0] value);
-  if (value < 16) return 16;
-  if (value > 1024) return 1024;
-  return value;
-endfunction
-
 task automatic run_spi();
-  register_t list [64];
-  int count;
   logic [15:0] value, pattern, config_value;
   logic [15:0] unused;
   logic [14:0] address;
@@ -253,31 +253,31 @@ task automatic run_spi();
   spi_write(BLEND + 31, 16'h005A);
   read_config();
   spi_read(CONFIG, config_value);
-  count = register_list(list);
-  for (int i = 0; i < count; i++)
-    spi_expect(list[i].address, list[i].address == BLEND + 31 ? 16'h005A : list[i].reset, "reset value");
+  list_registers();
+  foreach (registers[i])
+    spi_expect(registers[i].address, registers[i].address == BLEND + 31 ? 16'h005A : registers[i].reset, "reset value");
   spi_expect(STATUS, 16'h0000, "reset value");
   spi_expect(DROP_COUNT, 16'h0000, "reset value");
 
   // every RW register: all ones, all zeros, then a distinct value in each, read back together
-  for (int i = 0; i < count; i++) begin
-    address = list[i].address;
+  foreach (registers[i]) begin
+    address = registers[i].address;
     spi_write(address, 16'hFFFF);
-    spi_expect(address, (address == WIDTH || address == HEIGHT) ? 16'd1024 : list[i].mask, "all ones");
+    spi_expect(address, (address == WIDTH || address == HEIGHT) ? 16'd1024 : registers[i].mask, "all ones");
     spi_write(address, 16'h0000);
     spi_expect(address, (address == WIDTH || address == HEIGHT) ? 16'd16 : 16'h0000, "all zeros");
   end
-  for (int i = 0; i < count; i++) begin
-    address = list[i].address;
+  foreach (registers[i]) begin
+    address = registers[i].address;
     pattern = (address == WIDTH || address == HEIGHT) ? 16'(100 + 7 * i) : 16'hA5C3 ^ 16'(address * 16'h3B1D);
     if (address == CONTROL) pattern = 16'h0000;
     spi_write(address, pattern);
   end
-  for (int i = 0; i < count; i++) begin
-    address = list[i].address;
+  foreach (registers[i]) begin
+    address = registers[i].address;
     pattern = (address == WIDTH || address == HEIGHT) ? 16'(100 + 7 * i) : 16'hA5C3 ^ 16'(address * 16'h3B1D);
     if (address == CONTROL) pattern = 16'h0000;
-    spi_expect(address, pattern & list[i].mask, "distinct values");
+    spi_expect(address, pattern & registers[i].mask, "distinct values");
   end
 
   // CONTROL bits one at a time
@@ -340,6 +340,8 @@ task automatic run_spi();
   spi_expect(15'hFFF, 16'h00A5, "weight row 63 byte 31");
   spi_expect(15'hFE0, 16'h005C, "weight row 63 byte 0");
   spi_expect(15'h81F, 16'h0080, "weight row 0 byte 31");
+  // at LANES = 32 byte 31 of row 0 holds product 31, which the case below needs back
+  if (lanes == 32) spi_write(15'h81F, {8'h00, case_weights[31]});
 
   // weight access while running is refused
   spi_write(CONTROL, RUN);
@@ -354,7 +356,7 @@ task automatic run_spi();
   spi_expect(STATUS, 16'h0000, "STATUS after weight access while stopped");
 
   // and the chip still computes the case, from reset values and the case's writes
-  for (int i = 0; i < count; i++) spi_write(list[i].address, list[i].reset);
+  foreach (registers[i]) spi_write(registers[i].address, registers[i].reset);
   foreach (case_writes[i]) spi_write(case_writes[i][30:16], case_writes[i][15:0]);
   spi_write(WIDTH, frame_w[0]);
   spi_write(HEIGHT, frame_h[0]);
@@ -468,4 +470,86 @@ task automatic run_framing();
   frame_gap(0);
   wait_done("after overflow");
   expect_clean("after overflow");
+endtask
+
+function automatic int isqrt(input longint value);
+  longint root = longint'($floor($sqrt(real'(value))));
+  while (root * root > value) root--;
+  while ((root + 1) * (root + 1) <= value) root++;
+  return int'(root);
+endfunction
+
+// Output word of the test-mode run from the Specification's pixel arithmetic. IN_OFFSET = 0xFFF holds
+// the network input at 0, so with every bias at -128 the noise estimate is -128 whatever the weights.
+// Every blend weight is 128 and every INV_BIAS entry -128, and all other parameters keep their reset
+// values.
+function automatic logic [25:0] test_mode_word(input int x, input int s);
+  int z = isqrt(longint'(16'h4000) * x >> 4);
+  int y = z + 128 > 4095 ? 4095 : z + 128;
+  int e = y - s;
+  int s_new = s + ((128 * e) >>> 8);
+  longint d = (longint'(16'h0400) * s_new * s_new >> 20) - 128;
+  if (d < 0) d = 0;
+  if (d > 16383) d = 16383;
+  return {12'(s_new), 14'(d)};
+endfunction
+
+// Set up in functional mode, then a frame with test_mode = 1, where every flop runs on clk and
+// in_clk stands still. The tables take the data of the last write, 0xFF80, while test_mode is 1.
+task automatic run_test_mode();
+  int sent;
+  int width = 16;
+  int height = 16;
+  int x, s;
+  realtime deadline;
+
+  frames = 1;
+  frame_w[0] = width;
+  frame_h[0] = height;
+  frame_base[0] = 0;
+  for (int i = 0; i < width * height; i++) begin
+    x = $urandom_range(16383);
+    s = $urandom_range(4095);
+    case_input[i] = {12'(s), 14'(x)};
+    case_expect[i] = test_mode_word(x, s);
+  end
+
+  assert_reset();
+  #(20 * clk_period + 2.9);
+  release_reset();
+  spi_write(IN_OFFSET, 16'h0FFF);
+  spi_expect(IN_OFFSET, 16'h0FFF, "write as the first access after rst_n");
+  read_config();
+  $display("LANES %0d, P %0d, word every %0d core cycles", lanes, slot_length, slot_cycles);
+  spi_write(WIDTH, width);
+  spi_write(HEIGHT, height);
+  spi_write(CONTROL, RUN);
+  spi_write(BIAS + 8, 16'hFF80);
+
+  // test mode
+  spi_mosi = 1'b0;
+  in_clk_on = 1'b0;
+  #(in_period);
+  test_mode = 1'b1;
+  repeat (10) @(posedge clk);
+
+  // one word every T core cycles, and 32 in_clk cycles' worth of core cycles between lines
+  sent = add_sent(0, UNTIMED);
+  for (int row = 0; row < height; row++) begin
+    for (int col = 0; col < width; col++) begin
+      clk_cycle(1'b1, row == 0 && col == 0, case_input[row * width + col]);
+      repeat (slot_cycles - 1) clk_cycle(1'b0, 1'b0, '0);
+    end
+    repeat (4 * line_gap) clk_cycle(1'b0, 1'b0, '0);
+  end
+  deadline = $realtime + 4000 * clk_period;
+  while (!frames_done() && $realtime < deadline) @(posedge clk);
+  if (!frames_done()) fail($sformatf("test mode: %0d of %0d words came out", sent_words[sent], width * height));
+  #(300 * clk_period);
+  $display("test mode: %0d of %0d words came out", sent_words[sent], width * height);
+
+  // back in functional mode, nothing was dropped or flagged
+  test_mode = 1'b0;
+  in_clk_on = 1'b1;
+  expect_clean("test mode");
 endtask

@@ -16,8 +16,8 @@ module timpani_tb;
   localparam logic [14:0] DROP_COUNT = 15'h003;
   localparam logic [14:0] WIDTH = 15'h004;
   localparam logic [14:0] HEIGHT = 15'h005;
-  localparam logic [14:0] GAT_GAIN = 15'h008;
-  localparam logic [14:0] INV_GAIN = 15'h00E;
+  localparam logic [14:0] IN_OFFSET = 15'h00B;
+  localparam logic [14:0] BIAS = 15'h010;
   localparam logic [14:0] BLEND = 15'h020;
   localparam logic [14:0] WEIGHT = 15'h800;
 
@@ -27,6 +27,7 @@ module timpani_tb;
   localparam logic [15:0] OVERFLOW = 16'h0001;
   localparam logic [15:0] FRAMING = 16'h0002;
   localparam logic [15:0] REFUSED = 16'h0004;
+  localparam logic [15:0] SATURATED = 16'h0008;
   localparam logic [15:0] DROPPED = 16'h0010;
 
   // clocks and pins
@@ -36,7 +37,9 @@ module timpani_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic in_clk = 1'b0;
+  bit in_clk_on = 1'b1;
   logic in_valid = 1'b0;
   logic in_frame = 1'b0;
   logic [12:0] in_data = '0;
@@ -53,7 +56,7 @@ module timpani_tb;
   timpani dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (4'b0000),
     .scan_out  (scan_out),
@@ -263,7 +266,7 @@ module timpani_tb;
     while (!frames_done()) begin
       if ($realtime > deadline) begin
         for (int s = 0; s < sent_count; s++)
-          if (sent_mode[s] == FULL && !sent_closed[s])
+          if (sent_mode[s] != PREFIX && !sent_closed[s])
             fail($sformatf("%s: frame %0d ended after %0d of %0d words", what, s, sent_words[s],
                            frame_w[sent_index[s]] * frame_h[sent_index[s]]));
         flush_expected();
@@ -275,7 +278,17 @@ module timpani_tb;
     #(300 * clk_period);
   endtask
 
+  // With +a1 the A1 stepping's STATUS[3] must be set after the saturation case and cleared by
+  // that read. Other cases leave it unchecked, since some of them saturate a requantizer too.
+  bit a1 = 1'b0;
+
   task automatic expect_clean(input string what);
+    logic [15:0] flags;
+    if (a1) begin
+      spi_read(STATUS, flags);
+      if (what == "saturation" ? flags != SATURATED : (flags & ~SATURATED) != 16'h0000)
+        fail($sformatf("%s: A1 STATUS 0x%04h", what, flags));
+    end
     spi_expect(STATUS, 16'h0000, {what, ": STATUS"});
     spi_expect(DROP_COUNT, 16'h0000, {what, ": DROP_COUNT"});
   endtask
@@ -301,6 +314,7 @@ module timpani_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("cases=%s", case_root));
+    a1 = $test$plusargs("a1");
     setup_window = 0.8 * clk_period;
 
     case (test)
@@ -309,12 +323,14 @@ module timpani_tb;
       "rect":        begin in_phase = 11.9; rise_delay = 2.0; fall_delay = 8.0; line_gap = 41; frame_gap_lines = 9; end
       "wide":        begin in_phase = 19.4; rise_delay = 5.0; fall_delay = 5.0; end
       "motion":      begin in_phase = 1.3;  rise_delay = 3.0; fall_delay = 7.0; line_gap = 35; end
+      "motion_a1":   begin in_phase = 1.3;  rise_delay = 3.0; fall_delay = 7.0; line_gap = 35; end
       "saturation":  begin in_phase = 15.5; rise_delay = 7.0; fall_delay = 3.0; end
       "widthchange": begin in_phase = 9.9;  rise_delay = 4.0; fall_delay = 6.0; end
       "softresets":  begin in_phase = 5.5;  rise_delay = 6.0; fall_delay = 4.0; end
       "hardresets":  begin in_phase = 13.7; rise_delay = 2.0; fall_delay = 2.0; end
       "spi":         begin in_phase = 2.2;  rise_delay = 5.0; fall_delay = 5.0; spi_launch = 25.0; end
       "framing":     begin in_phase = 17.2; rise_delay = 8.0; fall_delay = 8.0; spi_launch = 25.0; end
+      "testmode":    begin in_phase = 6.6;  rise_delay = 1.0; fall_delay = 1.0; end
       default: begin
         fail({"unknown run ", test});
         finish_run();
@@ -325,7 +341,7 @@ module timpani_tb;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(in_phase);
-        forever #(in_period / 2.0) in_clk = ~in_clk;
+        forever #(in_period / 2.0) in_clk = ~in_clk & in_clk_on;
       end
       begin
         #(watchdog_us * 1000.0);
@@ -339,6 +355,7 @@ module timpani_tb;
       "hardresets": run_hard_resets();
       "spi":        run_spi();
       "framing":    run_framing();
+      "testmode":   run_test_mode();
       default:      run_model_case(test);
     endcase
     finish_run();
