@@ -12,9 +12,9 @@ PLACED_DEF := $(BUILD)/global_place/$(DESIGN).def
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# Lock, design description and every bench run on the RTL
+# Lock, design description, every bench run on the RTL, coverage and mutants
 function-check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
 # Constraints of every mode on the globally placed design
 early-check: global_place

@@ -275,9 +275,14 @@ def window_sum(values, pad=pad_zero):
     return sum(padded[dy:dy + height, dx:dx + width] for dy in range(3) for dx in range(3))
 
 
-def motion_index(y, states, motion_shift, pad=pad_zero):
+def motion_index(y, states, motion_shift, pad=pad_zero, a1_index=False):
+    """Blend index of A0, or with a1_index that of the A1 stepping: at least four times the centre term."""
     error = np.asarray(y, dtype=np.int64) - np.asarray(states, dtype=np.int64)
-    return np.minimum(window_sum(np.abs(error) >> motion_shift, pad), 31)
+    term = np.abs(error) >> motion_shift
+    index = np.minimum(window_sum(term, pad), 31)
+    if a1_index:
+        index = np.maximum(index, np.minimum(4 * term, 31))
+    return index
 
 
 def temporal_filter(states, y, blend_weight):
@@ -316,8 +321,10 @@ class FrameResult:
         return sum(self.flags[i].astype(np.int64) << i for i in range(FLAGS))
 
 
-def process_frame(registers, weights, pixels, states, pad=pad_zero):
-    """Run one frame: raw pixels and previous states in, display, new state and flags out."""
+def process_frame(registers, weights, pixels, states, pad=pad_zero, a1_index=False):
+    """Run one frame: raw pixels and previous states in, display, new state and flags out.
+
+    a1_index selects the blend index of the A1 stepping (see motion_index)."""
     parameters = decode_registers(registers)
     pixels = np.asarray(pixels, dtype=np.int64)
     states = np.asarray(states, dtype=np.int64)
@@ -344,7 +351,7 @@ def process_frame(registers, weights, pixels, states, pad=pad_zero):
     n = n[0]
 
     y = residual(z, n, parameters.residual_shift)
-    index = motion_index(y, states, parameters.motion_shift, pad=pad)
+    index = motion_index(y, states, parameters.motion_shift, pad=pad, a1_index=a1_index)
     blend_weight = np.asarray(parameters.blend, dtype=np.int64)[index]
     new_state = temporal_filter(states, y, blend_weight)
     display = inverse_transform(new_state, parameters.inv_gain, parameters.inv_offset, parameters.inv_bias)

@@ -100,6 +100,8 @@ module timpani_tb;
 
   // case data
   string case_root = "tests/cases";
+  // +a1: the A1 stepping's blend index and STATUS[3], with the cases' A1 variants (folders *_a1)
+  bit a1 = 1'b0;
   int frames = 0;
   int write_count = 0;
   int frame_w [MAX_FRAMES];
@@ -141,7 +143,7 @@ module timpani_tb;
   endtask
 
   task automatic load_case(input string name);
-    string folder = {case_root, "/", name};
+    string folder = {case_root, "/", name, a1 ? "_a1" : ""};
     int total = 0;
 
     read_hex({folder, "/case.hex"});
@@ -280,8 +282,6 @@ module timpani_tb;
 
   // With +a1 the A1 stepping's STATUS[3] must be set after the saturation case and cleared by
   // that read. Other cases leave it unchecked, since some of them saturate a requantizer too.
-  bit a1 = 1'b0;
-
   task automatic expect_clean(input string what);
     logic [15:0] flags;
     if (a1) begin
@@ -323,7 +323,6 @@ module timpani_tb;
       "rect":        begin in_phase = 11.9; rise_delay = 2.0; fall_delay = 8.0; line_gap = 41; frame_gap_lines = 9; end
       "wide":        begin in_phase = 19.4; rise_delay = 5.0; fall_delay = 5.0; end
       "motion":      begin in_phase = 1.3;  rise_delay = 3.0; fall_delay = 7.0; line_gap = 35; end
-      "motion_a1":   begin in_phase = 1.3;  rise_delay = 3.0; fall_delay = 7.0; line_gap = 35; end
       "saturation":  begin in_phase = 15.5; rise_delay = 7.0; fall_delay = 3.0; end
       "widthchange": begin in_phase = 9.9;  rise_delay = 4.0; fall_delay = 6.0; end
       "softresets":  begin in_phase = 5.5;  rise_delay = 6.0; fall_delay = 4.0; end

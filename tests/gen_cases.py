@@ -207,6 +207,11 @@ CASES = {
     "widthchange": (case_widthchange, 1007),
 }
 
+# Every case has a variant with the blend index of the A1 stepping (folder NAME_a1), from the same
+# inputs; the motion case must see the index change
+A1_SUFFIX = "_a1"
+A1_MUST_CHANGE = ["motion"]
+
 
 # Output
 
@@ -215,7 +220,7 @@ def write_hex(path, values, digits, comment):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run_case(case, weights):
+def run_case(case, weights, a1_index=False):
     """Inputs and model results of every frame, each frame's missing state taken from the one before."""
     inputs = []
     results = []
@@ -223,7 +228,7 @@ def run_case(case, weights):
         if state is None:
             state = results[-1].state
         inputs.append((pixels, state))
-        results.append(model.process_frame(registers, weights, pixels, state))
+        results.append(model.process_frame(registers, weights, pixels, state, a1_index=a1_index))
     return inputs, results
 
 
@@ -306,6 +311,22 @@ def main():
             missed = [label for label, count in counts.items() if count == 0]
             if missed:
                 sys.exit(f"saturation case misses: {', '.join(missed)}")
+
+    # The A1 variants replace the cases in the A1 bench, so they have a word budget of their own
+    a1_total = 0
+    for base, (build, seed) in CASES.items():
+        name = base + A1_SUFFIX
+        case = build(np.random.default_rng(seed), weights)
+        inputs, results = run_case(case, weights, a1_index=True)
+        _, base_results = run_case(build(np.random.default_rng(seed), weights), weights)
+        changed = sum(int((result.index != base_result.index).sum()) for result, base_result in zip(results, base_results))
+        if changed == 0 and base in A1_MUST_CHANGE:
+            sys.exit(f"{name}: the A1 index changes no pixel of {base}")
+        a1_total += write_case(arguments.out / name, name, case, inputs, results, weights)
+        summarize(name, case, inputs, results)
+        print(f"  blend index changed by A1: {changed} pixels")
+    if a1_total >= MAX_INPUT_WORDS:
+        sys.exit(f"total input words of the A1 variants {a1_total} exceed {MAX_INPUT_WORDS}")
     print(f"total input words: {total}")
     if total >= MAX_INPUT_WORDS:
         sys.exit(f"total input words {total} exceed {MAX_INPUT_WORDS}")

@@ -14,6 +14,7 @@ import timpani_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["basic", "rect", "wide", "workload", "motion", "saturation", "widthchange"]
+CASE_NAMES += [name + "_a1" for name in CASE_NAMES]
 
 
 def box_layer(planes, pad=model.pad_zero):
@@ -131,6 +132,16 @@ def test_motion_index_by_hand():
     index = model.motion_index(y, np.zeros_like(y), 2)
     assert index.tolist() == [[9, 9, 9, 0], [9, 9, 9, 0], [9, 9, 9, 0]]
     assert model.motion_index(np.full((3, 3), 4095), np.zeros((3, 3)), 0).max() == 31
+
+
+def test_a1_motion_index_by_hand():
+    y = np.zeros((3, 4), dtype=np.int64)
+    y[1, 1] = 13
+    y[0, 3] = 40
+    # centre terms 13 >> 2 = 3 and 40 >> 2 = 10: four times the first is 12, the second saturates
+    index = model.motion_index(y, np.zeros_like(y), 2, a1_index=True)
+    assert index.tolist() == [[3, 3, 13, 31], [3, 12, 13, 10], [3, 3, 3, 0]]
+    assert model.motion_index(y, np.zeros_like(y), 2).tolist() == [[3, 3, 13, 10], [3, 3, 13, 10], [3, 3, 3, 0]]
 
 
 def test_blend_by_hand():
@@ -317,7 +328,8 @@ def test_case_files_agree(name):
                 registers[key] = word & 0xFFFF
         end = start + height * width
         words_in = inputs[start:end].reshape(height, width)
-        result = model.process_frame(registers, weights, words_in & 0x3FFF, words_in >> 14)
+        result = model.process_frame(registers, weights, words_in & 0x3FFF, words_in >> 14,
+                                     a1_index=name.endswith("_a1"))
         assert ((result.state << 14 | result.display).ravel() == expected[start:end]).all()
         assert (result.flag_words().ravel() == flags[start:end]).all()
         if frame + 1 < frames and sizes[frame + 1] == (height, width):
