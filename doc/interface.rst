@@ -443,7 +443,8 @@ Status flags are set by events and cleared when ``STATUS`` is read. An event in 
 as the read's sampling cycle is not lost: the read returns the flag as it was before that cycle, and
 the flag stays set for the next read. ``DROP_COUNT`` behaves alike: the read returns the count
 before the sampling cycle, and drops counted in that cycle remain in the counter. ``STATUS[4]`` is
-set whenever ``DROP_COUNT`` counts. ``STATUS[3]`` is reserved and reads 0.
+set whenever ``DROP_COUNT`` counts. ``STATUS[3]`` is reserved and reads 0 in stepping A0. In stepping A1 it is a sticky flag that any
+requantizer's saturation on a pixel inside the frame sets (Specification, section Stepping A1).
 
 Weights
 ~~~~~~~

@@ -337,3 +337,24 @@ Each lane costs about 640 cells (LANES = 18 gave 22,000 cells for the datapath a
 period to twelve cycles, which gives 8.3 Mpixel/s and misses both the throughput goal of one pixel
 every eight cycles and the 10 pulses per second of a 1024 x 1024 frame. LANES = 27 is the smallest
 value that keeps P at 8, and of the values that do it comes nearest 31,000 cells, so it stays.
+
+Stepping A1
+-----------
+
+A1 is a metal-only stepping of A0: every layer below Metal1 stays as it is, and no cell is added,
+moved or resized. It changes two things, each from spare cells that A0 already carries.
+
+* The blend index becomes ``max(min(sad, 31), c)``, where ``c = 31`` if
+  ``|e(r, c)| >> FILTER.motion_shift`` is 8 or more and ``4 * (|e(r, c)| >> FILTER.motion_shift)``
+  otherwise, so that a moving guidewire tip, which shows in the centre difference before the sum
+  grows, is not smeared. A0 registers the saturated sum and the pre-saturated centre term side by
+  side and keeps both, and the stage from them to the index register is a plain register-to-register
+  stage with room for the change.
+* ``STATUS[3]`` becomes a clear-on-read flag, set when any of the ten requantizers saturates on a
+  pixel inside the frame, with the same-cycle rule as the other flags. A0 brings the ten
+  saturation signals to the register file and reads the bit as 0.
+
+Both changes are scripts on A0's routed database (``eco/a1/``), proved equivalent to A0's RTL with
+the patches of ``eco/a1/`` applied, and signed off with A0's limits by their own configuration. The
+reference model takes the A1 index as an option, and the bench runs the A1 copies of the cases with
+``+a1``.
