@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/timpani.toml
 SIGNOFF_OUT := build/signoff
-PLACED_DEF := $(BUILD)/global_place/$(DESIGN).def
+PLACED_DEF := $(BUILD)/detail_place/$(DESIGN).def
 
 .PHONY: test-model function-check early-check floorplan-check ci doc-picture
 
@@ -16,12 +16,12 @@ test-model:
 function-check:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
-# Constraints of every mode on the globally placed design
-early-check: global_place
+# Constraints of every mode on the placed design
+early-check: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Floorplan and scan targets on the globally placed design
-floorplan-check: global_place
+# Floorplan and scan targets on the placed design
+floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --signoff $(SIGNOFF_CONFIG) --stage placed --chains 4
