@@ -358,3 +358,51 @@ Both changes are scripts on A0's routed database (``eco/a1/``), proved equivalen
 the patches of ``eco/a1/`` applied, and signed off with A0's limits by their own configuration. The
 reference model takes the A1 index as an option, and the bench runs the A1 copies of the cases with
 ``+a1``.
+
+Floorplan
+---------
+
+The die holds the pad ring, the seal ring and one core. Data enters on the west and leaves on the
+east, so the core is laid out in two columns of SRAMs with the logic in the channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Top to bottom
+   * - west
+     - ``u_lb_image`` (R0, pins down) at the top edge; channel C1 with the input port, transform
+       and windows; ``u_lb_hidden1`` (MX); channel C2; ``u_lb_hidden2`` (MX) at the bottom edge
+   * - gap, 100 um
+     - a vertical routing channel that joins C1, C3 and C2/C4
+   * - east
+     - ``u_state_delay`` (R0) at the top edge; C1; ``u_weight0`` (MX) over ``u_weight1`` (R0);
+       channel C3 with the MAC array; ``u_weight2`` (MX) over ``u_weight3`` (R0); C4;
+       ``u_diff_lines`` (MX) at the bottom edge
+   * - east strip
+     - residual, motion, temporal filter, inverse transform and output port beside the output
+       pads, with the process monitor's keep-out square in its south-east corner
+
+Every SRAM pin edge faces a channel of at least 150 um, and every SRAM has a 40 um halo. The
+keep-out square, a fifth of the core height on a side, holds no rows, cells, supply metal, routing
+or fill. Power comes from a TopMetal1 and TopMetal2 ring on the core, TopMetal1 vertical and
+TopMetal2 horizontal stripes at about 75 um pitch, Metal1 followpins, and Metal5 straps onto each
+SRAM's Metal4 supply pins. Signals route on Metal1 to Metal5.
+
+The core height H follows from the measured cell area A (every flop counted as its scan twin),
+the growth G from netlist to routed design, the target utilization U = 0.53 and the area B of the
+two SRAM columns with their halos::
+
+   1.3 * H^2 - (H/5)^2 - B = G * A / U
+
+With A = 631,404 um², G = 1.17 (measured from netlist to routed design) and B = 1,975,883 um²,
+H is 1635.4 um, which rounds to 433 rows: a core of 2127.84 x 1636.74 um. The routed design then
+holds 737,287 um² of cells, 52.7% of the core less the SRAMs, halos and keep-out.
+
+RTL freeze
+----------
+
+The RTL and the outline above are frozen. The die is 2848 x 2360 um with the pad ring (180 um
+I/O cells), the bond pads and the seal ring. Tests may still be added; a change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, and goes through the same
+review as the plan.
