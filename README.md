@@ -1,0 +1,100 @@
+# timpani
+
+timpani is a fluoroscopy denoising chip in IHP SG13G2. It takes raw 14-bit pixels and each pixel's
+previous state from the panel's readout controller on a double-data-rate port, runs a generalized
+Anscombe transform, a three-layer 3x3 residual network with int8 weights, a motion-gated recursive
+filter and an inverse transform, and returns the display pixel and the new state on a matching
+port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (12.5 Mpixel/s), and
+holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
+flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die.
+
+![timpani, routed (TopMetal mesh hidden)](doc/layout.png)
+
+The specification is in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
+protocols and registers (`interface.rst`), integration notes and the design review table.
+
+## Targets and results
+
+Figures are from the first whole sign-off run, **full1**, on the layout of commit f69eabe (RTL of
+b75618e), unless the row names another run. Its record is [runs/04_signoff_full1.rst](runs/04_signoff_full1.rst).
+
+| Target (specification) | Measured | Run | Met |
+|---|---|---|---|
+| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty | setup slack +1.083 ns in func, +0.191 ns worst over all modes | full1 | yes |
+| hold 0.05 ns uncertainty, at fast too | hold slack +0.059 ns in func at fast, +0.055 ns worst | full1 | yes |
+| port budgets (input 2 to 8 ns, output 8 ns into 10 pF, SPI 28 ns, scan 12 ns) | all port paths pass | full1 | yes |
+| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | full1 | yes |
+| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 at LANES = 27; 121 to 128 at LANES = 18 and 24 | full1; `make bench-lanes` at 65bb66b | yes |
+| about 31,000 cells, LANES 18 to 32 set from the count | 33,075 synthesized cells at LANES = 27, the smallest LANES that keeps 8 cycles a pixel | full1 | see doc |
+| core 1.3:1 at 53% utilization after SRAMs, halos and keep-out | 2127.84 x 1636.74 um, 52.7% | floorplan check on f69eabe | yes |
+| signals on Metal1 to Metal5 | core routing yes; 48 pad joints on TopMetal2 | full1 | **no** |
+| static IR drop within 3% per rail | 0.28% (3.3 mV) | full1 | yes |
+| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell | 4.96%; every cell has 8 gates and a flop within 100 um | spare check on b75618e | yes |
+| A1: each change within 30 gates, metal only, XOR-clean below Metal1 | 15 gates; 13 gates and 1 flop; 0 XOR differences below Metal1 | A1 trial on f69eabe | yes |
+| DRC (no waiver), LVS | LVS passes; DRC fails on the project's fill only | full1 | **no** |
+| coverage 90% of lines and branches; mutants | 99.5% and 99.4%; all 50 mutants caught | full1 | yes |
+
+## Status
+
+timpani is **not signed off**: the last whole run, full1, ended in SIGNOFF FAIL with 27 checks
+passing. What is open stands in [signoff/pending](signoff/pending), each row with its figure:
+
+* `routing:top_layer`: the pad ring joins 48 bond pads to their I/O cells on TopMetal2.
+* `clocks`: one clock pin, the SPI read shifter's, has a 153.7 ps slew at the typical corner
+  against 150 ps.
+* `drc`: the project's own fill is off the 5 nm grid, runs into the seal ring's corners, leaves
+  four 800 um windows below 25% metal density, and leaves GatPoly at about 12% of the die against
+  15%.
+* `record`: no run has been recorded in `runs/signoff.csv` yet.
+
+Closed: the RTL, the testbench (twelve runs, all passing, at LANES 18, 24, 27 and 32), the
+reference model, timing in all three modes (func, shift, capture) at every corner, LVS, IR drop,
+power, crossings, equivalence, gate-level simulation, coverage and mutants, the scan shift
+simulation through all four chains, the four-state reset simulation, the spare check, and the A1
+trial ([runs/a1_trial.rst](runs/a1_trial.rst)).
+
+**RTL freeze.** The RTL and the floorplan's outline are frozen as of this README. The measured
+standard-cell area of the routed design is 737,287 um² (scan flops, trees, repair and spares in).
+With the 1.96 mm² of the two SRAM columns and their 40 um halos and the keep-out square of a fifth
+of the core height, 53% utilization gives a core of 2127.84 x 1636.74 um (1.3:1) and a die of 2848 x
+2360 um with the pad ring, bond pads and seal ring. Later RTL changes need a reason from a report, a
+review finding or a failing test.
+
+## Building and testing
+
+The test command is `make ci` (what `.ci/run` calls after installing pytest). It runs the reference
+model's unit tests, the sign-off command's lock, design, bench, coverage and mutant checks on the
+RTL, the flow from synthesis through global placement with its own checks and equivalence of the
+netlist to the RTL, the early sign-off run on the placed design, and the floorplan target check.
+
+| Target | What it does |
+|---|---|
+| `make layout` | synthesis, floorplan, placement, clock trees, routing and GDS under `build/timpani/` |
+| `make signoff` | every stage from a clean state to GDS, the whole sign-off run, then the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode |
+| `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
+| `make scan-sim xprop-sim spares-check` | scan shift through the four chains, four-state reset, spare distribution |
+| `make eco-a1` | the A1 metal-only changes on a copy of the routed database |
+
+Stages keep a database and a DEF each and rerun only when the content of their inputs changes.
+`build/` is meant to be a link to a folder under `/var/cache`.
+
+The project needs the `signoff` command (the sign-off judge: only its SIGNOFF PASS is a sign-off),
+the team's synthesis, place-and-route, simulation and equivalence tools (versions, and which tool
+runs each step, in [tools/README.rst](tools/README.rst)), and these open tools: OpenROAD and
+KLayout (pictures, GDS streaming, fill and seal ring), Verilator, sby with Yosys (the output port's
+hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the README picture.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the chip, one module per file, top `timpani` with its pad cells |
+| `tb/` | the self-checking top-level testbench and its twelve runs |
+| `model/`, `tests/` | the bit-exact reference model, its tests, the case generator and the cases it wrote |
+| `constraints/` | SDC by clock and interface, modes func, shift and capture |
+| `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
+| `scripts/` | the project's own checks: floorplan and scan targets, spares, content stamps |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the A1 stepping's changes as RTL patches and database scripts |
+| `runs/` | the run table and a record of each run that decided something |
