@@ -1,4 +1,4 @@
-# timpani: synthesis, floorplan, placement, clock trees, routing and the chip's GDS
+# timpani: synthesis, floorplan, placement, clock trees, routing, the chip's GDS and its hand-off views
 # The tools and their options are in tools/tools.mk. Each stage writes build/timpani/<stage>/ and
 # reruns only when the content of its inputs changes (scripts/stamp.sh).
 
@@ -25,7 +25,8 @@ FLOOR_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan.tcl 
 # From the clock tree on, every stage times all three modes at the slow and the fast corner
 SCENES := CORNERS="slow fast" MODES="func shift capture"
 
-.PHONY: all synth floorplan global_place place cts route gds layout picture equivalence flow-checks ci-flow clean-flow FORCE
+.PHONY: all synth floorplan global_place place cts route gds layout handoff picture equivalence flow-checks ci-flow \
+  clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: layout
@@ -121,6 +122,38 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha
 	  || { cat $(@D)/keepout.rpt; exit 1; }
 	mv $(@D)/unchecked.gds $@
 
+# Hand-off views: the GDS, a LEF abstract, the netlist and its scan chains, the SDC of each mode, and
+# a Liberty view and SPEF at each corner. Every mode and every corner is written in a session of its
+# own, and the Liberty views are timed without the board driver of the SDC (set_driving_cell).
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_RUN = INPUT_DB=$(BUILD)/route/$(DESIGN).odb RESULTS=$(HANDOFF) $(LAYOUT_RUN)
+
+handoff: $(HANDOFF)/manifest.txt
+
+$(HANDOFF)/inputs.sha: FORCE
+	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb $(BUILD)/gds/$(DESIGN).gds flow/handoff.tcl flow/scan.tcl $(FLOW_COMMON) \
+	  "HANDOFF=$(HANDOFF_MODES) $(HANDOFF_CORNERS)" "LAYOUT=$(LAYOUT_VERSION)"
+
+$(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha
+	@echo "== hand-off views"
+	rm -rf $(HANDOFF)/logs && mkdir -p $(HANDOFF)/logs
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_VIEW=sdc MODES=$$mode SDC=$(SDC) $(HANDOFF_RUN) -log $(HANDOFF)/logs/sdc_$$mode.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' $(HANDOFF)/$(DESIGN).func.sdc > $(HANDOFF)/logs/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_VIEW=timing CORNERS=$$corner SDC=$(HANDOFF)/logs/views.sdc $(HANDOFF_RUN) -log $(HANDOFF)/logs/timing_$$corner.log \
+	    flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF)/logs/timing_$$corner.log; exit 1; }; \
+	done
+	HANDOFF_VIEW=abstract SDC=$(SDC) $(HANDOFF_RUN) -log $(HANDOFF)/logs/abstract.log flow/handoff.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	cp $(BUILD)/gds/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
+	cd $(HANDOFF) && sha256sum $(DESIGN).* > manifest.txt
+	@cat $@
+
 # The stage databases pass between stages in order, so each one waits for the one before
 $(BUILD)/floorplan/inputs.sha: | $(BUILD)/synth/$(DESIGN).odb
 $(BUILD)/global_place/inputs.sha: | $(BUILD)/floorplan/$(DESIGN).odb
@@ -128,6 +161,7 @@ $(BUILD)/detail_place/inputs.sha: | $(BUILD)/global_place/$(DESIGN).odb
 $(BUILD)/cts/inputs.sha: | $(BUILD)/detail_place/$(DESIGN).odb
 $(BUILD)/route/inputs.sha: | $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/gds/inputs.sha: | $(BUILD)/route/$(DESIGN).odb
+$(HANDOFF)/inputs.sha: | $(BUILD)/gds/$(DESIGN).gds
 
 # The stage checks, each fed a bad floorplan or constraint once
 flow-checks: $(BUILD)/floorplan/$(DESIGN).odb
@@ -153,7 +187,7 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/route \
-	  $(BUILD)/gds $(BUILD)/equivalence
+	  $(BUILD)/gds $(BUILD)/handoff $(BUILD)/equivalence
 
 FORCE:
 

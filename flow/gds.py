@@ -24,6 +24,16 @@ METAL_FILL = {
     "TopMetal1": ((126, 0), (5.0, 10.0), 3.0, 3.2),
     "TopMetal2": ((134, 0), (5.0, 10.0), 3.0, 3.2),
 }
+# A second pass of narrow strips along each routing layer's direction takes the gaps between wires
+# that are too tight for the tiles above. Without it the 800 um windows over the MAC channel and the
+# east strip held 20 to 24% of Metal2 to Metal5, against the 25% local minimum. Strip (width, height)
+# and the space that it keeps to wires and other fill, in um (the rules ask 1.0 and 0.42).
+METAL_FILL_NARROW = {
+    "Metal2": ((1.0, 2.0), 0.5),
+    "Metal3": ((2.0, 1.0), 0.5),
+    "Metal4": ((1.0, 2.0), 0.5),
+    "Metal5": ((2.0, 1.0), 0.5),
+}
 FILL_DATATYPE = 22
 ACTIV = (1, 0)
 GATPOLY = (5, 0)
@@ -32,6 +42,14 @@ BEOL_LAYERS = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134, 9, 189}
 
 # Activ and GatPoly fill stand only outside every cell, pad and memory, this far from their outlines
 FEOL_CLEARANCE = 1.5
+
+# Activ and GatPoly fill tile (um): an Activ square crossed by two GatPoly strips, which end 0.3 um
+# beyond it (the end cap rule asks 0.18) and stand 0.9 um apart (0.8). The strips carry the GatPoly
+# density, since the cells and memories alone give about 10% against the 15% global minimum.
+FEOL_TILE = (5.0, 5.0)
+FEOL_TILE_ACTIV = [(0.8, 0.8, 4.2, 4.2)]
+FEOL_TILE_GATPOLY = [(0.5, 0.9, 4.5, 2.05), (0.5, 2.95, 4.5, 4.1)]
+
 # The fill stays this far inside the seal ring's inner edge
 SEAL_CLEARANCE = 5.0
 
@@ -200,7 +218,8 @@ def main():
     holes = sorted(((db.Region(ring_shapes.bbox()) - ring_shapes).each()), key=lambda polygon: polygon.area(), reverse=True)
     if not holes:
         raise SystemExit("the seal ring has no inside")
-    inner = db.Region(holes[0].bbox()).sized(-round(SEAL_CLEARANCE / dbu))
+    # The ring's inside is taken as drawn, since its corners step inwards past the bounding box
+    inner = db.Region(holes[0]).sized(-round(SEAL_CLEARANCE / dbu))
     keepout_region = db.Region(db.DBox(*keepout).to_itype(dbu))
     allowed = inner - keepout_region
     skip = {ring.name}
@@ -215,16 +234,28 @@ def main():
         cell, box = fill_cell(layout, f"fill_{name}", layer, size, space)
         count = place_fill(top, region, cell, box)
         log(f"{name}: {count} fill tiles, {100 * count * size[0] * size[1] / die_area:.1f}% of the die")
+        if name in METAL_FILL_NARROW:
+            narrow_size, narrow_space = METAL_FILL_NARROW[name]
+            half = round(narrow_space / 2 / dbu)
+            placed = db.Region(top.begin_shapes_rec(layout.layer(layer[0], FILL_DATATYPE)))
+            gaps = allowed - own_shapes(layout, top, layer).sized(half) - cells.sized(half) - placed.sized(half)
+            narrow, narrow_box = fill_cell(layout, f"fill_{name}_narrow", layer, narrow_size, narrow_space)
+            count = place_fill(top, gaps, narrow, narrow_box)
+            log(f"{name}: {count} narrow strips, {100 * count * narrow_size[0] * narrow_size[1] / die_area:.1f}% of the die")
 
-    # Activ and GatPoly fill outside every cell below Metal1, one square of each in a tile, 1.1 um apart
+    # Activ and GatPoly fill outside every cell below Metal1
     feol = blocked_by(layout, top, used, lambda drawn: drawn[0] not in BEOL_LAYERS, skip)
     region = allowed - feol.sized(round(FEOL_CLEARANCE / dbu))
     cell = layout.create_cell("fill_ActivGatPoly")
-    cell.shapes(layout.layer(ACTIV[0], FILL_DATATYPE)).insert(db.DBox(0.8, 0.8, 4.2, 4.2))
-    cell.shapes(layout.layer(GATPOLY[0], FILL_DATATYPE)).insert(db.DBox(0.8, 5.3, 4.2, 6.7))
-    count = place_fill(top, region, cell, db.DBox(0, 0, 5.0, 7.0).to_itype(dbu))
-    log(f"Activ and GatPoly: {count} fill tiles, {100 * count * 3.4 * 3.4 / die_area:.1f}% and "
-        f"{100 * count * 3.4 * 1.4 / die_area:.1f}% of the die")
+    activ_shapes = [db.DBox(*box) for box in FEOL_TILE_ACTIV]
+    poly_shapes = [db.DBox(*box) for box in FEOL_TILE_GATPOLY]
+    for box in activ_shapes:
+        cell.shapes(layout.layer(ACTIV[0], FILL_DATATYPE)).insert(box)
+    for box in poly_shapes:
+        cell.shapes(layout.layer(GATPOLY[0], FILL_DATATYPE)).insert(box)
+    count = place_fill(top, region, cell, db.DBox(0, 0, *FEOL_TILE).to_itype(dbu))
+    log(f"Activ and GatPoly: {count} fill tiles, {100 * count * sum(b.area() for b in activ_shapes) / die_area:.1f}% and "
+        f"{100 * count * sum(b.area() for b in poly_shapes) / die_area:.1f}% of the die")
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False

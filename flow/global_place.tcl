@@ -44,16 +44,29 @@ utl::report "Input port region: $members cells"
 # The seed is fixed, so that a run repeats exactly at the pinned thread count.
 global_placement -timing_driven -routability_driven -density 0.60 -random_seed 1
 
-# Chains from where the flops landed, then a second pass that takes their wires in
-stitch_scan_chains $results/scan_chains.rpt
-global_placement -incremental -timing_driven -routability_driven -density 0.60 -random_seed 1
-
-# Spare cells, placed among the stitched chains before legalization
+# Spare cells on their planned sites, before the chains so that the stitch shares their flops out
 set spares [file join [file dirname [info script]] spares.tcl]
 if {![file exists $spares]} {
   error "no spare cell script $spares"
 }
 source $spares
+
+# Chains from where the flops landed, then a second pass that takes their wires in
+# The spares stay put through that pass (FIRM) and are legalized with the rest.
+stitch_scan_chains $results/scan_chains.rpt spare_*_flop
+set spare_cells [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
+global_placement -incremental -timing_driven -routability_driven -density 0.60 -random_seed 1
+foreach inst $spare_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# Legal sites
+# Timing-driven placement leaves its buffers where it made them, some in halos and the keep-out, so
+# the stage ends legal for the checks that read its DEF.
+detailed_placement
 
 estimate_parasitics -placement
 check_floorplan

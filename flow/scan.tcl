@@ -113,8 +113,9 @@ proc scan_in_net {index} {
 # Four chains by location, scan_in[i] to scan_out[i]
 # Flops are taken in a serpentine over bands of the core, so that each chain's neighbours sit
 # close together. Flops clocked on the falling edge head the chains, and no chain ends on the
-# first stage of a synchronizer.
-proc stitch_scan_chains {report} {
+# first stage of a synchronizer. Flops whose names match tail_pattern (the spare flops) are
+# stitched like the rest, and each chain then ends on the one nearest to its last flop.
+proc stitch_scan_chains {report {tail_pattern {}}} {
   set chain_count 4
   set band_height 60.0
   set block [ord::get_db_block]
@@ -163,9 +164,42 @@ proc stitch_scan_chains {report} {
     set chain
   }]
 
+  # Spare flops at the ends
+  # A spare flop holds 0 from the first clk edge on, so scan_out is known in operation even where the
+  # last functional flop has no reset. Taking it from another chain moves a length by one.
+  if {$tail_pattern != {}} {
+    set tails {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+      lassign [[lindex $chains $index end] getLocation] x y
+      set best {}
+      set best_distance inf
+      for {set other 0} {$other < $chain_count} {incr other} {
+        foreach flop [lindex $chains $other] {
+          if {![string match $tail_pattern [$flop getName]] || [lsearch -exact $tails $flop] >= 0} {
+            continue
+          }
+          lassign [$flop getLocation] flop_x flop_y
+          set distance [expr {hypot($flop_x - $x, $flop_y - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $other $flop]
+          }
+        }
+      }
+      if {$best == {}} {
+        error "no flop matching $tail_pattern is left for the end of chain $index"
+      }
+      lassign $best other flop
+      set position [lsearch -exact [lindex $chains $other] $flop]
+      lset chains $other [lreplace [lindex $chains $other] $position $position]
+      lset chains $index [concat [lindex $chains $index] [list $flop]]
+      lappend tails $flop
+    }
+  }
+
   # Wiring: scan_in to the head, each Q to the next scan input, the tail to the scan_out pad
   set file [open $report w]
-  puts $file [format "%-6s %7s  %-40s %s" chain flops head tail]
+  puts $file [format "%-6s %7s %7s  %-40s %s" chain flops spares head tail]
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
     set source [scan_in_net $index]
@@ -179,12 +213,13 @@ proc stitch_scan_chains {report} {
     set tie_net [$pad_input getNet]
     $pad_input disconnect
     $pad_input connect $source
-    if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1} {
-      set tie [[$tie_net getFirstOutput] getInst]
-      odb::dbInst_destroy $tie
+    if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1
+        && [string match sg13g2_tie* [[[[$tie_net getFirstOutput] getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
       odb::dbNet_destroy $tie_net
     }
-    puts $file [format "%-6d %7d  %-40s %s" $index [llength $chain] [[lindex $chain 0] getName] \
+    set spares [llength [lmap flop $chain {expr {[string match $tail_pattern [$flop getName]] ? 1 : [continue]}}]]
+    puts $file [format "%-6d %7d %7d  %-40s %s" $index [llength $chain] $spares [[lindex $chain 0] getName] \
       [[lindex $chain end] getName]]
   }
   close $file

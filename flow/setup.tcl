@@ -8,12 +8,14 @@ set_thread_count 4
 
 # Views by corner
 # Stages up to placement time the slow corner alone. From the clock tree on, CORNERS adds the fast
-# one, so that hold is repaired where it is tightest.
+# one, so that hold is repaired where it is tightest. The typical corner serves the hand-off views.
 set memories {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 set corner_libraries [dict create \
   slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C \
     RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C] \
+  typ [list sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C \
+    RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C] \
   fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C \
     RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C]]
 read_lef $platform/lef/sg13g2_tech.lef

@@ -1,4 +1,4 @@
-# Spare cell clusters for metal-only changes, placed after global placement on stitched chains
+# Spare cell clusters for metal-only changes, placed after global placement and stitched with the chains
 
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
@@ -283,84 +283,20 @@ foreach iterm [[$clock_bterm getNet] getITerms] {
   }
 }
 
-# Pads of the scan outputs
-set scan_out_pads {}
-for {set chain 0} {$chain < 4} {incr chain} {
-  set bterm [$spare_block findBTerm "scan_out\[$chain\]"]
-  if {$bterm == "NULL"} {
-    error "spares: the design has no port scan_out\[$chain\]"
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match sg13g2_IOPadOut* [[[$iterm getInst] getMaster] getName]]} {
-      lappend scan_out_pads [[$iterm getInst] getName]
-    }
-  }
-}
-
-# Scan elements after a flop: scan inputs and scan_out pads on its output net
-proc spare_successor {net} {
-  global scan_out_pads
-  set next {}
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set inst [$iterm getInst]
-    if {($pin == "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]])
-        || ($pin == "c2p" && [lsearch -exact $scan_out_pads [$inst getName]] >= 0)} {
-      lappend next $iterm
-    }
-  }
-  return $next
-}
-
-# Clock polarity of a flop in test mode, where clock gates are open and the test muxes pass clk
-proc spare_test_inverted {net} {
-  set inverted 0
-  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    switch -glob [[$inst getMaster] getName] {
-      sg13g2_inv_* {set inverted [expr {!$inverted}]; set input A}
-      sg13g2_buf_* - sg13g2_dlygate* {set input A}
-      sg13g2_slgcp_* {set input CLK}
-      sg13g2_mux2_* {set input A1}
-      default {break}
-    }
-    set net [[$inst findITerm $input] getNet]
-  }
-  return $inverted
-}
-
-# A spare flop follows a rising-edge chain flop whose successor also shifts on the rising edge, and
-# takes its clock and enable from the nearest flop on a plain clk leaf.
-set chain_flops {}
+# Flops on a plain clk leaf, whose clock and enable the spare flops share
 set clock_flops {}
 foreach inst [$spare_block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
-  set output [[$inst findITerm Q] getNet]
-  if {$clock == "NULL" || $output == "NULL"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {[spare_clock_of $clock] == [list $clock_pad 0]} {
+  if {$clock != "NULL" && [spare_clock_of $clock] == [list $clock_pad 0]} {
+    lassign [$inst getLocation] x y
     lappend clock_flops [list $x $y $inst]
   }
-  set next [spare_successor $output]
-  if {[llength $next] != 1 || [[lindex $next 0] getInst] == $inst || [spare_test_inverted $clock]} {
-    continue
-  }
-  if {[[[lindex $next 0] getMTerm] getName] == "SCD" && [spare_test_inverted [[[[lindex $next 0] getInst] findITerm CLK] getNet]]} {
-    continue
-  }
-  lappend chain_flops [list $x $y $inst [$inst getGroup]]
 }
-if {[llength $chain_flops] == 0 || [llength $clock_flops] == 0} {
-  error "spares: no stitched scan flop on a plain clk leaf, so the chains are not stitched yet"
+if {[llength $clock_flops] == 0} {
+  error "spares: no scan flop on a plain clk leaf"
 }
 
 # Instances
@@ -492,111 +428,31 @@ proc spare_nearest {flops x y} {
   return $best
 }
 
-# Spare flop into a chain, after the nearest chain flop or ahead of the pin `next`
-proc spare_stitch {flop {next {}}} {
-  global chain_flops clock_flops
+# Clock, enable and output net of a spare flop
+# The scan input stays open: the chains are stitched after the spares, so that each spare flop joins
+# the chain that passes it and every chain gets its share.
+proc spare_clock {flop} {
+  global clock_flops
   lassign [$flop getLocation] x y
-  if {$next == {}} {
-    # inside a placement region only the region's own flops stay near after legalization
-    set candidates {}
-    foreach entry $chain_flops {
-      if {[lindex $entry 3] == [$flop getGroup]} {
-        lappend candidates $entry
-      }
-    }
-    if {$candidates == {}} {
-      set candidates $chain_flops
-    }
-    set output [[[spare_nearest $candidates $x $y] findITerm Q] getNet]
-    set next [lindex [spare_successor $output] 0]
-  } else {
-    set output [$next getNet]
-  }
-  set spare_output [spare_net [$flop getName]_q]
-  $next disconnect
-  $next connect $spare_output
-  [$flop findITerm Q] connect $spare_output
-  [$flop findITerm SCD] connect $output
   set leaf [spare_nearest $clock_flops $x $y]
   [$flop findITerm CLK] connect [[$leaf findITerm CLK] getNet]
   [$flop findITerm SCE] connect [[$leaf findITerm SCE] getNet]
-  set before [[$output getFirstOutput] getInst]
-  lassign [$before getLocation] before_x before_y
-  return [list $before [expr {hypot($before_x - $x, $before_y - $y)}]]
-}
-
-# Chain ends
-# The cluster nearest to the last flop of each chain puts its flop at the end of that chain, ahead
-# of any buffers that timing repair put on the way to the pad. A spare flop takes 0 at the first
-# clk edge, so scan_out is known in operation even where the last functional flop has no reset.
-set all_sites [concat $main_sites $east_sites $extra_sites]
-set chain_ends [dict create]
-for {set chain 0} {$chain < 4} {incr chain} {
-  set bterm [$spare_block findBTerm "scan_out\[$chain\]"]
-  if {$bterm == "NULL"} {
-    error "spares: the design has no port scan_out\[$chain\]"
-  }
-  set pad_input {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    set pad [$iterm getInst]
-    if {[string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} {
-      set pad_input [$pad findITerm c2p]
-    }
-  }
-  # The spare goes ahead of the buffers that serve scan_out alone. A buffer whose output also
-  # drives functional loads (repair shares them) stays between the last flop and both.
-  set last {}
-  set towards_pad $pad_input
-  set exclusive 1
-  if {$pad_input != {} && [$pad_input getNet] != "NULL"} {
-    set net [$pad_input getNet]
-    for {set depth 0} {$depth < 16 && $net != "NULL" && [$net getFirstOutput] != "NULL"} {incr depth} {
-      set inst [[$net getFirstOutput] getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_sdf* $master]} {
-        set last $inst
-        break
-      }
-      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-        break
-      }
-      set exclusive [expr {$exclusive && [llength [$net getITerms]] == 2}]
-      if {$exclusive} {
-        set towards_pad [$inst findITerm A]
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  if {$last == {}} {
-    error "spares: scan_out\[$chain\] is not driven by the last flop of a chain"
-  }
-  lassign [$last getLocation] x y
-  set nearest -1
-  set nearest_distance inf
-  for {set index 0} {$index < [llength $all_sites]} {incr index} {
-    lassign [lindex $all_sites $index] site_x site_y
-    set distance [expr {hypot($site_x - $x, $site_y - $y)}]
-    if {$distance < $nearest_distance && ![dict exists $chain_ends $index]} {
-      set nearest $index
-      set nearest_distance $distance
-    }
-  }
-  dict set chain_ends $nearest $towards_pad
+  [$flop findITerm Q] connect [spare_net [$flop getName]_q]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  return [list $leaf [expr {hypot($leaf_x - $x, $leaf_y - $y)}]]
 }
 
 set spare_report [open $results/spares.rpt w]
-puts $spare_report [format "%-16s %-6s %9s %9s  %s" cluster kind x_um y_um "chain after"]
+puts $spare_report [format "%-16s %-6s %9s %9s  %s" cluster kind x_um y_um "clock as"]
 set cluster_index 0
 foreach {kind sites} [list grid $main_sites east $east_sites gap $extra_sites] {
   foreach site $sites {
     set prefix spare_$cluster_index
     set cells [spare_group $prefix $site $spare_gates $spare_ties 1]
-    set flop [lindex $cells end]
-    set after [expr {[dict exists $chain_ends $cluster_index] ? [dict get $chain_ends $cluster_index] : {}}]
-    lassign [spare_stitch $flop $after] after distance
+    lassign [spare_clock [lindex $cells end]] leaf distance
     puts $spare_report [format "%-16s %-6s %9.1f %9.1f  %s (%.1f um)" $prefix $kind \
       [expr {[lindex $site 0] / double($spare_dbu)}] [expr {[lindex $site 1] / double($spare_dbu)}] \
-      [$after getName] [expr {$distance / $spare_dbu}]]
+      [$leaf getName] [expr {$distance / $spare_dbu}]]
     incr cluster_index
   }
 }

@@ -1,0 +1,65 @@
+# Sign-off: every stage rebuilt to GDS, the whole sign-off run, then the project's own checks
+
+# SIGNOFF_CHECKS narrows the run (--only lock, say) while the target itself is tried out. SIGNOFF_CLEAN=0
+# keeps the stages that are already built, whose content stamps then decide what reruns.
+SIGNOFF_CHECKS ?=
+SIGNOFF_CLEAN ?= 1
+SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
+SIGNOFF_CORES := 4
+SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check keepout-check clock-check
+ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
+ROUTED_DB := $(BUILD)/route/$(DESIGN).odb
+
+# Sign-off reads the [files] of its configuration. A build folder other than the default gets a
+# copy of the configuration with those paths moved there, under the same name.
+ifeq ($(BUILD),build/$(DESIGN))
+SIGNOFF_RUN_CONFIG := $(SIGNOFF_CONFIG)
+else
+SIGNOFF_RUN_CONFIG := $(BUILD)/config/$(notdir $(SIGNOFF_CONFIG))
+endif
+
+.PHONY: signoff signoff-run routed-floorplan-check keepout-check clock-check
+
+signoff:
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; fi
+	@echo "== signoff: build to GDS"
+	@$(MAKE) --no-print-directory gds || { echo "signoff: the build stopped, so nothing was checked"; \
+	  echo "signoff: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step DFT_DB=$(ROUTED_DB) DFT_BUILD=$(BUILD)/dft; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "signoff: failed:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(BUILD)/config/$(notdir $(SIGNOFF_CONFIG)): $(SIGNOFF_CONFIG)
+	@mkdir -p $(@D)
+	sed 's|= "build/$(DESIGN)/|= "$(BUILD)/|' $< > $@
+	@test "$$(grep -c '= "$(BUILD)/' $@)" = "$$(grep -c '= "build/$(DESIGN)/' $<)" \
+	  || { echo "signoff: the [files] of $@ were not all moved to $(BUILD)"; rm -f $@; exit 1; }
+
+# The whole run unless SIGNOFF_CHECKS narrows it; its verdict is the exit status
+signoff-run: $(SIGNOFF_RUN_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT)
+
+# Floorplan and scan targets on the routed design
+routed-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py --self-test --work $(BUILD)/floorplan_self_test
+	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
+	  --signoff $(SIGNOFF_CONFIG) --stage routed --chains 4
+
+# Nothing of any layer in the keep-out square of the GDS
+keepout-check:
+	$(KLAYOUT_PYTHON) flow/check_keepout.py --self-test
+	$(KLAYOUT_PYTHON) flow/check_keepout.py --gds $(BUILD)/gds/$(DESIGN).gds --def $(ROUTED_DEF)
+
+# Clock tree report on the routed design's parasitics, which stops on a fault
+clock-check:
+	@mkdir -p $(BUILD)/clock_check
+	INPUT_DB=$(ROUTED_DB) SPEF=$(BUILD)/route/$(DESIGN).spef SDC=$(SDC) $(SCENES) RESULTS=$(BUILD)/clock_check \
+	  $(LAYOUT_RUN) -log $(BUILD)/clock_check/clock_check.log flow/clock_check.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/clock_check/clock_check.log; exit 1; }
+	cat $(BUILD)/clock_check/clock_trees.rpt
