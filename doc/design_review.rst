@@ -74,7 +74,7 @@ First review
      - high
      - A0 registers the saturated SAD and a kept pre-saturated centre term; that stage keeps
        3 ns of slack; six spare mux2 within 100 um; trial ECO on the first routed database.
-     - trial A1 ECO with sign-off timing (not run yet); spare distribution check (not written yet)
+     - the A1 trial on the first routed database (index stage 7.51 ns of slack before, 3.18 ns after); the spare check (ten spare mux2 within 100 um of the stage)
    * - R2-4
      - A reset synchronizer on the SPI clock releases only on ``spi_sclk`` edges, which run only
        inside a transfer, so the first bits after every ``rst_n`` are lost.
@@ -114,7 +114,7 @@ First review
        of 8.
      - low
      - One parent buffer per SRAM and its capture band, leaves of at most 8 sinks.
-     - clock tree report (not built yet)
+     - the clock tree stage's own report, which fails on a clock net over eight loads or an SRAM group not under its own parent
 
 Second review
 -------------
@@ -166,12 +166,12 @@ anything.
      - medium
      - A capture mode with every flop on ``clk`` and no asynchronous cuts, closed at both
        corners.
-     - sign-off timing in mode ``capture`` (not run yet)
+     - sign-off timing in mode ``capture`` at all three corners (whole run full1: setup +0.191 ns, hold +0.055 ns)
    * - S2-6
      - Power stripes, followpins, routing and fill were not kept out of the process monitor's
        square, which would short to the monitor or cover its probe pads at mask merge.
      - medium
      - The square is a keep-out on every layer: rows cut, stripes end at its edge, routing and
        fill blocked.
-     - floorplan check script on the placed design; a GDS check for shapes inside the square
-       (not written yet)
+     - floorplan check on the placed and routed design (cells, rows, supply shapes, routing); a
+       check of the GDS for shapes of any layer inside the square
