@@ -19,15 +19,7 @@ if [ ! -s "$netlist" ]; then
 fi
 mkdir -p "$work"
 
-# Run-time copy of the cell models in which flop and latch outputs change 0.1 ns after the clock.
-# With zero delay, a flop behind a clock buffer or test mux would take its neighbour's new value.
-sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
-    -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/cells.v"
-if [ "$(grep -c 'buf #0.1 (Q' "$work/cells.v")" -lt 14 ]; then
-  echo "scan_sim: FAIL, the cell models no longer have the expected flop outputs"
-  exit 1
-fi
+"$here/tools/cell_models.sh" "$work" scan_sim
 
 design=$netlist
 if [ $cut = 1 ]; then

@@ -19,15 +19,7 @@ if [ ! -s "$netlist" ]; then
 fi
 mkdir -p "$work"
 
-# Run-time copy of the cell models with a 0.1 ns clock-to-output delay on flops and latches, as in
-# the scan shift, so that no flop behind a clock buffer races its neighbours
-sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
-    -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/cells.v"
-if [ "$(grep -c 'buf #0.1 (Q' "$work/cells.v")" -lt 14 ]; then
-  echo "xprop_sim: FAIL, the cell models no longer have the expected flop outputs"
-  exit 1
-fi
+"$here/tools/cell_models.sh" "$work" xprop_sim
 
 design=$netlist
 if [ -n "$cut" ]; then
