@@ -48,6 +48,36 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 737,287; utilization 52.7%
      - ``03_route_closure.rst``
+   * - full1 (whole sign-off)
+     - f69eabe
+     - GDS, whole run
+     - +0.191 (sign-off)
+     - 0
+     - +0.055
+     - 0
+     - 16,404 (KLayout deck, fill only)
+     - 737,320
+     - ``04_signoff_full1.rst``
+   * - next
+     - b4a2443
+     - GDS; slack, electrical, clocks, DRC
+     - +0.374 (sign-off)
+     - 0
+     - +0.041
+     - 0
+     - density deck clean; whole DRC not finished
+     - 
+     - ``05_fill_and_chains.rst``
+   * - pads (trial, not kept)
+     - b4a2443 and a pad script change
+     - routed; routing check
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``06_pad_terminals.rst``
 
 Function checks
 ---------------
@@ -67,3 +97,12 @@ Function checks
    * - scan shift simulation
      - b75618e
      - ``02_scan_shift.rst``
+   * - ``--only lock,design,bench,coverage,mutants`` in CI
+     - b4a2443
+     - twelve runs pass; coverage and mutants pass (all 50 caught)
+   * - ``make bench-lanes``
+     - 65bb66b
+     - 36 of 36 runs pass at LANES = 18, 24 and 32
+   * - A1 trial
+     - f69eabe
+     - ``a1_trial.rst``
