@@ -8,7 +8,7 @@ port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (1
 holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
 flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die.
 
-![timpani, routed (TopMetal mesh hidden)](doc/layout.png)
+![timpani, routed layout of f69eabe with the TopMetal mesh hidden (make doc-picture)](doc/layout.png)
 
 The specification is in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
 protocols and registers (`interface.rst`), integration notes and the design review table.
