@@ -35,6 +35,7 @@ METAL_FILL_NARROW = {
     "Metal5": ((2.0, 1.0), 0.5),
 }
 FILL_DATATYPE = 22
+DRAWING_GRID = 0.005
 ACTIV = (1, 0)
 GATPOLY = (5, 0)
 # Metals, vias, labels and boundaries: what a cell may draw and still let Activ fill pass beside it
@@ -186,7 +187,25 @@ def place_fill(top, region, cell, box):
         return 0
     before = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
     top.fill_region(region, cell.cell_index(), box, None, None, db.Vector(), None, db.Box())
+    snap_to_grid(top, cell)
     return sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index()) - before
+
+
+def snap_to_grid(top, cell):
+    """Moves every tile of a fill cell onto the 5 nm drawing grid.
+
+    fill_region lines its tiles up with the region, so they land on any database unit. A move of at
+    most 2 nm stays well inside the margin that every fill clearance above keeps over the rules."""
+    grid = round(DRAWING_GRID / top.layout().dbu)
+    for instance in list(top.each_inst()):
+        if instance.cell_index != cell.cell_index():
+            continue
+        array = instance.cell_inst
+        displacement = array.trans.disp
+        snapped = db.Vector(grid * round(displacement.x / grid), grid * round(displacement.y / grid))
+        if snapped != displacement:
+            array.trans = db.Trans(array.trans.rot, array.trans.is_mirror(), snapped)
+            instance.cell_inst = array
 
 
 def main():

@@ -51,3 +51,12 @@ windows. The kit's density deck (``run_drc.py --density_only``) then passes all 
 
 On the same layout, the sign-off command's slack and electrical checks pass: setup +0.374 ns,
 hold +0.041 ns. The whole DRC of this GDS had not been run when this record was written.
+
+Fill off the drawing grid. The back-end DRC of this GDS, still running at the time of writing,
+had already reported fill shapes off the 5 nm grid on Metal2, Metal3, Metal4 and TopMetal1, as full1
+did: KLayout's ``fill_region`` lines its tiles up with each region, so they land on any database
+unit. Every fill tile is now moved onto the 5 nm grid after placing, by at most 2 nm, well inside
+the clearance margins of the fill. On a GDS rebuilt with that change (build folder ``grid``, the
+layout of b4a2443 otherwise unchanged), a count of the fill shapes with KLayout found none off the
+grid, against 8,515 of 1,303,268 on the GDS before the change. The whole DRC has not been run on the
+rebuilt GDS.

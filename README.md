@@ -50,8 +50,8 @@ with its figure:
 * `drc`: in full1, every failing rule was the project's own fill: shapes off the 5 nm grid, fill in
   the seal ring's corners, four 800 um windows below 25% metal density, and GatPoly at 12.3% of the
   die against 15%. The fill of b4a2443 follows the ring's inside and passes all 37 rules of the
-  kit's density deck (GatPoly 16.5%), but the off-grid shapes and the other rules await a whole DRC
-  of that GDS ([runs/05_fill_and_chains.rst](runs/05_fill_and_chains.rst)).
+  kit's density deck (GatPoly 16.5%). Fill tiles are now snapped to the 5 nm grid (no fill shape
+  off the grid on the rebuilt GDS, against 8,515 before); a whole DRC of the new GDS has not been run ([runs/05_fill_and_chains.rst](runs/05_fill_and_chains.rst)).
 * `record`: no whole run has been recorded in `runs/signoff.csv` yet; the next `make signoff`
   is to be made with `--record`.
 
