@@ -403,6 +403,8 @@ RTL freeze
 ----------
 
 The RTL and the outline above are frozen. The die is 2848 x 2360 um with the pad ring (180 um
-I/O cells), the bond pads and the seal ring. Tests may still be added; a change to the RTL needs a
+I/O cells), the bond pads and the seal ring. Its area, 6,721,280 um², is now a sign-off goal
+(``die_area_um2`` at most 6,721,300 um² in the limits), so a layout that grows the die fails
+sign-off. Tests may still be added; a change to the RTL needs a
 reason from a sign-off report, a review finding or a failing test, and goes through the same
 review as the plan.

@@ -108,3 +108,9 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 160
+
+# Outline at RTL freeze: the die that 53% utilization of the core gives, 2848 x 2360 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 6721300
