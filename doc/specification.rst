@@ -254,6 +254,13 @@ in front of them, placed along the macro's pin edge, and the macro and its captu
 one parent clock buffer. The 64x64 read takes 5.2 ns; its row is registered at the pins and again
 beside the lanes, which costs only flops because the row address is known a cycle ahead.
 
+The 1024x64 capture flops have no enable: they load ``A_DOUT`` on every clock edge, also in the
+cycles of a slot that only write or do nothing. This relies on ``A_DOUT`` keeping the last read
+word until the next read. The timing waveform of the macro's datasheet in the kit's SRAM library
+(RM_IHPSG13_1P_1024x64_c2_bm_bist, section Timing Diagrams) shows exactly this: ``A_DOUT`` changes
+only a clock-to-output time after a READ or WRITE-THROUGH edge, and stays unchanged through the
+WRITE and NO OPERATION cycles. The kit's simulation model behaves the same way.
+
 Clocks, resets and modes
 ------------------------
 

@@ -25,7 +25,7 @@ b75618e), unless the row names another run. Its record is [runs/04_signoff_full1
 | port budgets (input 2 to 8 ns, output 8 ns into 10 pF, SPI 28 ns, scan 12 ns) | all port paths pass | full1 | yes |
 | throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | full1 | yes |
 | latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 at LANES = 27; 121 to 128 at LANES = 18 and 24 | full1; `make bench-lanes` at 65bb66b | yes |
-| about 31,000 cells, LANES 18 to 32 set from the count | 33,075 synthesized cells at LANES = 27, the smallest LANES that keeps 8 cycles a pixel | full1 | see doc |
+| about 33,000 cells at LANES = 27 (planned size as corrected: the estimate of about 31,000 cells fits LANES = 24, whose nine-cycle slot stretches the word period to twelve cycles and misses the throughput goal; 27 is the requirements' lane count and the smallest that keeps one pixel every eight cycles) | 33,075 synthesized cells at LANES = 27 | full1 | yes |
 | core 1.3:1 at 53% utilization after SRAMs, halos and keep-out | 2127.84 x 1636.74 um, 52.7% | floorplan check on f69eabe | yes |
 | signals on Metal1 to Metal5 | every signal wire; the check also reports the bond pads' own pins (`tool:` row) | full1, pads trial | yes, by the project's check |
 | static IR drop within 3% per rail | 0.28% (3.3 mV) | full1 | yes |
