@@ -6,7 +6,8 @@ SIGNOFF_CHECKS ?=
 SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES := 4
-SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check keepout-check clock-check
+SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check \
+  clock-check
 ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
 ROUTED_DB := $(BUILD)/route/$(DESIGN).odb
 
@@ -18,7 +19,7 @@ else
 SIGNOFF_RUN_CONFIG := $(BUILD)/config/$(notdir $(SIGNOFF_CONFIG))
 endif
 
-.PHONY: signoff signoff-run routed-floorplan-check keepout-check clock-check
+.PHONY: signoff signoff-run routed-floorplan-check pad-terminals-check keepout-check clock-check
 
 signoff:
 	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; fi
@@ -46,10 +47,23 @@ signoff-run: $(SIGNOFF_RUN_CONFIG)
 	$(SIGNOFF) run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT)
 
 # Floorplan and scan targets on the routed design
+# The layer rule must first refuse a copy of the routed DEF with one signal wire planted on TopMetal1.
 routed-floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py --self-test --work $(BUILD)/floorplan_self_test
+	awk '/^NETS/ { nets = 1 } nets && !planted && /^ *\+ ROUTED Metal/ { sub(/\+ ROUTED /, "+ ROUTED TopMetal1 ( 500000 1200000 ) ( 540000 * ) NEW "); planted = 1 } { print }' \
+	  $(ROUTED_DEF) > $(BUILD)/floorplan_self_test/planted_top_metal.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/floorplan_self_test/planted_top_metal.def --settings flow/floorplan.tcl \
+	    --settings flow/macros.tcl --signoff $(SIGNOFF_CONFIG) --stage routed --chains 4 > $(BUILD)/floorplan_self_test/planted.log 2>&1; then \
+	  echo "floorplan check: a signal wire on TopMetal1 passed"; exit 1; fi
+	@grep -h "layers/routing" $(BUILD)/floorplan_self_test/planted.log
 	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --signoff $(SIGNOFF_CONFIG) --stage routed --chains 4
+
+# Each signal port's top-metal shape inside its bond pad, for the top-layer row of the pending list
+pad-terminals-check:
+	$(PYTHON) scripts/pad_terminals.py --self-test
+	$(PYTHON) scripts/pad_terminals.py --def $(ROUTED_DEF) > $(BUILD)/pad_terminals.rpt || { cat $(BUILD)/pad_terminals.rpt; exit 1; }
+	@tail -1 $(BUILD)/pad_terminals.rpt
 
 # Nothing of any layer in the keep-out square of the GDS
 keepout-check:
@@ -59,7 +73,7 @@ keepout-check:
 # Clock tree report on the routed design's parasitics, which stops on a fault
 clock-check:
 	@mkdir -p $(BUILD)/clock_check
-	INPUT_DB=$(ROUTED_DB) SPEF=$(BUILD)/route/$(DESIGN).spef SDC=$(SDC) $(SCENES) RESULTS=$(BUILD)/clock_check \
+	INPUT_DB=$(ROUTED_DB) SPEF_DIR=$(BUILD)/route SDC=$(SDC) $(SCENES) RESULTS=$(BUILD)/clock_check \
 	  $(LAYOUT_RUN) -log $(BUILD)/clock_check/clock_check.log flow/clock_check.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/clock_check/clock_check.log; exit 1; }
 	cat $(BUILD)/clock_check/clock_trees.rpt
