@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Spare cell check of timpani on a placed DEF; --self-test removes one cluster from a copy of the DEF, and the copy must fail."""
+"""Spare cell check of timpani on a placed DEF; --self-test removes one cluster from a copy of the DEF, and the copy must fail.
+With --used, the spares that a metal-only change took are no longer spares; the self-test then also feeds
+the check a list without two of them and a list with one free spare added, and both must fail."""
 
 import argparse
 import math
@@ -530,15 +532,83 @@ def check_flops(design, report, spares, chains):
                   f"{worst_neighbour:.1f} um)" if not problems else f"{len(problems)} faults: " + "; ".join(problems[:4]))
 
 
-def run(def_path, chains, quiet=False):
+def read_used(path):
+    """Instances of a list of used spares, a tab-separated table with an instance column, and their masters."""
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip()]
+    if not lines:
+        raise ValueError(f"{path} is empty")
+    header = lines[0].split("\t")
+    if "instance" not in header:
+        raise ValueError(f"{path} has no instance column in its header")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise ValueError(f"{path} line {number} has {len(fields)} fields, the header {len(header)}")
+        entry = dict(zip(header, fields))
+        if entry["instance"] in used:
+            raise ValueError(f"{path} line {number} names {entry['instance']} again")
+        used[entry["instance"]] = entry.get("master", "")
+    if not used:
+        raise ValueError(f"{path} names no instance")
+    return used
+
+
+def free_spare(design, name):
+    """A spare gate is free while every input is on a tie and its output drives nothing; a spare flop
+    while D and RESET_B are on their ties."""
+    master = design.master(name)
+    if master == SPARE_FLOP:
+        for pin, tie in (("D", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi")):
+            driver = design.driver(design.net_of.get((name, pin)))
+            if driver is None or design.master(driver[0]) != tie:
+                return False
+        return True
+    for pin, direction in design.lef.masters[master]["pins"].items():
+        net = design.net_of.get((name, pin))
+        if direction == "INPUT":
+            driver = design.driver(net) if net else None
+            if driver is None or design.master(driver[0]) not in TIES:
+                return False
+        elif direction == "OUTPUT" and net and design.loads(net):
+            return False
+    return True
+
+
+def check_used(design, report, used):
+    """Every listed spare exists with its master and is connected, so the list belongs to this layout."""
+    problems = []
+    for name, master in sorted(used.items()):
+        if name not in design.components or not name.startswith("spare_"):
+            problems.append(f"{name} is no spare cell of the DEF")
+        elif design.master(name) in TIES:
+            problems.append(f"{name} is a tie cell")
+        elif master and design.master(name) != master:
+            problems.append(f"{name} is a {design.master(name)}, the list says {master}")
+        elif free_spare(design, name):
+            problems.append(f"{name} is still free in the DEF")
+    report.figure("spare_used", len(used))
+    report.result("spares/used", not problems,
+                  f"the {len(used)} listed spares are connected and count as logic" if not problems
+                  else f"{len(problems)} faults: " + "; ".join(problems[:4]))
+
+
+def load(def_path):
+    return Def(def_path, Lef(platform_lefs()))
+
+
+def run(design, chains, quiet=False, used=None):
     report = Report(quiet)
-    design = Def(def_path, Lef(platform_lefs()))
-    spares = spare_cells(design)
+    placed = spare_cells(design)
     clusters = clusters_of(design)
+    if used is not None:
+        check_used(design, report, used)
+    # Used spares keep their place, so clusters and grid count them, and they join the logic in the rest
+    spares = [name for name in placed if name not in (used or {})]
     check_count(design, report, spares)
     check_clusters(design, report, clusters)
     if clusters:
-        check_area(design, report, spares, clusters)
+        check_area(design, report, placed, clusters)
     check_reach(design, report, spares)
     check_index_stage(design, report, spares)
     check_ties(design, report, spares)
@@ -561,9 +631,9 @@ def drop_cluster(def_path, copy_path, cluster):
     return removed
 
 
-def self_test(def_path, chains, work):
+def self_test(def_path, chains, work, used=None):
     """The cluster that most cells rely on alone is removed from a copy, and the check must fail on it."""
-    design = Def(def_path, Lef(platform_lefs()))
+    design = load(def_path)
     clusters = clusters_of(design)
     if not clusters:
         print("self-test: the DEF holds no spare cluster")
@@ -580,7 +650,7 @@ def self_test(def_path, chains, work):
     work.mkdir(parents=True, exist_ok=True)
     copy_path = work / "without_cluster.def"
     removed = drop_cluster(def_path, copy_path, cluster)
-    report = run(copy_path, chains, quiet=True)
+    report = run(load(copy_path), chains, quiet=True, used=used)
     print(f"self-test: {cluster} ({removed} cells, the only cluster within reach of {alone[cluster]} cells) "
           f"removed from a copy; failed: {', '.join(report.failed) or 'nothing'}")
     if "spares/reach" not in report.failed or "spares/flops" not in report.failed:
@@ -588,6 +658,34 @@ def self_test(def_path, chains, work):
         return 1
     print("self-test: PASS, the check refused the copy")
     shutil.rmtree(work, ignore_errors=True)
+    return used_self_test(design, chains, used) if used is not None else 0
+
+
+def used_self_test(design, chains, used):
+    """A list short of a used gate and the used flop, and a list with a free spare added, must both fail."""
+    gates = sorted(name for name in used if design.master(name) != SPARE_FLOP)
+    flops = sorted(name for name in used if design.master(name) == SPARE_FLOP)
+    if not gates or not flops:
+        print("self-test: FAIL, the list of used spares needs a gate and a flop to be tested")
+        return 1
+    short = {name: master for name, master in used.items() if name not in (gates[0], flops[0])}
+    report = run(design, chains, quiet=True, used=short)
+    print(f"self-test: {gates[0]} and {flops[0]} left off the used list; failed: {', '.join(report.failed) or 'nothing'}")
+    if "spares/ties" not in report.failed or "spares/flops" not in report.failed:
+        print("self-test: FAIL, the check passed a used gate or flop as a spare")
+        return 1
+    free = next((name for name in sorted(spare_cells(design))
+                 if name not in used and design.master(name) not in TIES and free_spare(design, name)), None)
+    if free is None:
+        print("self-test: FAIL, no free spare is left to add to the list")
+        return 1
+    extra = dict(used, **{free: design.master(free)})
+    report = run(design, chains, quiet=True, used=extra)
+    print(f"self-test: free {free} added to the used list; failed: {', '.join(report.failed) or 'nothing'}")
+    if "spares/used" not in report.failed:
+        print("self-test: FAIL, the check took a list that names a free spare")
+        return 1
+    print("self-test: PASS, the check refused both lists")
     return 0
 
 
@@ -596,16 +694,21 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--chains", type=int, default=4, help="scan chains to trace")
     parser.add_argument("--self-test", metavar="WORK", help="remove a cluster from a copy of the DEF in WORK and expect a failure")
+    parser.add_argument("--used", metavar="TSV", help="spares taken by a metal-only change, one instance a line")
     args = parser.parse_args()
     if not Path(args.def_path).is_file():
         print(f"check_spares: FAIL, no DEF at {args.def_path}")
         return 1
+    if args.used and not Path(args.used).is_file():
+        print(f"check_spares: FAIL, no list of used spares at {args.used}")
+        return 1
     try:
+        used = read_used(args.used) if args.used else None
         if args.self_test:
-            return self_test(args.def_path, args.chains, Path(args.self_test))
-        report = run(args.def_path, args.chains)
+            return self_test(args.def_path, args.chains, Path(args.self_test), used)
+        report = run(load(args.def_path), args.chains, used=used)
     except (ValueError, KeyError, IndexError) as error:
-        print(f"check_spares: FAIL, cannot read {args.def_path}: {error!r}")
+        print(f"check_spares: FAIL, cannot read {args.def_path}{' or ' + args.used if args.used else ''}: {error!r}")
         return 1
     print(f"spares: {'FAIL' if report.failed else 'PASS'}")
     return 1 if report.failed else 0
