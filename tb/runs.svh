@@ -553,3 +553,148 @@ task automatic run_test_mode();
   in_clk_on = 1'b1;
   expect_clean("test mode");
 endtask
+
+// The moving edge: every word against the model, and the case must tell the two steppings apart
+task automatic run_edge();
+  string other = {case_root, "/edge", a1 ? "" : "_a1", "/expect.hex"};
+  int differ = 0;
+
+  run_model_case("edge");
+  read_hex(other);
+  if (hex_values.size() != frame_base[frames - 1] + frame_w[frames - 1] * frame_h[frames - 1])
+    fail($sformatf("%s: %0d words", other, hex_values.size()));
+  foreach (hex_values[i])
+    if (hex_values[i][25:0] != case_expect[i]) differ++;
+  $display("edge: %0d of %0d words differ between the A0 and A1 expectations", differ, hex_values.size());
+  if (differ == 0) fail("edge: the case does not tell A1 from A0");
+endtask
+
+// Requantizer saturation and the sticky STATUS[3] of A1. The first read of each pair starts
+// 'offset' core cycles after the launch of the word whose slot computes the saturating result, and
+// the offsets are halved down to two, a core cycle apart, at which the first read misses and then
+// sees the saturation. At the former the saturation falls into the clearing read's own cycle.
+localparam int RACE_FIRST = -200;
+localparam int RACE_LAST = 56;
+
+// Rows and columns from a pixel to the input word whose slot computes that requantizer's result
+// (Specification, section Sequencing)
+function automatic int slot_rows(input int requantizer);
+  return requantizer == 0 ? 0 : requantizer <= 4 ? 1 : requantizer <= 8 ? 2 : 3;
+endfunction
+
+function automatic int slot_columns(input int requantizer);
+  return requantizer == 0 ? 0 : requantizer <= 4 ? 1 : requantizer <= 8 ? 3 : 5;
+endfunction
+
+task automatic status_pair(input realtime launch, input int offset, output logic [15:0] first,
+                           output logic [15:0] second);
+  realtime start = launch + offset * clk_period;
+  if (start < $realtime || start < spi_cs_rise + spi_gap) fail($sformatf("bench: status read at offset %0d could not be aimed", offset));
+  else #(start - $realtime);
+  spi_read(STATUS, first);
+  spi_read(STATUS, second);
+endtask
+
+task automatic run_requantizers();
+  string folder;
+  logic [9:0] flags [$];
+  int events [$];
+  int sent, width, height, requantizer, row, column, offset, low, high, race;
+  bit low_seen, high_seen;
+  logic [15:0] first, second;
+  realtime launch;
+  string lost = "lost";
+  string seen_twice = "seen twice";
+
+  bring_up("requantizers");
+  folder = {case_root, "/requantizers", a1 ? "_a1" : ""};
+  read_hex({folder, "/sat.hex"});
+  foreach (hex_values[i]) flags.push_back(hex_values[i][9:0]);
+  if (flags.size() != frame_base[frames - 1] + frame_w[frames - 1] * frame_h[frames - 1])
+    fail($sformatf("%s/sat.hex: %0d words", folder, flags.size()));
+  start_run();
+
+  for (int f = 0; f < frames && errors == 0; f++) begin
+    width = frame_w[f];
+    height = frame_h[f];
+
+    // the peaks of this frame, all of one requantizer
+    events.delete();
+    requantizer = -1;
+    for (int i = 0; i < width * height; i++) begin
+      if (flags[frame_base[f] + i] == 0) continue;
+      if ($countones(flags[frame_base[f] + i]) != 1 || (requantizer >= 0 && flags[frame_base[f] + i] != 10'(1 << requantizer)))
+        fail($sformatf("requantizers: frame %0d pixel %0d flags 0x%03h", f, i, flags[frame_base[f] + i]));
+      requantizer = $clog2(flags[frame_base[f] + i]);
+      events.push_back(i);
+    end
+
+    // parameters between frames, after the last output word of the one before
+    if (f > 0) begin
+      read_hex({folder, $sformatf("/writes_f%0d.hex", f)});
+      foreach (hex_values[i]) spi_write(hex_values[i][30:16], hex_values[i][15:0]);
+    end
+
+    low = RACE_FIRST;
+    high = RACE_LAST;
+    low_seen = 1'b0;
+    high_seen = 1'b0;
+    race = 0;
+    sent = add_sent(f, FULL);
+    tx_frame_start = -1.0;
+    fork
+      send_frame(f, sent);
+      begin
+        wait (tx_frame_start >= 0.0);
+        foreach (events[e]) begin
+          row = events[e] / width + slot_rows(requantizer);
+          column = events[e] % width + slot_columns(requantizer);
+          if (row >= height || column >= width) begin
+            fail($sformatf("requantizers: frame %0d peak %0d is computed outside the frame's words", f, events[e]));
+            break;
+          end
+          launch = word_time(width, row, column);
+
+          // the latest offset first (set, then cleared by that read), then the earliest, then halves
+          if (!a1 || e == 0) offset = RACE_LAST;
+          else if (e == 1) offset = RACE_FIRST;
+          else if (high - low > 1) offset = low + (high - low) / 2;
+          else if (race == 0) begin
+            offset = low;
+            race = 1;
+          end else offset = RACE_LAST;
+          status_pair(launch, offset, first, second);
+
+          if (((first | second) & ~SATURATED) != 0 || (!a1 && (first | second) != 0))
+            fail($sformatf("requantizer %0d, offset %0d: STATUS 0x%04h then 0x%04h", requantizer, offset, first, second));
+          else if (a1 && first[3] == second[3])
+            fail($sformatf("requantizer %0d, offset %0d: STATUS[3] %b then %b, the saturation was %s", requantizer, offset,
+                           first[3], second[3], first[3] ? seen_twice : lost));
+          else if (a1 && first[3]) begin
+            if (offset == RACE_FIRST) fail($sformatf("requantizer %0d: first read at offset %0d already sees the saturation", requantizer, offset));
+            else if (offset <= high) begin
+              high = offset;
+              high_seen = 1'b1;
+            end
+          end else if (a1) begin
+            if (offset == RACE_LAST) fail($sformatf("requantizer %0d: first read at offset %0d misses the saturation", requantizer, offset));
+            else if (offset >= low) begin
+              low = offset;
+              low_seen = 1'b1;
+            end
+          end
+        end
+      end
+    join
+    frame_gap(f);
+    wait_done($sformatf("requantizers frame %0d", f));
+    spi_expect(STATUS, 16'h0000, $sformatf("requantizers frame %0d, after its last word", f));
+
+    if (requantizer < 0) $display("frame %0d: no requantizer saturates inside the frame", f);
+    else if (!a1) $display("frame %0d: requantizer %0d saturates on %0d pixels, STATUS reads 0", f, requantizer, events.size());
+    else if (race == 1 && low_seen && high_seen && high == low + 1)
+      $display("frame %0d: requantizer %0d saturates on %0d pixels, race at offset %0d", f, requantizer, events.size(), low);
+    else fail($sformatf("requantizer %0d: the search ended at offsets %0d and %0d without the race", requantizer, low, high));
+  end
+  expect_clean("requantizers");
+endtask

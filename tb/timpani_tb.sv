@@ -330,6 +330,9 @@ module timpani_tb;
       "spi":         begin in_phase = 2.2;  rise_delay = 5.0; fall_delay = 5.0; spi_launch = 25.0; end
       "framing":     begin in_phase = 17.2; rise_delay = 8.0; fall_delay = 8.0; spi_launch = 25.0; end
       "testmode":    begin in_phase = 6.6;  rise_delay = 1.0; fall_delay = 1.0; end
+      "edge":        begin in_phase = 8.8;  rise_delay = 5.0; fall_delay = 3.0; end
+      // in_clk locked to clk, so that each status read lands on a known core cycle
+      "requantizers": begin in_period = 4.0 * clk_period; in_phase = 3.3; rise_delay = 3.0; fall_delay = 6.0; end
       default: begin
         fail({"unknown run ", test});
         finish_run();
@@ -355,6 +358,8 @@ module timpani_tb;
       "spi":        run_spi();
       "framing":    run_framing();
       "testmode":   run_test_mode();
+      "edge":       run_edge();
+      "requantizers": run_requantizers();
       default:      run_model_case(test);
     endcase
     finish_run();

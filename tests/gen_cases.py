@@ -140,6 +140,7 @@ class Case:
     registers: list
     frames: list
     states: list
+    weights: np.ndarray = None
 
 
 def case_basic(rng, weights):
@@ -197,6 +198,89 @@ def case_widthchange(rng, weights):
     return Case(registers, frames, states)
 
 
+EDGE_COLUMN = 11
+
+
+def case_edge(rng, weights):
+    """A bright half-plane whose edge moves one column per frame over a vertical gradient, noiseless.
+
+    The network is held at n = 0 (IN_OFFSET = 0xFFF keeps a1 at 0, all biases 0), so e is the scene's
+    own change: in the first frame it is nonzero in the edge's new column alone, where the A1 centre
+    term beats the window sum on every row.
+    """
+    del rng, weights
+    height, width = 16, 32
+    blend = [min(255, 32 + max(0, i - 6) * 12) for i in range(32)]
+    registers = model.encode_registers(width=width, height=height, in_offset=0xFFF, motion_shift=3, blend=blend)
+    rows, columns = np.mgrid[0:height, 0:width]
+    background = 200 + 2800 * rows / (height - 1)
+    scenes = [background + 90 * (columns < EDGE_COLUMN + 1 + f) for f in range(-1, 3)]
+    raw = [np.clip(np.rint(scene + DARK_OFFSET), 0, 16383).astype(np.int64) for scene in scenes]
+    return Case([registers] * 3, raw[1:], [model.transform(raw[0], 0x4000, 0), None, None])
+
+
+# Requantizer cases: which one saturates in each frame, and the bias writes that select it
+REQUANTIZER_FRAMES = [
+    (0, {}),
+    (1, {0: 100}), (2, {1: 100}), (3, {2: 100}), (4, {3: 100}),
+    (5, {4: 100}), (6, {5: 100}), (7, {6: 100}), (8, {7: 100}),
+    (9, {6: -300, 7: -300}), (9, {4: -300, 5: -300}),
+    (None, {8: 200, 6: 100, 7: 100}),
+]
+REQUANTIZER_PEAK_ROWS = range(1, 45, 4)
+REQUANTIZER_PEAK_COLUMN = 4
+
+
+def requantizer_weights():
+    """Centre taps only: layer 1 and 2 pass each channel on, layer 3 adds channels 0 and 1 and subtracts 2 and 3."""
+    layer1 = np.zeros((4, 1, 3, 3), dtype=np.int64)
+    layer2 = np.zeros((4, 4, 3, 3), dtype=np.int64)
+    layer3 = np.zeros((1, 4, 3, 3), dtype=np.int64)
+    for channel in range(4):
+        layer1[channel, 0, 1, 1] = 1
+        layer2[channel, channel, 1, 1] = 1
+        layer3[0, channel, 1, 1] = 1 if channel < 2 else -1
+    return model.pack_weights(layer1, layer2, layer3)
+
+
+def case_requantizers(rng, weights):
+    """One frame per requantizer, in which that requantizer alone saturates, on eleven single pixels.
+
+    The background stays below IN_OFFSET (a1 = 0) and a peak pixel gives a1 = 200, or v = 300 at the
+    network input. A bias of 100 lifts one channel of layer 1 or 2 over 255 at the peaks, and biases of
+    -300 cut two channels of layer 2 so that layer 3 sums to +400 or -400. The peaks lie four rows apart,
+    so the bench can aim two status reads at each. The last frame saturates layer 3 only outside the frame
+    (zero inputs and BIAS8 = 200), which must not set the flag.
+    """
+    del weights
+    height, width = 48, 16
+    blend = [min(255, 32 + max(0, i - 6) * 12) for i in range(32)]
+    registers = []
+    frames = []
+    for requantizer, biases in REQUANTIZER_FRAMES:
+        bias = [biases.get(i, 0) for i in range(9)]
+        registers.append(model.encode_registers(width=width, height=height, in_offset=1100, motion_shift=3,
+                                                bias=bias, blend=blend))
+        pixels = rng.integers(600, 1001, size=(height, width))
+        if requantizer is not None:
+            # z = 1400 and z = 1300 exactly (isqrt of 1024 x)
+            pixels[list(REQUANTIZER_PEAK_ROWS), REQUANTIZER_PEAK_COLUMN] = 1915 if requantizer == 0 else 1651
+        frames.append(pixels)
+    states = [model.transform(frames[0], 0x4000, 0)] + [None] * (len(frames) - 1)
+    return Case(registers, frames, states, requantizer_weights())
+
+
+def check_requantizer_frames(results):
+    """Every frame flags its own requantizer alone, at the peaks alone; the last frame flags nothing."""
+    peaks = np.zeros(results[0].flags.shape[1:], dtype=bool)
+    peaks[list(REQUANTIZER_PEAK_ROWS), REQUANTIZER_PEAK_COLUMN] = True
+    for frame, ((requantizer, _), result) in enumerate(zip(REQUANTIZER_FRAMES, results)):
+        for flag in range(model.FLAGS):
+            wanted = peaks if flag == requantizer else np.zeros_like(peaks)
+            if (result.flags[flag] != wanted).any():
+                sys.exit(f"requantizers: frame {frame} flag {flag} is set on {int(result.flags[flag].sum())} pixels")
+
+
 CASES = {
     "basic": (case_basic, 1001),
     "rect": (case_rect, 1002),
@@ -205,12 +289,14 @@ CASES = {
     "motion": (case_motion, 1005),
     "saturation": (case_saturation, 1006),
     "widthchange": (case_widthchange, 1007),
+    "edge": (case_edge, 1008),
+    "requantizers": (case_requantizers, 1009),
 }
 
 # Every case has a variant with the blend index of the A1 stepping (folder NAME_a1), from the same
-# inputs; the motion case must see the index change
+# inputs; the motion and edge cases must see the index change their output words
 A1_SUFFIX = "_a1"
-A1_MUST_CHANGE = ["motion"]
+A1_MUST_CHANGE = ["motion", "edge"]
 
 
 # Output
@@ -301,9 +387,12 @@ def main():
     total = 0
     for name, (build, seed) in CASES.items():
         case = build(np.random.default_rng(seed), weights)
-        inputs, results = run_case(case, weights)
-        total += write_case(arguments.out / name, name, case, inputs, results, weights)
+        case_weights = weights if case.weights is None else case.weights
+        inputs, results = run_case(case, case_weights)
+        total += write_case(arguments.out / name, name, case, inputs, results, case_weights)
         flag_counts, clamps = summarize(name, case, inputs, results)
+        if name == "requantizers":
+            check_requantizer_frames(results)
 
         # The saturation case must reach every flag and every clamp
         if name == "saturation":
@@ -317,14 +406,21 @@ def main():
     for base, (build, seed) in CASES.items():
         name = base + A1_SUFFIX
         case = build(np.random.default_rng(seed), weights)
-        inputs, results = run_case(case, weights, a1_index=True)
-        _, base_results = run_case(build(np.random.default_rng(seed), weights), weights)
+        case_weights = weights if case.weights is None else case.weights
+        inputs, results = run_case(case, case_weights, a1_index=True)
+        _, base_results = run_case(build(np.random.default_rng(seed), weights), case_weights)
         changed = sum(int((result.index != base_result.index).sum()) for result, base_result in zip(results, base_results))
         if changed == 0 and base in A1_MUST_CHANGE:
             sys.exit(f"{name}: the A1 index changes no pixel of {base}")
-        a1_total += write_case(arguments.out / name, name, case, inputs, results, weights)
+        words = sum(int(((result.state << 14 | result.display) != (base_result.state << 14 | base_result.display)).sum())
+                    for result, base_result in zip(results, base_results))
+        if words == 0 and base in A1_MUST_CHANGE:
+            sys.exit(f"{name}: the A1 index changes no output word of {base}")
+        if base == "edge" and not (results[0].index[:, EDGE_COLUMN] > base_results[0].index[:, EDGE_COLUMN]).all():
+            sys.exit(f"{name}: the centre term does not win on every row of column {EDGE_COLUMN} in frame 0")
+        a1_total += write_case(arguments.out / name, name, case, inputs, results, case_weights)
         summarize(name, case, inputs, results)
-        print(f"  blend index changed by A1: {changed} pixels")
+        print(f"  blend index changed by A1: {changed} pixels, output words: {words}")
     if a1_total >= MAX_INPUT_WORDS:
         sys.exit(f"total input words of the A1 variants {a1_total} exceed {MAX_INPUT_WORDS}")
     print(f"total input words: {total}")
