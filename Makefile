@@ -125,15 +125,22 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha
 # Hand-off views: the GDS, a LEF abstract, the netlist and its scan chains, the SDC of each mode, and
 # a Liberty view and SPEF at each corner. Every mode and every corner is written in a session of its
 # own, and the Liberty views are timed without the board driver of the SDC (set_driving_cell).
-HANDOFF := $(BUILD)/handoff
+# The views read only route/ and gds/ of the build folder, so the A1 stepping's folder (build/eco/a1)
+# is handed off by the same rules. A folder with a routed database but no clock tree stage is taken as
+# it stands, and any other builds its GDS first.
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_RUN = INPUT_DB=$(BUILD)/route/$(DESIGN).odb RESULTS=$(HANDOFF) $(LAYOUT_RUN)
+HANDOFF_DB := $(BUILD)/route/$(DESIGN).odb
+HANDOFF_GDS := $(BUILD)/gds/$(DESIGN).gds
+HANDOFF_LAYOUT := $(if $(wildcard $(HANDOFF_DB)),$(if $(wildcard $(BUILD)/cts),$(HANDOFF_GDS)),$(HANDOFF_GDS))
+HANDOFF_RUN = INPUT_DB=$(HANDOFF_DB) RESULTS=$(HANDOFF) $(LAYOUT_RUN)
+PYTHON ?= python3
 
 handoff: $(HANDOFF)/manifest.txt
 
 $(HANDOFF)/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb $(BUILD)/gds/$(DESIGN).gds flow/handoff.tcl flow/scan.tcl $(FLOW_COMMON) \
+	@$(STAMP) $@ $(HANDOFF_DB) $(HANDOFF_GDS) flow/handoff.tcl flow/scan.tcl scripts/check_views.py $(FLOW_COMMON) \
 	  "HANDOFF=$(HANDOFF_MODES) $(HANDOFF_CORNERS)" "LAYOUT=$(LAYOUT_VERSION)"
 
 $(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha
@@ -150,8 +157,15 @@ $(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha
 	done
 	HANDOFF_VIEW=abstract SDC=$(SDC) $(HANDOFF_RUN) -log $(HANDOFF)/logs/abstract.log flow/handoff.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
-	cp $(BUILD)/gds/$(DESIGN).gds $(HANDOFF)/$(DESIGN).gds
-	cd $(HANDOFF) && sha256sum $(DESIGN).* > manifest.txt
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
+# The view check, once it has refused each planted fault
+	$(PYTHON) scripts/check_views.py --self-test > $(HANDOFF)/logs/check_views.log || { cat $(HANDOFF)/logs/check_views.log; exit 1; }
+	$(PYTHON) scripts/check_views.py --dir $(HANDOFF) --design $(DESIGN) --corners "$(HANDOFF_CORNERS)" \
+	  --modes "$(HANDOFF_MODES)" >> $(HANDOFF)/logs/check_views.log || { cat $(HANDOFF)/logs/check_views.log; exit 1; }
+	@tail -n $(words x $(HANDOFF_CORNERS)) $(HANDOFF)/logs/check_views.log
+	cd $(HANDOFF) && for view in $(DESIGN).*; do \
+	  printf '%s  %11d  %s\n' "$$(sha256sum < $$view | cut -d' ' -f1)" "$$(stat -c %s $$view)" "$$view"; \
+	done > manifest.txt
 	@cat $@
 
 # The stage databases pass between stages in order, so each one waits for the one before
@@ -161,7 +175,7 @@ $(BUILD)/detail_place/inputs.sha: | $(BUILD)/global_place/$(DESIGN).odb
 $(BUILD)/cts/inputs.sha: | $(BUILD)/detail_place/$(DESIGN).odb
 $(BUILD)/route/inputs.sha: | $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/gds/inputs.sha: | $(BUILD)/route/$(DESIGN).odb
-$(HANDOFF)/inputs.sha: | $(BUILD)/gds/$(DESIGN).gds
+$(HANDOFF)/inputs.sha: | $(HANDOFF_LAYOUT)
 
 # The stage checks, each fed a bad floorplan or constraint once
 flow-checks: $(BUILD)/floorplan/$(DESIGN).odb

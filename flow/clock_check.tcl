@@ -3,11 +3,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
-foreach mode $modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode [lindex $modes 0]
+propagate_clocks
 
-read_spef $::env(SPEF)
+read_corner_spefs $::env(SPEF_DIR)
 report_clock_trees $results/clock_trees.rpt

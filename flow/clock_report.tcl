@@ -52,22 +52,11 @@ proc capture_flops {macro} {
 
 # Flop that drives an output port through its pad
 proc port_flop {port} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  if {$bterm == "NULL"} {
-    error "no port $port"
+  set flop [flop_behind [pad_core_net $port c2p]]
+  if {$flop == "NULL"} {
+    error "no flop launches $port"
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set input [[$iterm getInst] findITerm c2p]
-    if {$input != "NULL" && [$input getNet] != "NULL"} {
-      set flop [flop_behind [$input getNet]]
-      if {$flop == "NULL"} {
-        error "no flop launches $port"
-      }
-      return $flop
-    }
-  }
-  error "port $port reaches no output pad"
+  return $flop
 }
 
 # Groups that share one parent buffer: each memory with its capture band, and the out_clk divider with

@@ -212,19 +212,11 @@ detailed_placement
 # The constraints are read again on the built tree, and every clock is propagated in every mode.
 set ::clock_tree_built 1
 read_constraints
-foreach mode $modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode [lindex $modes 0]
+propagate_clocks
 estimate_parasitics -placement
 
 # Repair in every scene
-# Hold gets 0.1 ns of margin, which the memories' inputs need at the fast corner.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin 20 -cap_margin 10
+repair_scenes
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
-set_propagated_clock [all_clocks]
+propagate_clocks
 set view $::env(HANDOFF_VIEW)
 
 # Constraints of one mode, as the timer holds them on the routed design
@@ -12,23 +12,22 @@ if {$view == "sdc"} {
 }
 
 # Parasitics and Liberty view of one corner
-# The kit has a single extraction model, so each corner's SPEF holds the same wire RC. The SDC comes
-# without its set_driving_cell lines, which name the slow library and would add the board driver's
-# delay to every input arc.
+# The SDC comes without its set_driving_cell lines, which name the slow library and would add the
+# board driver's delay to every input arc.
 if {$view == "timing"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/$design.$corners.spef
-  read_spef $results/$design.$corners.spef
+  write_corner_spef $corners $results/$design.$corners.spef
+  read_corner_spefs $results
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   write_timing_model -library_name ${design}_$corners $results/$design.$corners.lib
 }
 
 # LEF abstract, netlist and the scan chains in shift order
+# The bond pads leave the netlist, because the kit has no Verilog model of them.
 if {$view == "abstract"} {
   source [file dirname [info script]]/scan.tcl
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
-  write_verilog $results/$design.v
+  write_verilog -remove_cells {bondpad_70x70} $results/$design.v
 
   set block [ord::get_db_block]
   set out [open $results/$design.scan w]
@@ -50,7 +49,7 @@ if {$view == "abstract"} {
             set next $inst
             break
           }
-          if {$pin == "c2p" && [$inst getName] == [[scan_out_pad $chain] getName]} {
+          if {$pin == "c2p" && [$inst getName] == [[port_pad "scan_out\[$chain\]"] getName]} {
             set next end
             break
           }

@@ -155,30 +155,36 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 1 -format end -digits 3
 }
 
-# Worst slack and total negative slack of each scene, setup and hold
+# Worst slack, total negative slack and the worst endpoint of each scene, setup and hold
 proc scene_slack {scene delay} {
   set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 1e30]
   if {$paths == {}} {
     error "no $delay paths in scene $scene"
   }
-  set worst [get_property [lindex $paths 0] slack]
+  set worst_path [lindex $paths 0]
   set total 0.0
   foreach path $paths {
     set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
+    if {$slack < [get_property $worst_path slack]} {
+      set worst_path $path
+    }
     if {$slack < 0} {
       set total [expr {$total + $slack}]
     }
   }
-  return [list $worst $total]
+  return [list [get_property $worst_path slack] $total [get_full_name [get_property $worst_path endpoint]]]
 }
 
 proc report_scenes {file} {
   set out [open $file w]
-  puts $out [format "%-14s %10s %10s %10s %10s" scene "WNS (ns)" "TNS (ns)" "hold (ns)" "hold TNS"]
+  puts $out [format "%-14s %10s %10s %10s %10s  %-40s %s" scene "WNS (ns)" "TNS (ns)" "hold (ns)" "hold TNS" \
+    "setup endpoint" "hold endpoint"]
   foreach scene [lmap scene [get_scenes] {get_name $scene}] {
-    puts $out [format "%-14s %10.3f %10.3f %10.3f %10.3f" $scene {*}[scene_slack $scene max] {*}[scene_slack $scene min]]
+    lassign [scene_slack $scene max] setup setup_total setup_end
+    lassign [scene_slack $scene min] hold hold_total hold_end
+    puts $out [format "%-14s %10.3f %10.3f %10.3f %10.3f  %-40s %s" $scene $setup $setup_total $hold $hold_total \
+      $setup_end $hold_end]
   }
   close $out
   utl::report "Slack by scene in $file"

@@ -1,27 +1,11 @@
 # Scan flops: every flip-flop becomes sg13g2_sdfrbp_1, with its enable on scan_en
 
-# Net that a pad drives into the core for an input port
-proc core_net_of_port {port} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  if {$bterm == "NULL"} {
-    error "no port $port"
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set out [[$iterm getInst] findITerm p2c]
-    if {$out != "NULL" && [$out getNet] != "NULL"} {
-      return [$out getNet]
-    }
-  }
-  error "port $port reaches no input pad"
-}
-
 # Swap each flop for its scan twin, keeping name and connections
 # The scan data input takes the flop's own output until the chains are stitched.
 proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
-  set enable [core_net_of_port scan_en]
+  set enable [pad_core_net scan_en p2c]
   set swapped 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] != "sg13g2_dfrbp_1"} {
@@ -86,28 +70,13 @@ proc inverted_clock {flop} {
   return $inverted
 }
 
-proc scan_out_pad {index} {
-  set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] == "pad"} {
-      return [$iterm getInst]
-    }
-  }
-  error "scan_out\[$index\] reaches no output pad"
-}
-
+# Core net of a scan input pad, made where synthesis left the pad's output open
 proc scan_in_net {index} {
-  set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] == "pad"} {
-      set out [[$iterm getInst] findITerm p2c]
-      if {[$out getNet] == "NULL"} {
-        $out connect [odb::dbNet_create $block "scan_in_core\[$index\]"]
-      }
-      return [$out getNet]
-    }
+  set output [[port_pad "scan_in\[$index\]"] findITerm p2c]
+  if {[$output getNet] == "NULL"} {
+    $output connect [odb::dbNet_create [ord::get_db_block] "scan_in_core\[$index\]"]
   }
-  error "scan_in\[$index\] reaches no input pad"
+  return [$output getNet]
 }
 
 # Four chains by location, scan_in[i] to scan_out[i]
@@ -209,7 +178,7 @@ proc stitch_scan_chains {report {tail_pattern {}}} {
       $pin connect $source
       set source [[$flop findITerm Q] getNet]
     }
-    set pad_input [[scan_out_pad $index] findITerm c2p]
+    set pad_input [[port_pad "scan_out\[$index\]"] findITerm c2p]
     set tie_net [$pad_input getNet]
     $pad_input disconnect
     $pad_input connect $source
