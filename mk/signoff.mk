@@ -1,13 +1,17 @@
-# Sign-off: every stage rebuilt to GDS, the whole sign-off run, then the project's own checks
+# Sign-off: every stage rebuilt to GDS, the whole sign-off run and the project's own checks, then
+# the A1 stepping on that database with its own run and checks, and the spare map of both
 
 # SIGNOFF_CHECKS narrows the run (--only lock, say) while the target itself is tried out. SIGNOFF_CLEAN=0
 # keeps the stages that are already built, whose content stamps then decide what reruns.
 SIGNOFF_CHECKS ?=
 SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 6
 SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check \
-  clock-check
+  clock-check signoff-a1 spare-map
+
+# A whole run renews runs/signoff.csv; a narrowed one records nothing
+SIGNOFF_RECORD ?= $(if $(SIGNOFF_CHECKS),,--record)
 ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
 ROUTED_DB := $(BUILD)/route/$(DESIGN).odb
 
@@ -22,7 +26,7 @@ endif
 .PHONY: signoff signoff-run routed-floorplan-check pad-terminals-check keepout-check clock-check
 
 signoff:
-	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; fi
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; rm -rf $(ECO_BUILD); fi
 	@echo "== signoff: build to GDS"
 	@$(MAKE) --no-print-directory gds || { echo "signoff: the build stopped, so nothing was checked"; \
 	  echo "signoff: 0 passed, 1 failed"; exit 1; }
@@ -44,7 +48,7 @@ $(BUILD)/config/$(notdir $(SIGNOFF_CONFIG)): $(SIGNOFF_CONFIG)
 
 # The whole run unless SIGNOFF_CHECKS narrows it; its verdict is the exit status
 signoff-run: $(SIGNOFF_RUN_CONFIG)
-	$(SIGNOFF) run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT)
+	$(SIGNOFF) run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT)
 
 # Floorplan and scan targets on the routed design
 # The layer rule must first refuse a copy of the routed DEF with one signal wire planted on TopMetal1.
