@@ -294,6 +294,38 @@ open by their test enable. The shift mode has ``scan_en`` = 1 with ``clk`` at 40
 capture mode ``scan_en`` = 0, also at 40 ns, where the domains' flops are timed against each
 other on one clock.
 
+The input port's clock tree is small: 270 registers on the rising edge of ``in_clk`` and 13 that
+capture the first half of each word on its falling edge. The plan aimed at about 0.9 ns of
+insertion for the falling-edge branch, to keep the 2 ns input hold. Sign-off measures more, from
+the ``in_clk`` pin through its input pad to the register clock pins, but the port budgets count from
+the mean arrival at the port registers, so insertion alone does not eat into them. The margins
+below are sign-off's slack of the ``in_data``, ``in_valid`` and ``in_frame`` inputs in the
+functional mode on the layout of the recorded run (see the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, rising-edge registers (ns)
+     - Insertion, falling-edge registers (ns)
+     - Setup slack, rising / falling edge (ns)
+     - Hold slack, rising / falling edge (ns)
+   * - slow_1p08V_125C
+     - 1.78 to 1.81
+     - 2.05 to 2.06
+     - 6.69 / 10.31
+     - 3.17 / 0.49
+   * - typ_1p20V_25C
+     - 1.10 to 1.12
+     - 1.27
+     - 8.57 / 10.86
+     - 2.73 / 1.04
+   * - fast_1p32V_m40C
+     - 0.70 to 0.72
+     - 0.82
+     - 9.61 / 11.16
+     - 2.51 / 1.36
+
 Crossings between the domains go through two-flop synchronizers (``sync_cell``): Gray pointers of
 the input FIFO, toggle handshakes of the SPI requests, toggles that count dropped words, and the
 soft resets. Data that crosses beside them (FIFO entries, SPI address and data, read data) is held
