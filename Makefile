@@ -201,7 +201,7 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/route \
-	  $(BUILD)/gds $(BUILD)/handoff $(BUILD)/equivalence
+	  $(BUILD)/gds $(BUILD)/handoff $(BUILD)/equivalence $(ECO_BUILD)
 
 FORCE:
 

@@ -66,10 +66,10 @@
     "plusargs": [
       "+test=workload +a1",
       "+test=basic +a1",
-      "+test=rect +a1",
+      "+test=edge +a1",
       "+test=wide +a1",
       "+test=motion +a1",
-      "+test=saturation +a1",
+      "+test=requantizers +a1",
       "+test=widthchange +a1",
       "+test=softresets +a1",
       "+test=hardresets +a1",

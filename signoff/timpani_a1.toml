@@ -1,8 +1,10 @@
-# A1 stepping: the A0 routed database with both metal-only changes (mk/eco.mk, make eco-a1)
+# A1 stepping: the A0 routed database with both metal-only changes (make eco-a1)
 include = "signoff/timpani.limits.toml"
 name = "timpani-a1"
 design = "designs/timpani_a1.json"
 
+# synth is the synthesized A1 RTL, so that equiv compares the changed layout with an independent
+# netlist of the patched RTL, and gatesim runs the bench with +a1 on it and on the layout's netlist.
 [files]
 synth = "build/eco/a1/synth/timpani.v"
 def = "build/eco/a1/route/timpani.def"
@@ -10,12 +12,16 @@ gds = "build/eco/a1/gds/timpani.gds"
 
 # Nothing below Metal1 changes: the A0 cells stay where they were, and only the spare cells that
 # the changes use take new connections.
+# The spare flop is the free one nearest the status flags, found when the change is applied, so its
+# cluster number follows the A0 placement. The pattern names the spare flops by the flow's naming
+# of spares and no cluster in particular. The gate count of make eco-a1 fails on any spare in use
+# that the change script does not list.
 [frozen]
 start = "build/eco/a0/timpani.def"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["spare_165_flop", "u_datapath.u_motion.index*", "u_spi_regs.read_misc[3]"]
-reason = "the blend index and the saturation flag of the A1 stepping are built from placed spare cells"
+except = ["spare_*_flop", "u_datapath.u_motion.index*", "u_spi_regs.read_misc[3]"]
+reason = "the blend index and the saturation flag of the A1 stepping are built from placed spare cells, and the flag register is a spare flop"
 
 # The kit's cells with its pad ring and bond pads, which the plain platform leaves out
 [platform]
@@ -176,3 +182,9 @@ scheme = "other"
 from = ["u_spi_regs.read_data"]
 to = ["u_spi_regs.miso_shift"]
 reason = "read data is loaded into the SPI shifter at the 24th falling edge, at least 50 core cycles after the clk side has settled it, and holds until the transfer ends"
+
+# The output port's hold exception rests on this proof, which must refuse a launch at the out_clk toggle
+[[fault]]
+patch = "constraints/proofs/launch_at_toggle.patch"
+command = "cd constraints/proofs && sby -f -d ../../build/constraints/proofs/out_port_launch out_port_launch.sby prove"
+says = "DONE (FAIL"

@@ -2,56 +2,70 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source eco/a1/netlist_query.tcl
 set block [ord::get_db_block]
+propagate_clocks
 
 # Global routes as the route stage left them, so that only what changes below is routed again
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal1 0.15
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+routing_layer_settings
 global_route -start_incremental
 
-# Registers and gates of the A0 netlist that the changes connect to
-# Synthesis names a flop after its register with a suffix, and the database may escape brackets.
-set anchors {
-  index         {^u_datapath\.u_motion\.index\\?\[(\d)\\?\]\$}
-  sum           {^u_datapath\.u_motion\.sum\\?\[(\d)\\?\]\$}
-  centre_low    {^u_datapath\.u_motion\.centre_low\\?\[(\d)\\?\]\$}
-  centre_ge8    {^u_datapath\.u_motion\.centre_ge8\$}
-  saturation    {^u_datapath\.saturation\\?\[(\d)\\?\]\$}
-  read_misc     {^u_spi_regs\.read_misc\\?\[(3)\\?\]\$}
-  overflow      {^u_spi_regs\.status_overflow\$}
-  status_and    {^u_spi_regs\._3418_$}
-  address_nand  {^u_spi_regs\._2082_$}
-  hold_nand     {^u_spi_regs\._2622_$}
+# A0 registers by their RTL names
+set registers [register_table]
+set address {}
+for {set bit 0} {$bit < 15} {incr bit} {
+  lappend address u_spi_regs.access_address\[$bit\]
 }
-set found [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach {key pattern} $anchors {
-    if {[regexp $pattern $name -> bit]} {
-      dict set found $key[expr {[info exists bit] && $bit ne "" ? $bit : ""}] $inst
+set flag_pins {}
+foreach flag {overflow framing refused dropped} {
+  lappend flag_pins [[register u_spi_regs.status_$flag] findITerm D]
+}
+set misc_pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend misc_pins [[register u_spi_regs.read_misc\[$bit\]] findITerm D]
+}
+
+# A0 nets by function
+# The STATUS read strobe clears the status flags, so it lies in their fan-in. The address decode of
+# the read sampling lies in the fan-in of read_misc. Each must be found exactly once.
+proc only_net {description matches inverted} {
+  set found {}
+  foreach match $matches {
+    if {[lindex $match 1] == $inverted} {
+      lappend found [lindex $match 0]
     }
-    unset -nocomplain bit
   }
-}
-proc anchor {key} {
-  global found
-  if {![dict exists $found $key]} {
-    error "eco: no instance for $key in the start database"
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] nets carry $description: [lmap net $found {$net getName}]"
   }
-  return [dict get $found $key]
+  utl::report "ECO: $description is [[lindex $found 0] getName]"
+  return [lindex $found 0]
 }
 
-# The A0 gates that stand for the read decode, checked by master before anything changes
-foreach {key master} {status_and sg13g2_and2_1 address_nand sg13g2_nand2_1 hold_nand sg13g2_nand2_1} {
-  if {[[[anchor $key] getMaster] getName] ne $master} {
-    error "eco: [[anchor $key] getName] is a [[[anchor $key] getMaster] getName], expected $master"
+# Address equal to STATUS (2) over the first bits of the address register
+proc status_address {bits} {
+  global address
+  set terms {}
+  foreach name [lrange $address 0 [expr {$bits - 1}]] {
+    lappend terms [expr {$name eq [lindex $address 1] ? "\$r($name)" : "~\$r($name)"}]
   }
+  return [join $terms " & "]
 }
 
-# Signals by name: an existing pin's net, made on an unused output pin where needed
+set status_read_net [only_net "access_read & (access_address == STATUS)" \
+  [nets_of_function [fanin_nets $flag_pins 12] [concat u_spi_regs.access_read $address] \
+    "\$r(u_spi_regs.access_read) & [status_address 15]"] 0]
+set not_status_address_net [only_net "~(access_address\[3:0\] == STATUS)" \
+  [nets_of_function [fanin_nets [concat $misc_pins $flag_pins] 12] [lrange $address 0 3] [status_address 4]] 1]
+
+# The index register's D pins carry the sum, through buffers of the A0 layout
+for {set bit 0} {$bit < 5} {incr bit} {
+  set net [pin_net [register u_datapath.u_motion.index\[$bit\]] D]
+  only_net "sum\[$bit\] at index\[$bit\]" \
+    [nets_of_function [list $net] u_datapath.u_motion.sum\[$bit\] "\$r(u_datapath.u_motion.sum\[$bit\])"] 0
+}
+
+# Signals of the changes: an existing pin's net, made on an unused output pin where needed
 set signals [dict create]
 set touched [dict create]
 proc net_of {inst pin} {
@@ -59,7 +73,7 @@ proc net_of {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net == "NULL"} {
-    set net [odb::dbNet_create $block eco_a1_[string map {. _ [ _ ] _ \\ {} $ _} [$inst getName]]_$pin]
+    set net [odb::dbNet_create $block eco_a1_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$pin]
     $iterm connect $net
   }
   dict set touched [$net getName] $net
@@ -71,31 +85,32 @@ proc define {signal inst pin} {
 }
 
 for {set bit 0} {$bit < 5} {incr bit} {
-  # the index flop's D net carries the sum, already buffered on its way
-  define sum$bit [anchor index$bit] D
+  define sum$bit [register u_datapath.u_motion.index\[$bit\]] D
 }
 for {set bit 2} {$bit < 5} {incr bit} {
-  define sum_n$bit [anchor sum$bit] Q_N
+  define sum_n$bit [register u_datapath.u_motion.sum\[$bit\]] Q_N
 }
 for {set bit 0} {$bit < 3} {incr bit} {
-  define low$bit [anchor centre_low$bit] Q
-  define low_n$bit [anchor centre_low$bit] Q_N
+  define low$bit [register u_datapath.u_motion.centre_low\[$bit\]] Q
+  define low_n$bit [register u_datapath.u_motion.centre_low\[$bit\]] Q_N
 }
-define ge8_n [anchor centre_ge8] Q_N
+define ge8_n [register u_datapath.u_motion.centre_ge8] Q_N
 for {set bit 0} {$bit < 10} {incr bit} {
-  define sat$bit [anchor saturation$bit] Q
+  define sat$bit [register u_datapath.saturation\[$bit\]] Q
 }
-define status_read [anchor status_and] X
-define not_status_address [anchor address_nand] Y
-define not_read [anchor hold_nand] B
-define misc3_a0 [anchor read_misc3] D
-define reset_n [anchor overflow] RESET_B
+dict set signals status_read $status_read_net
+dict set signals not_status_address $not_status_address_net
+define not_read [register u_spi_regs.access_read] Q_N
+define misc3_a0 [register u_spi_regs.read_misc\[3\]] D
+define reset_n [register u_spi_regs.status_overflow] RESET_B
 
 # Gates of each change: name, master, input pins and their signals; the output is the signal of the name
 # Blend index: index = centre_ge8 ? 31 : max(sum, {centre_low, 2'b00}). The compare of sum[4:2]
 # against centre_low ripples as the carry of sum + ~low + 1, each stage a majority made of an xor2
 # and a mux2. A mux2 whose select is also its A1 input is an OR gate. The first carry reads the
 # buffered sum[2] so that the buffer before index[2] keeps a load.
+# Saturation flag: set by any saturation bit, kept until a STATUS read, and put on read_misc[3]
+# when the sampled address is STATUS, where A0 reads 0.
 set gates {
   blend_index carry1     sg13g2_mux2_1  {A0 low_n0 A1 sum2 S sum2}
   blend_index differ3    sg13g2_xor2_1  {A sum3 B low1}
@@ -127,18 +142,19 @@ set gates {
   saturation_flag misc3  sg13g2_mux2_1  {A0 misc3_a0 A1 flag S status_select}
 }
 
-# New outputs into existing pins, and the flag register's own pins
+# New outputs into existing register pins
 set sinks {
-  index0 index0 D
-  index1 index1 D
-  index2 index2 D
-  index3 index3 D
-  index4 index4 D
-  misc3 read_misc3 D
+  index0 u_datapath.u_motion.index[0] D
+  index1 u_datapath.u_motion.index[1] D
+  index2 u_datapath.u_motion.index[2] D
+  index3 u_datapath.u_motion.index[3] D
+  index4 u_datapath.u_motion.index[4] D
+  misc3 u_spi_regs.read_misc[3] D
 }
 
 # Spare cells
-# A spare is free while each input sits on a tie cell's net and its output drives nothing.
+# A spare is a cell whose inputs all sit on tie cells' nets and whose output drives nothing. A spare
+# flop's clock and scan pins stay on its tree and chain.
 proc tie_net {net} {
   if {$net == "NULL"} {
     return 0
@@ -151,8 +167,9 @@ proc tie_net {net} {
   return 0
 }
 proc spare_free {inst} {
+  set inputs 0
   foreach iterm [$inst getITerms] {
-    if {[lsearch {POWER GROUND} [$iterm getSigType]] >= 0} {
+    if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
@@ -163,18 +180,52 @@ proc spare_free {inst} {
       if {[$iterm getNet] != "NULL"} {
         return 0
       }
-    } elseif {![tie_net [$iterm getNet]]} {
+    } elseif {[tie_net [$iterm getNet]]} {
+      incr inputs
+    } else {
       return 0
     }
   }
-  return 1
+  return [expr {$inputs > 0}]
 }
+
+# Clock root of a pin: the first net up its tree that no buffer or inverter drives
+proc clock_root {inst} {
+  set net [pin_net $inst CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver == {}} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getType] ne "CORE"} {
+      break
+    }
+    set function [lindex [pin_function [[$cell getMaster] getName] [[$driver getMTerm] getName]] 1]
+    if {$function ni {{$value(A)} {~$value(A)} {~($value(A))}}} {
+      break
+    }
+    set net [pin_net $cell A]
+  }
+  return $net
+}
+
+set status_clock [clock_root [register u_spi_regs.status_overflow]]
 set spares [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [spare_free $inst]} {
-    dict lappend spares [[$inst getMaster] getName] $inst
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![spare_free $inst]} {
+    continue
   }
+  if {[$master isSequential] && [clock_root $inst] ne $status_clock} {
+    continue
+  }
+  dict lappend spares [$master getName] $inst
 }
+dict for {master list} $spares {
+  utl::report "ECO: [llength $list] free spare $master"
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -209,17 +260,16 @@ proc take_spare {master points} {
 # Where a signal comes from: its driver's place
 proc signal_point {signal} {
   global signals
-  set net [dict get $signals $signal]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [centre_of [$iterm getInst]]
-    }
+  set driver [net_driver [dict get $signals $signal]]
+  if {$driver == {}} {
+    error "eco: signal $signal has no driver"
   }
-  error "eco: signal $signal has no driver"
+  return [centre_of [$driver getInst]]
 }
 
-# Flag register: the free spare flop nearest the status flags
-set flag_flop [take_spare sg13g2_sdfrbp_1 [list [centre_of [anchor overflow]] [centre_of [anchor read_misc3]]]]
+# Flag register: the free spare flop on the status flags' clock nearest to them
+set flag_flop [take_spare sg13g2_sdfrbp_1 [list [centre_of [register u_spi_regs.status_overflow]] \
+  [centre_of [register u_spi_regs.read_misc\[3\]]]]]
 define flag $flag_flop Q
 define flag_n $flag_flop Q_N
 
@@ -248,14 +298,14 @@ proc rewire {iterm net} {
   dict set touched [$net getName] $net
 }
 
-set gate_insts [dict create]
 # A gate that drives a register goes beside it, any other one near its inputs, so that the long
 # wires start at the stronger flop outputs and end at the last gate.
+set gate_insts [dict create]
 foreach {change name master inputs} $gates {
   set points {}
-  foreach {output anchor pin} $sinks {
+  foreach {output register pin} $sinks {
     if {$output eq $name} {
-      lappend points [centre_of [anchor $anchor]]
+      lappend points [centre_of [register $register]]
     }
   }
   if {$points == {}} {
@@ -270,8 +320,9 @@ foreach {change name master inputs} $gates {
   dict set signals $name [odb::dbNet_create $block eco_a1_$name]
   rewire [$inst findITerm $output] [dict get $signals $name]
   dict set gate_insts $name $inst
-  lappend used [list $change $name [$inst getName] $master]
+  lappend used [list $change $name $inst]
 }
+
 # A net at the kit's fanout limit passes the new load to the nearest net of its buffer tree that
 # has room, since every copy there carries the same signal.
 set fanout_limit 8
@@ -286,23 +337,18 @@ proc loads {net} {
 }
 proc buffer_tree {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver == {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set driver [net_driver $net]
+    if {$driver == {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set net [[$driver findITerm A] getNet]
+    set net [pin_net [$driver getInst] A]
   }
   set tree [list $net]
   for {set index 0} {$index < [llength $tree]} {incr index} {
     foreach iterm [[lindex $tree $index] getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm X] getNet]
+        set output [pin_net $inst X]
         if {$output != "NULL" && [lsearch -exact $tree $output] < 0} {
           lappend tree $output
         }
@@ -320,18 +366,15 @@ proc roomy {net inst} {
   set best {}
   set best_distance inf
   foreach candidate [buffer_tree $net] {
-    if {[loads $candidate] >= $fanout_limit} {
+    set driver [net_driver $candidate]
+    if {[loads $candidate] >= $fanout_limit || $driver == {}} {
       continue
     }
-    foreach iterm [$candidate getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [centre_of [$iterm getInst]] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $candidate
-          set best_distance $distance
-        }
-      }
+    lassign [centre_of [$driver getInst]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
     }
   }
   if {$best == {}} {
@@ -350,44 +393,47 @@ foreach {change name master inputs} $gates {
     rewire [$inst findITerm $pin] [roomy [dict get $signals $signal] $inst]
   }
 }
-foreach {signal anchor pin} $sinks {
-  rewire [[anchor $anchor] findITerm $pin] [dict get $signals $signal]
+foreach {signal register pin} $sinks {
+  rewire [[register $register] findITerm $pin] [dict get $signals $signal]
 }
 rewire [$flag_flop findITerm D] [dict get $signals flag_next]
 rewire [$flag_flop findITerm RESET_B] [roomy [dict get $signals reset_n] $flag_flop]
-lappend used [list saturation_flag flag [$flag_flop getName] [[$flag_flop getMaster] getName]]
+lappend used [list saturation_flag flag $flag_flop]
 dict for {object flag} $held {
   $object setDoNotTouch 1
 }
 
 # Wires of every touched net go, and the router draws them again
-set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-utl::report "ECO: [llength $used] spare cells used, $rerouted nets to route again"
+utl::report "ECO: [llength $used] spare cells used, [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $results/congestion_eco.rpt
-detailed_route -output_drc $results/route_drc.rpt -verbose 1
-set report [open $results/route_drc.rpt]
-set router_violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-set antenna_nets [check_antennas -report_file $results/antenna.rpt]
-utl::report "Router violations: $router_violations, antenna violations: $antenna_nets"
+lassign [detailed_route_counted] router_violations antenna_nets
 
 # Spares used, one line each, for the gate count report
 set listing [open $results/spares_used.tsv w]
-puts $listing "change\tsignal\tinstance\tmaster"
+puts $listing "change\tsignal\tinstance\tmaster\tx_um\ty_um"
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $used {
-  puts $listing [join $entry \t]
+  lassign $entry change name inst
+  lassign [$inst getOrigin] x y
+  puts $listing [join [list $change $name [$inst getName] [[$inst getMaster] getName] \
+    [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]] \t]
 }
 close $listing
 
-# The filler cells stay where the route stage put them. Metal fill comes with the GDS.
+# Nets that the change touched, for the metal XOR
+set listing [open $results/touched_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] \n]
+close $listing
+
+# The database and DEF go out before extraction, which drops the router's patches. The filler cells
+# stay where the route stage put them, and metal fill comes with the GDS.
 write_db $results/$design.odb
 write_def $results/$design.def
 write_verilog -remove_cells {bondpad_70x70} $results/$design.v

@@ -88,12 +88,13 @@ def compare(before_path, after_path, listing_path, out):
     listed = {}
     with open(listing_path) as handle:
         rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
-    if not rows or rows[0] != ["change", "signal", "instance", "master"]:
+    header = ["change", "signal", "instance", "master", "x_um", "y_um"]
+    if not rows or rows[0] != header:
         raise SystemExit(f"gate_count: {listing_path} has no header line")
     for row in rows[1:]:
-        if len(row) != 4:
+        if len(row) != len(header):
             raise SystemExit(f"gate_count: unparsed line in {listing_path}: {row}")
-        change, signal, instance, master = row
+        change, signal, instance, master, _x, _y = row
         listed[instance] = (change, signal, master)
     before_used = used_spares(before_cells, before_pins)
     after_used = used_spares(after_cells, after_pins)
@@ -120,6 +121,9 @@ def compare(before_path, after_path, listing_path, out):
         out.write(f"FIGURE eco_gates_{change} {gates}\n")
         if gates > MAX_GATES:
             faults.append(f"{change} takes {gates} gates, more than {MAX_GATES}")
+    out.write(f"\n{'change':18s} {'signal':14s} {'instance':22s} {'master':16s} {'x_um':>9s} {'y_um':>9s}\n")
+    for row in rows[1:]:
+        out.write(f"{row[0]:18s} {row[1]:14s} {row[2]:22s} {row[3]:16s} {row[4]:>9s} {row[5]:>9s}\n")
     spare_total = sum(1 for name, cell in after_cells.items() if SPARE.match(name) and not TIE.match(cell[0]))
     out.write(f"FIGURE eco_spares_left {spare_total - len(after_used)}\n")
     for fault in faults[:40]:
