@@ -1,75 +1,323 @@
-Integration notes
-=================
+Integration and production test
+===============================
 
-timpani is a complete die with its own pad ring, seal ring and bond pads, so integration means
-bonding it into a package and connecting it to the panel's readout controller, a host with an SPI
-master, and a tester. This note gives what the board and the software must do. Pins, protocols and
-registers are in the Interface document.
+timpani is a complete die in IHP SG13G2 with its own pad ring, bond pads and seal ring. The panel's
+readout controller sends raw pixels with their previous states into the west edge and takes display
+pixels and new states back from the east edge. A host with an SPI master programs the chip through
+the north edge, which also carries the clock, the reset and the test pins. Pins, protocols and
+registers are defined in the Interface document. Coordinates and scan chain lengths below are read
+from the routed layout of the release run (commit f75c004), whose routed DEF is byte for byte
+that of b4a2443.
+
+Die and pads
+------------
+
+The die is 2848 x 2360 um. Coordinates are in um from its south-west corner, seen from above with
+north up. Going inwards from each edge come the kit's seal ring, whose inner edge lies 36.4 um from
+the die edge (further in at its stepped corners), the bond pads from 70 to 140 um, the 180 um deep
+pad cells and a 40 um margin for the core's supply ring. The core spans (360.00, 362.88) to
+(2487.84, 1999.62), which is 2127.84 x 1636.74 um.
+
+Each of the 62 pad cells (48 signals, 14 supplies) carries one of the kit's 70 x 70 um bond pads
+(``bondpad_70x70``) on its outer edge, with its pin on TopMetal2. Bond pad centres lie 105 um from
+the die edge, at a pitch of 94 um on the west and east edges, 108 um on the north edge and 326 um on
+the south edge. The corners hold ``sg13g2_Corner`` cells and the gaps hold the kit's pad fillers.
+Outputs are timed into a 10 pF board load, which is above the 2.1 pF limit of the output pad's
+Liberty view but inside its delay tables (up to 15 pF). The table gives the bond pad centres, west
+and east from south to north, north and south from west to east.
+
+======  ================  ===================  ======  =======  =======
+Edge    Pin               Pad cell             Dir     x (um)   y (um)
+======  ================  ===================  ======  =======  =======
+west    ``in_frame``      sg13g2_IOPadIn       in      105.0    374.0
+west    ``in_valid``      sg13g2_IOPadIn       in      105.0    468.0
+west    ``in_data[0]``    sg13g2_IOPadIn       in      105.0    562.0
+west    ``in_data[1]``    sg13g2_IOPadIn       in      105.0    656.0
+west    ``in_data[2]``    sg13g2_IOPadIn       in      105.0    750.0
+west    ``in_data[3]``    sg13g2_IOPadIn       in      105.0    844.0
+west    ``VDD``           sg13g2_IOPadVdd      supply  105.0    938.0
+west    ``in_data[4]``    sg13g2_IOPadIn       in      105.0    1032.0
+west    ``in_data[5]``    sg13g2_IOPadIn       in      105.0    1126.0
+west    ``in_clk``        sg13g2_IOPadIn       in      105.0    1220.0
+west    ``in_data[6]``    sg13g2_IOPadIn       in      105.0    1314.0
+west    ``in_data[7]``    sg13g2_IOPadIn       in      105.0    1408.0
+west    ``in_data[8]``    sg13g2_IOPadIn       in      105.0    1502.0
+west    ``VSS``           sg13g2_IOPadVss      supply  105.0    1596.0
+west    ``in_data[9]``    sg13g2_IOPadIn       in      105.0    1690.0
+west    ``in_data[10]``   sg13g2_IOPadIn       in      105.0    1784.0
+west    ``in_data[11]``   sg13g2_IOPadIn       in      105.0    1878.0
+west    ``in_data[12]``   sg13g2_IOPadIn       in      105.0    1972.0
+north   ``spi_cs_n``      sg13g2_IOPadIn       in      388.0    2255.0
+north   ``spi_sclk``      sg13g2_IOPadIn       in      496.0    2255.0
+north   ``spi_mosi``      sg13g2_IOPadIn       in      604.0    2255.0
+north   ``spi_miso``      sg13g2_IOPadOut16mA  out     712.0    2255.0
+north   ``IOVDD``         sg13g2_IOPadIOVdd    supply  820.0    2255.0
+north   ``VDD``           sg13g2_IOPadVdd      supply  928.0    2255.0
+north   ``scan_in[0]``    sg13g2_IOPadIn       in      1036.0   2255.0
+north   ``scan_in[1]``    sg13g2_IOPadIn       in      1144.0   2255.0
+north   ``scan_in[2]``    sg13g2_IOPadIn       in      1252.0   2255.0
+north   ``scan_in[3]``    sg13g2_IOPadIn       in      1360.0   2255.0
+north   ``rst_n``         sg13g2_IOPadIn       in      1468.0   2255.0
+north   ``clk``           sg13g2_IOPadIn       in      1576.0   2255.0
+north   ``test_mode``     sg13g2_IOPadIn       in      1684.0   2255.0
+north   ``scan_en``       sg13g2_IOPadIn       in      1792.0   2255.0
+north   ``scan_out[0]``   sg13g2_IOPadOut16mA  out     1900.0   2255.0
+north   ``scan_out[1]``   sg13g2_IOPadOut16mA  out     2008.0   2255.0
+north   ``scan_out[2]``   sg13g2_IOPadOut16mA  out     2116.0   2255.0
+north   ``scan_out[3]``   sg13g2_IOPadOut16mA  out     2224.0   2255.0
+north   ``VSS``           sg13g2_IOPadVss      supply  2332.0   2255.0
+north   ``IOVSS``         sg13g2_IOPadIOVss    supply  2440.0   2255.0
+east    ``out_frame``     sg13g2_IOPadOut16mA  out     2743.0   374.0
+east    ``out_valid``     sg13g2_IOPadOut16mA  out     2743.0   468.0
+east    ``out_data[0]``   sg13g2_IOPadOut16mA  out     2743.0   562.0
+east    ``out_data[1]``   sg13g2_IOPadOut16mA  out     2743.0   656.0
+east    ``out_data[2]``   sg13g2_IOPadOut16mA  out     2743.0   750.0
+east    ``out_data[3]``   sg13g2_IOPadOut16mA  out     2743.0   844.0
+east    ``IOVDD``         sg13g2_IOPadIOVdd    supply  2743.0   938.0
+east    ``out_data[4]``   sg13g2_IOPadOut16mA  out     2743.0   1032.0
+east    ``out_data[5]``   sg13g2_IOPadOut16mA  out     2743.0   1126.0
+east    ``out_clk``       sg13g2_IOPadOut16mA  out     2743.0   1220.0
+east    ``out_data[6]``   sg13g2_IOPadOut16mA  out     2743.0   1314.0
+east    ``out_data[7]``   sg13g2_IOPadOut16mA  out     2743.0   1408.0
+east    ``out_data[8]``   sg13g2_IOPadOut16mA  out     2743.0   1502.0
+east    ``IOVSS``         sg13g2_IOPadIOVss    supply  2743.0   1596.0
+east    ``out_data[9]``   sg13g2_IOPadOut16mA  out     2743.0   1690.0
+east    ``out_data[10]``  sg13g2_IOPadOut16mA  out     2743.0   1784.0
+east    ``out_data[11]``  sg13g2_IOPadOut16mA  out     2743.0   1878.0
+east    ``out_data[12]``  sg13g2_IOPadOut16mA  out     2743.0   1972.0
+south   ``VDD``           sg13g2_IOPadVdd      supply  606.0    105.0
+south   ``VSS``           sg13g2_IOPadVss      supply  932.0    105.0
+south   ``IOVDD``         sg13g2_IOPadIOVdd    supply  1258.0   105.0
+south   ``IOVSS``         sg13g2_IOPadIOVss    supply  1584.0   105.0
+south   ``VDD``           sg13g2_IOPadVdd      supply  1910.0   105.0
+south   ``VSS``           sg13g2_IOPadVss      supply  2236.0   105.0
+======  ================  ===================  ======  =======  =======
+
+Process monitor keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south-east corner of the core is reserved for the foundry's process monitor. The keep-out square
+is a fifth of the core's shorter side (its height), 327.35 um on a side, and spans (2160.49, 362.88)
+to (2487.84, 690.23). It holds nothing of timpani on any layer: no cells, rows, supply metal,
+routing or fill. The layout blocks placement and Metal1 to TopMetal2 over a slightly larger
+rectangle, (2160.48, 362.88) to (2487.84, 691.24), and the rows beside it end at x = 2160.00. The
+project's keep-out check found no shape inside the square in the GDS of the release run, apart from
+the two outline markers that cover the whole die.
 
 Supplies
 --------
 
-.. list-table::
-   :header-rows: 1
+=======================  ==============  ==============  ======================================
+Net                      Voltage         Timed range     Pads
+=======================  ==============  ==============  ======================================
+``VDD`` / ``VSS``        1.2 V core      1.08 to 1.32 V  west 1 + 1, north 1 + 1, south 2 + 2
+``IOVDD`` / ``IOVSS``    3.3 V pad ring  3.0 to 3.6 V    north 1 + 1, east 1 + 1, south 1 + 1
+=======================  ==============  ==============  ======================================
 
-   * - Net
-     - Voltage
-     - Pads
-   * - ``VDD`` / ``VSS``
-     - 1.2 V core
-     - west 1 + 1, north 1 + 1, south 2 + 2
-   * - ``IOVDD`` / ``IOVSS``
-     - 3.3 V pad ring
-     - north 1 + 1, east 1 + 1, south 1 + 1
-
-Every supply pad must be bonded: the static drop of the core grid is budgeted with all eight core
-pads feeding the ring. The south side carries supplies only.
+Every supply pad must be bonded, because the static drop of the core grid (0.28% or 3.3 mV in the
+sign-off run full1) was computed with all eight core pads feeding the core ring. The 3.3 V supply is
+one ring through all pad cells, fed by three pairs for 21 output pads of 16 mA. No simultaneous
+switching analysis has been made for it.
 
 Clocks
 ------
 
-``clk`` is the 100 MHz core clock. ``in_clk`` comes from the readout controller with the input
-data, and ``spi_sclk`` from the host; both are asynchronous to ``clk`` and need no phase relation.
-``out_clk`` is made on the die from ``clk`` and forwarded with the output data, so the controller
-captures the output port on ``out_clk`` and never on its own clock.
+``clk`` is the 100 MHz core clock. ``in_clk`` (25 MHz, from the readout controller) and ``spi_sclk``
+(12.5 MHz at most, from the host) are asynchronous to it and need no phase relation. ``out_clk`` is
+``clk`` divided by four on the die and goes out with the output data, so the controller captures the
+output port on ``out_clk`` and never on its own clock.
 
-Bring-up
---------
+Power-up and reset
+------------------
 
-1. Hold ``rst_n`` low for at least ten ``clk`` cycles with ``clk`` running, ``test_mode`` and
-   ``scan_en`` low.
-2. Release ``rst_n``. The first SPI transfer may start 100 ns later.
-3. Read ``CONFIG`` for LANES and P. The controller must send one word every ``ceil(P/4)``
-   ``in_clk`` cycles.
-4. Write ``WIDTH``, ``HEIGHT``, the transform, requantizer, filter and inverse transform
+``rst_n`` is asserted asynchronously and released synchronously in each domain (Interface document,
+section Resets). At power-up:
+
+1. Ramp both supplies with ``rst_n``, ``test_mode`` and ``scan_en`` low. The design gives no order
+   between the 1.2 V and 3.3 V supplies.
+2. Start ``clk`` and ``in_clk`` and keep ``rst_n`` low. The Interface document gives no minimum low
+   time, since the assertion is asynchronous. The testbench holds ``rst_n`` low for 20 ``clk``
+   periods with both clocks running, and that sequence is the one that has been simulated.
+3. Release ``rst_n``. ``out_clk`` starts toggling, every register holds its reset value and
+   ``CONTROL.run`` is 0, so input words are dropped and counted.
+4. Start the first SPI transfer (``spi_cs_n`` falling) 100 ns or more after ``rst_n`` rises.
+
+Programming
+-----------
+
+The SPI slave works in mode 0 with 40-clock transfers. ``spi_sclk`` must be low when ``spi_cs_n``
+falls, and ``spi_cs_n`` must stay high for 100 ns between transfers. After reset the host goes
+through these steps:
+
+1. Reads ``CONFIG`` for LANES and P. The controller must send at most one word every
+   ``ceil(P/4)`` ``in_clk`` cycles, which is every second cycle at LANES = 27.
+2. Writes ``WIDTH``, ``HEIGHT``, the transform, requantizer, filter and inverse transform
    registers, the biases and both tables.
-5. Write the 216 weights while ``CONTROL.run`` is 0, at the addresses that the Interface's Weights
-   section gives for this LANES.
-6. Set ``CONTROL.run``. Frames are accepted from the next word with ``in_frame``.
+3. Writes the 216 weights while ``CONTROL.run`` and ``CONTROL.pipe_reset`` are 0. Weight ``k`` goes
+   to ``0x800 + 32 * (k div LANES) + (k mod LANES)`` (Interface document, section Weights).
+4. Sets ``CONTROL.run``. The controller may launch the first word with ``in_frame`` at the 12th
+   rising edge of ``in_clk`` after the ``spi_cs_n`` rise that ends this write, or later.
 
-To change parameters or weights, wait until the last output word of a frame has left, clear
-``run``, write, and set ``run`` again. ``WIDTH`` and ``HEIGHT`` alone may be written at any time;
-they take effect at the next frame.
-
-Monitoring
-----------
+Parameters other than ``WIDTH`` and ``HEIGHT`` are used directly, so they are changed between
+frames, after the last output word of the previous frame. ``WIDTH`` and ``HEIGHT`` may be written at
+any time and take effect at the next frame. Weights can be accessed only while ``run`` is 0 and no
+slot is in the pipeline, about 200 core cycles after the last word of a frame with its padding
+lines. An access at another time is refused and sets ``STATUS.weight_refused``. Clearing ``run``
+aborts a frame that is still open.
 
 ``STATUS`` and ``DROP_COUNT`` clear on read, so a host that polls them once per frame sees every
-event exactly once. A framing error or overflow means the controller broke the cadence or the
-framing rules; the chip recovers by itself at the next ``in_frame``.
+event exactly once. A framing error or an overflow means that the controller broke the cadence or
+the framing rules. The chip recovers by itself at the next ``in_frame``.
 
-Test
-----
+Steppings
+---------
 
-``test_mode`` = 1 puts every flop on ``clk`` and bypasses the reset synchronizers. With ``scan_en``
-= 1 the flops form four chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz. The
-chains' lengths and order come with the hand-off views.
+A1 is a metal-only stepping of A0, built from spare cells that A0 already carries (Specification,
+section Stepping A1). Only the masks from Metal1 up change, and every layer below Metal1 is the same
+in both.
 
-The square keep-out in the south-east corner of the core is reserved for the foundry's process
-monitor and holds no cells, rows, supply metal, routing or fill of timpani.
+========  ========================  ==========================================================
+Stepping  Blend index               ``STATUS[3]``
+========  ========================  ==========================================================
+A0        ``min(sad, 31)``          reserved, reads 0
+A1        ``max(min(sad, 31), c)``  sticky, clear on read, set when any of the ten requantizers
+                                    saturates on a pixel inside the frame
+========  ========================  ==========================================================
+
+Here ``c`` is four times the centre term ``|e| >> FILTER.motion_shift``, or 31 when that term is 8
+or more. No register holds a stepping or an ID, and ``CONFIG`` reads the same in both. ``STATUS[3]``
+always reads 0 in A0, so software recognizes A1 by running a frame that saturates a requantizer and
+then reading ``STATUS``. At the reset values of ``GAT_GAIN``, ``GAT_OFFSET``, ``IN_OFFSET`` and
+``SHIFTS``, for example, ``z = isqrt(1024 x)``, and every raw pixel of 64 or more saturates the
+network input. The testbench's saturation run with the A1 option checks that such a frame sets
+``STATUS[3]`` and that the read clears it. The A1 GDS of the release run shows no difference from
+A0's on any layer below Metal1 (``eco/a1/xor.rst``).
+
+Production test
+---------------
+
+``test_mode`` = 1 puts every flop on ``clk``, takes every reset straight from ``rst_n`` and holds
+the clock gates open. ``rst_n`` stays high while the tester shifts and captures. ``in_clk`` and
+``spi_sclk`` are not used, and the scan simulation holds them low.
+
+Every flop is a scan flop in one of four chains from ``scan_in[i]`` to ``scan_out[i]``. The chains
+are stitched by location after placement, so their order and lengths belong to one layout, and the
+hand-off carries the order of the layout that it was built from. In the release layout they hold
+5,580 flops, counted by following the scan path through its routed DEF, which has no SCANCHAINS
+section.
+
+=====  =====  ===========
+Chain  Flops  Spare flops
+=====  =====  ===========
+0      1397   82
+1      1395   45
+2      1395   58
+3      1393   58
+=====  =====  ===========
+
+Each chain starts with input port flops that capture on the falling edge of ``clk`` and ends on a
+spare flop. The shorter chains are padded at the front of each load, and a full load takes 1397
+shift cycles.
+
+=======  ===========  ===============================
+Phase    ``scan_en``  ``clk``
+=======  ===========  ===============================
+shift    1            25 MHz (40 ns period, 50% duty)
+capture  0            one 40 ns cycle between loads
+=======  ===========  ===============================
+
+Timing in the shift and capture modes is closed for a tester that drives ``scan_in``, ``scan_en``,
+``in_data``, ``in_valid``, ``in_frame``, ``spi_mosi`` and ``spi_cs_n`` between 0 and 12 ns after a
+rising edge of ``clk``, and strobes ``scan_out``, ``out_clk``, ``out_data``, ``out_valid``,
+``out_frame`` and ``spi_miso`` from 28 ns after that edge up to the next rising edge. The scan shift
+simulation of the stitched netlist strobes ``scan_out`` 15 ns after the rising edge and finds the
+chain lengths above. The project makes no test patterns and has no fault coverage figure.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, a LEF abstract, Liberty views at the three corners, the final
-netlist, extracted parasitics and the SDC of each mode from a clean checkout.
+``make handoff`` builds the A0 views from the routed design into ``build/timpani/handoff``. For A1,
+``make eco-a1`` applies the metal changes to a copy of the routed A0 database and writes its GDS,
+and ``make handoff BUILD=build/eco/a1`` then builds the same views into ``build/eco/a1/handoff``.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the pad cells at 3.0 V,
+3.3 V and 3.6 V. Each corner's Liberty view and SPEF and each mode's SDC are written in a session of
+their own. The Liberty views model the functional mode. Each SPEF is extracted with its corner's
+model, the platform's extraction rules with vias at their LEF resistance and the capacitance at
+112%, 100% and 88% for slow, typ and fast. Nets on a port are left out of the SPEF, because the pad
+cells' Liberty pins already hold the bond pad's load. A view check, once it has refused a planted
+fault of each kind, compares the pins of the LEF, netlist and Liberty views and the corner or mode
+of each view. ``manifest.txt`` lists each view's SHA-256 and size.
+
+.. list-table:: Views of the release run (make handoff at f75c004 for A0, e27f0f2 for A1), sizes in bytes
+   :header-rows: 1
+
+   * - View
+     - File
+     - A0
+     - A1
+     - Written by
+   * - layout
+     - ``timpani.gds``
+     - 108,145,228
+     - 108,212,316
+     - GDS stage, copied
+   * - LEF abstract of the chip
+     - ``timpani.lef``
+     - 14,646
+     - 14,646
+     - ``write_abstract_lef``
+   * - netlist
+     - ``timpani.v``
+     - 11,222,143
+     - 11,224,809
+     - ``write_verilog``, bond pads left out
+   * - Liberty, slow corner
+     - ``timpani.slow.lib``
+     - 149,924
+     - 149,908
+     - ``write_timing_model``
+   * - Liberty, typ corner
+     - ``timpani.typ.lib``
+     - 146,668
+     - 146,711
+     - ``write_timing_model``
+   * - Liberty, fast corner
+     - ``timpani.fast.lib``
+     - 147,220
+     - 147,208
+     - ``write_timing_model``
+   * - SPEF, slow corner
+     - ``timpani.slow.spef``
+     - 66,441,988
+     - 66,606,414
+     - ``write_corner_spef slow``
+   * - SPEF, typ corner
+     - ``timpani.typ.spef``
+     - 66,441,979
+     - 66,606,406
+     - ``write_corner_spef typ``
+   * - SPEF, fast corner
+     - ``timpani.fast.spef``
+     - 66,442,015
+     - 66,606,437
+     - ``write_corner_spef fast``
+   * - SDC, func mode
+     - ``timpani.func.sdc``
+     - 20,280
+     - 20,280
+     - ``write_sdc``
+   * - SDC, shift mode
+     - ``timpani.shift.sdc``
+     - 14,045
+     - 14,045
+     - ``write_sdc``
+   * - SDC, capture mode
+     - ``timpani.capture.sdc``
+     - 14,045
+     - 14,045
+     - ``write_sdc``
+   * - scan chain order
+     - ``timpani.scan``
+     - 378,020
+     - 378,020
+     - chain walk in ``flow/handoff.tcl``
