@@ -81,3 +81,11 @@ clock-check:
 	  $(LAYOUT_RUN) -log $(BUILD)/clock_check/clock_check.log flow/clock_check.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/clock_check/clock_check.log; exit 1; }
 	cat $(BUILD)/clock_check/clock_trees.rpt
+
+# Flow against sign-off timing on the same routed DEF, from the whole run's report. CORRELATION_BEFORE
+# names the route report of an earlier flow on the same DEF, for a column of figures before the change.
+CORRELATION_BEFORE ?=
+
+correlation:
+	$(PYTHON) scripts/correlation.py --flow $(BUILD)/route/scenes.rpt --def $(ROUTED_DEF) --signoff $(SIGNOFF_RUN_OUT) \
+	  $(if $(CORRELATION_BEFORE),--before $(CORRELATION_BEFORE)) --causes runs/correlation_causes.txt --output runs/correlation.rst
