@@ -100,8 +100,14 @@ def used_spares(a0, a1, listing):
             problems.append(f"{name} is listed for an unknown change {use['change']}")
         if use["master"] != entry["master"]:
             problems.append(f"{name} is listed as {use['master']} but is a {entry['master']}")
-        if "x_um" in use and (abs(float(use["x_um"]) - entry["x"]) > 0.005 or abs(float(use["y_um"]) - entry["y"]) > 0.005):
-            problems.append(f"{name} is listed at ({use['x_um']}, {use['y_um']}) um but placed at ({entry['x']}, {entry['y']})")
+        if "x_um" in use:
+            # The list gives the cell's origin, which a flipped cell has on the far side of its corner
+            width, height = a0.lef.masters[entry["master"]]["size"]
+            origin_x = entry["x"] + (width if entry["orient"] in ("FN", "S") else 0.0)
+            origin_y = entry["y"] + (height if entry["orient"] in ("FS", "S") else 0.0)
+            if abs(float(use["x_um"]) - origin_x) > 0.005 or abs(float(use["y_um"]) - origin_y) > 0.005:
+                problems.append(f"{name} is listed at ({use['x_um']}, {use['y_um']}) um but has its origin at "
+                                f"({origin_x:.2f}, {origin_y:.2f}) um")
     return problems
 
 
