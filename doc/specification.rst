@@ -396,7 +396,11 @@ moved or resized. It changes two things, each from spare cells that A0 already c
 Both changes are scripts on A0's routed database (``eco/a1/``), proved equivalent to A0's RTL with
 the patches of ``eco/a1/`` applied, and signed off with A0's limits by their own configuration. The
 reference model takes the A1 index as an option, and the bench runs the A1 copies of the cases with
-``+a1``.
+``+a1``. The script finds what it connects by query (registers by their RTL names, the STATUS read
+strobe and address decode by their logic function, spares by their tied inputs), so a new
+synthesis of A0 does not break it. On the release database the blend index takes 15 spare gates
+and the flag 13 gates and one flop, and the index stage keeps 4.06 ns of setup slack at the slow
+corner (6.99 ns in A0).
 
 Floorplan
 ---------
