@@ -74,7 +74,7 @@ def used_spares(cells, pins):
     return used
 
 
-def compare(before_path, after_path, listing_path, out):
+def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, merge=False):
     before_cells, before_pins = read_def(before_path)
     after_cells, after_pins = read_def(after_path)
     faults = []
@@ -95,7 +95,7 @@ def compare(before_path, after_path, listing_path, out):
         if len(row) != len(header):
             raise SystemExit(f"gate_count: unparsed line in {listing_path}: {row}")
         change, signal, instance, master, _x, _y = row
-        listed[instance] = (change, signal, master)
+        listed[instance] = ("all" if merge else change, signal, master)
     before_used = used_spares(before_cells, before_pins)
     after_used = used_spares(after_cells, after_pins)
     for name in sorted(before_used):
@@ -119,8 +119,8 @@ def compare(before_path, after_path, listing_path, out):
         detail = ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
         out.write(f"{change:18s} {gates:5d} {flops:5d}  {detail}\n")
         out.write(f"FIGURE eco_gates_{change} {gates}\n")
-        if gates > MAX_GATES:
-            faults.append(f"{change} takes {gates} gates, more than {MAX_GATES}")
+        if gates > max_gates:
+            faults.append(f"{change} takes {gates} gates, more than {max_gates}")
     out.write(f"\n{'change':18s} {'signal':14s} {'instance':22s} {'master':16s} {'x_um':>9s} {'y_um':>9s}\n")
     for row in rows[1:]:
         out.write(f"{row[0]:18s} {row[1]:14s} {row[2]:22s} {row[3]:16s} {row[4]:>9s} {row[5]:>9s}\n")
@@ -152,6 +152,18 @@ def main():
             print("gate_count self-test: FAIL, the unchanged DEF passed as the changed one")
             return 1
         print("gate_count self-test: the unchanged DEF was refused")
+
+        # Both changes counted as one, against a limit one gate below their sum
+        merged = Counter()
+        with open(args.used) as handle:
+            for row in list(handle)[1:]:
+                fields = row.rstrip("\n").split("\t")
+                if len(fields) == 6 and "df" not in fields[3]:
+                    merged["all"] += 1
+        if compare(args.before, args.after, args.used, Sink(), max_gates=merged["all"] - 1, merge=True):
+            print("gate_count self-test: FAIL, a change above the gate limit passed")
+            return 1
+        print(f"gate_count self-test: a change of {merged['all']} gates was refused at a limit of {merged['all'] - 1}")
         return 0
     return 0 if compare(args.before, args.after, args.used, sys.stdout) else 1
 
