@@ -15,7 +15,7 @@ ECO_DESIGN := designs/timpani_a1.json
 PYTHON ?= python3
 
 .PHONY: eco-a1 eco-a1-rtl eco-a1-synth eco-a1-route eco-a1-gates eco-a1-timing eco-a1-gds eco-a1-xor \
-  eco-a1-equivalence eco-a1-bench signoff-a1 signoff-a1-run
+  eco-a1-equivalence eco-a1-bench eco-a1-layers signoff-a1 signoff-a1-run
 
 eco-a1: eco-a1-gates eco-a1-timing eco-a1-xor eco-a1-equivalence
 eco-a1-rtl: $(ECO_A1)/rtl/patched
@@ -210,8 +210,16 @@ $(ECO_BUILD)/config/$(notdir $(ECO_SIGNOFF_CONFIG)): $(ECO_SIGNOFF_CONFIG) $(ECO
 signoff-a1-run: $(ECO_SIGNOFF_RUN_CONFIG)
 	$(SIGNOFF) run $(ECO_SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
 
+# Floorplan targets and bond-pad terminals of the A1 layout, as for A0
+eco-a1-layers: $(ECO_A1)/route/$(DESIGN).odb
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_A1)/route/$(DESIGN).def --settings flow/floorplan.tcl \
+	  --settings flow/macros.tcl --signoff $(SIGNOFF_CONFIG) --stage routed --chains 4
+	$(PYTHON) scripts/pad_terminals.py --def $(ECO_A1)/route/$(DESIGN).def > $(ECO_A1)/pad_terminals.rpt \
+	  || { cat $(ECO_A1)/pad_terminals.rpt; exit 1; }
+	@tail -1 $(ECO_A1)/pad_terminals.rpt
+
 # Every A1 step, counted like the A0 sign-off: the build with its own checks, the bench, the run
-SIGNOFF_A1_STEPS := eco-a1-gates eco-a1-timing eco-a1-xor eco-a1-equivalence eco-a1-bench signoff-a1-run
+SIGNOFF_A1_STEPS := eco-a1-gates eco-a1-timing eco-a1-xor eco-a1-equivalence eco-a1-bench eco-a1-layers signoff-a1-run
 
 signoff-a1:
 	@passed=0; failed=0; failures=""; \
