@@ -1,6 +1,10 @@
 A1 trial: both metal-only changes on the first routed database
 ==============================================================
 
+This record keeps the first trial, made with a script that found three A0 gates by their
+synthesized names. That script has been replaced by one that finds every object by query, and the
+release run of A1 is recorded in ``08_a1_release.rst``.
+
 The A1 stepping keeps every layer below Metal1, so both of its changes have to be built from the
 spare cells that the A0 layout already placed, with new wiring on Metal1 to Metal5. We tried them
 on a copy of the first routed database (route stage of the A0 flow, 41,695 instances, 229 spare

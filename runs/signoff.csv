@@ -1,0 +1,17 @@
+name,figure,value
+timpani,bench_latency_cycles,102
+timpani,bench_pixel_cycles,8
+timpani,cell_area_um2,736391
+timpani,core_area_um2,3.48272e+06
+timpani,die_area_um2,6.72128e+06
+timpani,excepted_endpoints,773
+timpani,exceptions,18
+timpani,hold_slack_ns,0.041483
+timpani,max_delays_ns,10
+timpani,multicycles,1
+timpani,period_ns,10
+timpani,power_mw,46.7557
+timpani,setup_slack_ns,0.373495
+timpani,synth_cells,33075
+timpani,timed_endpoints,37609
+timpani,wire_length_um,2.9025e+06
