@@ -74,7 +74,7 @@ First review
      - high
      - A0 registers the saturated SAD and a kept pre-saturated centre term; that stage keeps
        3 ns of slack; six spare mux2 within 100 um; trial ECO on the first routed database.
-     - the A1 trial on the first routed database (index stage 7.51 ns of slack before, 3.18 ns after) and the A1 release run (6.99 ns before, 4.06 ns after); the spare check (ten spare mux2 within 100 um of the stage)
+     - the A1 trial on the first routed database (index stage 7.51 ns of slack before, 3.18 ns after) and the A1 release runs (6.98 ns before, 3.61 ns after, from sign-off); the spare check (ten spare mux2 within 100 um of the stage)
    * - R2-4
      - A reset synchronizer on the SPI clock releases only on ``spi_sclk`` edges, which run only
        inside a transfer, so the first bits after every ``rst_n`` are lost.

@@ -399,8 +399,8 @@ reference model takes the A1 index as an option, and the bench runs the A1 copie
 ``+a1``. The script finds what it connects by query (registers by their RTL names, the STATUS read
 strobe and address decode by their logic function, spares by their tied inputs), so a new
 synthesis of A0 does not break it. On the release database the blend index takes 15 spare gates
-and the flag 13 gates and one flop, and the index stage keeps 4.06 ns of setup slack at the slow
-corner (6.99 ns in A0).
+and the flag 13 gates and one flop, and the index stage keeps 3.61 ns of setup slack at the slow
+corner in sign-off (6.98 ns in A0).
 
 Floorplan
 ---------

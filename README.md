@@ -6,69 +6,74 @@ Anscombe transform, a three-layer 3x3 residual network with int8 weights, a moti
 filter and an inverse transform, and returns the display pixel and the new state on a matching
 port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (12.5 Mpixel/s), and
 holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
-flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die.
+flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die. It comes in
+two steppings: A0, and A1, a metal-only respin of A0 with two changes made from spare cells.
 
-![timpani, routed layout of f69eabe with the TopMetal mesh hidden (make doc-picture)](doc/layout.png)
+![timpani A0, routed layout of the release run with the TopMetal mesh hidden (make doc-picture)](doc/layout.png)
 
-The specification is in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
-protocols and registers (`interface.rst`), integration notes and the design review table.
+The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
+protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
+the testbench and its reset table (`verification.rst`), the design review table and the spare map
+(`spares/`).
 
-## Targets and results
+## Release 1.0
 
-Figures are from the first whole sign-off run, **full1**, on the layout of commit f69eabe (RTL of
-b75618e), unless the row names another run. Its record is [runs/04_signoff_full1.rst](runs/04_signoff_full1.rst).
+Release 1.0 is made from one clean clone with an empty build folder. `make signoff` rebuilt A0 from
+the RTL to GDS at commit f75c004, ran the whole sign-off with `--record` (run **release_a0**) and
+the project's own checks; `make signoff-a1 spare-map` then ran on that same A0 database at commit
+e27f0f2 (the A1 scripts; no A0 input differs): the change script, its own checks, the bench and the
+whole A1 sign-off (run **release_a1**). Their records are
+[runs/07_closure.rst](runs/07_closure.rst) and [runs/08_a1_release.rst](runs/08_a1_release.rst), and
+`runs/signoff.csv` holds the recorded figures of both.
 
 | Target (specification) | Measured | Run | Met |
 |---|---|---|---|
-| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty | setup slack +1.083 ns in func, +0.191 ns worst over all modes | full1 | yes |
-| hold 0.05 ns uncertainty, at fast too | hold slack +0.059 ns in func at fast, +0.055 ns worst | full1 | yes |
-| port budgets (input 2 to 8 ns, output 8 ns into 10 pF, SPI 28 ns, scan 12 ns) | all port paths pass | full1 | yes |
-| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | full1 | yes |
-| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 at LANES = 27; 121 to 128 at LANES = 18 and 24 | full1; `make bench-lanes` at 65bb66b | yes |
-| about 33,000 cells at LANES = 27 (planned size as corrected: the estimate of about 31,000 cells fits LANES = 24, whose nine-cycle slot stretches the word period to twelve cycles and misses the throughput goal; 27 is the requirements' lane count and the smallest that keeps one pixel every eight cycles) | 33,075 synthesized cells at LANES = 27 | full1 | yes |
-| core 1.3:1 at 53% utilization after SRAMs, halos and keep-out | 2127.84 x 1636.74 um, 52.7% | floorplan check on f69eabe | yes |
-| signals on Metal1 to Metal5 | every signal wire; the check also reports the bond pads' own pins (`tool:` row) | full1, pads trial | yes, by the project's check |
-| static IR drop within 3% per rail | 0.28% (3.3 mV) | full1 | yes |
-| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell | 5.02% (2,193 spares); every cell has 8 gates and a flop within 100 um | spare check on b4a2443 | yes |
-| A1: each change within 30 gates, metal only, XOR-clean below Metal1 | 15 gates; 13 gates and 1 flop; 0 XOR differences below Metal1 | A1 trial on f69eabe | yes |
-| DRC (no waiver), LVS | LVS passes; DRC fails on the project's fill only | full1 | **no** |
-| coverage 90% of lines and branches; mutants | 99.5% and 99.4%; all 50 mutants caught | full1 | yes |
+| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty | setup slack +1.225 ns in func, +0.373 ns worst over func, shift and capture | release_a0 | yes |
+| hold 0.05 ns uncertainty, at fast too | hold slack +0.041 ns worst (fast, an SRAM data pin), +0.102 ns at slow | release_a0 | yes |
+| port budgets (input 2 to 8 ns, output 8 ns into 10 pF, SPI 28 ns, scan 12 ns) | all port paths pass, and the registers on port paths meet the clock check's skew bound | release_a0 | yes |
+| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_a0 | yes |
+| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 at LANES = 27; 121 to 128 at LANES = 18 and 24 | release_a0; `make bench-lanes` at 65bb66b | yes |
+| about 33,000 cells at LANES = 27 (planned size as corrected: the estimate of about 31,000 cells fits LANES = 24, whose nine-cycle slot stretches the word period to twelve cycles and misses the throughput goal; 27 is the requirements' lane count and the smallest that keeps one pixel every eight cycles) | 33,075 synthesized cells; 31,314 logic cells and 43,639 placed instances after layout | release_a0 | yes |
+| core 1.3:1 at 53% utilization after SRAMs, halos and keep-out; die at most 6,721,300 um² | core 2127.84 x 1636.74 um, die 2848 x 2360 um = 6,721,280 um² | release_a0 | yes |
+| signals on Metal1 to Metal5 | every signal wire (2,073,574 shapes); the check also reports the bond pads' own pins (`tool:` row) | release_a0, floorplan check | open, `tool:` |
+| static IR drop within 3% per rail | 0.27% (3.29 mV) | release_a0 | yes |
+| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell | A0 5.02% (2,193 spares); A1 4.96% after its changes took 29; the reach rule holds in both | spare map of the release run | yes |
+| A1: each change within 30 gates, metal only, XOR-clean below Metal1 | 15 gates; 13 gates and 1 flop; 0 differences on every layer below Metal1 | release_a1 steps | yes |
+| DRC (no waiver), LVS | 0 markers outside the kit's black boxes; LVS passes | release_a0 | yes |
+| coverage 90% of lines and branches; mutants | 99.5% and 99.4%; all mutants caught | release_a0 | yes |
+| power (reported) | 46.8 mW at typical with the workload's activity | release_a0 | |
 
 ## Status
 
-timpani is **not signed off**. The last whole sign-off run, full1 (layout of f69eabe), ended in
-SIGNOFF FAIL with 27 checks passing and routing, DRC, clocks and record failing. The layout of
-b4a2443 (build folder `next`) then fixed what the project could: the clock pin slew passes there,
-the fill meets the kit's density deck in full, and slack and electrical pass again (setup +0.374
-ns, hold +0.041 ns). The whole DRC of that GDS was started and had not finished when this README was written, so the DRC row below still carries full1's figures. What is open stands in [signoff/pending](signoff/pending), each row
-with its figure:
+**A0** is **not signed off**: run release_a0 ended in SIGNOFF OPEN with 29 checks passing, and the
+only open item is the `tool:` row `routing:top_layer` in [signoff/pending](signoff/pending). The
+check reports the 48 signal nets at their bond pads on TopMetal2: each reported shape is a port
+terminal inside its own bond pad, whose pin the kit draws on every layer up to TopMetal2, and no
+signal wire of the layout lies above Metal5. The project's floorplan check holds every signal wire
+to Metal1 to Metal5 in its stead (and refuses a planted TopMetal1 wire), and `make
+pad-terminals-check` lists the 48 terminals with the bond pad around each. The project's own
+checks all passed on the same database: scan shift through the four chains, four-state reset,
+spares, floorplan and keep-out, and the clock trees.
 
-* `routing:top_layer`, a `tool:` row: the check reports the 48 signal nets at the pins of the
-  kit's bond pad cell, which stand on every layer up to TopMetal2; every signal wire is on Metal1 to
-  Metal5, as the project's floorplan check holds. Moving the port terminals to Metal5 did not change
-  the report ([runs/06_pad_terminals.rst](runs/06_pad_terminals.rst)).
-* `drc`: in full1, every failing rule was the project's own fill: shapes off the 5 nm grid, fill in
-  the seal ring's corners, four 800 um windows below 25% metal density, and GatPoly at 12.3% of the
-  die against 15%. The fill of b4a2443 follows the ring's inside and passes all 37 rules of the
-  kit's density deck (GatPoly 16.5%). Fill tiles are now snapped to the 5 nm grid (no fill shape
-  off the grid on the rebuilt GDS, against 8,515 before); a whole DRC of the new GDS has not been run ([runs/05_fill_and_chains.rst](runs/05_fill_and_chains.rst)).
-* `record`: no whole run has been recorded in `runs/signoff.csv` yet; the next `make signoff`
-  is to be made with `--record`.
+**A1**: A1_STATUS
 
-Closed: the RTL, the testbench (twelve runs, all passing, also at LANES 18, 24 and 32), the
-reference model, timing in all three modes (func, shift, capture) at every corner, LVS, IR drop,
-power, crossings, equivalence, gate-level simulation, coverage and mutants (full1), the scan shift
-simulation through all four chains, the four-state reset simulation, the spare check and the
-floorplan check (b4a2443), and the A1 trial ([runs/a1_trial.rst](runs/a1_trial.rst), on f69eabe).
-The A1 change script finds three A0 gates by their synthesized names, so it has to be carried over
-to the current layout before A1 is released; `make signoff` does not run it yet.
+Closed in this release: the DRC (whole deck, 0 markers, after the fill was
+snapped to the 5 nm grid), the clock pin slew, the recorded run, the A1 script by query (no
+synthesized names), its equivalence to the patched RTL, the per-layer XOR, the spare map, the
+hand-off views of both steppings with a check of the views, and a flow whose post-route timing
+agrees with sign-off's within 14 ps in every mode and corner ([runs/correlation.rst](runs/correlation.rst)).
 
-**RTL freeze.** The RTL and the floorplan's outline are frozen as of this README. The measured
-standard-cell area of the routed design is 737,287 um² (scan flops, trees, repair and spares in).
-With the 1.98 mm² of the two SRAM columns with their 40 um halos and the keep-out square of a
-fifth of the core height, 53% utilization gives a core of 2127.84 x 1636.74 um (1.3:1) and a die of
-2848 x 2360 um with the pad ring, bond pads and seal ring (Specification, sections Floorplan and
-RTL freeze). Later RTL changes need a reason from a report, a review finding or a failing test.
+Known weaknesses: the A1 equivalence self-test ends INCONCLUSIVE rather than with a
+counterexample; the spare reach rule has no margin (134 cells have exactly eight spare gates
+within 100 um); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
+the six placed beside it (the stage keeps 3.61 ns of slack at sign-off); the 10 pF board load lies above the output
+pad's Liberty limit, inside its delay tables.
+
+**RTL freeze.** The RTL and the floorplan's outline are frozen, and the die area is a sign-off goal.
+With the 1.98 mm² of the two SRAM columns with their 40 um halos and the keep-out square of a fifth
+of the core height, 53% utilization gives a core of 2127.84 x 1636.74 um (1.3:1) and a die of 2848 x
+2360 um with the pad ring, bond pads and seal ring (Specification, sections Floorplan and RTL
+freeze).
 
 ## Building and testing
 
@@ -80,11 +85,13 @@ netlist to the RTL, the early sign-off run on the placed design, and the floorpl
 | Target | What it does |
 |---|---|
 | `make layout` | synthesis, floorplan, placement, clock trees, routing and GDS under `build/timpani/` |
-| `make signoff` | every stage from a clean state to GDS, the whole sign-off run, then the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode |
+| `make signoff` | every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (`signoff-a1`) and the spare map |
+| `make signoff-a1` | the A1 change on the routed A0 database, gate count, index-stage timing, XOR, equivalence, bench and the whole A1 sign-off run |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, with a check of the views; `BUILD=build/eco/a1` for A1 |
+| `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` |
+| `make correlation` | the flow's post-route timing against sign-off's on the same DEF |
 | `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
 | `make scan-sim xprop-sim spares-check` | scan shift through the four chains, four-state reset, spare distribution |
-| `make eco-a1` | the A1 metal-only changes on a copy of the routed database |
 
 Stages keep a database and a DEF each and rerun only when the content of their inputs changes.
 `build/` is meant to be a link to a folder under `/var/cache`.
@@ -100,11 +107,11 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the chip, one module per file, top `timpani` with its pad cells |
-| `tb/` | the self-checking top-level testbench and its twelve runs |
+| `tb/` | the self-checking top-level testbench and its fourteen runs, twelve of them in `design.json` |
 | `model/`, `tests/` | the bit-exact reference model, its tests, the case generator and the cases it wrote |
 | `constraints/` | SDC by clock and interface, modes func, shift and capture |
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
-| `scripts/` | the project's own checks: floorplan and scan targets, spares, content stamps |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `eco/` | the A1 stepping's changes as RTL patches and database scripts |
-| `runs/` | the run table and a record of each run that decided something |
+| `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
+| `signoff/` | the sign-off configurations of A0 and A1, the locked limits and the pending list |
+| `eco/` | the A1 stepping's changes as RTL patches and database scripts, and its XOR report |
+| `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
