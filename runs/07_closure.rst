@@ -122,7 +122,7 @@ The recorded run
 ----------------
 
 Run release_a0 is ``make signoff`` in a clean clone at f75c004, with an empty build folder: every
-stage from synthesis to GDS, then ``signoff run signoff/timpani.toml --record -j 6`` (81 minutes)
+stage from synthesis to GDS, then ``signoff run signoff/timpani.toml --record -j 6`` (about 80 minutes, most of it DRC)
 and the project's own checks. The routed DEF is byte for byte that of b4a2443 and of the
 correlation run, and the GDS has the snapped fill of grid_drc. ::
 

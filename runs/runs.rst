@@ -78,6 +78,46 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 
      - ``06_pad_terminals.rst``
+   * - grid_drc (``--only drc,routing``)
+     - b4a2443 with the fill of 0bb7344
+     - GDS; DRC and routing
+     - 
+     - 
+     - 
+     - 0
+     - 0 (whole deck); routing open on the ``tool:`` row
+     - 
+     - ``07_closure.rst``
+   * - flow1 (flow cleaned, extraction matched)
+     - 75e9247
+     - routed; ``--only slack``
+     - +0.374 (sign-off), +0.362 (flow)
+     - 0
+     - +0.041 (sign-off), +0.046 (flow)
+     - 0
+     - 0
+     - 
+     - ``correlation.rst``
+   * - release_a0 (whole sign-off, recorded)
+     - f75c004 (routed DEF equal to b4a2443's)
+     - GDS, whole run: SIGNOFF OPEN (``tool:`` row only)
+     - +0.373 (sign-off)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 736,391; utilization 52.7%
+     - ``07_closure.rst``
+   * - release_a1 (whole sign-off, recorded)
+     - 226d0b5 (A1 build at e27f0f2) on the A0 database of release_a0
+     - A1 GDS, whole run: SIGNOFF OPEN (``tool:`` row only)
+     - +0.373 (sign-off); index stage +3.608
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 
+     - ``08_a1_release.rst``
 
 Function checks
 ---------------

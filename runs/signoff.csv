@@ -15,3 +15,19 @@ timpani,setup_slack_ns,0.373495
 timpani,synth_cells,33075
 timpani,timed_endpoints,37609
 timpani,wire_length_um,2.9025e+06
+timpani-a1,bench_latency_cycles,102
+timpani-a1,bench_pixel_cycles,8
+timpani-a1,cell_area_um2,736391
+timpani-a1,core_area_um2,3.48272e+06
+timpani-a1,die_area_um2,6.72128e+06
+timpani-a1,excepted_endpoints,773
+timpani-a1,exceptions,18
+timpani-a1,hold_slack_ns,0.040911
+timpani-a1,max_delays_ns,10
+timpani-a1,multicycles,1
+timpani-a1,period_ns,10
+timpani-a1,power_mw,46.7265
+timpani-a1,setup_slack_ns,0.373495
+timpani-a1,synth_cells,33027
+timpani-a1,timed_endpoints,37613
+timpani-a1,wire_length_um,2.91566e+06

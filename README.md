@@ -20,9 +20,9 @@ the testbench and its reset table (`verification.rst`), the design review table 
 
 Release 1.0 is made from one clean clone with an empty build folder. `make signoff` rebuilt A0 from
 the RTL to GDS at commit f75c004, ran the whole sign-off with `--record` (run **release_a0**) and
-the project's own checks; `make signoff-a1 spare-map` then ran on that same A0 database at commit
-e27f0f2 (the A1 scripts; no A0 input differs): the change script, its own checks, the bench and the
-whole A1 sign-off (run **release_a1**). Their records are
+the project's own checks; `make signoff-a1 spare-map` then ran on that same A0 database (the A1
+build at e27f0f2 and the A1 run at 226d0b5, whose A0 inputs are those of f75c004): the change
+script, its own checks, the bench and the whole A1 sign-off (run **release_a1**). Their records are
 [runs/07_closure.rst](runs/07_closure.rst) and [runs/08_a1_release.rst](runs/08_a1_release.rst), and
 `runs/signoff.csv` holds the recorded figures of both.
 
@@ -37,7 +37,7 @@ whole A1 sign-off (run **release_a1**). Their records are
 | core 1.3:1 at 53% utilization after SRAMs, halos and keep-out; die at most 6,721,300 um² | core 2127.84 x 1636.74 um, die 2848 x 2360 um = 6,721,280 um² | release_a0 | yes |
 | signals on Metal1 to Metal5 | every signal wire (2,073,574 shapes); the check also reports the bond pads' own pins (`tool:` row) | release_a0, floorplan check | open, `tool:` |
 | static IR drop within 3% per rail | 0.27% (3.29 mV) | release_a0 | yes |
-| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell | A0 5.02% (2,193 spares); A1 4.96% after its changes took 29; the reach rule holds in both | spare map of the release run | yes |
+| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell | A0 5.02% (2,193 spares); A1 4.95% after its changes took 29; the reach rule holds in both | spare map of the release run | yes |
 | A1: each change within 30 gates, metal only, XOR-clean below Metal1 | 15 gates; 13 gates and 1 flop; 0 differences on every layer below Metal1 | release_a1 steps | yes |
 | DRC (no waiver), LVS | 0 markers outside the kit's black boxes; LVS passes | release_a0 | yes |
 | coverage 90% of lines and branches; mutants | 99.5% and 99.4%; all mutants caught | release_a0 | yes |
@@ -55,7 +55,13 @@ pad-terminals-check` lists the 48 terminals with the bond pad around each. The p
 checks all passed on the same database: scan shift through the four chains, four-state reset,
 spares, floorplan and keep-out, and the clock trees.
 
-**A1**: A1_STATUS
+**A1** is **not signed off** for the same reason only: run release_a1 ended in SIGNOFF OPEN with
+30 checks passing (frozen included: no cell added, removed, resized or moved) and the same
+`tool:` row, under the A1 configuration's name. Its own steps all passed: 15 gates for the blend
+index and 13 gates and a flop for the flag, the index stage at 3.61 ns of slack (6.98 ns in A0),
+0 differences on every layer below Metal1, equivalence of the A1 layout to the patched RTL, the
+four A1 bench runs (refused by the A0 RTL), the floorplan targets and bond-pad terminals of the A1
+layout, and the spare check with the used spares counted as logic.
 
 Closed in this release: the DRC (whole deck, 0 markers, after the fill was
 snapped to the 5 nm grid), the clock pin slew, the recorded run, the A1 script by query (no
