@@ -24,7 +24,7 @@ the project's own checks; `make signoff-a1 spare-map` then ran on that same A0 d
 build at e27f0f2 and the A1 run at 226d0b5, whose A0 inputs are those of f75c004): the change
 script, its own checks, the bench and the whole A1 sign-off (run **release_a1**). Their records are
 [runs/07_closure.rst](runs/07_closure.rst) and [runs/08_a1_release.rst](runs/08_a1_release.rst), and
-`runs/signoff.csv` holds the recorded figures of both.
+`runs/signoff.csv` holds the recorded figures of both. The release commit is tagged `v1.0`.
 
 | Target (specification) | Measured | Run | Met |
 |---|---|---|---|
@@ -73,7 +73,9 @@ Known weaknesses: the A1 equivalence self-test ends INCONCLUSIVE rather than wit
 counterexample; the spare reach rule has no margin (134 cells have exactly eight spare gates
 within 100 um); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
 the six placed beside it (the stage keeps 3.61 ns of slack at sign-off); the 10 pF board load lies above the output
-pad's Liberty limit, inside its delay tables.
+pad's Liberty limit, inside its delay tables; the A1 change script still extracts its own SPEF
+with the older model (nominal capacitance, 2 ohm vias), so its index-stage report reads 4.06 ns where
+sign-off reads 3.61 ns.
 
 **RTL freeze.** The RTL and the floorplan's outline are frozen, and the die area is a sign-off goal.
 With the 1.98 mm² of the two SRAM columns with their 40 um halos and the keep-out square of a fifth
