@@ -276,6 +276,14 @@ def self_test(args):
     return 0
 
 
+def list_table(header, rows):
+    """Lines of a reStructuredText list table with a header row."""
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + list(rows):
+        lines += [f"   * - {row[0]}"] + [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -374,30 +382,14 @@ def main():
         "Layer names and numbers follow the kit's layer table (SG13G2 KLayout layer properties).",
         "Every drawing layer below Metal1, and the fill of Activ and GatPoly:",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Layer",
-        "     - GDS",
-        "     - Drawn in",
-        "     - Differences",
     ]
-    for name, number, present, count in rows_front:
-        lines += [f"   * - {name}", f"     - {number}", f"     - {present}", f"     - {count}"]
+    lines += list_table(("Layer", "GDS", "Drawn in", "Differences"), rows_front)
     lines += [
         "",
         "Markers, labels and outlines of the cells, pads, memories and seal ring:",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Layer",
-        "     - GDS",
-        "     - Drawn in",
-        "     - Differences",
     ]
-    for name, number, present, count in rows_markers:
-        lines += [f"   * - {name}", f"     - {number}", f"     - {present}", f"     - {count}"]
+    lines += list_table(("Layer", "GDS", "Drawn in", "Differences"), rows_markers)
     lines += [
         "",
         f"Metal stack: each differing polygon must lie within {WIRE_REACH:g} um ({FILL_REACH:g} um for fill)",
@@ -408,17 +400,8 @@ def main():
         f"rows, so fill differences are counted, with those beyond {FILL_REACH:g} um of a changed wire,",
         "but not judged. Counts are of polygon pieces as the hierarchical XOR leaves them.",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Layer",
-        "     - GDS",
-        "     - Differences",
-        "     - Away from changed nets",
-        "     - Labels differing",
     ]
-    for name, number, count, outside, label_count in rows_metal:
-        lines += [f"   * - {name}", f"     - {number}", f"     - {count}", f"     - {outside}", f"     - {label_count}"]
+    lines += list_table(("Layer", "GDS", "Differences", "Away from changed nets", "Labels differing"), rows_metal)
     lines += [""]
     if moved:
         lines += ["Nets that the router moved besides the touched ones: " + ", ".join(f"``{name}``" for name in moved) + ".", ""]
