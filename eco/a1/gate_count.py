@@ -74,6 +74,19 @@ def used_spares(cells, pins):
     return used
 
 
+def read_listing(path):
+    """Rows of the change script's list of used spares, below its header line."""
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    header = ["change", "signal", "instance", "master", "x_um", "y_um"]
+    if not rows or rows[0] != header:
+        raise SystemExit(f"gate_count: {path} has no header line")
+    for row in rows[1:]:
+        if len(row) != len(header):
+            raise SystemExit(f"gate_count: unparsed line in {path}: {row}")
+    return rows[1:]
+
+
 def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, merge=False):
     before_cells, before_pins = read_def(before_path)
     after_cells, after_pins = read_def(after_path)
@@ -85,17 +98,9 @@ def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, mer
             faults.append(f"cell {name}: {before_cells.get(name)} before, {after_cells.get(name)} after")
 
     # Spares in use, against the change script's list
-    listed = {}
-    with open(listing_path) as handle:
-        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
-    header = ["change", "signal", "instance", "master", "x_um", "y_um"]
-    if not rows or rows[0] != header:
-        raise SystemExit(f"gate_count: {listing_path} has no header line")
-    for row in rows[1:]:
-        if len(row) != len(header):
-            raise SystemExit(f"gate_count: unparsed line in {listing_path}: {row}")
-        change, signal, instance, master, _x, _y = row
-        listed[instance] = ("all" if merge else change, signal, master)
+    rows = read_listing(listing_path)
+    listed = {instance: ("all" if merge else change, signal, master)
+              for change, signal, instance, master, _x, _y in rows}
     before_used = used_spares(before_cells, before_pins)
     after_used = used_spares(after_cells, after_pins)
     for name in sorted(before_used):
@@ -122,7 +127,7 @@ def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, mer
         if gates > max_gates:
             faults.append(f"{change} takes {gates} gates, more than {max_gates}")
     out.write(f"\n{'change':18s} {'signal':14s} {'instance':22s} {'master':16s} {'x_um':>9s} {'y_um':>9s}\n")
-    for row in rows[1:]:
+    for row in rows:
         out.write(f"{row[0]:18s} {row[1]:14s} {row[2]:22s} {row[3]:16s} {row[4]:>9s} {row[5]:>9s}\n")
     spare_total = sum(1 for name, cell in after_cells.items() if SPARE.match(name) and not TIE.match(cell[0]))
     out.write(f"FIGURE eco_spares_left {spare_total - len(after_used)}\n")
@@ -154,16 +159,11 @@ def main():
         print("gate_count self-test: the unchanged DEF was refused")
 
         # Both changes counted as one, against a limit one gate below their sum
-        merged = Counter()
-        with open(args.used) as handle:
-            for row in list(handle)[1:]:
-                fields = row.rstrip("\n").split("\t")
-                if len(fields) == 6 and "df" not in fields[3]:
-                    merged["all"] += 1
-        if compare(args.before, args.after, args.used, Sink(), max_gates=merged["all"] - 1, merge=True):
+        gates = sum(1 for row in read_listing(args.used) if "df" not in row[3])
+        if compare(args.before, args.after, args.used, Sink(), max_gates=gates - 1, merge=True):
             print("gate_count self-test: FAIL, a change above the gate limit passed")
             return 1
-        print(f"gate_count self-test: a change of {merged['all']} gates was refused at a limit of {merged['all'] - 1}")
+        print(f"gate_count self-test: a change of {gates} gates was refused at a limit of {gates - 1}")
         return 0
     return 0 if compare(args.before, args.after, args.used, sys.stdout) else 1
 
