@@ -26,7 +26,7 @@ endif
 .PHONY: signoff signoff-run routed-floorplan-check pad-terminals-check keepout-check clock-check
 
 signoff:
-	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; rm -rf $(ECO_BUILD); fi
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; fi
 	@echo "== signoff: build to GDS"
 	@$(MAKE) --no-print-directory gds || { echo "signoff: the build stopped, so nothing was checked"; \
 	  echo "signoff: 0 passed, 1 failed"; exit 1; }
