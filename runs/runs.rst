@@ -108,6 +108,16 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 736,391; utilization 52.7%
      - ``07_closure.rst``
+   * - release_a1, first start (stopped)
+     - e27f0f2 on the A0 database of release_a0
+     - A1 whole run, stopped after 25 minutes: routing failed, since the pending list named the top-layer row under A0's name only
+     - +0.373 (sign-off)
+     - 
+     - +0.041
+     - 
+     - not reached
+     - 
+     - ``08_a1_release.rst``
    * - release_a1 (whole sign-off, recorded)
      - 226d0b5 (A1 build at e27f0f2) on the A0 database of release_a0
      - A1 GDS, whole run: SIGNOFF OPEN (``tool:`` row only)
