@@ -19,7 +19,12 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 export FLOW_HOME PDK_ROOT
 
 SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/setup.tcl flow/report.tcl tools/tools.mk $(SDC_FILES) $(STAMP)
+
+# Core clock period of the constraints in ns. Empty keeps their own 10 ns. The speed grade sets it
+# for its sign-off and hand-off only, since it judges the masks built at 10 ns.
+CLK_PERIOD ?=
+export CLK_PERIOD
+FLOW_COMMON := flow/setup.tcl flow/report.tcl tools/tools.mk $(SDC_FILES) $(STAMP) CLK_PERIOD=$(CLK_PERIOD)
 FLOOR_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl
 
 # From the clock tree on, every stage times all three modes at the slow and the fast corner

@@ -1,6 +1,6 @@
 # Clocks
 
-set clk_period [expr {$mode eq "func" ? 10.0 : 40.0}]
+set clk_period [expr {$mode eq "func" ? $core_period : 40.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 if {$mode eq "func"} {

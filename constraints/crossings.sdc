@@ -6,17 +6,17 @@
 # apply between asynchronous clocks.
 
 # Input FIFO: Gray write pointer, entries and drop toggles into clk
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks in_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks in_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks in_clk] -to [get_clocks clk]
 
 # Input FIFO: Gray read pointer, and the soft resets into the in_clk reset synchronizers
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk] -to [get_clocks in_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks in_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks in_clk]
 
 # SPI: request toggles, address and write data into clk
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 
 # SPI: read data into the output shifter, loaded at least 50 core cycles after it settled
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]

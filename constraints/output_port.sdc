@@ -9,7 +9,7 @@ set_output_delay -clock out_clk -clock_fall -min 0.0 -add_delay [get_ports {out_
 
 # The launch registers change one core cycle before and one after each out_clk edge, never at the
 # clk edge that toggles out_clk (proofs/out_port_launch.sby), so hold is checked against the next
-# launch, 10 ns after the edge. Without this the timer pairs a launch and an out_clk edge of the
+# launch, one core cycle after the edge. Without this the timer pairs a launch and an out_clk edge of the
 # same clk edge, and the pads' rise and fall delays leave no window between setup and hold.
 set_multicycle_path -hold -start 1 -from [get_clocks clk] -to [get_clocks out_clk]
 

@@ -10,6 +10,19 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift capture}} {
   error "unknown mode $mode (func, shift or capture)"
 }
+
+# Core clock period in functional operation: 10 ns, or CLK_PERIOD for a speed grade
+# Every bound below that stands for one core cycle follows it.
+if {[info exists ::CLK_PERIOD]} {
+  set core_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set core_period $::env(CLK_PERIOD)
+} else {
+  set core_period 10.0
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "core clock period $core_period is not a positive number of ns"
+}
 set constraints_dir [file dirname [file normalize [info script]]]
 
 source $constraints_dir/clocks.sdc
