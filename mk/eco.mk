@@ -9,7 +9,8 @@ ECO_A1 := $(ECO_BUILD)/a1
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_PATCHES := eco/a1/blend_index.patch eco/a1/saturation_flag.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_A1)/rtl/%,$(RTL_FILES))
-ECO_SCRIPTS := eco/a1/apply.tcl eco/a1/netlist_query.tcl flow/setup.tcl flow/report.tcl $(SDC_FILES)
+ECO_SCRIPTS := eco/a1/apply.tcl eco/a1/netlist_query.tcl flow/setup.tcl flow/report.tcl $(SDC_FILES) \
+  CLK_PERIOD=$(CLK_PERIOD)
 ECO_SIGNOFF_CONFIG := signoff/timpani_a1.toml
 ECO_DESIGN := designs/timpani_a1.json
 PYTHON ?= python3
@@ -55,7 +56,8 @@ $(ECO_A1)/rtl/patched: $(ECO_STAMPS)/rtl.sha
 # Synthesis of the A1 RTL: the netlist that sign-off compares with the layout, and the stages that
 # guide the proof
 $(ECO_STAMPS)/synth.sha: FORCE | $(ECO_A1)/rtl/patched
-	@$(STAMP) $@ $(ECO_RTL) tools/synth.tcl tools/tools.mk $(SDC_FILES) LANES=$(LANES) "SYNTH=$(SYNTH_VERSION)"
+	@$(STAMP) $@ $(ECO_RTL) tools/synth.tcl tools/tools.mk $(SDC_FILES) CLK_PERIOD=$(CLK_PERIOD) LANES=$(LANES) \
+	  "SYNTH=$(SYNTH_VERSION)"
 
 # The run record goes beside the A1 netlist, also when BUILD is given on the command line
 $(ECO_A1)/synth/$(DESIGN).v: override BUILD := $(ECO_A1)
@@ -198,17 +200,18 @@ else
 ECO_SIGNOFF_RUN_CONFIG := $(ECO_BUILD)/config/$(notdir $(ECO_SIGNOFF_CONFIG))
 endif
 
-$(ECO_BUILD)/config/$(notdir $(ECO_SIGNOFF_CONFIG)): $(ECO_SIGNOFF_CONFIG) $(ECO_DESIGN)
+# The speed grade's configuration (mk/grade.mk) is moved by the same rule.
+$(ECO_BUILD)/config/$(DESIGN)_%.toml: signoff/$(DESIGN)_%.toml designs/$(DESIGN)_%.json
 	@mkdir -p $(@D)
-	sed 's|"build/eco/|"$(ECO_BUILD)/|' $(ECO_DESIGN) > $(@D)/$(notdir $(ECO_DESIGN))
-	sed -e 's|= "build/eco/|= "$(ECO_BUILD)/|' -e 's|^design = "$(ECO_DESIGN)"|design = "$(@D)/$(notdir $(ECO_DESIGN))"|' \
+	sed 's|"build/eco/|"$(ECO_BUILD)/|' designs/$(DESIGN)_$*.json > $(@D)/$(DESIGN)_$*.json
+	sed -e 's|= "build/eco/|= "$(ECO_BUILD)/|' -e 's|^design = "designs/$(DESIGN)_$*.json"|design = "$(@D)/$(DESIGN)_$*.json"|' \
 	  $< > $@
-	@! grep -q '"build/eco/' $@ $(@D)/$(notdir $(ECO_DESIGN)) && grep -q '^design = "$(@D)/' $@ \
+	@! grep -q '"build/eco/' $@ $(@D)/$(DESIGN)_$*.json && grep -q '^design = "$(@D)/' $@ \
 	  || { echo "eco: the paths of $@ were not all moved to $(ECO_BUILD)"; rm -f $@; exit 1; }
 
 # The sign-off command's run, narrowed by SIGNOFF_CHECKS and recorded when whole, like the A0 run
 signoff-a1-run: $(ECO_SIGNOFF_RUN_CONFIG)
-	$(SIGNOFF) run $(ECO_SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
+	CLK_PERIOD= $(SIGNOFF) run $(ECO_SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
 
 # Floorplan targets and bond-pad terminals of the A1 layout, as for A0
 eco-a1-layers: $(ECO_A1)/route/$(DESIGN).odb

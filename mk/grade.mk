@@ -1,0 +1,63 @@
+# 110 MHz speed grade of the A1 stepping: the A1 masks judged and handed off at a 9.09 ns core clock
+# Nothing of the layout is built at this period. The grade reads the A1 build of make signoff-a1,
+# and builds it at the constraints' own 10 ns only when one of its files is missing.
+
+GRADE_PERIOD := 9.09
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_110.toml
+GRADE_FILES := $(ECO_A1)/rtl/patched $(ECO_A1)/synth/$(DESIGN).v $(ECO_A1)/route/$(DESIGN).def \
+  $(ECO_A1)/gds/$(DESIGN).gds
+GRADE_HANDOFF := $(ECO_A1)/handoff_110
+
+ifeq ($(ECO_BUILD),build/eco)
+GRADE_RUN_CONFIG := $(GRADE_SIGNOFF_CONFIG)
+else
+GRADE_RUN_CONFIG := $(ECO_BUILD)/config/$(notdir $(GRADE_SIGNOFF_CONFIG))
+endif
+
+.PHONY: signoff-110 signoff-110-run grade-a1-build handoff-110
+
+signoff-110: grade-a1-build
+	@$(MAKE) --no-print-directory signoff-110-run
+
+grade-a1-build:
+	@if ! ls $(GRADE_FILES) > /dev/null 2>&1; then \
+	  echo "== signoff-110: the A1 build"; \
+	  $(MAKE) --no-print-directory eco-a1-rtl eco-a1-synth eco-a1-gds CLK_PERIOD= || exit 1; \
+	fi
+
+# The period comes from the configuration's modes, like the A0 and A1 runs' own 10 ns
+signoff-110-run: $(GRADE_RUN_CONFIG)
+	CLK_PERIOD= $(SIGNOFF) run $(GRADE_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) \
+	  --out $(ECO_BUILD)/signoff_110
+
+# Hand-off views of the grade from the A1 layout, each written with the grade's constraints
+handoff-110: grade-a1-build
+	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_A1) HANDOFF=$(GRADE_HANDOFF) CLK_PERIOD=$(GRADE_PERIOD)
+
+# Constraints at the default period against those of release 1.0, in every mode, as the timer holds
+# them on the routed A0 database (d54b066 is release 1.0). The grade's constraints must differ from the release's in func.
+SDC_RELEASE ?= d54b066
+SDC_CHECK := $(BUILD)/sdc_check
+
+define sdc_view
+	HANDOFF_VIEW=sdc MODES=$(2) SDC=$(3) CLK_PERIOD=$(4) INPUT_DB=$(ROUTED_DB) RESULTS=$(SDC_CHECK)/$(1) $(LAYOUT_RUN) \
+	  -log $(SDC_CHECK)/$(1)/$(2).log flow/handoff.tcl > /dev/null || { tail -20 $(SDC_CHECK)/$(1)/$(2).log; exit 1; }
+endef
+
+sdc-unchanged: $(ROUTED_DB)
+	rm -rf $(SDC_CHECK)
+	mkdir -p $(SDC_CHECK)/release $(SDC_CHECK)/current $(SDC_CHECK)/grade
+	git archive $(SDC_RELEASE) constraints | tar -x -C $(SDC_CHECK)/release
+	$(call sdc_view,grade,func,$(SDC),$(GRADE_PERIOD))
+	for mode in func shift capture; do \
+	  $(call sdc_view,release,$$mode,$(SDC_CHECK)/release/$(SDC),); \
+	  $(call sdc_view,current,$$mode,$(SDC),); \
+	done
+	@if diff -q $(SDC_CHECK)/release/$(DESIGN).func.sdc $(SDC_CHECK)/grade/$(DESIGN).func.sdc > /dev/null; then \
+	  echo "sdc-unchanged: the constraints at $(GRADE_PERIOD) ns read as the release's"; exit 1; fi
+	diff $(SDC_CHECK)/release/$(DESIGN).func.sdc $(SDC_CHECK)/grade/$(DESIGN).func.sdc > $(SDC_CHECK)/grade.diff || true
+	@echo "sdc-unchanged: at $(GRADE_PERIOD) ns, $$(grep -c '^>' $(SDC_CHECK)/grade.diff) lines of func differ from $(SDC_RELEASE)"
+	for mode in func shift capture; do \
+	  diff $(SDC_CHECK)/release/$(DESIGN).$$mode.sdc $(SDC_CHECK)/current/$(DESIGN).$$mode.sdc || exit 1; \
+	  echo "sdc-unchanged: $$mode reads as in $(SDC_RELEASE)"; \
+	done
