@@ -61,8 +61,8 @@ that follows is checked in full against the model, latency included.
      - the cut writes change nothing; the read after each cut returns the register's value, and a
        write after a cut takes effect; the frame is correct in full
 
-The Interface gives no time after ``rst_n`` rises from which a word at the input port is seen and
-counted, so the bench sends no word between the release and the first SPI access.
+The bench sends no word at the input port between the release of ``rst_n`` and the first SPI
+access (see Open items).
 
 Stepping A1
 -----------
@@ -133,3 +133,41 @@ A1 layout, both from ``build/eco/a1``, from three random starts and from all one
 simulations passed, and the race offsets were those of the RTL: -106 for the network input, -98
 for layer 1, -93 for layer 2 and -91 for layer 3. A gate-level run of ``requantizers`` took 14 to
 20 s and one of ``edge`` 6 to 9 s.
+
+Open items
+----------
+
+These gaps were found after release 1.0. The testbench is held as released for the 110 MHz grade,
+so no run has been added for them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - What is missing
+     - Test that would close it
+   * - ``STATUS`` read cut after its 16th clock
+     - The Interface (section SPI) carries out a read at its 16th clock, so a read cut short after
+       that clears ``STATUS`` and ``DROP_COUNT``. The ``spi`` run cuts transfers, but no cut read
+       of a clear-on-read register is checked.
+     - Set a flag (an input overflow, say) and a drop count, read ``STATUS`` and ``DROP_COUNT``
+       with ``spi_cs_n`` raised after the 15th, the 16th and the 24th rising edge of
+       ``spi_sclk``, and read each in full afterwards: the register must still hold its value
+       after the cut at the 15th edge and read 0 after the other two.
+   * - Requantizer gating outside the frame
+     - The ``requantizers`` run saturates only layer 3 at positions outside the frame (padding
+       slots and padding lines) and checks that ``STATUS[3]`` stays 0. The network input, layer 1
+       and layer 2 are not tried there.
+     - One frame for each of the other requantizers, with inputs, weights and biases chosen so
+       that it saturates at padding positions only, each ending with a ``STATUS`` read that must
+       return 0.
+   * - Input words in the first ``in_clk`` cycles after ``rst_n`` rises
+     - The Interface gives ready times after the soft resets (the 12th rising edge of ``in_clk``)
+       but none after ``rst_n``, and the bench sends no word between the release and the first
+       SPI access, so neither the time from which a word is seen nor the count of words dropped
+       before it is checked.
+     - State the ready time after ``rst_n`` in the Interface (section Resets), then send a word
+       with ``in_frame`` at each of the first rising edges of ``in_clk`` after the release in
+       turn: words before the ready time must meet the outcome that the Interface then states
+       (dropped and counted, as while the port is in reset), and the first word at the ready
+       time must start a frame that matches the model.
