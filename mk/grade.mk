@@ -14,7 +14,7 @@ else
 GRADE_RUN_CONFIG := $(ECO_BUILD)/config/$(notdir $(GRADE_SIGNOFF_CONFIG))
 endif
 
-.PHONY: signoff-110 signoff-110-run grade-a1-build handoff-110
+.PHONY: signoff-110 signoff-110-run grade-a1-build handoff-110 sdc-unchanged grade-paths
 
 signoff-110: grade-a1-build
 	@$(MAKE) --no-print-directory signoff-110-run
@@ -26,9 +26,11 @@ grade-a1-build:
 	fi
 
 # The period comes from the configuration's modes, like the A0 and A1 runs' own 10 ns
+GRADE_RUN_OUT ?= $(ECO_BUILD)/signoff_110
+
 signoff-110-run: $(GRADE_RUN_CONFIG)
 	CLK_PERIOD= $(SIGNOFF) run $(GRADE_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) \
-	  --out $(ECO_BUILD)/signoff_110
+	  --out $(GRADE_RUN_OUT)
 
 # Hand-off views of the grade from the A1 layout, each written with the grade's constraints
 handoff-110: grade-a1-build
@@ -61,3 +63,26 @@ sdc-unchanged: $(ROUTED_DB)
 	  diff $(SDC_CHECK)/release/$(DESIGN).$$mode.sdc $(SDC_CHECK)/current/$(DESIGN).$$mode.sdc || exit 1; \
 	  echo "sdc-unchanged: $$mode reads as in $(SDC_RELEASE)"; \
 	done
+
+# Worst path of each class in every mode at the slow and fast corners, at 10 ns and at the grade's
+# period, on the parasitics of a sign-off timing run of the grade (GRADE_TIMING, made by
+# make signoff-110-run SIGNOFF_CHECKS="--only timing" GRADE_RUN_OUT=...)
+GRADE_TIMING ?= $(ECO_BUILD)/timing_110
+GRADE_PATHS := $(ECO_BUILD)/paths
+GRADE_CORNERS := slow=slow_1p08V_125C fast=fast_1p32V_m40C
+
+grade-paths:
+	@test -d $(GRADE_TIMING)/parasitics || { echo "grade-paths: no sign-off parasitics in $(GRADE_TIMING)"; exit 1; }
+	rm -rf $(GRADE_PATHS)
+	for period in base:10 grade:$(GRADE_PERIOD); do \
+	  for mode in func shift capture; do \
+	    for corner in $(GRADE_CORNERS); do \
+	      out=$(GRADE_PATHS)/$${period%%:*}/$${mode}_$${corner%%=*}; mkdir -p $$out; \
+	      INPUT_DB=$(ECO_A1)/route/$(DESIGN).odb SDC=$(SDC) CLK_PERIOD=$${period#*:} MODES=$$mode CORNERS=$${corner%%=*} \
+	        SIGNOFF_SPEF=$(GRADE_TIMING)/parasitics/$${corner#*=}.spef RESULTS=$$out $(LAYOUT_RUN) -log $$out.log \
+	        flow/path_classes.tcl > /dev/null || { tail -20 $$out.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	$(PYTHON) scripts/path_classes.py --base $(GRADE_PATHS)/base --grade $(GRADE_PATHS)/grade --base-period 10 \
+	  --grade-period $(GRADE_PERIOD) > $(GRADE_PATHS)/classes.txt; status=$$?; cat $(GRADE_PATHS)/classes.txt; exit $$status
