@@ -64,12 +64,12 @@ sdc-unchanged: $(ROUTED_DB)
 	  echo "sdc-unchanged: $$mode reads as in $(SDC_RELEASE)"; \
 	done
 
-# Worst path of each class in every mode at the slow and fast corners, at 10 ns and at the grade's
+# Worst path of each class in every mode at every corner, at 10 ns and at the grade's
 # period, on the parasitics of a sign-off timing run of the grade (GRADE_TIMING, made by
 # make signoff-110-run SIGNOFF_CHECKS="--only timing" GRADE_RUN_OUT=...)
 GRADE_TIMING ?= $(ECO_BUILD)/timing_110
 GRADE_PATHS := $(ECO_BUILD)/paths
-GRADE_CORNERS := slow=slow_1p08V_125C fast=fast_1p32V_m40C
+GRADE_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 
 grade-paths:
 	@test -d $(GRADE_TIMING)/parasitics || { echo "grade-paths: no sign-off parasitics in $(GRADE_TIMING)"; exit 1; }

@@ -438,8 +438,8 @@ write_db $results/$design.odb
 write_def $results/$design.def
 write_verilog -remove_cells {bondpad_70x70} $results/$design.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$design.spef
+# Slow-corner parasitics, extracted as the route stage and sign-off extract them
+write_corner_spef slow $results/$design.spef
 
 if {$router_violations > 0 || $antenna_nets > 0} {
   error "$router_violations router violations and $antenna_nets antenna violations are left"
