@@ -84,9 +84,12 @@ clock-check:
 	cat $(BUILD)/clock_check/clock_trees.rpt
 
 # Flow against sign-off timing on the same routed DEF, from the whole run's report. CORRELATION_BEFORE
-# names the route report of an earlier flow on the same DEF, for a column of figures before the change.
+# names the route report of an earlier flow on the same DEF, for a column of figures before the change,
+# and CORRELATION_BEFORE_COMMIT the commit of that flow, whose routed DEF must be the same.
 CORRELATION_BEFORE ?=
+CORRELATION_BEFORE_COMMIT ?=
 
 correlation:
 	$(PYTHON) scripts/correlation.py --flow $(BUILD)/route/scenes.rpt --def $(ROUTED_DEF) --signoff $(SIGNOFF_RUN_OUT) \
-	  $(if $(CORRELATION_BEFORE),--before $(CORRELATION_BEFORE)) --causes runs/correlation_causes.txt --output runs/correlation.rst
+	  $(if $(CORRELATION_BEFORE),--before $(CORRELATION_BEFORE) --before-commit $(CORRELATION_BEFORE_COMMIT) \
+	    --before-def $(dir $(CORRELATION_BEFORE))$(DESIGN).def) --causes runs/correlation_causes.txt --output runs/correlation.rst
