@@ -159,6 +159,14 @@ word. Between the last word of one frame and the first word of the next there ar
 line periods, where a line period is the time from the first word of one line to the first word of
 the next.
 
+In the 110 MHz grade (Specification, section Speed grades) the core takes a word every 8 core
+cycles of 9.09 ns, which is 1.82 ``in_clk`` cycles. There the controller sends each line at that
+rate, 11 words in every 20 ``in_clk`` cycles with the words spread evenly, so that some words
+follow in consecutive ``in_clk`` cycles, and never more than 11 words in any 20 cycles. At the
+cadence of two ``in_clk`` cycles the chip still processes every word correctly, at 12.5 Mpixel/s,
+but the last four rows of each frame leave earlier than the next section allows. The testbench
+drives only the two-cycle cadence (Verification, section Open items).
+
 ``in_frame`` is 1 with the first word of a frame (pixel (0, 0)) and 0 with every other word.
 Lines are counted, not marked. ``W`` and ``H`` come from the ``WIDTH`` and ``HEIGHT`` registers,
 which are copied into shadow registers when a word with ``in_frame`` is accepted. The copies hold
@@ -228,7 +236,7 @@ Latency
 
 The latency of output pixel (r, c) is the time from the rising edge of ``in_clk`` that launches the
 first half of input word (r+4, c) to the rising edge of ``out_clk`` at which the first half of
-output word (r, c) is sampled, counted in core cycles of 10 ns. For the last four rows, where
+output word (r, c) is sampled, counted in core cycles (10 ns, or 9.09 ns in the 110 MHz grade). For the last four rows, where
 input row r+4 does not exist, the input word is taken to arrive where it would have arrived had
 the controller sent four more lines at the same line period and cadence as its last line.
 

@@ -402,6 +402,84 @@ synthesis of A0 does not break it. On the release database the blend index takes
 and the flag 13 gates and one flop, and the index stage keeps 3.61 ns of setup slack at the slow
 corner in sign-off (6.98 ns in A0).
 
+Speed grades
+------------
+
+The A1 masks are sold in two speed grades, which differ only in the core clock at which they are
+signed off. The layout, the registers, the port budgets and every figure counted in core cycles
+(the slot of P = 8 cycles, the latency bound of 160 cycles) stay the same, so the pixel rate scales
+with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``out_clk``
+     - Pixel rate
+     - 1024 x 1024 frame
+   * - 100 MHz
+     - 10 ns
+     - 40 ns (25 MHz)
+     - 12.5 Mpixel/s
+     - 83.9 ms
+   * - 110 MHz
+     - 9.09 ns
+     - 36.36 ns (27.5 MHz)
+     - 13.75 Mpixel/s
+     - 76.3 ms
+
+``in_clk``, ``spi_sclk`` and the tester's ``clk`` stay at 40, 80 and 40 ns. The constraints take
+the core period from ``CLK_PERIOD`` (10 ns unless it is set), which sets ``clk`` in the functional
+mode, and with it ``out_clk``, and the one-cycle bounds on the crossings and on ``rst_n``.
+
+Every path between ``clk`` registers and every path to the output port loses the 0.91 ns by which
+the period shrinks. The table gives the worst setup slack of each class that sets the limit, in the
+functional mode, on the A1 layout with sign-off's parasitics (``make grade-paths``; the worst
+corner is named). The last column is the period at which the class would reach zero slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - At 10 ns
+     - At 9.09 ns
+     - Shortest period
+   * - output port, ``out_data[3]`` (typ)
+     - +1.214
+     - +0.304
+     - 8.79 ns
+   * - MAC accumulators, ``accumulator[8][22]`` (slow)
+     - +1.598
+     - +0.688
+     - 8.40 ns
+   * - inverse transform, ``scaled_high[27]`` (slow)
+     - +1.678
+     - +0.768
+     - 8.32 ns
+   * - 1024x64 SRAM read into its capture flops, ``u_lb_hidden1`` (slow)
+     - +1.696
+     - +0.786
+     - 8.30 ns
+
+The output port sets the limit. Its data leaves one core cycle after an ``out_clk`` edge and must
+reach the pin 8 ns before the next edge, which leaves T - 8 ns: 2 ns at 100 MHz and 1.09 ns at
+110 MHz. The launch register, its pad and the board load take 0.79 ns of that beyond the edge of
+``out_clk`` at its own pin, so these masks meet a core period of 8.79 ns (113.8 MHz) and no
+shorter. Hold does not depend on the period, except at the output port, whose hold is checked
+against the next launch one core cycle later (+7.54 ns at 9.09 ns, slow corner).
+
+At 110 MHz the chip takes an input word every T = 8 core cycles, 72.7 ns. The controller's cadence
+of the 100 MHz grade, one word every two ``in_clk`` cycles (80 ns), keeps the pixel rate at
+12.5 Mpixel/s. It also leaves the padding slots, which still start every T core cycles, ahead of
+where the controller's words would have started: the six right-edge slots by 4.8 core cycles,
+inside the Interface's drift allowance, and the four padding lines by 0.8 core cycles a column,
+up to 824 cycles (7.5 us) at the end of a 1024-pixel line. The last four rows of a frame then
+leave early, which the Interface's latency rule does not allow. The grade's 13.75 Mpixel/s and
+the latency of the last four rows both need the controller to send each line at the slot rate,
+11 words in every 20 ``in_clk`` cycles, so that some words follow in consecutive ``in_clk``
+cycles (Interface, section Cadence and framing).
+
 Floorplan
 ---------
 
