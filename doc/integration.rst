@@ -122,10 +122,32 @@ switching analysis has been made for it.
 Clocks
 ------
 
-``clk`` is the 100 MHz core clock. ``in_clk`` (25 MHz, from the readout controller) and ``spi_sclk``
-(12.5 MHz at most, from the host) are asynchronous to it and need no phase relation. ``out_clk`` is
-``clk`` divided by four on the die and goes out with the output data, so the controller captures the
-output port on ``out_clk`` and never on its own clock.
+``clk`` is the core clock, 100 MHz, or 110 MHz in the faster grade. ``in_clk`` (25 MHz, from the
+readout controller) and ``spi_sclk`` (12.5 MHz at most, from the host) are asynchronous to it and
+need no phase relation. ``out_clk`` is ``clk`` divided by four on the die and goes out with the
+output data, so the controller captures the output port on ``out_clk`` and never on its own clock.
+
+110 MHz grade
+-------------
+
+The 110 MHz grade is the A1 die signed off with ``clk`` at 9.09 ns (Specification, section Speed
+grades). For the board it changes these things:
+
+* ``out_clk`` runs at 27.5 MHz (36.36 ns). The output data still changes one core cycle after
+  each ``out_clk`` edge, now 9.09 ns, and the controller keeps its 8 ns of setup and 0 ns of hold
+  into 10 pF. The chip's worst output slack is 0.30 ns at the typical corner.
+* ``in_clk`` stays at 25 MHz with the same 2 to 8 ns input window. To get 13.75 Mpixel/s, and to
+  keep the latency of the last four rows of a frame, the controller sends each line at 11 words in
+  every 20 ``in_clk`` cycles, spread evenly, instead of one word every second cycle (Interface,
+  section Cadence and framing). At the 100 MHz cadence the chip runs at 12.5 Mpixel/s, and the
+  last four rows come up to 7.5 us early at W = 1024.
+* Power at the typical corner is 49.3 mW on the workload run at 9.09 ns, against 46.7 mW at
+  10 ns (runs grade_110 and release_a1). That run feeds the input at the 100 MHz cadence, so
+  the data-dependent part is that of 12.5 Mpixel/s. The static drop of the core grid is 0.29%
+  (3.5 mV).
+* Waits that the Interface counts in core cycles get shorter by a tenth, such as the weight access
+  window after a frame (about 200 core cycles, 1.8 us). Waits given in ns or in ``in_clk`` cycles,
+  such as the 100 ns before the first SPI transfer after ``rst_n``, stay as they are.
 
 Power-up and reset
 ------------------
@@ -239,6 +261,11 @@ Hand-off views
 ``make handoff`` builds the A0 views from the routed design into ``build/timpani/handoff``. For A1,
 ``make eco-a1`` applies the metal changes to a copy of the routed A0 database and writes its GDS,
 and ``make handoff BUILD=build/eco/a1`` then builds the same views into ``build/eco/a1/handoff``.
+``make handoff-110`` builds the views of the 110 MHz grade from the same A1 layout into
+``build/eco/a1/handoff_110``, every view with the constraints at 9.09 ns. Only the functional
+mode's SDC differs from A1's (20,274 bytes). The Liberty views come out byte for byte equal,
+because a timing model holds the chip's arcs and checks and no clock period, and the GDS, LEF,
+netlist, SPEF, scan order and the test modes' SDC do not depend on the core clock.
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the pad cells at 3.0 V,
 3.3 V and 3.6 V. Each corner's Liberty view and SPEF and each mode's SDC are written in a session of
 their own. The Liberty views model the functional mode. Each SPEF is extracted with its corner's
