@@ -98,6 +98,27 @@ pass without it.
 The testbench's README (Testbench, section Saturation flag) explains how the requantizers run
 finds the core cycle of the clearing read without looking inside the chip.
 
+110 MHz grade
+-------------
+
+The grade's sign-off runs the A1 list (``designs/timpani_110.json``) with ``clk`` at 9.09 ns,
+on the A1 RTL and on both A1 netlists. The bench is the released one, and its controller still
+sends one word every two ``in_clk`` cycles, 8.8 core cycles at this clock. Eleven runs pass.
+``wide`` fails on all three: its padding lines after line 15 start their slots every 8 core
+cycles while its words came every 8.8, so from column 126 on the four last rows of the 1024-pixel
+frame leave before the times that the Interface extrapolates for their input words (3,603 misses,
+latency down to -723.88 core cycles). The workload gives 9 core cycles between output words, the
+input's rate, and a latency of 110 cycles.
+
+A probe outside the committed bench, a copy whose controller model sent a line's words at a
+given number of words in a given number of ``in_clk`` cycles with word times and spread allowance
+taken from that pattern, ran the workload on the A1 RTL at 9.09 ns. At 11 words in 20 cycles
+every word matched the model, with no overflow, no dropped word, latencies of 100.8 to 108.8 core
+cycles and a mean of 8.0009 core cycles between output words. At 16 words in 29 cycles, slightly
+faster than the slots, the mean was 8.0000 and every word matched, but the copy's spread check
+refused the 3-cycle backlog that builds up over a line. At 12 words in 20 the chip flagged the
+overflow and counted all 720 dropped words. The same 11 in 20 at 10 ns overflowed, as it must.
+
 Results
 -------
 
@@ -171,3 +192,10 @@ so no run has been added for them yet.
        turn: words before the ready time must meet the outcome that the Interface then states
        (dropped and counted, as while the port is in reset), and the first word at the ready
        time must start a frame that matches the model.
+   * - Controller cadence of the 110 MHz grade
+     - The controller model sends one word every ``ceil(P/4)`` ``in_clk`` cycles only, so the
+       grade's cadence of 11 words in 20 cycles, the pixel rate of 8 core cycles and the latency
+       of the last four rows at 9.09 ns are seen only in the probe above.
+     - A cadence given as words per ``in_clk`` cycles in the controller model, with word times,
+       line period and spread allowance taken from the launch times it makes, and the grade's
+       runs at 9.09 ns with it, ``wide`` at W = 1024 among them.
