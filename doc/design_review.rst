@@ -175,3 +175,30 @@ anything.
        fill blocked.
      - floorplan check on the placed and routed design (cells, rows, supply shapes, routing); a
        check of the GDS for shapes of any layer inside the square
+
+110 MHz grade
+-------------
+
+The grade was not put through a review round. Its sign-off run found one case of the kind of S2-2,
+which the fix of S2-2 covers only while ``clk`` is four times ``in_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - At 9.09 ns the controller's words still come every two ``in_clk`` cycles (8.8 core
+       cycles), but padding slots start every T = 8 core cycles, so the last four rows of a
+       1024-pixel frame leave up to about 820 cycles before the Interface's extrapolated input
+       times.
+     - medium
+     - None in the masks of the grade. The Interface asks the grade's controller for 11 words in
+       every 20 ``in_clk`` cycles, the slot rate; a metal-only fix that stretches the padding
+       slots under a register bit is described in the grade's run record.
+     - bench ``wide`` at 9.09 ns in grade_110 (fails, listed as pending); a probe of the cadence
+       outside the committed bench
