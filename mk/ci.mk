@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/timpani.toml
 SIGNOFF_OUT := build/signoff
 PLACED_DEF := $(BUILD)/detail_place/$(DESIGN).def
 
-.PHONY: test-model function-check early-check floorplan-check ci doc-picture
+.PHONY: test-model config-check function-check early-check floorplan-check ci doc-picture
 
 # Reference model unit tests
 test-model:
@@ -15,6 +15,13 @@ test-model:
 # Lock, design description, every bench run on the RTL, coverage and mutants
 function-check:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+
+# Every sign-off configuration, A1's and the speed grade's too, read without running a check
+config-check:
+	for config in signoff/*.toml; do \
+	  case $$config in *.limits.toml) continue ;; esac; \
+	  $(SIGNOFF) validate $$config || { echo "config-check: $$config is not valid"; exit 1; }; \
+	done
 
 # Constraints of every mode on the placed design
 early-check: place
@@ -26,7 +33,7 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --signoff $(SIGNOFF_CONFIG) --stage placed --chains 4
 
-CI_STEPS := test-model function-check ci-flow early-check floorplan-check
+CI_STEPS := test-model config-check function-check ci-flow early-check floorplan-check
 
 ci:
 	@for step in $(CI_STEPS); do \
