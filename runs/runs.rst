@@ -128,6 +128,26 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 
      - ``08_a1_release.rst``
+   * - rebuild on a new machine
+     - 5966ff4 (constraints with ``CLK_PERIOD``)
+     - A0 to GDS and A1 to GDS; routed DEFs equal to the release's; sign-off ``--only timing`` of both at 10 ns
+     - +0.373 (sign-off, A0 and A1); index stage +3.553 (change script)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 736,391
+     - ``09_speed_grade.rst``
+   * - grade_110 (whole sign-off of the 110 MHz grade, recorded)
+     - 2c84134 on the A1 database of the rebuild
+     - A1 GDS at 9.09 ns, whole run: SIGNOFF OPEN (see the record)
+     - +0.304 (sign-off, typ, output port)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 
+     - ``09_speed_grade.rst``
 
 Function checks
 ---------------
@@ -156,3 +176,9 @@ Function checks
    * - A1 trial
      - f69eabe
      - ``a1_trial.rst``
+   * - ``timpani_110 --only design,bench,goals``, then ``--only gatesim``
+     - 90044a3, on the A1 build of 5966ff4
+     - eleven of twelve runs pass at 9.09 ns; ``wide`` fails on the RTL and both netlists (3,603 misses, padding rows ahead of their input words); pixel_cycles 9, latency_cycles 110 (``09_speed_grade.rst``)
+   * - A1 steps on the rebuilt database (``eco-a1-xor``, ``-equivalence``, ``-bench``, ``-layers``)
+     - 5966ff4
+     - all pass; the XOR report's tables equal the committed ones (only the GDS digests in its header differ, since a GDS records its write time)

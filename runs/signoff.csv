@@ -31,3 +31,19 @@ timpani-a1,setup_slack_ns,0.373495
 timpani-a1,synth_cells,33027
 timpani-a1,timed_endpoints,37613
 timpani-a1,wire_length_um,2.91566e+06
+timpani_110,bench_latency_cycles,110
+timpani_110,bench_pixel_cycles,9
+timpani_110,cell_area_um2,736391
+timpani_110,core_area_um2,3.48272e+06
+timpani_110,die_area_um2,6.72128e+06
+timpani_110,excepted_endpoints,773
+timpani_110,exceptions,18
+timpani_110,hold_slack_ns,0.040911
+timpani_110,max_delays_ns,9.09
+timpani_110,multicycles,1
+timpani_110,period_ns,9.09
+timpani_110,power_mw,49.3105
+timpani_110,setup_slack_ns,0.304194
+timpani_110,synth_cells,33027
+timpani_110,timed_endpoints,37613
+timpani_110,wire_length_um,2.91566e+06
