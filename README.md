@@ -7,7 +7,8 @@ filter and an inverse transform, and returns the display pixel and the new state
 port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (12.5 Mpixel/s), and
 holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
 flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die. It comes in
-two steppings: A0, and A1, a metal-only respin of A0 with two changes made from spare cells.
+two steppings: A0, and A1, a metal-only respin of A0 with two changes made from spare cells. The A1
+masks are also judged at a faster speed grade, 110 MHz (13.75 Mpixel/s).
 
 ![timpani A0, routed layout of the release run with the TopMetal mesh hidden (make doc-picture)](doc/layout.png)
 
@@ -15,6 +16,28 @@ The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification
 protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
 the testbench and its reset table (`verification.rst`), the design review table and the spare map
 (`spares/`).
+
+## Release 1.1
+
+Release 1.1 adds the 110 MHz speed grade of the A1 masks. Nothing of the layout changes: the
+constraints take the core period from `CLK_PERIOD` (10 ns unless set), `signoff/timpani_110.toml`
+judges A1's own files with it at 9.09 ns against the grade's locked limits, and `make signoff-110`
+runs it on the A1 build of `make signoff-a1`. On a new machine A0 and A1 were built again at
+5966ff4 and gave the release's routed DEFs; their constraints read exactly as in release 1.0 in
+every mode (`make sdc-unchanged`), and sign-off's timing of both repeats the recorded figures. The
+whole run **grade_110** ran at 2c84134 on that A1 database, recorded. Its record is
+[runs/09_speed_grade.rst](runs/09_speed_grade.rst). The release commit is tagged `v1.1`.
+
+| Target of the grade (specification) | Measured | Run | Met |
+|---|---|---|---|
+| `clk` 9.09 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.304 ns worst (output port, typical corner), +0.315 ns at slow; MAC accumulators +0.688, SRAM reads +0.786 | grade_110 | yes |
+| `out_clk` 36.36 ns, output 8 ns per edge into 10 pF | all port paths pass; the output port sets the limit, so these masks meet 8.79 ns and no shorter | grade_110 | yes |
+| hold 0.05 ns uncertainty, at fast too | +0.041 ns worst (fast, an SRAM data pin), as at 100 MHz | grade_110 | yes |
+| throughput: one pixel every 8 cycles (13.75 Mpixel/s) | `bench_pixel_cycles` 9: the bench's controller sends every 80 ns, 8.8 cycles at 9.09 ns, and the output follows it; a probe outside the committed bench at the grade's cadence measured 8 | grade_110 | open (bench) |
+| latency at most 160 core cycles | `bench_latency_cycles` 110; run `wide` fails: its last four rows leave ahead of their extrapolated input words at the bench's 80 ns cadence | grade_110 | open (bench) |
+| static IR drop within 3% per rail | 0.29% (3.5 mV) at the grade's power | grade_110 | yes |
+| power (reported) | 49.3 mW at typical, workload at 9.09 ns with its input at 12.5 Mpixel/s | grade_110 | |
+| die area, signal layers, DRC, LVS, frozen masks | as A1; the A1 layout judged unchanged | grade_110 | yes, except the `tool:` row |
 
 ## Release 1.0
 
@@ -63,7 +86,26 @@ index and 13 gates and a flop for the flag, the index stage at 3.61 ns of slack 
 four A1 bench runs (refused by the A0 RTL), the floorplan targets and bond-pad terminals of the A1
 layout, and the spare check with the used spares counted as logic.
 
-Closed in this release: the DRC (whole deck, 0 markers, after the fill was
+**The 110 MHz grade** is **not signed off**: run grade_110 ended in SIGNOFF OPEN with every
+timing, layout and power check passing at 9.09 ns, and open only on the rows of
+[signoff/pending](signoff/pending) under `timpani_110`. Beside the same `tool:` row as A1, they
+come from one cause. The released bench's controller sends a word every two `in_clk` cycles,
+8.8 core cycles at 9.09 ns, while the padding lines after a frame's last line start a slot every
+8 core cycles, so the last four rows of a 1024-pixel frame leave before the times that the
+Interface extrapolates for their input words. Run `wide` fails on the RTL and on both netlists,
+coverage and mutants are therefore not measured, and the workload's output follows its input at
+9 cycles a word. The masks and the bench stay as released for the grade. The Interface now asks
+the grade's controller for 11 words in every 20 `in_clk` cycles, which a probe outside the
+committed bench ran at 8.0009 cycles a word with every word matching. The run record describes
+the metal-only fix that would make the padding follow the slower cadence instead.
+
+Closed in release 1.1: the core period in one place, the grade's configuration and run, its
+hand-off views (only the functional SDC differs from A1's), the change script's own extraction (its
+index report now reads 3.553 ns against 3.562 in the same timer on sign-off's parasitics, and
+sign-off's 3.608 ns on another path), and the correlation table's earlier column rebuilt from commit
+a26f850.
+
+Closed in release 1.0: the DRC (whole deck, 0 markers, after the fill was
 snapped to the 5 nm grid), the clock pin slew, the recorded run, the A1 script by query (no
 synthesized names), its equivalence to the patched RTL, the per-layer XOR, the spare map, the
 hand-off views of both steppings with a check of the views, and a flow whose post-route timing
@@ -73,9 +115,10 @@ Known weaknesses: the A1 equivalence self-test ends INCONCLUSIVE rather than wit
 counterexample; the spare reach rule has no margin (134 cells have exactly eight spare gates
 within 100 um); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
 the six placed beside it (the stage keeps 3.61 ns of slack at sign-off); the 10 pF board load lies above the output
-pad's Liberty limit, inside its delay tables; the A1 change script still extracts its own SPEF
-with the older model (nominal capacitance, 2 ohm vias), so its index-stage report reads 4.06 ns where
-sign-off reads 3.61 ns.
+pad's Liberty limit, inside its delay tables; the flow's timer and sign-off's differ by 46 ps on
+the A1 index stage with the same parasitics (two slow nets that the change made); the grade's
+power comes from a workload fed at 12.5 Mpixel/s, not at the grade's 13.75; the verification
+gaps listed in doc/verification.rst (section Open items) have no test yet.
 
 **RTL freeze.** The RTL and the floorplan's outline are frozen, and the die area is a sign-off goal.
 With the 1.98 mm² of the two SRAM columns with their 40 um halos and the keep-out square of a fifth
@@ -96,6 +139,8 @@ netlist to the RTL, the early sign-off run on the placed design, and the floorpl
 | `make signoff` | every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (`signoff-a1`) and the spare map |
 | `make signoff-a1` | the A1 change on the routed A0 database, gate count, index-stage timing, XOR, equivalence, bench and the whole A1 sign-off run |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, with a check of the views; `BUILD=build/eco/a1` for A1 |
+| `make signoff-110`, `make handoff-110` | the whole recorded sign-off run of the 110 MHz grade on the A1 build (built first if missing), and its hand-off views |
+| `make grade-paths`, `make sdc-unchanged` | the worst path of each class at 10 and 9.09 ns on sign-off's parasitics; the constraints of every mode against release 1.0's |
 | `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` |
 | `make correlation` | the flow's post-route timing against sign-off's on the same DEF |
 | `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
@@ -120,6 +165,6 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | `constraints/` | SDC by clock and interface, modes func, shift and capture |
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
-| `signoff/` | the sign-off configurations of A0 and A1, the locked limits and the pending list |
+| `signoff/`, `designs/` | the sign-off configurations of A0, A1 and the 110 MHz grade, their design files, the locked limits and the pending list |
 | `eco/` | the A1 stepping's changes as RTL patches and database scripts, and its XOR report |
 | `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
