@@ -23,7 +23,8 @@ Release 1.1 adds the 110 MHz speed grade of the A1 masks. Nothing of the layout 
 constraints take the core period from `CLK_PERIOD` (10 ns unless set), `signoff/timpani_110.toml`
 judges A1's own files with it at 9.09 ns against the grade's locked limits, and `make signoff-110`
 runs it on the A1 build of `make signoff-a1`. On a new machine A0 and A1 were built again at
-5966ff4 and gave the release's routed DEFs; their constraints read exactly as in release 1.0 in
+5966ff4: the routed A0 DEF is the release's, and the A1 DEF equals the one that release 1.0's
+scripts build (at 77b4000, on the same machine); their constraints read exactly as in release 1.0 in
 every mode (`make sdc-unchanged`), and sign-off's timing of both repeats the recorded figures. The
 whole run **grade_110** ran at 2c84134 on that A1 database, recorded. Its record is
 [runs/09_speed_grade.rst](runs/09_speed_grade.rst). The release commit is tagged `v1.1`.
