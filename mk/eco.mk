@@ -194,11 +194,8 @@ eco-a1-bench: $(ECO_BENCH)/a0/obj/bench $(ECO_BENCH)/a1/obj/bench
 # Sign-off of A1
 # The configuration and the design description name build/eco. Another build folder gets copies
 # of both with those paths moved to its own A1 build, under the same names.
-ifeq ($(ECO_BUILD),build/eco)
-ECO_SIGNOFF_RUN_CONFIG := $(ECO_SIGNOFF_CONFIG)
-else
-ECO_SIGNOFF_RUN_CONFIG := $(ECO_BUILD)/config/$(notdir $(ECO_SIGNOFF_CONFIG))
-endif
+eco_run_config = $(if $(filter build/eco,$(ECO_BUILD)),$(1),$(ECO_BUILD)/config/$(notdir $(1)))
+ECO_SIGNOFF_RUN_CONFIG := $(call eco_run_config,$(ECO_SIGNOFF_CONFIG))
 
 # The speed grade's configuration (mk/grade.mk) is moved by the same rule.
 $(ECO_BUILD)/config/$(DESIGN)_%.toml: signoff/$(DESIGN)_%.toml designs/$(DESIGN)_%.json
@@ -211,7 +208,7 @@ $(ECO_BUILD)/config/$(DESIGN)_%.toml: signoff/$(DESIGN)_%.toml designs/$(DESIGN)
 
 # The sign-off command's run, narrowed by SIGNOFF_CHECKS and recorded when whole, like the A0 run
 signoff-a1-run: $(ECO_SIGNOFF_RUN_CONFIG)
-	CLK_PERIOD= $(SIGNOFF) run $(ECO_SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
+	$(call signoff_run,$(ECO_SIGNOFF_RUN_CONFIG),$(ECO_BUILD)/signoff)
 
 # Floorplan targets and bond-pad terminals of the A1 layout, as for A0
 eco-a1-layers: $(ECO_A1)/route/$(DESIGN).odb

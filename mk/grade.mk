@@ -8,11 +8,7 @@ GRADE_FILES := $(ECO_A1)/rtl/patched $(ECO_A1)/synth/$(DESIGN).v $(ECO_A1)/route
   $(ECO_A1)/gds/$(DESIGN).gds
 GRADE_HANDOFF := $(ECO_A1)/handoff_110
 
-ifeq ($(ECO_BUILD),build/eco)
-GRADE_RUN_CONFIG := $(GRADE_SIGNOFF_CONFIG)
-else
-GRADE_RUN_CONFIG := $(ECO_BUILD)/config/$(notdir $(GRADE_SIGNOFF_CONFIG))
-endif
+GRADE_RUN_CONFIG := $(call eco_run_config,$(GRADE_SIGNOFF_CONFIG))
 
 .PHONY: signoff-110 signoff-110-run grade-a1-build handoff-110 sdc-unchanged grade-paths
 
@@ -25,12 +21,10 @@ grade-a1-build:
 	  $(MAKE) --no-print-directory eco-a1-rtl eco-a1-synth eco-a1-gds CLK_PERIOD= || exit 1; \
 	fi
 
-# The period comes from the configuration's modes, like the A0 and A1 runs' own 10 ns
 GRADE_RUN_OUT ?= $(ECO_BUILD)/signoff_110
 
 signoff-110-run: $(GRADE_RUN_CONFIG)
-	CLK_PERIOD= $(SIGNOFF) run $(GRADE_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) \
-	  --out $(GRADE_RUN_OUT)
+	$(call signoff_run,$(GRADE_RUN_CONFIG),$(GRADE_RUN_OUT))
 
 # Hand-off views of the grade from the A1 layout, each written with the grade's constraints
 handoff-110: grade-a1-build
@@ -55,9 +49,8 @@ sdc-unchanged: $(ROUTED_DB)
 	  $(call sdc_view,release,$$mode,$(SDC_CHECK)/release/$(SDC),); \
 	  $(call sdc_view,current,$$mode,$(SDC),); \
 	done
-	@if diff -q $(SDC_CHECK)/release/$(DESIGN).func.sdc $(SDC_CHECK)/grade/$(DESIGN).func.sdc > /dev/null; then \
+	@if diff $(SDC_CHECK)/release/$(DESIGN).func.sdc $(SDC_CHECK)/grade/$(DESIGN).func.sdc > $(SDC_CHECK)/grade.diff; then \
 	  echo "sdc-unchanged: the constraints at $(GRADE_PERIOD) ns read as the release's"; exit 1; fi
-	diff $(SDC_CHECK)/release/$(DESIGN).func.sdc $(SDC_CHECK)/grade/$(DESIGN).func.sdc > $(SDC_CHECK)/grade.diff || true
 	@echo "sdc-unchanged: at $(GRADE_PERIOD) ns, $$(grep -c '^>' $(SDC_CHECK)/grade.diff) lines of func differ from $(SDC_RELEASE)"
 	for mode in func shift capture; do \
 	  diff $(SDC_CHECK)/release/$(DESIGN).$$mode.sdc $(SDC_CHECK)/current/$(DESIGN).$$mode.sdc || exit 1; \

@@ -15,9 +15,8 @@ SIGNOFF_RECORD ?= $(if $(SIGNOFF_CHECKS),,--record)
 ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
 ROUTED_DB := $(BUILD)/route/$(DESIGN).odb
 
-# Sign-off reads the [files] of its configuration, and its core period from the configuration alone.
-# A build folder other than the default gets a copy of the configuration with those paths moved
-# there, under the same name.
+# Sign-off reads the [files] of its configuration. A build folder other than the default gets a
+# copy of the configuration with those paths moved there, under the same name.
 ifeq ($(BUILD),build/$(DESIGN))
 SIGNOFF_RUN_CONFIG := $(SIGNOFF_CONFIG)
 else
@@ -47,9 +46,13 @@ $(BUILD)/config/$(notdir $(SIGNOFF_CONFIG)): $(SIGNOFF_CONFIG)
 	@test "$$(grep -c '= "$(BUILD)/' $@)" = "$$(grep -c '= "build/$(DESIGN)/' $<)" \
 	  || { echo "signoff: the [files] of $@ were not all moved to $(BUILD)"; rm -f $@; exit 1; }
 
+# One sign-off run of a configuration into a folder, whole unless SIGNOFF_CHECKS narrows it. CLK_PERIOD is
+# cleared, so that the configuration's modes alone set the core period.
+signoff_run = CLK_PERIOD= $(SIGNOFF) run $(1) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(2)
+
 # The whole run unless SIGNOFF_CHECKS narrows it; its verdict is the exit status
 signoff-run: $(SIGNOFF_RUN_CONFIG)
-	CLK_PERIOD= $(SIGNOFF) run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_CHECKS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUN_OUT)
+	$(call signoff_run,$(SIGNOFF_RUN_CONFIG),$(SIGNOFF_RUN_OUT))
 
 # Floorplan and scan targets on the routed design
 # The layer rule must first refuse a copy of the routed DEF with one signal wire planted on TopMetal1.
