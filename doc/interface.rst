@@ -160,12 +160,54 @@ line periods, where a line period is the time from the first word of one line to
 the next.
 
 In the 110 MHz grade (Specification, section Speed grades) the core takes a word every 8 core
-cycles of 9.09 ns, which is 1.82 ``in_clk`` cycles. There the controller sends each line at that
-rate, 11 words in every 20 ``in_clk`` cycles with the words spread evenly, so that some words
-follow in consecutive ``in_clk`` cycles, and never more than 11 words in any 20 cycles. At the
-cadence of two ``in_clk`` cycles the chip still processes every word correctly, at 12.5 Mpixel/s,
-but the last four rows of each frame leave earlier than the next section allows. The testbench
-drives only the two-cycle cadence (Verification, section Open items).
+cycles of 9.09 ns (72.7 ns), which is 1.82 ``in_clk`` cycles. The controller may then keep the
+cadence of the 100 MHz grade or send at the grade's slot rate. The padding slots after each line
+and the padding lines after the last line (Specification, section Sequencing) must follow the same
+word period, so ``CONTROL.padding_stretch`` tells the chip which cadence it gets. The padding lines
+also start one measured line period after each other, and ``CONTROL.exact_period`` keeps that
+period exact where ``in_clk`` is not four core cycles (Latency section):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - Controller cadence
+     - ``padding_stretch``
+     - ``exact_period``
+     - Word period (core cycles)
+     - Pixel rate
+   * - 10 ns
+     - one word every two ``in_clk`` cycles
+     - 0
+     - 0
+     - 8
+     - 12.5 Mpixel/s
+   * - 9.09 ns
+     - one word every two ``in_clk`` cycles
+     - 1 (stepping A2)
+     - 1 (stepping A2)
+     - 8.80
+     - 12.5 Mpixel/s
+   * - 9.09 ns
+     - 11 words in every 20 ``in_clk`` cycles
+     - 0
+     - 1 (stepping A2)
+     - 8.0009
+     - 13.75 Mpixel/s
+
+At 11 words in 20 cycles the words are spread evenly, so that some follow in consecutive ``in_clk``
+cycles, and no 20 consecutive cycles hold more than 11 words. Any other combination breaks the
+latency rule of the Latency section for the last rows and columns of a frame, though every word
+is still processed correctly. A1 has neither bit, so at 110 MHz it needs the 11-in-20 cadence, and
+its last four rows get the wider spread that the Latency section gives for a rounded period.
+
+A controller that sends faster than one word every 8 core cycles on average fills the 8-word
+input FIFO. Each word that finds the FIFO full is dropped, counted in ``DROP_COUNT`` and sets
+``STATUS.overflow``. The rest of that frame's words then stand one place early for each dropped
+word, so the frame's output is not specified from the first dropped word on, and the frame stays
+open until the next word with ``in_frame``, which aborts it with a framing error and starts the
+next frame normally. At 9.09 ns, 12 words in every 20 ``in_clk`` cycles (7.33 core cycles a word)
+overflow the FIFO within a line of 128 words.
 
 ``in_frame`` is 1 with the first word of a frame (pixel (0, 0)) and 0 with every other word.
 Lines are counted, not marked. ``W`` and ``H`` come from the ``WIDTH`` and ``HEIGHT`` registers,
@@ -251,6 +293,16 @@ the window of the other rows, plus the drift of the two clocks over one line. Wi
 their nominal frequencies the drift is zero, and the frame's whole spread is at most eight core
 cycles.
 
+The sequencer rounds the measured line period up to a multiple of four core cycles, which removes
+the synchronizers' jitter where ``in_clk`` is exactly four core cycles. In the 110 MHz grade
+``in_clk`` is 4.4 core cycles, so the rounding adds up to three more core cycles per padding line,
+and row H-4+j may lie up to 4(j+1) core cycles outside the window of the other rows. With
+``exact_period`` set (stepping A2) the period is used as measured, and the bound of j+1 core cycles
+holds again. With
+``padding_stretch`` set, each padding slot starts within 0.8 core cycles of the time at which the
+controller's next word would have started one, since four of every five padding slots take nine
+core cycles and the fifth eight.
+
 Resets
 ------
 
@@ -282,13 +334,39 @@ Resets
 touches the register file or the weights. ``out_valid`` and ``out_frame`` fall at the first rising
 edge of ``out_clk`` after ``pipe_reset`` is written to 1, and ``out_clk`` keeps toggling.
 
-Ready times, measured from the end of the event, are:
+Ready times count rising edges of ``in_clk`` from the end of the event. A word is launched at the
+rising edge that starts its first half, as in the Timing section above.
 
-* after ``rst_n`` rises, the first SPI transfer may start (``spi_cs_n`` fall) 100 ns later;
-* after the SPI write that clears ``pipe_reset`` or ``in_reset`` (``spi_cs_n`` rise), the input
-  port accepts a word with ``in_frame`` whose first half is launched at the 12th rising edge of
-  ``in_clk`` or later;
-* after the SPI write that sets ``CONTROL.run``, likewise from the 12th rising edge of ``in_clk``.
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge 1 is the first rising edge of ``in_clk``
+     - Words launched before the ready edge
+     - Ready edge
+   * - ``rst_n`` rises
+     - at least 5 ns after ``rst_n`` rises
+     - at edge 1: not seen, not counted
+     - edge 2: the word is seen, and dropped and counted because ``run`` is 0
+   * - SPI write that sets ``CONTROL.run``
+     - after the write's 40th ``spi_sclk`` rise
+     - dropped and counted, or accepted
+     - edge 1: accepted
+   * - SPI write that clears ``pipe_reset``
+     - after the write's 40th ``spi_sclk`` rise
+     - dropped and counted
+     - edge 6: a word with ``in_frame`` is accepted
+   * - SPI write that clears ``in_reset``
+     - after the write's 40th ``spi_sclk`` rise
+     - not seen, or dropped and counted
+     - edge 6: a word with ``in_frame`` is accepted
+
+The write itself takes effect between the 40th ``spi_sclk`` rise and 10 core cycles later, and the
+input FIFO's write side leaves its flush two ``in_clk`` edges after that, so the last edge at
+which a word may still be dropped moves with the phase of the clocks. Before the ready edge a word
+without ``in_frame`` is never accepted after ``pipe_reset`` or ``in_reset``, because the write side
+waits for ``in_frame`` after every flush. The first SPI transfer may start (``spi_cs_n`` fall)
+100 ns after ``rst_n`` rises.
 
 SPI
 ---
@@ -346,10 +424,10 @@ Registers are 16 bits. Fields not listed read 0.
      - build parameters
    * - 0x001
      - ``CONTROL``
-     - ``[0]`` run, ``[1]`` pipe_reset, ``[2]`` in_reset
+     - ``[0]`` run, ``[1]`` pipe_reset, ``[2]`` in_reset, ``[3]`` padding_stretch (A2), ``[4]`` exact_period (A2)
      - 0
      - RW
-     - see Resets; clearing run aborts the open frame
+     - see Resets; clearing run aborts the open frame; bits 3 and 4 see Cadence and framing
    * - 0x002
      - ``STATUS``
      - ``[0]`` overflow, ``[1]`` framing, ``[2]`` weight_refused, ``[3]`` reserved, ``[4]`` dropped
@@ -451,7 +529,11 @@ Status flags are set by events and cleared when ``STATUS`` is read. An event in 
 as the read's sampling cycle is not lost: the read returns the flag as it was before that cycle, and
 the flag stays set for the next read. ``DROP_COUNT`` behaves alike: the read returns the count
 before the sampling cycle, and drops counted in that cycle remain in the counter. ``STATUS[4]`` is
-set whenever ``DROP_COUNT`` counts. ``STATUS[3]`` is reserved and reads 0 in stepping A0. In stepping A1 it is a sticky flag that any
+set whenever ``DROP_COUNT`` counts. ``CONTROL[4:3]`` read 0 and ignore writes in steppings A0 and A1. In stepping A2 they are
+``padding_stretch`` and ``exact_period``. ``padding_stretch`` takes effect from the next padding
+slot, and ``exact_period`` from the next line period measured. The latency rule holds for a frame
+only when both bits stay the same from its first word to its last padding slot, so software writes
+them with ``run`` or between frames. ``STATUS[3]`` is reserved and reads 0 in stepping A0. In stepping A1 it is a sticky flag that any
 requantizer's saturation on a pixel inside the frame sets (Specification, section Stepping A1).
 
 Weights

@@ -402,6 +402,69 @@ synthesis of A0 does not break it. On the release database the blend index takes
 and the flag 13 gates and one flop, and the index stage keeps 3.61 ns of setup slack at the slow
 corner in sign-off (6.98 ns in A0).
 
+Stepping A2
+-----------
+
+A2 is a metal-only stepping of A1 under the same rules: nothing below Metal1 differs from A0, no
+cell is added, moved or resized, and each change is built from placed spare cells within 30 gates.
+It lets the 110 MHz grade run with the controller of the 100 MHz grade, which sends a word every
+two ``in_clk`` cycles, 8.8 core cycles at 9.09 ns. In A1 every padding slot starts T = 8 core
+cycles after the previous slot, so at that cadence the padding lines run ahead of the input grid
+by 0.8 core cycles a column. A2 adds two bits to ``CONTROL``. Both reset to 0, and with both at 0
+A2 behaves exactly as A1, so a 100 MHz part whose software never writes them is an A1 part.
+
+* ``padding_stretch`` (``CONTROL[3]``) makes four of every five padding slots nine core cycles
+  long and the fifth eight, 8.8 on average. A three-bit shift register with period five (000,
+  001, 011, 110, 100) steps one cycle after each padding slot starts. While the bit is set and the
+  register is not 000, the slot that would start when the slot counter reaches T waits one cycle.
+  This applies to the six right-edge slots after every line and to the padding lines alike. The
+  hold is gated with the padding state (a padding line running or right-edge slots left), so the
+  slots of real words keep T whatever the phase. The controller's word period at 9.09 ns is
+  80 / 9.09 = 8.8009 core cycles, so over any run of padding slots the slots stay within 0.8 core
+  cycles of the controller's grid, and a padding line of 1030 slots drifts by 0.9 more.
+* ``exact_period`` (``CONTROL[4]``) takes the measured line period as it is instead of rounding
+  it up to a multiple of four core cycles. The rounding removes the synchronizers' one cycle of
+  jitter when ``in_clk`` is four core cycles, but at 4.4 it adds up to three cycles per padding
+  line, 12 over the four padding lines. The rounded period minus one and the measured period minus
+  one share every bit above bit 1, so the change only sets the two low bits of the period
+  register from the line timer, and the jitter of one cycle per line remains (Interface, section
+  Latency).
+
+Software sets both bits at 9.09 ns with the two-cycle cadence, only ``exact_period`` at 9.09 ns
+with 11 words in 20 cycles, and neither at 10 ns. A write that changes either bit during a frame
+changes the timing of the padding slots or lines that follow, never a pixel value.
+
+The sequencer sits in the west half of the core, about x = 610 to 960 um and y = 1300 to 1570 um,
+and the register file's read sampling and ``CONTROL`` write strobe near x = 2030 to 2230 um,
+y = 1570 to 1620 um. The phase register, the hold and the period bits use spare clusters around
+the sequencer, and the two register bits with their read-back use clusters beside the read
+sampling registers, so one long wire carries each bit west. The spares are chosen so that every
+cell keeps eight spare gates and one spare flop within 100 um (the reach rule of the
+requirements), counting the spares that A1 and A2 use as logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic
+     - Gates (planned)
+     - Flops
+   * - padding stretch
+     - phase register with its enables, the hold and its gating, ``CONTROL[3]`` with its write
+       and read-back, and the ``CONTROL`` address decode of the read sampling
+     - about 22
+     - 4
+   * - exact period
+     - two low period bits from the line timer, ``CONTROL[4]`` with its write and read-back
+     - about 8
+     - 1
+
+Like A1, the change is a script on A1's routed database (``eco/a2/``) that finds registers by their
+RTL names, the load enable of the period register and the read sampling's address bits by their
+logic function, and spares by their tied inputs. It is proved equivalent to the A1 RTL with the
+patches of ``eco/a2/`` applied and signed off with A0's limits at 10 ns and with the grade's limits
+at 9.09 ns.
+
 Speed grades
 ------------
 
