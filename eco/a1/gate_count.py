@@ -87,7 +87,7 @@ def read_listing(path):
     return rows[1:]
 
 
-def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, merge=False):
+def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, merge=False, earlier_path=None):
     before_cells, before_pins = read_def(before_path)
     after_cells, after_pins = read_def(after_path)
     faults = []
@@ -101,10 +101,14 @@ def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, mer
     rows = read_listing(listing_path)
     listed = {instance: ("all" if merge else change, signal, master)
               for change, signal, instance, master, _x, _y in rows}
+    earlier_used = {row[2] for row in read_listing(earlier_path)} if earlier_path else set()
     before_used = used_spares(before_cells, before_pins)
-    after_used = used_spares(after_cells, after_pins)
-    for name in sorted(before_used):
+    after_used = {name: master for name, master in used_spares(after_cells, after_pins).items()
+                  if name not in earlier_used}
+    for name in sorted(set(before_used) - earlier_used):
         faults.append(f"spare {name} is in use before the change")
+    for name in sorted(earlier_used - set(before_used)):
+        faults.append(f"spare {name} of an earlier stepping is not in use before the change")
     for name in sorted(set(after_used) - set(listed)):
         faults.append(f"spare {name} is in use but not listed")
     for name in sorted(set(listed) - set(after_used)):
@@ -130,7 +134,7 @@ def compare(before_path, after_path, listing_path, out, max_gates=MAX_GATES, mer
     for row in rows:
         out.write(f"{row[0]:18s} {row[1]:14s} {row[2]:22s} {row[3]:16s} {row[4]:>9s} {row[5]:>9s}\n")
     spare_total = sum(1 for name, cell in after_cells.items() if SPARE.match(name) and not TIE.match(cell[0]))
-    out.write(f"FIGURE eco_spares_left {spare_total - len(after_used)}\n")
+    out.write(f"FIGURE eco_spares_left {spare_total - len(after_used) - len(earlier_used)}\n")
     for fault in faults[:40]:
         out.write(f"FAIL {fault}\n")
     if len(faults) > 40:
@@ -144,6 +148,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--used", required=True)
+    parser.add_argument("--earlier", help="list of the spares that an earlier stepping uses, in the same form")
     parser.add_argument("--self-test", action="store_true",
                         help="give the before DEF as the after one, which must fail")
     args = parser.parse_args()
@@ -153,19 +158,20 @@ def main():
             def write(self, _text):
                 pass
 
-        if compare(args.before, args.before, args.used, Sink()):
+        if compare(args.before, args.before, args.used, Sink(), earlier_path=args.earlier):
             print("gate_count self-test: FAIL, the unchanged DEF passed as the changed one")
             return 1
         print("gate_count self-test: the unchanged DEF was refused")
 
         # Both changes counted as one, against a limit one gate below their sum
         gates = sum(1 for row in read_listing(args.used) if "df" not in row[3])
-        if compare(args.before, args.after, args.used, Sink(), max_gates=gates - 1, merge=True):
+        if compare(args.before, args.after, args.used, Sink(), max_gates=gates - 1, merge=True,
+                   earlier_path=args.earlier):
             print("gate_count self-test: FAIL, a change above the gate limit passed")
             return 1
         print(f"gate_count self-test: a change of {gates} gates was refused at a limit of {gates - 1}")
         return 0
-    return 0 if compare(args.before, args.after, args.used, sys.stdout) else 1
+    return 0 if compare(args.before, args.after, args.used, sys.stdout, earlier_path=args.earlier) else 1
 
 
 if __name__ == "__main__":
