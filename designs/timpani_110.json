@@ -1,31 +1,31 @@
 {
   "top": "timpani",
   "files": [
-    "build/eco/a1/rtl/adder_tree.sv",
-    "build/eco/a1/rtl/clock_gate.sv",
-    "build/eco/a1/rtl/clock_mux.sv",
-    "build/eco/a1/rtl/clock_reset.sv",
-    "build/eco/a1/rtl/datapath.sv",
-    "build/eco/a1/rtl/datapath_schedule.sv",
-    "build/eco/a1/rtl/gat.sv",
-    "build/eco/a1/rtl/in_port.sv",
-    "build/eco/a1/rtl/inverse_gat.sv",
-    "build/eco/a1/rtl/line_buffer.sv",
-    "build/eco/a1/rtl/mac_array.sv",
-    "build/eco/a1/rtl/motion.sv",
-    "build/eco/a1/rtl/out_port.sv",
-    "build/eco/a1/rtl/requantize.sv",
-    "build/eco/a1/rtl/residual.sv",
-    "build/eco/a1/rtl/sequencer.sv",
-    "build/eco/a1/rtl/spi_regs.sv",
-    "build/eco/a1/rtl/sram_1024x64.sv",
-    "build/eco/a1/rtl/sram_64x64.sv",
-    "build/eco/a1/rtl/state_delay.sv",
-    "build/eco/a1/rtl/sync_cell.sv",
-    "build/eco/a1/rtl/temporal.sv",
-    "build/eco/a1/rtl/timpani.sv",
-    "build/eco/a1/rtl/weight_store.sv",
-    "build/eco/a1/rtl/window.sv"
+    "build/eco/a2/rtl/adder_tree.sv",
+    "build/eco/a2/rtl/clock_gate.sv",
+    "build/eco/a2/rtl/clock_mux.sv",
+    "build/eco/a2/rtl/clock_reset.sv",
+    "build/eco/a2/rtl/datapath.sv",
+    "build/eco/a2/rtl/datapath_schedule.sv",
+    "build/eco/a2/rtl/gat.sv",
+    "build/eco/a2/rtl/in_port.sv",
+    "build/eco/a2/rtl/inverse_gat.sv",
+    "build/eco/a2/rtl/line_buffer.sv",
+    "build/eco/a2/rtl/mac_array.sv",
+    "build/eco/a2/rtl/motion.sv",
+    "build/eco/a2/rtl/out_port.sv",
+    "build/eco/a2/rtl/requantize.sv",
+    "build/eco/a2/rtl/residual.sv",
+    "build/eco/a2/rtl/sequencer.sv",
+    "build/eco/a2/rtl/spi_regs.sv",
+    "build/eco/a2/rtl/sram_1024x64.sv",
+    "build/eco/a2/rtl/sram_64x64.sv",
+    "build/eco/a2/rtl/state_delay.sv",
+    "build/eco/a2/rtl/sync_cell.sv",
+    "build/eco/a2/rtl/temporal.sv",
+    "build/eco/a2/rtl/timpani.sv",
+    "build/eco/a2/rtl/weight_store.sv",
+    "build/eco/a2/rtl/window.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,24 +1,24 @@
-# 110 MHz speed grade of the A1 stepping: the A1 masks judged and handed off at a 9.09 ns core clock
-# Nothing of the layout is built at this period. The grade reads the A1 build of make signoff-a1,
+# 110 MHz speed grade of the A2 stepping: the A2 masks judged and handed off at a 9.09 ns core clock
+# Nothing of the layout is built at this period. The grade reads the A2 build of make signoff-a2,
 # and builds it at the constraints' own 10 ns only when one of its files is missing.
 
 GRADE_PERIOD := 9.09
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_110.toml
-GRADE_FILES := $(ECO_A1)/rtl/patched $(ECO_A1)/synth/$(DESIGN).v $(ECO_A1)/route/$(DESIGN).def \
-  $(ECO_A1)/gds/$(DESIGN).gds
-GRADE_HANDOFF := $(ECO_A1)/handoff_110
+GRADE_FILES := $(ECO_A2)/rtl/patched $(ECO_A2)/synth/$(DESIGN).v $(ECO_A2)/route/$(DESIGN).def \
+  $(ECO_A2)/gds/$(DESIGN).gds
+GRADE_HANDOFF := $(ECO_A2)/handoff_110
 
 GRADE_RUN_CONFIG := $(call eco_run_config,$(GRADE_SIGNOFF_CONFIG))
 
-.PHONY: signoff-110 signoff-110-run grade-a1-build handoff-110 sdc-unchanged grade-paths
+.PHONY: signoff-110 signoff-110-run grade-a2-build handoff-110 sdc-unchanged grade-paths
 
-signoff-110: grade-a1-build
+signoff-110: grade-a2-build
 	@$(MAKE) --no-print-directory signoff-110-run
 
-grade-a1-build:
+grade-a2-build:
 	@if ! ls $(GRADE_FILES) > /dev/null 2>&1; then \
-	  echo "== signoff-110: the A1 build"; \
-	  $(MAKE) --no-print-directory eco-a1-rtl eco-a1-synth eco-a1-gds CLK_PERIOD= || exit 1; \
+	  echo "== signoff-110: the A2 build"; \
+	  $(MAKE) --no-print-directory eco-a2-rtl eco-a2-synth eco-a2-gds CLK_PERIOD= || exit 1; \
 	fi
 
 GRADE_RUN_OUT ?= $(ECO_BUILD)/signoff_110
@@ -26,9 +26,9 @@ GRADE_RUN_OUT ?= $(ECO_BUILD)/signoff_110
 signoff-110-run: $(GRADE_RUN_CONFIG)
 	$(call signoff_run,$(GRADE_RUN_CONFIG),$(GRADE_RUN_OUT))
 
-# Hand-off views of the grade from the A1 layout, each written with the grade's constraints
-handoff-110: grade-a1-build
-	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_A1) HANDOFF=$(GRADE_HANDOFF) CLK_PERIOD=$(GRADE_PERIOD)
+# Hand-off views of the grade from the A2 layout, each written with the grade's constraints
+handoff-110: grade-a2-build
+	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_A2) HANDOFF=$(GRADE_HANDOFF) CLK_PERIOD=$(GRADE_PERIOD)
 
 # Constraints at the default period against those of release 1.0, in every mode, as the timer holds
 # them on the routed A0 database (d54b066 is release 1.0). The grade's constraints must differ from the release's in func.
@@ -71,7 +71,7 @@ grade-paths:
 	  for mode in func shift capture; do \
 	    for corner in $(GRADE_CORNERS); do \
 	      out=$(GRADE_PATHS)/$${period%%:*}/$${mode}_$${corner%%=*}; mkdir -p $$out; \
-	      INPUT_DB=$(ECO_A1)/route/$(DESIGN).odb SDC=$(SDC) CLK_PERIOD=$${period#*:} MODES=$$mode CORNERS=$${corner%%=*} \
+	      INPUT_DB=$(ECO_A2)/route/$(DESIGN).odb SDC=$(SDC) CLK_PERIOD=$${period#*:} MODES=$$mode CORNERS=$${corner%%=*} \
 	        SIGNOFF_SPEF=$(GRADE_TIMING)/parasitics/$${corner#*=}.spef RESULTS=$$out $(LAYOUT_RUN) -log $$out.log \
 	        flow/path_classes.tcl > /dev/null || { tail -20 $$out.log; exit 1; }; \
 	    done; \

@@ -1,28 +1,28 @@
-# 110 MHz speed grade of the A1 stepping: the A1 masks judged with the core clock at 9.09 ns
-# (make signoff-110). The files, the frozen table and everything but the core period are A1's.
+# 110 MHz speed grade of the A2 stepping: the A2 masks judged with the core clock at 9.09 ns
+# (make signoff-110). The files, the frozen table and everything but the core period are A2's.
 include = "signoff/timpani_110.limits.toml"
 name = "timpani_110"
 design = "designs/timpani_110.json"
 
-# synth is the synthesized A1 RTL, so that equiv compares the changed layout with an independent
-# netlist of the patched RTL, and gatesim runs the bench with +a1 on it and on the layout's netlist.
+# synth is the synthesized A2 RTL, so that equiv compares the changed layout with an independent
+# netlist of the patched RTL, and gatesim runs the bench on it and on the layout's netlist.
 [files]
-synth = "build/eco/a1/synth/timpani.v"
-def = "build/eco/a1/route/timpani.def"
-gds = "build/eco/a1/gds/timpani.gds"
+synth = "build/eco/a2/synth/timpani.v"
+def = "build/eco/a2/route/timpani.def"
+gds = "build/eco/a2/gds/timpani.gds"
 
-# Nothing below Metal1 changes: the A0 cells stay where they were, and only the spare cells that
-# the changes use take new connections.
-# The spare flop is the free one nearest the status flags, found when the change is applied, so its
-# cluster number follows the A0 placement. The pattern names the spare flops by the flow's naming
-# of spares and no cluster in particular. The gate count of make eco-a1 fails on any spare in use
-# that the change script does not list.
+# Nothing below Metal1 differs from A0: the A0 cells stay where they were, and only the spare cells
+# that A1 and A2 use take new connections. The spare flops are found when the changes are applied,
+# so their cluster numbers follow the A0 placement, and the pattern names no cluster in particular.
+# Besides A1's registers, A2 rewires the two low bits of the line period register, the CONTROL[4]
+# read sampling register, and the readers of the slot counter's ready term.
 [frozen]
 start = "build/eco/a0/timpani.def"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["spare_*_flop", "u_datapath.u_motion.index*", "u_spi_regs.read_misc[3]"]
-reason = "the blend index and the saturation flag of the A1 stepping are built from placed spare cells, and the flag register is a spare flop"
+except = ["spare_*_flop", "u_datapath.u_motion.index*", "u_spi_regs.read_misc[3]", "u_spi_regs.read_misc[4]",
+          "u_sequencer.line_period[0]", "u_sequencer.line_period[1]"]
+reason = "the changes of A1 and A2 are built from placed spare cells, and their new registers are spare flops"
 
 # The kit's cells with its pad ring and bond pads, which the plain platform leaves out
 [platform]

@@ -1,0 +1,102 @@
+{
+  "top": "timpani",
+  "files": [
+    "build/eco/a2/rtl/adder_tree.sv",
+    "build/eco/a2/rtl/clock_gate.sv",
+    "build/eco/a2/rtl/clock_mux.sv",
+    "build/eco/a2/rtl/clock_reset.sv",
+    "build/eco/a2/rtl/datapath.sv",
+    "build/eco/a2/rtl/datapath_schedule.sv",
+    "build/eco/a2/rtl/gat.sv",
+    "build/eco/a2/rtl/in_port.sv",
+    "build/eco/a2/rtl/inverse_gat.sv",
+    "build/eco/a2/rtl/line_buffer.sv",
+    "build/eco/a2/rtl/mac_array.sv",
+    "build/eco/a2/rtl/motion.sv",
+    "build/eco/a2/rtl/out_port.sv",
+    "build/eco/a2/rtl/requantize.sv",
+    "build/eco/a2/rtl/residual.sv",
+    "build/eco/a2/rtl/sequencer.sv",
+    "build/eco/a2/rtl/spi_regs.sv",
+    "build/eco/a2/rtl/sram_1024x64.sv",
+    "build/eco/a2/rtl/sram_64x64.sv",
+    "build/eco/a2/rtl/state_delay.sv",
+    "build/eco/a2/rtl/sync_cell.sv",
+    "build/eco/a2/rtl/temporal.sv",
+    "build/eco/a2/rtl/timpani.sv",
+    "build/eco/a2/rtl/weight_store.sv",
+    "build/eco/a2/rtl/window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "in_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 80,
+      "target_ns": 80
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "timpani_tb",
+    "files": [
+      "tb/timpani_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +a1 +a2",
+      "+test=basic +a1 +a2",
+      "+test=edge +a1 +a2",
+      "+test=wide +a1 +a2",
+      "+test=motion +a1 +a2",
+      "+test=requantizers +a1 +a2",
+      "+test=widthchange +a1 +a2",
+      "+test=softresets +a1 +a2",
+      "+test=hardresets +a1 +a2",
+      "+test=spi +a1 +a2",
+      "+test=framing +a1 +a2",
+      "+test=testmode +a1 +a2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/timpani_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/timpani.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
