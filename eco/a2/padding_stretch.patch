@@ -34,7 +34,7 @@
 +  // The stretch holds both ready terms, since at LANES = 27 they are one signal, and only padding slots start
 +  // while padding_phase is set.
 +  assign padding_phase = line_active | (edge_remaining != 3'd0);
-+  assign stretch_hold = padding_stretch & (stretch_phase != 3'd0) & padding_phase & (since_slot == WORD_READY);
++  assign stretch_hold = padding_stretch & (stretch_phase[0] | stretch_phase[2]) & padding_phase & (since_slot == WORD_READY);
 +  assign slot_ready = (since_slot >= SLOT_READY) & ~stretch_hold;
 +  assign word_ready = (since_slot >= WORD_READY) & ~stretch_hold;
    assign line_due = (line_timer >= line_period);
@@ -48,7 +48,7 @@
 +  // padding stretch phase
 +  // A three-bit shift register with period five (000, 001, 011, 110, 100), stepped one cycle after each slot
 +  // that starts while padding is under way, so it steps once for every padding slot. Only the slots begun in
-+  // state 000 keep the plain word period.
++  // state 000, the one state with bits 0 and 2 both clear, keep the plain word period.
 +  assign padding_started = slot_start & padding_phase;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
