@@ -101,7 +101,7 @@ $(ECO_A2)/touched_since_a0.txt: $(ECO_A2)/route/$(DESIGN).odb
 	sort -u $(ECO_A1)/route/touched_nets.txt $(ECO_A2)/route/touched_nets.txt > $@
 
 define eco_xor
-	$(KLAYOUT_PYTHON) eco/a1/xor_base.py --before $(1) --after $(ECO_A2)/gds/$(DESIGN).gds \
+	$(KLAYOUT_PYTHON) eco/a1/xor_base.py --before $(1) --after $(ECO_A2)/gds/$(DESIGN).gds --names $(4),A2 --target eco-a2-xor \
 	  --def-before $(2) --def-after $(ECO_A2)/route/$(DESIGN).def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --layer-map $(PLATFORM_DIR)/sg13g2.map \
 	  --nets $(3) --report $@.new > $(@:.rst=.log) 2>&1 || { cat $(@:.rst=.log); exit 1; }
@@ -113,10 +113,10 @@ $(ECO_A2)/xor_a0.rst: $(ECO_START)/gds/$(DESIGN).gds $(ECO_A2)/gds/$(DESIGN).gds
 	$(KLAYOUT_PYTHON) eco/a1/xor_base.py --self-test --before $(ECO_START)/gds/$(DESIGN).gds \
 	  --work $(ECO_A2)/xor_self_test > $(ECO_A2)/xor_self_test.log 2>&1 || { cat $(ECO_A2)/xor_self_test.log; exit 1; }
 	@tail -1 $(ECO_A2)/xor_self_test.log
-	$(call eco_xor,$(ECO_START)/gds/$(DESIGN).gds,$(ECO_START)/$(DESIGN).def,$(ECO_A2)/touched_since_a0.txt)
+	$(call eco_xor,$(ECO_START)/gds/$(DESIGN).gds,$(ECO_START)/$(DESIGN).def,$(ECO_A2)/touched_since_a0.txt,A0)
 
 $(ECO_A2)/xor_a1.rst: $(ECO_A1)/gds/$(DESIGN).gds $(ECO_A2)/gds/$(DESIGN).gds eco/a1/xor_base.py
-	$(call eco_xor,$(ECO_A1)/gds/$(DESIGN).gds,$(ECO_A1)/route/$(DESIGN).def,$(ECO_A2)/route/touched_nets.txt)
+	$(call eco_xor,$(ECO_A1)/gds/$(DESIGN).gds,$(ECO_A1)/route/$(DESIGN).def,$(ECO_A2)/route/touched_nets.txt,A1)
 
 # Proof: the A2 layout's netlist against the A2 RTL, after a copy of that netlist with one planted
 # wrong change (the two data inputs of the CONTROL[4] read-back mux swapped) has been refused with a
