@@ -1,4 +1,4 @@
-# Spare map of A0 and A1, with the spare check's figures
+# Spare map of A0 and A1, and of A0 and A2, with the spare check's figures
 # The A1 DEF and its list of used spares come from the A1 flow. The map refuses an A1 DEF whose cells
 # differ from those of the A0 DEF, which happens when the A0 layout was routed again after the change.
 
@@ -52,3 +52,29 @@ $(SPARE_MAP) &: $(SPARE_BUILD)/map.sha $(SPARE_BUILD)/a0_check.rpt $(SPARE_BUILD
 spare-map-doc: $(SPARE_MAP)
 	@mkdir -p $(SPARE_DOC)
 	cp $(SPARE_MAP) $(SPARE_DOC)/
+
+# A2: the spares of A1 and A2 from their two lists, checked as logic by make eco-a2-spares
+SPARE_A2_DEF ?= $(ECO_A2)/route/$(DESIGN).def
+SPARE_A2_USED ?= $(ECO_A2)/spares_used_all.tsv
+SPARE_A2_MAP := $(SPARE_BUILD)/a2/spares.csv $(SPARE_BUILD)/a2/spares.rst $(SPARE_BUILD)/a2/spares.png
+
+.PHONY: spare-map-a2 spare-map-a2-doc
+
+spare-map-a2: $(SPARE_A2_MAP)
+
+$(SPARE_BUILD)/a2.sha: FORCE
+	@test -f $(SPARE_A2_DEF) -a -f $(SPARE_A2_USED) -a -f $(ECO_A2)/spares.rpt \
+	  || { echo "spare-map-a2: no A2 DEF, list of used spares or spare check in $(ECO_A2) (make eco-a2-spares)"; exit 1; }
+	@$(STAMP) $@ $(SPARE_A2_DEF) $(SPARE_A2_USED) $(ECO_A2)/spares.rpt scripts/spare_map.py scripts/check_spares.py
+
+$(SPARE_A2_MAP) &: $(SPARE_BUILD)/a2.sha $(SPARE_BUILD)/a0_check.rpt
+	@mkdir -p $(SPARE_BUILD)/a2
+	$(KLAYOUT_PYTHON) scripts/spare_map.py --stepping A2 --a0 $(SPARE_A0_DEF) --a1 $(SPARE_A2_DEF) --used $(SPARE_A2_USED) \
+	  --a0-check $(SPARE_BUILD)/a0_check.rpt --self-test $(SPARE_BUILD)/selftest_map_a2
+	$(KLAYOUT_PYTHON) scripts/spare_map.py --stepping A2 --a0 $(SPARE_A0_DEF) --a1 $(SPARE_A2_DEF) --used $(SPARE_A2_USED) \
+	  --a0-check $(SPARE_BUILD)/a0_check.rpt --a1-check $(ECO_A2)/spares.rpt \
+	  --table $(SPARE_BUILD)/a2/spares.csv --summary $(SPARE_BUILD)/a2/spares.rst --picture $(SPARE_BUILD)/a2/spares.png
+
+spare-map-a2-doc: $(SPARE_A2_MAP)
+	@mkdir -p $(SPARE_DOC)/a2
+	cp $(SPARE_A2_MAP) $(SPARE_DOC)/a2/
