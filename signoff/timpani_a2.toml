@@ -13,15 +13,19 @@ gds = "build/eco/a2/gds/timpani.gds"
 # Nothing below Metal1 differs from A0: the A0 cells stay where they were, and only the spare cells
 # that A1 and A2 use take new connections. The spare flops are found when the changes are applied,
 # so their cluster numbers follow the A0 placement, and the pattern names no cluster in particular.
-# Besides A1's registers, A2 rewires the two low bits of the line period register, the CONTROL[4]
-# read sampling register, and the readers of the slot counter's ready term.
+# Besides A1's registers, A2 changes the logic of the two low bits of the line period register and
+# of the CONTROL[4] read sampling register, and of every register that the slot counter's ready term
+# reaches: the sequencer's frame, line, position and slot registers and the input FIFO's read side.
+# make eco-a2-timing lists these registers (endpoints.txt) from the layout.
 [frozen]
 start = "build/eco/a0/timpani.def"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
 except = ["spare_*_flop", "u_datapath.u_motion.index*", "u_spi_regs.read_misc[3]", "u_spi_regs.read_misc[4]",
-          "u_sequencer.line_period[0]", "u_sequencer.line_period[1]"]
-reason = "the changes of A1 and A2 are built from placed spare cells, and their new registers are spare flops"
+          "u_sequencer.line_*", "u_sequencer.frame_*", "u_sequencer.slot_*", "u_sequencer.since_slot*",
+          "u_sequencer.col*", "u_sequencer.row*", "u_sequencer.edge_remaining*", "u_sequencer.tail_active",
+          "u_in_port.read_gray*", "u_in_port.read_pointer*"]
+reason = "the changes of A1 and A2 are built from placed spare cells and their new registers are spare flops; A2 holds the slot counter's ready term, which every listed sequencer and FIFO read register reads"
 
 # The kit's cells with its pad ring and bond pads, which the plain platform leaves out
 [platform]
