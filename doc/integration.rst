@@ -177,8 +177,10 @@ through these steps:
    registers, the biases and both tables.
 3. Writes the 216 weights while ``CONTROL.run`` and ``CONTROL.pipe_reset`` are 0. Weight ``k`` goes
    to ``0x800 + 32 * (k div LANES) + (k mod LANES)`` (Interface document, section Weights).
-4. Sets ``CONTROL.run``. The controller may launch the first word with ``in_frame`` at the 12th
-   rising edge of ``in_clk`` after the ``spi_cs_n`` rise that ends this write, or later.
+4. Sets ``CONTROL.run``, on A2 with ``exact_period`` and, where the part runs at 9.09 ns with the
+   two-cycle cadence, ``padding_stretch`` in the same write. The controller may launch the first
+   word with ``in_frame`` at the second rising edge of ``in_clk`` after the write's 40th
+   ``spi_sclk`` rise, or later (Interface, section Resets).
 
 Parameters other than ``WIDTH`` and ``HEIGHT`` are used directly, so they are changed between
 frames, after the last output word of the previous frame. ``WIDTH`` and ``HEIGHT`` may be written at
@@ -194,20 +196,41 @@ the framing rules. The chip recovers by itself at the next ``in_frame``.
 Steppings
 ---------
 
-A1 is a metal-only stepping of A0, built from spare cells that A0 already carries (Specification,
-section Stepping A1). Only the masks from Metal1 up change, and every layer below Metal1 is the same
-in both.
+A1 is a metal-only stepping of A0, and A2 one of A1, each built from spare cells that A0 already
+carries (Specification, sections Stepping A1 and Stepping A2). Only the masks from Metal1 up change,
+and every layer below Metal1 is the same in all three.
 
-========  ========================  ==========================================================
-Stepping  Blend index               ``STATUS[3]``
-========  ========================  ==========================================================
-A0        ``min(sad, 31)``          reserved, reads 0
-A1        ``max(min(sad, 31), c)``  sticky, clear on read, set when any of the ten requantizers
-                                    saturates on a pixel inside the frame
-========  ========================  ==========================================================
+========  ========================  =================================  ============================
+Stepping  Blend index               ``STATUS[3]``                      ``CONTROL[4:3]``
+========  ========================  =================================  ============================
+A0        ``min(sad, 31)``          reserved, reads 0                  read 0
+A1        ``max(min(sad, 31), c)``  sticky, clear on read, set when    read 0
+                                    any of the ten requantizers
+                                    saturates inside the frame
+A2        as A1                     as A1                              ``exact_period``,
+                                                                       ``padding_stretch``
+========  ========================  =================================  ============================
+
+The parts ship as follows. A0 and A1 are 100 MHz parts. From release 1.2 the 110 MHz grade is a
+bin of the A2 masks, and A2 also ships as a 100 MHz part.
+
+==============  =============  ==================================  ===================================
+Part            ``clk``        Controller cadence                  Software writes with ``run``
+==============  =============  ==================================  ===================================
+A0, A1          10 ns          one word every two ``in_clk``       nothing more
+A2, 100 MHz     10 ns          one word every two ``in_clk``       ``exact_period``
+A2, 110 MHz     9.09 ns        one word every two ``in_clk``       ``exact_period``, ``padding_stretch``
+A2, 110 MHz     9.09 ns        11 words in every 20 ``in_clk``     ``exact_period``
+==============  =============  ==================================  ===================================
+
+An A2 part whose software never writes the two bits behaves exactly as A1. ``exact_period`` keeps
+the last four rows of a frame within j+1 core cycles of the other rows instead of 4(j+1)
+(Interface, section Latency), and ``padding_stretch`` makes the padding slots follow the 8.8-cycle
+word period that the 100 MHz controller gives at 9.09 ns. Software that runs on every stepping can
+write the bits in any case, since A0 and A1 ignore them, and can tell A2 by reading them back.
 
 Here ``c`` is four times the centre term ``|e| >> FILTER.motion_shift``, or 31 when that term is 8
-or more. No register holds a stepping or an ID, and ``CONFIG`` reads the same in both. ``STATUS[3]``
+or more. No register holds a stepping or an ID, and ``CONFIG`` reads the same in all three. ``STATUS[3]``
 always reads 0 in A0, so software recognizes A1 by running a frame that saturates a requantizer and
 then reading ``STATUS``. At the reset values of ``GAT_GAIN``, ``GAT_OFFSET``, ``IN_OFFSET`` and
 ``SHIFTS``, for example, ``z = isqrt(1024 x)``, and every raw pixel of 64 or more saturates the

@@ -150,11 +150,11 @@ so each sampling edge sits inside a window of at least 12 ns setup and 2 ns hold
 Cadence and framing
 ~~~~~~~~~~~~~~~~~~~
 
-The controller sends at most one word every ``ceil(P/4)`` ``in_clk`` cycles, where
+At 100 MHz the controller sends at most one word every ``ceil(P/4)`` ``in_clk`` cycles, where
 ``P = ceil(216/LANES)`` is the pixel slot length in core cycles (the ``CONFIG`` register gives
-both). At LANES = 27 that is one word every two ``in_clk`` cycles. Words of a frame go in raster
-order, row by row and left to right. Each line is exactly ``W`` words, sent at that cadence
-without a pause. Between two lines of a frame there are at least 32 ``in_clk`` cycles without a
+both). At LANES = 27 that is one word every two ``in_clk`` cycles. The 110 MHz grade allows a
+second cadence, given below. Words of a frame go in raster order, row by row and left to right.
+Each line is exactly ``W`` words, sent at one cadence without a pause. Between two lines of a frame there are at least 32 ``in_clk`` cycles without a
 word. Between the last word of one frame and the first word of the next there are at least eight
 line periods, where a line period is the time from the first word of one line to the first word of
 the next.
@@ -165,7 +165,8 @@ cadence of the 100 MHz grade or send at the grade's slot rate. The padding slots
 and the padding lines after the last line (Specification, section Sequencing) must follow the same
 word period, so ``CONTROL.padding_stretch`` tells the chip which cadence it gets. The padding lines
 also start one measured line period after each other, and ``CONTROL.exact_period`` keeps that
-period exact where ``in_clk`` is not four core cycles (Latency section):
+period as measured instead of rounding it (Latency section). Software on A2 sets
+``exact_period`` at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +180,7 @@ period exact where ``in_clk`` is not four core cycles (Latency section):
    * - 10 ns
      - one word every two ``in_clk`` cycles
      - 0
-     - 0
+     - 1 (stepping A2)
      - 8
      - 12.5 Mpixel/s
    * - 9.09 ns
@@ -192,14 +193,18 @@ period exact where ``in_clk`` is not four core cycles (Latency section):
      - 11 words in every 20 ``in_clk`` cycles
      - 0
      - 1 (stepping A2)
-     - 8.0009
+     - 8.0008
      - 13.75 Mpixel/s
 
-At 11 words in 20 cycles the words are spread evenly, so that some follow in consecutive ``in_clk``
-cycles, and no 20 consecutive cycles hold more than 11 words. Any other combination breaks the
-latency rule of the Latency section for the last rows and columns of a frame, though every word
-is still processed correctly. A1 has neither bit, so at 110 MHz it needs the 11-in-20 cadence, and
-its last four rows get the wider spread that the Latency section gives for a rounded period.
+At 11 words in 20 cycles, word k of a line is launched ``floor(20k/11)`` ``in_clk`` cycles after
+the line's first word, so that some words follow in consecutive cycles. ``padding_stretch`` set
+with any other cadence than the two-cycle one at 9.09 ns makes the padding slots later than the
+controller's grid, and a padding line may then last longer than a line period. The next padding
+line then starts once the previous one has started its last slot, every pixel value stays correct,
+and the latency rule of the Latency section does not hold. 11 words in 20 cycles at 10 ns are
+faster than the slot rate and overflow the FIFO, as the next paragraph describes. A1 has neither
+bit, so at 110 MHz it needs the 11-in-20 cadence, and its last four rows get the wider spread that
+the Latency section gives for a rounded period.
 
 A controller that sends faster than one word every 8 core cycles on average fills the 8-word
 input FIFO. Each word that finds the FIFO full is dropped, counted in ``DROP_COUNT`` and sets
@@ -207,7 +212,8 @@ input FIFO. Each word that finds the FIFO full is dropped, counted in ``DROP_COU
 word, so the frame's output is not specified from the first dropped word on, and the frame stays
 open until the next word with ``in_frame``, which aborts it with a framing error and starts the
 next frame normally. At 9.09 ns, 12 words in every 20 ``in_clk`` cycles (7.33 core cycles a word)
-overflow the FIFO within a line of 128 words.
+fill the FIFO at about the 85th word of a line, so lines of 128 words overflow, while the 32-cycle
+line gap empties it again.
 
 ``in_frame`` is 1 with the first word of a frame (pixel (0, 0)) and 0 with every other word.
 Lines are counted, not marked. ``W`` and ``H`` come from the ``WIDTH`` and ``HEIGHT`` registers,
@@ -269,9 +275,11 @@ The pin budget is 8 ns of setup at the controller for every half, into 10 pF, an
 ``out_data`` is 0 and ``out_frame`` is 0 while ``out_valid`` is 0. ``out_frame`` is 1 with the
 word of pixel (0, 0) of each frame.
 
-Within a line the output words follow the input cadence: one word every ``4 * ceil(P/4)`` core
-cycles (eight at LANES = 27). The word of pixel (r, c) leaves at a fixed delay after the input word
-of pixel (r+4, c), as the next section defines.
+Within a line the output words follow the input cadence, at 100 MHz one word every
+``4 * ceil(P/4)`` core cycles (eight at LANES = 27). Each word leaves on the ``out_clk`` grid of four
+core cycles, so at 9.09 ns with the two-cycle cadence (8.8 core cycles a word) the words come 8 or
+12 core cycles apart. The word of pixel (r, c) leaves at a fixed delay after the input word of
+pixel (r+4, c), as the next section defines.
 
 Latency
 -------
@@ -288,20 +296,49 @@ because ``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``o
 columns of a line come from padding slots timed by ``clk``, so they may also move by the drift of
 ``in_clk`` against ``clk`` over six word periods. The last four rows come from padding lines
 (Specification, section Sequencing) whose start is extrapolated from a line period measured in
-whole core cycles. Row H-4+j (j = 0 to 3) may therefore lie up to j+1 core cycles further outside
-the window of the other rows, plus the drift of the two clocks over one line. With both clocks at
-their nominal frequencies the drift is zero, and the frame's whole spread is at most eight core
-cycles.
+whole core cycles. With the period used as measured, row H-4+j (j = 0 to 3) may lie up to j+1
+core cycles further outside the window of the other rows, plus the drift of the two clocks over one
+line. With both clocks at their nominal frequencies the drift is zero, and the frame's whole
+spread is at most eight core cycles.
 
-The sequencer rounds the measured line period up to a multiple of four core cycles, which removes
-the synchronizers' jitter where ``in_clk`` is exactly four core cycles. In the 110 MHz grade
-``in_clk`` is 4.4 core cycles, so the rounding adds up to three more core cycles per padding line,
-and row H-4+j may lie up to 4(j+1) core cycles outside the window of the other rows. With
-``exact_period`` set (stepping A2) the period is used as measured, and the bound of j+1 core cycles
-holds again. With
-``padding_stretch`` set, each padding slot starts within 0.8 core cycles of the time at which the
-controller's next word would have started one, since four of every five padding slots take nine
-core cycles and the fifth eight.
+A0 and A1, and A2 with ``exact_period`` clear, round the measured period up to a multiple of four
+core cycles. That removes the synchronizers' jitter of one cycle when it shortens the measurement,
+but turns one extra cycle into four, so row H-4+j may lie up to 4(j+1) core cycles outside the
+window. In the 110 MHz grade ``in_clk`` is 4.4 core cycles and the period is in general no multiple
+of four, so that bound applies to every frame.
+
+The other cadences and settings widen the window as follows, with both clocks at their nominal
+frequencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, cadence, bits
+     - Rows 0 to H-5
+     - Last six columns
+     - Padding lines (row H-4+j)
+     - Frame spread
+   * - 10 ns, two cycles, ``exact_period``
+     - 4
+     - as rows 0 to H-5
+     - j+1 outside
+     - 8
+   * - 9.09 ns, two cycles, both bits
+     - 4
+     - up to 0.8 further outside
+     - j+1 outside, and -1.7 to +0.8 within a line
+     - about 10.2
+   * - 9.09 ns, 11 in 20, ``exact_period``
+     - 8
+     - as rows 0 to H-5
+     - j+1 outside
+     - about 12
+
+At 11 words in 20 cycles a word that follows its neighbour in the next ``in_clk`` cycle waits in the
+FIFO for up to four core cycles, which widens the window of rows 0 to H-5. With ``padding_stretch``
+set, four of every five padding slots take nine core cycles and the fifth eight, so each padding
+slot starts within 0.8 core cycles of the controller's grid. Over a padding line of 1030 slots the
+chip's 8.8 cycles run 0.9 cycles ahead of the controller's 8.8008.
 
 Resets
 ------
@@ -346,24 +383,27 @@ rising edge that starts its first half, as in the Timing section above.
      - Ready edge
    * - ``rst_n`` rises
      - at least 5 ns after ``rst_n`` rises
-     - at edge 1: not seen, not counted
+     - at edge 1: not seen and not counted, unless another edge came less than 5 ns after ``rst_n``
+       rose, which can release the receiver one edge early (the word is then seen and counted)
      - edge 2: the word is seen, and dropped and counted because ``run`` is 0
    * - SPI write that sets ``CONTROL.run``
      - after the write's 40th ``spi_sclk`` rise
      - dropped and counted, or accepted
-     - edge 1: accepted
+     - edge 2: accepted
    * - SPI write that clears ``pipe_reset``
      - after the write's 40th ``spi_sclk`` rise
-     - dropped and counted
+     - dropped and counted, or with ``in_frame`` accepted
      - edge 6: a word with ``in_frame`` is accepted
    * - SPI write that clears ``in_reset``
      - after the write's 40th ``spi_sclk`` rise
-     - not seen, or dropped and counted
+     - not seen, dropped and counted, or with ``in_frame`` accepted
      - edge 6: a word with ``in_frame`` is accepted
 
 The write itself takes effect between the 40th ``spi_sclk`` rise and 10 core cycles later, and the
 input FIFO's write side leaves its flush two ``in_clk`` edges after that, so the last edge at
-which a word may still be dropped moves with the phase of the clocks. Before the ready edge a word
+which a word may still be dropped moves with the phase of the clocks. ``run`` is checked when a
+word leaves the input FIFO in ``clk``, at least two ``in_clk`` cycles and two core cycles after its
+launch. Before the ready edge a word
 without ``in_frame`` is never accepted after ``pipe_reset`` or ``in_reset``, because the write side
 waits for ``in_frame`` after every flush. The first SPI transfer may start (``spi_cs_n`` fall)
 100 ns after ``rst_n`` rises.

@@ -140,11 +140,13 @@ comes from the slot of input word (r+4, c+6), six slots after word (r+4, c): the
 To finish the last six columns of a line, the sequencer runs six padding slots after the W-th word,
 with a zero input. After line H-1 it runs four padding lines of W + 6 padding slots each. Every
 padding slot starts T core cycles after the previous slot, in right-edge padding and in padding
-lines alike, so that it stands exactly where an input word would have started one. Each padding
-line starts one line period after the previous line, where the line period is the number of core
-cycles from the first word of line H-2 to the first word of line H-1 of the same frame, rounded to
-a multiple of four. The rounding keeps the one-cycle uncertainty of the FIFO's synchronizers from
-adding up over the four padding lines. The
+lines alike, so that it stands exactly where an input word would have started one (A2 can stretch
+them, see Stepping A2). Each padding line starts one line period after the previous line, where
+the line period is the number of core cycles from the first word of line H-2 to the first word of
+line H-1 of the same frame, rounded up to a multiple of four. The rounding hides the one-cycle
+uncertainty of the FIFO's synchronizers when it shortens the measurement, but turns one extra
+cycle into four (Interface, section Latency). A padding line also waits until the previous one has
+started its last slot, which matters only when its slots are slower than the input words. The
 minimum line gap of 32 ``in_clk`` cycles leaves room for the six padding slots (at most 72 core
 cycles against 128).
 
@@ -161,9 +163,12 @@ The latency of the Interface document is ``k * T`` plus a fixed pipeline:
    * - six slots of look-ahead, ``6 * T``
      - 48 at LANES = 27, 72 at LANES = 18
    * - pipeline (port, FIFO, transform, slot, filter, output alignment)
-     - at most 88
+     - at most 72 (49 to 56 measured at LANES = 18 and 24)
+   * - padding rows, as measured periods add up over four padding lines
+     - at most 16
 
-LANES = 18 sets the bound: 72 + 88 = 160.
+LANES = 18 sets the bound: 72 + 72 + 16 = 160. The pipeline figures come from ``make bench-lanes``
+(latency 121 to 128 core cycles at T = 12).
 
 Units
 -----
@@ -417,22 +422,26 @@ A2 behaves exactly as A1, so a 100 MHz part whose software never writes them is 
   long and the fifth eight, 8.8 on average. A three-bit shift register with period five (000,
   001, 011, 110, 100) steps one cycle after each padding slot starts. While the bit is set and the
   register is not 000, the slot that would start when the slot counter reaches T waits one cycle.
-  This applies to the six right-edge slots after every line and to the padding lines alike. The
-  hold is gated with the padding state (a padding line running or right-edge slots left), so the
-  slots of real words keep T whatever the phase. The controller's word period at 9.09 ns is
+  This applies to the six right-edge slots after every line, the first one included, whose phase
+  the line's last word has already stepped, and to the padding lines alike. The slot counter
+  keeps counting, so the slot starts at T + 1. The hold is gated with the padding state (a padding
+  line running or right-edge slots left), so the slots of real words keep T whatever the phase.
+  The phase register is reset with the sequencer (``rst_n`` and ``pipe_reset``), and its states
+  010, 101 and 111, which it never reaches, lead back into the cycle within two steps. The controller's word period at 9.09 ns is
   80 / 9.09 = 8.8009 core cycles, so over any run of padding slots the slots stay within 0.8 core
-  cycles of the controller's grid, and a padding line of 1030 slots drifts by 0.9 more.
+  cycles of the controller's grid, and a padding line of 1030 slots runs 0.9 cycles further ahead.
 * ``exact_period`` (``CONTROL[4]``) takes the measured line period as it is instead of rounding
-  it up to a multiple of four core cycles. The rounding removes the synchronizers' one cycle of
-  jitter when ``in_clk`` is four core cycles, but at 4.4 it adds up to three cycles per padding
-  line, 12 over the four padding lines. The rounded period minus one and the measured period minus
+  it up to a multiple of four core cycles. The rounding hides the synchronizers' jitter when it
+  shortens the measurement, but turns one extra cycle into four, at 10 ns too, and at 4.4 core
+  cycles an ``in_clk`` cycle it adds up to three cycles per padding line in every frame. The
+  rounded period minus one and the measured period minus
   one share every bit above bit 1, so the change only sets the two low bits of the period
   register from the line timer, and the jitter of one cycle per line remains (Interface, section
   Latency).
 
-Software sets both bits at 9.09 ns with the two-cycle cadence, only ``exact_period`` at 9.09 ns
-with 11 words in 20 cycles, and neither at 10 ns. A write that changes either bit during a frame
-changes the timing of the padding slots or lines that follow, never a pixel value.
+Software sets ``exact_period`` at both grades, and ``padding_stretch`` only at 9.09 ns with the
+two-cycle cadence (Interface, section Cadence and framing). A write that changes either bit during
+a frame changes the timing of the padding slots or lines that follow, never a pixel value.
 
 The sequencer sits in the west half of the core, about x = 610 to 960 um and y = 1300 to 1570 um,
 and the register file's read sampling and ``CONTROL`` write strobe near x = 2030 to 2230 um,
@@ -526,7 +535,7 @@ corner is named). The last column is the period at which the class would reach z
      - 8.30 ns
 
 The output port sets the limit. Its data leaves one core cycle after an ``out_clk`` edge and must
-reach the pin 8 ns before the next edge, which leaves T - 8 ns: 2 ns at 100 MHz and 1.09 ns at
+reach the pin 8 ns before the next edge, which leaves the core period minus 8 ns: 2 ns at 100 MHz and 1.09 ns at
 110 MHz. The launch register, its pad and the board load take 0.79 ns of that beyond the edge of
 ``out_clk`` at its own pin, so these masks meet a core period of 8.79 ns (113.8 MHz) and no
 shorter. Hold does not depend on the period, except at the output port, whose hold is checked
@@ -534,14 +543,14 @@ against the next launch one core cycle later (+7.54 ns at 9.09 ns, slow corner).
 
 At 110 MHz the chip takes an input word every T = 8 core cycles, 72.7 ns. The controller's cadence
 of the 100 MHz grade, one word every two ``in_clk`` cycles (80 ns), keeps the pixel rate at
-12.5 Mpixel/s. It also leaves the padding slots, which still start every T core cycles, ahead of
-where the controller's words would have started: the six right-edge slots by 4.8 core cycles,
-inside the Interface's drift allowance, and the four padding lines by 0.8 core cycles a column,
-up to 824 cycles (7.5 us) at the end of a 1024-pixel line. The last four rows of a frame then
-leave early, which the Interface's latency rule does not allow. The grade's 13.75 Mpixel/s and
-the latency of the last four rows both need the controller to send each line at the slot rate,
-11 words in every 20 ``in_clk`` cycles, so that some words follow in consecutive ``in_clk``
-cycles (Interface, section Cadence and framing).
+12.5 Mpixel/s. In A1 it also leaves the padding slots, which still start every T core cycles,
+ahead of where the controller's words would have started: the six right-edge slots by up to 4.8
+core cycles, and the four padding lines by 0.8 core cycles a column, up to 824 cycles (7.5 us) at
+the end of a 1024-pixel line. The last four rows of a frame then leave early, which the
+Interface's latency rule does not allow. A1 at 110 MHz therefore needs the controller to send
+each line at the slot rate, 11 words in every 20 ``in_clk`` cycles, which also gives the grade's
+13.75 Mpixel/s. A2 follows either cadence (Stepping A2, and Interface, section Cadence and
+framing), and from release 1.2 the 110 MHz grade is a bin of the A2 masks.
 
 Floorplan
 ---------
