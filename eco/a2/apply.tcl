@@ -115,6 +115,7 @@ define_register slot_start u_sequencer.slot_start [value_pin u_sequencer.slot_st
 define_register t0 u_sequencer.line_timer\[0\] [value_pin u_sequencer.line_timer\[0\]]
 define_register t0_n u_sequencer.line_timer\[0\] [complement_pin u_sequencer.line_timer\[0\]]
 define_register t1 u_sequencer.line_timer\[1\] [value_pin u_sequencer.line_timer\[1\]]
+define_register t1_n u_sequencer.line_timer\[1\] [complement_pin u_sequencer.line_timer\[1\]]
 define_register period_n0 u_sequencer.line_period\[0\] Q
 define_register period_n1 u_sequencer.line_period\[1\] Q
 dict set signals load_n0 [period_load_n 0]
@@ -135,8 +136,9 @@ define_register register_reset_n u_spi_regs.run RESET_B
 # a nonzero phase holds the ready term for one cycle at since_slot = 7 (the only ready value without
 # bit 3 or 4) while padding_stretch is set and padding runs. A mux2 with its select on a register's
 # write strobe is that register's write.
-# Exact period: the two low bits of the period load exact_period & (line_timer[1:0] - 1) instead of
-# 1, kept inverted as the register is.
+# Exact period: the two low bits of the period load the line timer's two low bits instead of 1 when
+# exact_period is set and those bits are not both 0, kept inverted as the register is: bit 0 stores
+# exact & ~t0 & t1, bit 1 stores exact & t0 & ~t1.
 # Both bits read back through read_misc when the sampled address is CONTROL, where A1 reads 0.
 set gates {
   padding_stretch ns43           sg13g2_nor2_1  {A s3 B s4}
@@ -158,10 +160,11 @@ set gates {
   padding_stretch control_select sg13g2_nor2_1  {A not_read B not_control_address}
   padding_stretch misc3          sg13g2_mux2_1  {A0 misc3_a1 A1 stretch S control_select}
   exact_period    exact_next     sg13g2_mux2_1  {A0 exact A1 data4 S control_write}
-  exact_period    low0           sg13g2_nor2_1  {A exact_n B t0_n}
+  exact_period    only1_n        sg13g2_nand2_1 {A t0_n B t1}
+  exact_period    low0           sg13g2_nor2_1  {A exact_n B only1_n}
   exact_period    period0        sg13g2_mux2_1  {A0 low0 A1 period_n0 S load_n0}
-  exact_period    odd_n          sg13g2_xor2_1  {A t1 B t0_n}
-  exact_period    low1           sg13g2_nor2_1  {A exact_n B odd_n}
+  exact_period    only0_n        sg13g2_nand2_1 {A t0 B t1_n}
+  exact_period    low1           sg13g2_nor2_1  {A exact_n B only0_n}
   exact_period    period1        sg13g2_mux2_1  {A0 low1 A1 period_n1 S load_n1}
   exact_period    misc4          sg13g2_mux2_1  {A0 misc4_a1 A1 exact S control_select}
 }

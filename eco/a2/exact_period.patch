@@ -17,18 +17,19 @@
    logic                  slot_ready;
    logic                  word_ready;
    logic                  line_due;
-@@ -83,6 +86,10 @@
+@@ -83,6 +86,11 @@
    assign word_ready = (since_slot >= WORD_READY) & ~stretch_hold;
    assign line_due = (line_timer >= line_period);
    assign period_rounded = (line_timer + TIMER_BITS'(3)) & ~TIMER_BITS'(3);
 +  assign period_rounded_last = period_rounded - 1'b1;
 +
-+  // The measured period minus one differs from the rounded one only in its two low bits.
-+  assign period_low = exact_period ? line_timer[1:0] - 2'd1 : period_rounded_last[1:0];
++  // The rounded period minus one keeps the measured period's upper bits unless its two low bits are 0, so
++  // only the low bits follow the measurement, and a measurement with low bits 0 comes out one cycle short.
++  assign period_low = exact_period && line_timer[1:0] != 2'd0 ? line_timer[1:0] : period_rounded_last[1:0];
  
    // position
    assign last_col = (col == frame_width - 11'd1);
-@@ -196,8 +203,10 @@
+@@ -196,8 +204,10 @@
  
        // The period is rounded to whole in_clk periods of four core cycles, because the pointer
        // synchronizer adds up to one cycle of jitter to each pop and the padding lines repeat the error.
