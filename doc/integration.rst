@@ -177,8 +177,8 @@ through these steps:
    registers, the biases and both tables.
 3. Writes the 216 weights while ``CONTROL.run`` and ``CONTROL.pipe_reset`` are 0. Weight ``k`` goes
    to ``0x800 + 32 * (k div LANES) + (k mod LANES)`` (Interface document, section Weights).
-4. Sets ``CONTROL.run``, on A2 with ``exact_period`` and, where the part runs at 9.09 ns with the
-   two-cycle cadence, ``padding_stretch`` in the same write. The controller may launch the first
+4. Sets ``CONTROL.run``, on an A2 part at 9.09 ns with ``exact_period`` and, with the two-cycle
+   cadence, ``padding_stretch`` in the same write. The controller may launch the first
    word with ``in_frame`` at the second rising edge of ``in_clk`` after the write's 40th
    ``spi_sclk`` rise, or later (Interface, section Resets).
 
@@ -218,15 +218,15 @@ bin of the A2 masks, and A2 also ships as a 100 MHz part.
 Part            ``clk``        Controller cadence                  Software writes with ``run``
 ==============  =============  ==================================  ===================================
 A0, A1          10 ns          one word every two ``in_clk``       nothing more
-A2, 100 MHz     10 ns          one word every two ``in_clk``       ``exact_period``
+A2, 100 MHz     10 ns          one word every two ``in_clk``       nothing more
 A2, 110 MHz     9.09 ns        one word every two ``in_clk``       ``exact_period``, ``padding_stretch``
 A2, 110 MHz     9.09 ns        11 words in every 20 ``in_clk``     ``exact_period``
 ==============  =============  ==================================  ===================================
 
-An A2 part whose software never writes the two bits behaves exactly as A1. ``exact_period`` keeps
-the last four rows of a frame within j+1 core cycles of the other rows instead of 4(j+1)
-(Interface, section Latency), and ``padding_stretch`` makes the padding slots follow the 8.8-cycle
-word period that the 100 MHz controller gives at 9.09 ns. Software that runs on every stepping can
+An A2 part whose software never writes the two bits behaves exactly as A1. At 9.09 ns
+``exact_period`` keeps the last four rows of a frame within 2(j+1) core cycles of the other rows
+instead of 4(j+1) (Interface, section Latency), and ``padding_stretch`` makes the padding slots
+follow the 8.8-cycle word period that the 100 MHz controller gives at 9.09 ns. Software that runs on every stepping can
 write the bits in any case, since A0 and A1 ignore them, and can tell A2 by reading them back.
 
 Here ``c`` is four times the centre term ``|e| >> FILTER.motion_shift``, or 31 when that term is 8

@@ -165,8 +165,7 @@ cadence of the 100 MHz grade or send at the grade's slot rate. The padding slots
 and the padding lines after the last line (Specification, section Sequencing) must follow the same
 word period, so ``CONTROL.padding_stretch`` tells the chip which cadence it gets. The padding lines
 also start one measured line period after each other, and ``CONTROL.exact_period`` keeps that
-period as measured instead of rounding it (Latency section). Software on A2 sets
-``exact_period`` at both grades:
+period close to the measurement instead of rounding it (Latency section):
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +179,7 @@ period as measured instead of rounding it (Latency section). Software on A2 sets
    * - 10 ns
      - one word every two ``in_clk`` cycles
      - 0
-     - 1 (stepping A2)
+     - 0
      - 8
      - 12.5 Mpixel/s
    * - 9.09 ns
@@ -296,16 +295,21 @@ because ``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``o
 columns of a line come from padding slots timed by ``clk``, so they may also move by the drift of
 ``in_clk`` against ``clk`` over six word periods. The last four rows come from padding lines
 (Specification, section Sequencing) whose start is extrapolated from a line period measured in
-whole core cycles. With the period used as measured, row H-4+j (j = 0 to 3) may lie up to j+1
-core cycles further outside the window of the other rows, plus the drift of the two clocks over one
-line. With both clocks at their nominal frequencies the drift is zero, and the frame's whole
-spread is at most eight core cycles.
+whole core cycles, between the first words of lines H-2 and H-1, each taken from the FIFO with up
+to one cycle of the synchronizers' jitter. At 10 ns the line period is a multiple of four core
+cycles, and the sequencer rounds the measurement to such a multiple, which recovers the period
+exactly. Row H-4+j (j = 0 to 3) may then lie up to j+1 core cycles further outside the window of
+the other rows, plus the drift of the two clocks over one line. With both clocks at their nominal
+frequencies the drift is zero, and the frame's whole spread is at most eight core cycles. A slow
+``in_clk`` together with the jitter can stretch a measurement by two cycles, which the rounding
+turns into four per padding line, so the bound with drift is 4(j+1).
 
-A0 and A1, and A2 with ``exact_period`` clear, round the measured period up to a multiple of four
-core cycles. That removes the synchronizers' jitter of one cycle when it shortens the measurement,
-but turns one extra cycle into four, so row H-4+j may lie up to 4(j+1) core cycles outside the
-window. In the 110 MHz grade ``in_clk`` is 4.4 core cycles and the period is in general no multiple
-of four, so that bound applies to every frame.
+In the 110 MHz grade ``in_clk`` is 4.4 core cycles and the period is in general no multiple of
+four, so the rounding (A0, A1, and A2 with ``exact_period`` clear) errs by up to four core cycles
+per padding line and row H-4+j may lie up to 4(j+1) core cycles outside the window. With
+``exact_period`` set the period follows the measurement, except that a measurement whose two low
+bits are 0 comes out one cycle short, so each padding line starts between two cycles early and one
+late, and row H-4+j lies between 2(j+1) core cycles before the window and j+1 after it.
 
 The other cadences and settings widen the window as follows, with both clocks at their nominal
 frequencies:
@@ -318,21 +322,16 @@ frequencies:
      - Last six columns
      - Padding lines (row H-4+j)
      - Frame spread
-   * - 10 ns, two cycles, ``exact_period``
-     - 4
-     - as rows 0 to H-5
-     - j+1 outside
-     - 8
    * - 9.09 ns, two cycles, both bits
      - 4
      - up to 0.8 further outside
-     - j+1 outside, and -1.7 to +0.8 within a line
-     - about 10.2
+     - 2(j+1) before to j+1 after, and -1.7 to +0.8 within a line
+     - about 14
    * - 9.09 ns, 11 in 20, ``exact_period``
      - 8
      - as rows 0 to H-5
-     - j+1 outside
-     - about 12
+     - 2(j+1) before to j+1 after
+     - about 16
 
 At 11 words in 20 cycles a word that follows its neighbour in the next ``in_clk`` cycle waits in the
 FIFO for up to four core cycles, which widens the window of rows 0 to H-5. With ``padding_stretch``

@@ -430,17 +430,17 @@ A2 behaves exactly as A1, so a 100 MHz part whose software never writes them is 
   010, 101 and 111, which it never reaches, lead back into the cycle within two steps. The controller's word period at 9.09 ns is
   80 / 9.09 = 8.8009 core cycles, so over any run of padding slots the slots stay within 0.8 core
   cycles of the controller's grid, and a padding line of 1030 slots runs 0.9 cycles further ahead.
-* ``exact_period`` (``CONTROL[4]``) takes the measured line period as it is instead of rounding
-  it up to a multiple of four core cycles. The rounding hides the synchronizers' jitter when it
-  shortens the measurement, but turns one extra cycle into four, at 10 ns too, and at 4.4 core
-  cycles an ``in_clk`` cycle it adds up to three cycles per padding line in every frame. The
-  rounded period minus one and the measured period minus
-  one share every bit above bit 1, so the change only sets the two low bits of the period
-  register from the line timer, and the jitter of one cycle per line remains (Interface, section
-  Latency).
+* ``exact_period`` (``CONTROL[4]``) makes the padding lines follow the measured line period
+  instead of the period rounded to a multiple of four core cycles. At 10 ns the true period is
+  such a multiple and the rounding recovers it, but at 4.4 core cycles an ``in_clk`` cycle it errs
+  by up to four cycles per padding line in every frame. The register holds the period minus one,
+  and the rounded value keeps the measurement's upper bits unless the measurement's two low bits
+  are 0. The change therefore only loads the two low bits from the line timer, when they are not
+  both 0, and a measurement that ends in two zero bits comes out one cycle short (Interface,
+  section Latency).
 
-Software sets ``exact_period`` at both grades, and ``padding_stretch`` only at 9.09 ns with the
-two-cycle cadence (Interface, section Cadence and framing). A write that changes either bit during
+Software sets ``exact_period`` at 9.09 ns with either cadence, and ``padding_stretch`` only at
+9.09 ns with the two-cycle cadence (Interface, section Cadence and framing). A write that changes either bit during
 a frame changes the timing of the padding slots or lines that follow, never a pixel value.
 
 The sequencer sits in the west half of the core, about x = 610 to 960 um and y = 1300 to 1570 um,
@@ -461,11 +461,11 @@ requirements), counting the spares that A1 and A2 use as logic.
    * - padding stretch
      - phase register with its enables, the hold and its gating, ``CONTROL[3]`` with its write
        and read-back, and the ``CONTROL`` address decode of the read sampling
-     - about 22
+     - 18
      - 4
    * - exact period
      - two low period bits from the line timer, ``CONTROL[4]`` with its write and read-back
-     - about 8
+     - 8
      - 1
 
 Like A1, the change is a script on A1's routed database (``eco/a2/``) that finds registers by their
