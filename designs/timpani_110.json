@@ -64,18 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +a1",
-      "+test=basic +a1",
-      "+test=edge +a1",
-      "+test=wide +a1",
-      "+test=motion +a1",
-      "+test=requantizers +a1",
-      "+test=widthchange +a1",
-      "+test=softresets +a1",
-      "+test=hardresets +a1",
-      "+test=spi +a1",
-      "+test=framing +a1",
-      "+test=testmode +a1"
+      "+test=workload +a1 +a2 +words=11 +cycles=20 +exact_period",
+      "+test=basic,controlchange +a1 +a2 +padding_stretch +exact_period",
+      "+test=edge +a1 +a2 +padding_stretch +exact_period",
+      "+test=wide +a1 +a2 +padding_stretch +exact_period",
+      "+test=motion,padsaturation +a1 +a2 +padding_stretch +exact_period",
+      "+test=requantizers +a1 +a2",
+      "+test=widthchange +a1 +a2 +padding_stretch +exact_period",
+      "+test=softresets,readyedges +a1 +a2 +padding_stretch +exact_period",
+      "+test=hardresets +a1 +a2 +padding_stretch +exact_period",
+      "+test=spi,cutread +a1 +a2 +padding_stretch +exact_period",
+      "+test=framing,overflow +a1 +a2 +padding_stretch +exact_period",
+      "+test=testmode +a1 +a2 +padding_stretch +exact_period"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,16 +65,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +a1 +a2",
-      "+test=basic +a1 +a2",
+      "+test=basic,controlchange +a1 +a2",
       "+test=edge +a1 +a2",
       "+test=wide +a1 +a2",
-      "+test=motion +a1 +a2",
+      "+test=motion,padsaturation +a1 +a2",
       "+test=requantizers +a1 +a2",
       "+test=widthchange +a1 +a2",
-      "+test=softresets +a1 +a2",
+      "+test=softresets,readyedges +a1 +a2",
       "+test=hardresets +a1 +a2",
-      "+test=spi +a1 +a2",
-      "+test=framing +a1 +a2",
+      "+test=spi,cutread +a1 +a2",
+      "+test=framing,overflow +a1 +a2",
       "+test=testmode +a1 +a2"
     ]
   },

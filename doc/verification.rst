@@ -5,8 +5,10 @@ We check timpani at its pins. One self-checking testbench, ``timpani_tb``, plays
 readout controller and its SPI master, and compares every output word with the reference model's
 cases. It reaches nothing inside the chip, so the same runs go on the RTL, on the synthesized
 netlist and on the netlist written from the layout. Each run is chosen with ``+test=NAME``, and
-``+a1`` switches it to the expectations of the A1 stepping. The runs, their cases and the checks
-made in every run are listed in the testbench's own README (Testbench, section Runs).
+``+a1`` or ``+a2`` switches it to the expectations of the A1 or A2 stepping. Further plusargs set
+the controller's cadence and the two ``CONTROL`` bits of A2. The runs, their cases, the plusargs
+and the checks made in every run are listed in the testbench's own README (Testbench, section
+Runs).
 
 The sign-off command builds the bench in Verilator and runs the list in ``design.json`` on the
 RTL. Its gate-level check runs the same list on the synthesized netlist and on the layout's
@@ -61,8 +63,12 @@ that follows is checked in full against the model, latency included.
      - the cut writes change nothing; the read after each cut returns the register's value, and a
        write after a cut takes effect; the frame is correct in full
 
-The bench sends no word at the input port between the release of ``rst_n`` and the first SPI
-access (see Open items).
+The ``readyedges`` run sends words at the ready edges of the Interface's Resets table and at the
+edge before, after ``rst_n`` and after the writes that set ``run`` and clear ``pipe_reset`` and
+``in_reset`` (Testbench, section Ready edges). Every frame sent from a ready edge passes in
+full, and the drop counts are those of the table, on A2 at 10 ns and 9.09 ns. A frame that starts
+at the edge before the ready edge may be accepted or dropped, and in every run so far it was
+accepted.
 
 Stepping A1
 -----------
@@ -98,26 +104,75 @@ pass without it.
 The testbench's README (Testbench, section Saturation flag) explains how the requantizers run
 finds the core cycle of the clearing read without looking inside the chip.
 
+Stepping A2
+-----------
+
+A2 adds ``CONTROL[3]`` (``padding_stretch``) and ``CONTROL[4]`` (``exact_period``) to A1
+(Specification, section Stepping A2). With ``+a2`` the bench takes A1's expectations and checks
+the two bits as RW with reset value 0. ``+padding_stretch`` and ``+exact_period`` set them in
+every ``CONTROL`` write, and the latency allowance follows them (Testbench, section Latency
+spread). The list of ``designs/timpani_a2.json`` runs the twelve released runs and five new ones
+with ``+a1 +a2`` at 10 ns, where software leaves both bits clear.
+
+Sign-off takes at most twelve runs per list, so five runs of each A2 list name two tests, which
+follow each other in one simulation, each from its own ``rst_n`` pulse: ``basic,controlchange``,
+``motion,padsaturation``, ``softresets,readyedges``, ``spi,cutread`` and ``framing,overflow``.
+The released test comes first and keeps its stimulus. The new one runs on with the ``in_clk``
+phase that the first one left (Testbench, section Several tests in one run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it shows
+     - A1 RTL (first bench version)
+   * - ``spi +a2``
+     - ``CONTROL[4:3]`` read back, reset to 0
+     - fails: ``CONTROL`` reads 0x0007 after a write of all ones
+   * - ``cutread``
+     - a ``STATUS`` or ``DROP_COUNT`` read cut after 16 or 24 clocks clears the register, one cut
+       after 15 clocks leaves it
+     - passes
+   * - ``padsaturation``
+     - layer 1 and layer 2 saturating outside the frame leave ``STATUS[3]`` at 0, inside they set it
+     - passes
+   * - ``readyedges``
+     - the ready edges of the Interface's Resets table
+     - not run since the table changed
+   * - ``overflow``
+     - 12 words in 20 ``in_clk`` cycles overflow the FIFO on every line, and the next frame
+       aborts the open one and comes out in full
+     - passes
+   * - ``controlchange``
+     - a write of ``CONTROL[4:3]`` during the padding lines changes no output word, and the frame
+       stays within 160 core cycles (up to 120.12 at 10 ns, 84.79 to 109.86 at 9.09 ns)
+     - passes at 10 ns; fails at 9.09 ns with both bits, where A1 leaves the padding slots at T
+
+Each new test has been seen to fail on a planted fault with ``make bench-faults`` (Testbench,
+section Stepping A2 and planted faults), and passes on the A2 RTL at the same period.
+
 110 MHz grade
 -------------
 
-The grade's sign-off runs the A1 list (``designs/timpani_110.json``) with ``clk`` at 9.09 ns,
-on the A1 RTL and on both A1 netlists. The bench is the released one, and its controller still
-sends one word every two ``in_clk`` cycles, 8.8 core cycles at this clock. Eleven runs pass.
-``wide`` fails on all three: its padding lines after line 15 start their slots every 8 core
-cycles while its words came every 8.8, so from column 126 on the four last rows of the 1024-pixel
-frame leave before the times that the Interface extrapolates for their input words (3,603 misses,
-latency down to -723.88 core cycles). The workload gives 9 core cycles between output words, the
-input's rate, and a latency of 110 cycles.
+The grade runs on the A2 RTL. Its list (``designs/timpani_110.json``) runs every test at
+9.09 ns with ``+a1 +a2``, the cadence of the 100 MHz controller and both ``CONTROL`` bits set,
+as the Interface's table of cadences gives them (Interface, section Cadence and framing).
+``requantizers`` keeps the bits clear, because it locks ``in_clk`` to four core cycles and its
+words come every 8 core cycles. The workload runs at ``+words=11 +cycles=20 +exact_period``,
+the grade's own cadence, and gives the throughput figure.
 
-A probe outside the committed bench, a copy whose controller model sent a line's words at a
-given number of words in a given number of ``in_clk`` cycles with word times and spread allowance
-taken from that pattern, ran the workload on the A1 RTL at 9.09 ns. At 11 words in 20 cycles
-every word matched the model, with no overflow, no dropped word, latencies of 100.8 to 108.8 core
-cycles and a mean of 8.0009 core cycles between output words. At 16 words in 29 cycles, slightly
-faster than the slots, the mean was 8.0000 and every word matched, but the copy's spread check
-refused the 3-cycle backlog that builds up over a line. At 12 words in 20 the chip flagged the
-overflow and counted all 720 dropped words. The same 11 in 20 at 10 ns overflowed, as it must.
+The first bench version found every padding line one core cycle early with ``exact_period``. The
+A2 RTL now takes the line timer's own low bits, and the Interface's Latency section gives the
+window per cadence that the bench applies. All twelve runs of the list pass. Over the frames of
+the list, columns 0 to W-7 of rows 0 to H-5 spread over at most 4.00 core cycles at the two-cycle
+cadence (105.63 to 109.54 in the first frame of ``basic``) and 8.00 at 11 words in 20. The last
+six columns went up to 0.81 core cycles outside the columns before them, in ``readyedges``,
+against an allowance of 0.8 plus 0.011 of drift, so this check passes with almost no margin.
+
+The workload at 11 words in 20 cycles matched every word with no drop. The mean interval between
+output words within lines is 8.0009 core cycles, the controller's own rate, so
+``FIGURE pixel_cycles`` reads 9, and ``FIGURE latency_cycles`` reads 109. The figure keeps its
+definition, the mean interval rounded up, and the 100 MHz runs still read 8 (see Open items).
 
 Results
 -------
@@ -155,47 +210,104 @@ simulations passed, and the race offsets were those of the RTL: -106 for the net
 for layer 1, -93 for layer 2 and -91 for layer 3. A gate-level run of ``requantizers`` took 14 to
 20 s and one of ``edge`` 6 to 9 s.
 
+The runs of stepping A2 come from the working tree on the RTL of commit 2db1051 (A2 with the
+corrected ``exact_period``), in the build folders ``build/tb/a2`` and ``build/tb/faults``. The
+list rows come from the sign-off command's bench check (``--only design,bench`` for the A2 lists,
+``--only bench`` for the released ones), whose build and runs take 65 to 85 s per list. Seconds
+are the sign-off command's sum of the runs' wall times, four at a time, and they varied by up to a
+fifth from one repeat to the next with the machine's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - RTL, ``clk``
+     - Runs
+     - Passed
+     - Seconds
+   * - ``design.json``
+     - A0, 10 ns
+     - 12
+     - 12
+     - 24.9
+   * - ``designs/timpani_a1.json``
+     - A1, 10 ns
+     - 12
+     - 12
+     - 28.1
+   * - ``designs/timpani_a2.json``
+     - A2, 10 ns
+     - 12
+     - 12
+     - 37.4
+   * - ``designs/timpani_110.json``
+     - A2, 9.09 ns
+     - 12
+     - 12
+     - 36.4
+
+Earlier versions of the same lists, with longer ``cutread`` and ``overflow`` runs, took 31.2 to
+43 s at 10 ns and 38.2 to 42.8 s at 9.09 ns, so the two lists lie only a few seconds under the
+40 s that sign-off allows. At 12 words in 20 ``in_clk`` cycles the ``overflow`` run
+counted 120 dropped words of 768 at 10 ns and 61 at 9.09 ns.
+
 Open items
 ----------
 
-These gaps were found after release 1.0. The testbench is held as released for the 110 MHz grade,
-so no run has been added for them yet.
+The four gaps that release 1.1 listed here are closed by these runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Gap
-     - What is missing
-     - Test that would close it
+     - Closed by
    * - ``STATUS`` read cut after its 16th clock
-     - The Interface (section SPI) carries out a read at its 16th clock, so a read cut short after
-       that clears ``STATUS`` and ``DROP_COUNT``. The ``spi`` run cuts transfers, but no cut read
-       of a clear-on-read register is checked.
-     - Set a flag (an input overflow, say) and a drop count, read ``STATUS`` and ``DROP_COUNT``
-       with ``spi_cs_n`` raised after the 15th, the 16th and the 24th rising edge of
-       ``spi_sclk``, and read each in full afterwards: the register must still hold its value
-       after the cut at the 15th edge and read 0 after the other two.
+     - ``cutread``: ``STATUS`` and ``DROP_COUNT`` cut after 15, 16 and 24 clocks, each followed
+       by full reads, after five drops
    * - Requantizer gating outside the frame
-     - The ``requantizers`` run saturates only layer 3 at positions outside the frame (padding
-       slots and padding lines) and checks that ``STATUS[3]`` stays 0. The network input, layer 1
-       and layer 2 are not tried there.
-     - One frame for each of the other requantizers, with inputs, weights and biases chosen so
-       that it saturates at padding positions only, each ending with a ``STATUS`` read that must
-       return 0.
+     - ``padsaturation`` for layers 1 and 2. The network input can't saturate outside the frame
+       alone, because a zero pixel gives the smallest z.
    * - Input words in the first ``in_clk`` cycles after ``rst_n`` rises
-     - The Interface gives ready times after the soft resets (the 12th rising edge of ``in_clk``)
-       but none after ``rst_n``, and the bench sends no word between the release and the first
-       SPI access, so neither the time from which a word is seen nor the count of words dropped
-       before it is checked.
-     - State the ready time after ``rst_n`` in the Interface (section Resets), then send a word
-       with ``in_frame`` at each of the first rising edges of ``in_clk`` after the release in
-       turn: words before the ready time must meet the outcome that the Interface then states
-       (dropped and counted, as while the port is in reset), and the first word at the ready
-       time must start a frame that matches the model.
+     - the Interface's Resets table, and ``readyedges`` for every row of it
    * - Controller cadence of the 110 MHz grade
-     - The controller model sends one word every ``ceil(P/4)`` ``in_clk`` cycles only, so the
-       grade's cadence of 11 words in 20 cycles, the pixel rate of 8 core cycles and the latency
-       of the last four rows at 9.09 ns are seen only in the probe above.
-     - A cadence given as words per ``in_clk`` cycles in the controller model, with word times,
-       line period and spread allowance taken from the launch times it makes, and the grade's
-       runs at 9.09 ns with it, ``wide`` at W = 1024 among them.
+     - ``+words`` and ``+cycles``, with the workload at 11 words in 20 cycles in the grade's list
+
+These remain open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What was seen or is missing
+   * - ``FIGURE pixel_cycles`` at 11 words in 20 cycles
+     - The mean output interval within lines is 8.0009 core cycles, the controller's rate at
+       9.09 ns, and reads 9 rounded up. No reason other than a wider rounding was found to
+       change the definition, so the grade's figure stays 9 against the goal of 8.
+   * - Time per list
+     - Both A2 lists lie a few seconds under the 40 s that sign-off allows, and the machine's
+       load moved them by up to a fifth (see Results).
+   * - Frames before a ready edge
+     - ``readyedges`` sends a frame from the edge before each ready edge at one phase per row
+       only, and at those phases the chip accepted every such frame, so the outcome of a dropped
+       frame (all of its words counted, none sent) has not been seen.
+   * - Several tests in one run
+     - The second test of a run starts at the ``in_clk`` phase that the first one left, not at
+       its own, so its phase depends on the first test's length.
+   * - Drift in the 110 MHz allowance
+     - The table of the Latency section gives -1.7 to +0.8 within a padding line with nominal
+       clocks, which holds 0.9 of drift over 1030 slots. The bench adds its own drift over W+6
+       slots on top, so that term is counted twice, by up to 0.9 core cycles at W = 1024 and
+       0.04 at W = 16.
+   * - Cut read
+     - ``spi_cs_n`` rises one ``spi_sclk`` period after the 16th rise, with ``spi_sclk`` low. A
+       rise during the high phase of the 16th clock is not tried.
+   * - Drop count at overflow
+     - ``overflow`` bounds ``DROP_COUNT`` from below only (one word per line), because the
+       exact count depends on FIFO timing that the pins don't show.
+   * - ``controlchange``
+     - Both bits change together, from clear at 10 ns and from set at 9.09 ns. A change of one
+       bit alone, or during the frame's own words, is not tried.
+   * - Not run
+     - The new tests on the netlists (gate-level check), at other LANES (``make bench-lanes``
+       runs the list of ``design.json`` only), and the new tests on the A0 and A1 RTL since the
+       Resets table changed.

@@ -1,9 +1,15 @@
 // Output port monitor: samples as the controller does and checks against the expected frames
 
-// A FULL frame must arrive whole and on time, an UNTIMED one whole, a PREFIX one only in order
+// A FULL frame must arrive whole and on time, an UNTIMED one whole, a PREFIX one only in order.
+// A BOUNDED frame must arrive whole and within the latency bound, with no spread check, and the
+// words of an UNCHECKED one are only counted. An OPTIONAL frame is checked as a FULL one once its
+// first word comes out, but nothing waits for it.
 localparam int FULL = 0;
 localparam int PREFIX = 1;
 localparam int UNTIMED = 2;
+localparam int BOUNDED = 3;
+localparam int UNCHECKED = 4;
+localparam int OPTIONAL = 5;
 
 bit monitor_on = 1'b0;
 bit clock_check_on = 1'b0;
@@ -58,9 +64,17 @@ function automatic void flush_expected();
   next_expected = sent_count;
 endfunction
 
+function automatic bit must_end(input int sent);
+  return sent_mode[sent] != PREFIX && sent_mode[sent] != UNCHECKED;
+endfunction
+
+function automatic bit awaited(input int sent);
+  return must_end(sent) && sent_mode[sent] != OPTIONAL;
+endfunction
+
 function automatic bit frames_done();
   for (int s = 0; s < sent_count; s++)
-    if (sent_mode[s] != PREFIX && !sent_closed[s]) return 1'b0;
+    if (awaited(s) && !sent_closed[s]) return 1'b0;
   return 1'b1;
 endfunction
 
@@ -79,39 +93,105 @@ function automatic real pixel_latency(input int sent, input int row, input int c
   return (out_edge - launch) / clk_period;
 endfunction
 
-// Spread of the latency over a finished frame. The padding slots are timed by clk, so their drift
-// against in_clk is allowed, and each padding line may carry one core cycle of error from the
-// measured line period.
+// Launches of a line's words lie up to this many core cycles before the even grid of
+// group_words words in group_cycles cycles
+function automatic real launch_jitter();
+  int most = 0;
+  for (int k = 0; k < group_words; k++)
+    if (k * group_cycles % group_words > most) most = k * group_cycles % group_words;
+  return real'(most) / real'(group_words) * in_period / clk_period;
+endfunction
+
+// Spread of the latency over a finished frame, with the allowances of the Interface's Latency
+// section. Where in_clk is four core cycles the window of rows 0 to H-5 is 4 core cycles, and
+// padding row H-4+j may lie j+1 cycles outside it. In the 110 MHz grade the window takes the
+// launch jitter of the cadence (4 more at 11 words in 20), padding_stretch lets the last six
+// columns lie 0.8 cycles outside it and a padding line's slots 1.7 early to 0.8 late, and padding
+// row H-4+j may start 2(j+1) early to j+1 late with exact_period, or 4(j+1) either way without.
+// The padding slots are timed by clk, so their drift against the controller's word period is
+// added to every allowance of the padding slots, since the table gives nominal clocks.
 function automatic void check_spread(input int sent);
   int index = sent_index[sent];
   int width = frame_w[index];
   int height = frame_h[index];
   int slot = sent % SLOTS;
-  real drift = (cadence * in_period - slot_cycles * clk_period) / clk_period;
+  real word_period = real'(group_cycles) * in_period / real'(group_words);
+  real padding_period = (slot_cycles + (padding_stretch ? 0.8 : 0.0)) * clk_period;
+  real drift = (word_period - padding_period) / clk_period;
+  bit locked = in_period / clk_period > 3.99 && in_period / clk_period < 4.01;
+  real window = 4.0 + launch_jitter();
+  real outside = padding_stretch ? 0.8 : 0.0;
   real low = 1.0e9;
   real high = -1.0e9;
-  real tolerance;
-  real value;
+  real edge_low = 1.0e9;
+  real edge_high = -1.0e9;
+  real early, late, value;
+  int j;
   int misses = 0;
 
   if (drift < 0) drift = -drift;
-  for (int i = 0; i < (height - 4) * width; i++) begin
-    if (latency[slot][i] < low) low = latency[slot][i];
-    if (latency[slot][i] > high) high = latency[slot][i];
-  end
-  if (high - low > 4.0 + 6.0 * drift + 0.001)
-    fail($sformatf("frame %0d: latency spread over rows 0 to %0d is %.2f to %.2f core cycles", sent, height - 5, low, high));
 
-  for (int row = height - 4; row < height; row++) begin
-    tolerance = (row + 4 - height + 1) + (width + 6) * drift + 0.001;
+  // The stretched slots follow the controller only at the two-cycle cadence of the 110 MHz grade
+  if (padding_stretch && (locked || word_period / clk_period < slot_cycles + 0.75 || word_period / clk_period > slot_cycles + 0.85)) begin
+    $display("frame %0d: padding_stretch with a word period of %.4f core cycles, so the spread is not checked", sent,
+             word_period / clk_period);
+    return;
+  end
+
+  // in_clk at four core cycles, as released for 10 ns
+  if (locked) begin
+    for (int i = 0; i < (height - 4) * width; i++) begin
+      if (latency[slot][i] < low) low = latency[slot][i];
+      if (latency[slot][i] > high) high = latency[slot][i];
+    end
+    if (high - low > 4.0 + 6.0 * drift + 0.001)
+      fail($sformatf("frame %0d: latency spread over rows 0 to %0d is %.2f to %.2f core cycles", sent, height - 5, low, high));
+    for (int row = height - 4; row < height; row++) begin
+      early = (row + 4 - height + 1) + (width + 6) * drift + 0.001;
+      for (int col = 0; col < width; col++) begin
+        value = latency[slot][row * width + col];
+        if (value < low - early || value > high + early)
+          miss(misses, 4, $sformatf("frame %0d: latency of (%0d, %0d) is %.2f, rows above span %.2f to %.2f", sent, row, col,
+                         value, low, high));
+      end
+    end
+    $display("frame %0d: %0d x %0d, latency %.2f to %.2f core cycles", sent, width, height, low, high);
+    return;
+  end
+
+  // 110 MHz grade: the window of the words' own slots, then the last six columns around it
+  for (int row = 0; row < height - 4; row++)
     for (int col = 0; col < width; col++) begin
       value = latency[slot][row * width + col];
-      if (value < low - tolerance || value > high + tolerance)
-        miss(misses, 4, $sformatf("frame %0d: latency of (%0d, %0d) is %.2f, rows above span %.2f to %.2f", sent, row, col,
-                       value, low, high));
+      if (col < width - 6) begin
+        if (value < low) low = value;
+        if (value > high) high = value;
+      end else begin
+        if (value < edge_low) edge_low = value;
+        if (value > edge_high) edge_high = value;
+      end
+    end
+  if (high - low > window + 0.001)
+    fail($sformatf("frame %0d: latency of columns 0 to %0d over rows 0 to %0d is %.2f to %.2f core cycles, window %.2f", sent,
+                   width - 7, height - 5, low, high, window));
+  value = outside + 6.0 * drift;
+  if ((edge_high - value > high ? edge_high - value : high) - (edge_low + value < low ? edge_low + value : low) > window + 0.001)
+    fail($sformatf("frame %0d: latency of the last six columns is %.2f to %.2f, more than %.2f outside the window of %.2f to %.2f",
+                   sent, edge_low, edge_high, value, low, high));
+
+  for (int row = height - 4; row < height; row++) begin
+    j = row - (height - 4);
+    early = (exact_period ? 2.0 : 4.0) * (j + 1) + (padding_stretch ? 1.7 : 0.0) + (width + 6) * drift + 0.001;
+    late = (exact_period ? 1.0 : 4.0) * (j + 1) + outside + (width + 6) * drift + 0.001;
+    for (int col = 0; col < width; col++) begin
+      value = latency[slot][row * width + col];
+      if (value < low - early || value > high + late)
+        miss(misses, 4, $sformatf("frame %0d: latency of (%0d, %0d) is %.2f, columns 0 to %0d of rows above span %.2f to %.2f",
+                       sent, row, col, value, width - 7, low, high));
     end
   end
-  $display("frame %0d: %0d x %0d, latency %.2f to %.2f core cycles", sent, width, height, low, high);
+  $display("frame %0d: %0d x %0d, latency %.2f to %.2f core cycles, last six columns %.2f to %.2f", sent, width, height,
+           low, high, edge_low, edge_high);
 endfunction
 
 function automatic void take_word(input logic valid, input logic frame, input logic [25:0] word, input realtime out_edge);
@@ -133,7 +213,7 @@ function automatic void take_word(input logic valid, input logic frame, input lo
 
   if (frame) begin
     if (current >= 0 && !sent_closed[current]) begin
-      if (sent_mode[current] != PREFIX)
+      if (must_end(current))
         fail($sformatf("frame %0d: out_frame after %0d of %0d words", current, position,
                        frame_w[sent_index[current]] * frame_h[sent_index[current]]));
       sent_closed[current] = 1'b1;
@@ -156,11 +236,11 @@ function automatic void take_word(input logic valid, input logic frame, input lo
   row = position / width;
   col = position % width;
   expected = case_expect[frame_base[index] + position];
-  if (word !== expected)
+  if (word !== expected && sent_mode[current] != UNCHECKED)
     miss(word_misses, 10, $sformatf("frame %0d (%0d, %0d): word 0x%07h, expected 0x%07h (display %0d/%0d, state %0d/%0d)", current,
                    row, col, word, expected, word[13:0], expected[13:0], word[25:14], expected[25:14]));
 
-  if (sent_mode[current] == FULL) begin
+  if (sent_mode[current] != UNTIMED && sent_mode[current] != PREFIX && sent_mode[current] != UNCHECKED) begin
     value = pixel_latency(current, row, col, out_edge);
     latency[current % SLOTS][position] = value;
     if (value > latency_max) latency_max = value;
@@ -180,7 +260,7 @@ function automatic void take_word(input logic valid, input logic frame, input lo
   sent_words[current] = position;
   if (position == width * height) begin
     sent_closed[current] = 1'b1;
-    if (sent_mode[current] == FULL) check_spread(current);
+    if (sent_mode[current] == FULL || sent_mode[current] == OPTIONAL) check_spread(current);
   end
 endfunction
 

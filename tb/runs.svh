@@ -28,6 +28,7 @@ task automatic run_model_case(input string name);
 
   if (name == "workload") begin
     if (interval_count == 0 || latency_max < 0.0) fail("workload: no figures");
+    $display("mean output interval within lines %.4f core cycles", interval_sum / interval_count);
     $display("FIGURE pixel_cycles %0d", int'($ceil(interval_sum / interval_count - 1.0e-6)));
     $display("FIGURE latency_cycles %0d", int'($ceil(latency_max - 1.0e-6)));
   end
@@ -55,7 +56,7 @@ task automatic control_mid_line(input int sent, input logic [15:0] value);
       wait (tx_frame_start >= 0.0);
       landing = word_time(width, 5, width / 2) + 1.0;
       #(landing - 79 * spi_half - $realtime);
-      spi_write(CONTROL, value);
+      control_write(value);
       if (value & PIPE_RESET) begin
         quiet_from = spi_last_rise + 12 * clk_period;
         quiet_until = 1.0e18;
@@ -91,7 +92,7 @@ task automatic run_soft_resets();
   if (count < low || count > high) fail($sformatf("pipe_reset: DROP_COUNT %0d, expected %0d to %0d", count, low, high));
   spi_read(STATUS, flags);
   if ((flags & ~FRAMING) != DROPPED) fail($sformatf("pipe_reset: STATUS 0x%04h", flags));
-  spi_write(CONTROL, RUN);
+  control_write(RUN);
   quiet_until = spi_cs_rise;
   repeat (11) @(posedge in_clk);
   sent = add_sent(0, FULL);
@@ -111,7 +112,7 @@ task automatic run_soft_resets();
   if (count > high) fail($sformatf("in_reset: DROP_COUNT %0d, at most %0d words came before the reset held", count, high));
   spi_read(STATUS, flags);
   if (flags != (count != 0 ? DROPPED : 16'h0000)) fail($sformatf("in_reset: STATUS 0x%04h", flags));
-  spi_write(CONTROL, RUN);
+  control_write(RUN);
   repeat (11) @(posedge in_clk);
   sent = add_sent(0, FULL);
   send_frame(0, sent);
@@ -149,7 +150,7 @@ register_t registers [$];
 
 function automatic void list_registers();
   registers.delete();
-  registers.push_back('{15'h001, 16'h0007, 16'h0000});
+  registers.push_back('{15'h001, a2 ? 16'h001F : 16'h0007, 16'h0000});
   registers.push_back('{15'h004, 16'h07FF, 16'd1024});
   registers.push_back('{15'h005, 16'h07FF, 16'd1024});
   registers.push_back('{15'h008, 16'hFFFF, 16'h4000});
@@ -280,13 +281,13 @@ task automatic run_spi();
     spi_expect(address, pattern & registers[i].mask, "distinct values");
   end
 
-  // CONTROL bits one at a time
-  for (int b = 0; b < 3; b++) begin
+  // CONTROL bits one at a time; A2 has two more
+  for (int b = 0; b < (a2 ? 5 : 3); b++) begin
     spi_write(CONTROL, 16'(1 << b));
     spi_expect(CONTROL, 16'(1 << b), "CONTROL bit");
   end
   spi_write(CONTROL, 16'hFFF8);
-  spi_expect(CONTROL, 16'h0000, "CONTROL unused bits");
+  spi_expect(CONTROL, a2 ? PADDING_STRETCH | EXACT_PERIOD : 16'h0000, "CONTROL unused bits");
 
   // size clamps
   foreach (sizes[i]) begin
@@ -344,13 +345,13 @@ task automatic run_spi();
   if (lanes == 32) spi_write(15'h81F, {8'h00, case_weights[31]});
 
   // weight access while running is refused
-  spi_write(CONTROL, RUN);
+  control_write(RUN);
   spi_write(WEIGHT, {8'h00, ~case_weights[0]});
   spi_expect(STATUS, REFUSED, "STATUS after a weight write while running");
   spi_expect(STATUS, 16'h0000, "STATUS read twice");
   spi_expect(WEIGHT, 16'h0000, "weight read while running");
   spi_expect(STATUS, REFUSED, "STATUS after a weight read while running");
-  spi_write(CONTROL, 16'h0000);
+  control_write(16'h0000);
   #(300 * clk_period);
   spi_expect(WEIGHT, {8'h00, case_weights[0]}, "weight after a refused write");
   spi_expect(STATUS, 16'h0000, "STATUS after weight access while stopped");
@@ -417,7 +418,7 @@ task automatic run_framing();
   spi_expect(DROP_COUNT, 16'h0000, "in_frame during padding lines");
 
   // words while stopped are dropped and counted, and no count is lost to reads that clear it
-  spi_write(CONTROL, 16'h0000);
+  control_write(16'h0000);
   #(300 * clk_period);
   total = 0;
   sending = 1'b1;
@@ -455,13 +456,13 @@ task automatic run_framing();
   monitor_on = 1'b0;
   for (int i = 0; i < 256; i++) in_cycle(1'b1, i == 0, case_input[i % (width * height)], launch);
   in_idle(1);
-  spi_write(CONTROL, RUN | PIPE_RESET);
+  control_write(RUN | PIPE_RESET);
   #(100 * clk_period);
   spi_read(STATUS, value);
   if ((value & (OVERFLOW | DROPPED | REFUSED)) != (OVERFLOW | DROPPED)) fail($sformatf("overflow: STATUS 0x%04h", value));
   spi_read(DROP_COUNT, value);
   if (value == 0) fail("overflow: no drop counted");
-  spi_write(CONTROL, RUN);
+  control_write(RUN);
   flush_expected();
   monitor_on = 1'b1;
   repeat (11) @(posedge in_clk);
@@ -523,7 +524,7 @@ task automatic run_test_mode();
   $display("LANES %0d, P %0d, word every %0d core cycles", lanes, slot_length, slot_cycles);
   spi_write(WIDTH, width);
   spi_write(HEIGHT, height);
-  spi_write(CONTROL, RUN);
+  control_write(RUN);
   spi_write(BIAS + 8, 16'hFF80);
 
   // test mode
@@ -697,4 +698,326 @@ task automatic run_requantizers();
     else fail($sformatf("requantizer %0d: the search ended at offsets %0d and %0d without the race", requantizer, low, high));
   end
   expect_clean("requantizers");
+endtask
+
+// STATUS and DROP_COUNT read with the transfer cut after 15, 16 and 24 clocks, each after five
+// words sent while run is 0 (five drops). A read is carried out at its 16th clock (Interface,
+// section SPI), so the full reads that follow find the flag and the count only after the cut at
+// 15 clocks. The chip is not configured, since no word is accepted.
+task automatic run_cut_read();
+  int clocks [3] = '{15, 16, 24};
+  logic [15:0] unused, flags, count;
+  realtime launch;
+
+  assert_reset();
+  #(20 * clk_period + 3.7);
+  release_reset();
+  spi_write(WIDTH, 16'd16);
+  spi_expect(WIDTH, 16'd16, "write as the first access after rst_n");
+  foreach (clocks[i]) begin
+    for (int w = 0; w < 5; w++) begin
+      in_cycle(1'b1, 1'b0, 26'($urandom), launch);
+      in_idle(1);
+    end
+    in_idle(20);
+
+    spi_transfer(1'b0, STATUS, 16'h0000, unused, clocks[i]);
+    spi_transfer(1'b0, DROP_COUNT, 16'h0000, unused, clocks[i]);
+    spi_read(STATUS, flags);
+    spi_read(DROP_COUNT, count);
+    $display("reads cut after %0d clocks, then STATUS 0x%04h and DROP_COUNT %0d", clocks[i], flags, count);
+    if (clocks[i] < 16) begin
+      if (flags != DROPPED || count != 5)
+        fail($sformatf("reads cut after %0d clocks cleared STATUS to 0x%04h or DROP_COUNT to %0d", clocks[i], flags, count));
+    end else if (flags != 16'h0000 || count != 0)
+      fail($sformatf("reads cut after %0d clocks left STATUS 0x%04h and DROP_COUNT %0d", clocks[i], flags, count));
+  end
+  expect_clean("cutread");
+endtask
+
+// Layer 1 and layer 2 saturating outside the frame only, which must leave STATUS[3] at 0, and also
+// at pixels inside it, which must set it (Testbench, section Saturation flag)
+task automatic run_pad_saturation();
+  string folder = {case_root, "/padsaturation", a1 ? "_a1" : ""};
+  logic [9:0] flags [$];
+  int sent, saturated, clean_frames, flagged_frames;
+
+  bring_up("padsaturation");
+  read_hex({folder, "/sat.hex"});
+  foreach (hex_values[i]) flags.push_back(hex_values[i][9:0]);
+  if (flags.size() != frame_base[frames - 1] + frame_w[frames - 1] * frame_h[frames - 1])
+    fail($sformatf("%s/sat.hex: %0d words", folder, flags.size()));
+  start_run();
+
+  clean_frames = 0;
+  flagged_frames = 0;
+  for (int f = 0; f < frames; f++) begin
+    if (f > 0) begin
+      read_hex({folder, $sformatf("/writes_f%0d.hex", f)});
+      foreach (hex_values[i]) spi_write(hex_values[i][30:16], hex_values[i][15:0]);
+    end
+    saturated = 0;
+    for (int i = 0; i < frame_w[f] * frame_h[f] && frame_base[f] + i < flags.size(); i++)
+      if (flags[frame_base[f] + i] != 0) saturated++;
+    if (saturated > 0) flagged_frames++;
+    else clean_frames++;
+
+    sent = add_sent(f, FULL);
+    send_frame(f, sent);
+    frame_gap(f);
+    wait_done($sformatf("padsaturation frame %0d", f));
+    spi_expect(STATUS, a1 && saturated > 0 ? SATURATED : 16'h0000,
+               $sformatf("padsaturation frame %0d, saturated inside on %0d pixels", f, saturated));
+    $display("frame %0d: saturated inside on %0d pixels", f, saturated);
+  end
+  if (clean_frames == 0 || flagged_frames == 0)
+    fail($sformatf("padsaturation: %0d frames saturate inside, %0d do not; the case needs both", flagged_frames, clean_frames));
+  expect_clean("padsaturation");
+endtask
+
+// A CONTROL write whose 40th spi_sclk rise comes 'lead' ns before an in_clk rise, which is then
+// edge 1 of the Interface's Resets table, and the frame from edge 'start'. With 'stray' a word
+// without in_frame goes at the edge before the frame.
+task automatic ready_edge(input logic [15:0] value, input real lead, input int start, input bit stray, input int sent);
+  realtime edge_one, launch;
+
+  @(posedge in_clk);
+  edge_one = $realtime + 100 * in_period;
+  launch = 0.0;
+  fork
+    begin
+      #(edge_one - lead - 79 * spi_half - $realtime);
+      control_write(value);
+      if (spi_last_rise < edge_one - lead - 0.01 || spi_last_rise > edge_one - lead + 0.01)
+        fail("bench: CONTROL write landed off target");
+    end
+    begin
+      in_idle(start + 98 - (stray ? 1 : 0));
+      if (stray) begin
+        in_cycle(1'b1, 1'b0, 26'($urandom), launch);
+        if (launch < edge_one + (start - 2) * in_period - 0.01 || launch > edge_one + (start - 2) * in_period + 0.01)
+          fail("bench: stray word off its in_clk edge");
+      end
+      send_frame(0, sent);
+      if (tx_frame_start < edge_one + (start - 1) * in_period - 0.01 || tx_frame_start > edge_one + (start - 1) * in_period + 0.01)
+        fail("bench: frame off its in_clk edge");
+    end
+  join
+  frame_gap(0);
+endtask
+
+// DROP_COUNT within low to high, STATUS.dropped with it. The framing flag is left out, since the
+// Interface does not say whether a word without in_frame after a reset is a framing error.
+task automatic expect_drops(input string what, input int low, input int high);
+  logic [15:0] count, flags;
+  spi_read(DROP_COUNT, count);
+  spi_read(STATUS, flags);
+  $display("%s: DROP_COUNT %0d, STATUS 0x%04h", what, count, flags);
+  if (count < low || count > high) fail($sformatf("%s: DROP_COUNT %0d, expected %0d to %0d", what, count, low, high));
+  if ((flags & ~(FRAMING | SATURATED)) != (count != 0 ? DROPPED : 16'h0000)) fail($sformatf("%s: STATUS 0x%04h", what, flags));
+endtask
+
+// A frame whose in_frame word came before the ready edge is either accepted and comes out whole,
+// with nothing dropped, or is dropped and counted word by word and nothing of it comes out. With
+// in_reset its first word may also go unseen.
+task automatic expect_whole_or_dropped(input string what, input int sent, input bit unseen);
+  int words = frame_w[0] * frame_h[0];
+  logic [15:0] count, flags;
+
+  wait_done(what);
+  spi_read(DROP_COUNT, count);
+  spi_read(STATUS, flags);
+  $display("%s: DROP_COUNT %0d, STATUS 0x%04h, %0d words out", what, count, flags, sent_words[sent]);
+  if (count == 0) begin
+    if (!sent_closed[sent] || sent_words[sent] != words)
+      fail($sformatf("%s: nothing dropped, but %0d of %0d words came out", what, sent_words[sent], words));
+    if ((flags & ~SATURATED) != 16'h0000) fail($sformatf("%s: STATUS 0x%04h", what, flags));
+  end else if (count == words || (unseen && count == words - 1)) begin
+    if (sent_words[sent] != 0) fail($sformatf("%s: %0d words dropped, but %0d came out", what, count, sent_words[sent]));
+    if ((flags & ~(FRAMING | SATURATED)) != DROPPED) fail($sformatf("%s: STATUS 0x%04h", what, flags));
+    flush_expected();
+  end else
+    fail($sformatf("%s: DROP_COUNT %0d, expected 0 or %0d", what, count, words));
+endtask
+
+// Words at the ready edges of the Interface's Resets table and at the edges before. The release of
+// rst_n comes at four times before an in_clk rise, or at the one that +release_ns gives. Edge 1 is
+// the first rise at least 5 ns after the release, so at 4.9 ns it is the rise after the next. The
+// CONTROL writes end at three times before edge 1, since the edge up to which words are dropped
+// moves with the phase of the clocks. A frame from the edge before the ready edge goes after each
+// write at one of the three times only, to keep the run short.
+task automatic run_ready_edges();
+  real rises [$] = '{5.0, 21.3, 39.9, 4.9};
+  real leads [3] = '{1.0, 14.3, 27.6};
+  real release_ns;
+  realtime launch;
+  logic [15:0] count, flags;
+  int sent, most;
+  string what;
+
+  if ($value$plusargs("release_ns=%f", release_ns)) rises = '{release_ns};
+
+  // rst_n: a word at edge 1 is not seen, one at edge 2 is dropped and counted, since run is 0. When
+  // the rise before edge 1 came less than 5 ns after the release, the word at edge 1 may be counted.
+  load_case("basic");
+  foreach (rises[i]) begin
+    if (rises[i] <= 0.0 || rises[i] >= in_period) begin
+      fail($sformatf("readyedges: release %.1f ns before an in_clk rise is outside one in_clk period", rises[i]));
+      continue;
+    end
+    assert_reset();
+    #(10 * clk_period);
+    @(posedge in_clk);
+    #(2 * in_period - rises[i]);
+    release_reset();
+    if (rises[i] < 5.0) in_idle(1);
+    in_cycle(1'b1, 1'b1, 26'($urandom), launch);
+    in_cycle(1'b1, 1'b1, 26'($urandom), launch);
+    in_idle(1);
+    spi_read(DROP_COUNT, count);
+    spi_read(STATUS, flags);
+    most = rises[i] < 5.0 ? 2 : 1;
+    $display("rst_n released %.1f ns before an in_clk rise: DROP_COUNT %0d, STATUS 0x%04h", rises[i], count, flags);
+    if (count < 1 || count > most || flags != DROPPED)
+      fail($sformatf("rst_n released %.1f ns before an in_clk rise: DROP_COUNT %0d, STATUS 0x%04h, expected 1 to %0d words", rises[i],
+                     count, flags, most));
+  end
+  read_config();
+  configure();
+
+  foreach (leads[i]) begin
+    // run set: a word without in_frame at edge 1 is dropped and counted, the frame from edge 2 accepted
+    what = $sformatf("run set %.1f ns before edge 1", leads[i]);
+    if (i > 0) begin
+      control_write(16'h0000);
+      #(20 * in_period);
+    end
+    sent = add_sent(0, FULL);
+    ready_edge(RUN, leads[i], 2, 1'b1, sent);
+    wait_done(what);
+    expect_drops(what, 1, 1);
+
+    // run set, frame from edge 1: accepted or dropped
+    if (i == 0) begin
+      control_write(16'h0000);
+      #(20 * in_period);
+      sent = add_sent(0, OPTIONAL);
+      ready_edge(RUN, leads[i], 1, 1'b0, sent);
+      expect_whole_or_dropped({what, ", frame from edge 1"}, sent, 1'b0);
+    end
+
+    // pipe_reset cleared: the word at edge 5 is dropped and counted, the frame from edge 6 accepted
+    what = $sformatf("pipe_reset cleared %.1f ns before edge 1", leads[i]);
+    control_write(RUN | PIPE_RESET);
+    #(20 * in_period);
+    sent = add_sent(0, FULL);
+    ready_edge(RUN, leads[i], 6, 1'b1, sent);
+    wait_done(what);
+    expect_drops(what, 1, 1);
+
+    // pipe_reset cleared, frame from edge 5: accepted or dropped
+    if (i == 1) begin
+      control_write(RUN | PIPE_RESET);
+      #(20 * in_period);
+      sent = add_sent(0, OPTIONAL);
+      ready_edge(RUN, leads[i], 5, 1'b0, sent);
+      expect_whole_or_dropped({what, ", frame from edge 5"}, sent, 1'b0);
+    end
+
+    // in_reset cleared: the word at edge 5 is not seen, or dropped and counted
+    what = $sformatf("in_reset cleared %.1f ns before edge 1", leads[i]);
+    control_write(RUN | IN_RESET);
+    #(20 * in_period);
+    sent = add_sent(0, FULL);
+    ready_edge(RUN, leads[i], 6, 1'b1, sent);
+    wait_done(what);
+    expect_drops(what, 0, 1);
+
+    // in_reset cleared, frame from edge 5: accepted, or its first word unseen or dropped
+    if (i == 2) begin
+      control_write(RUN | IN_RESET);
+      #(20 * in_period);
+      sent = add_sent(0, OPTIONAL);
+      ready_edge(RUN, leads[i], 5, 1'b0, sent);
+      expect_whole_or_dropped({what, ", frame from edge 5"}, sent, 1'b1);
+    end
+  end
+  expect_clean("readyedges");
+endtask
+
+// Twelve words in every 20 in_clk cycles overflow the input FIFO within a line of 128 words, and
+// the line gap empties it, so every line drops words (Interface, section Cadence and framing). The
+// frame's output is not specified from its first dropped word on, and the frame stays open until
+// the next frame, sent at the run's cadence, aborts it with a framing error and comes out in full.
+// Only the first six lines of the overflowing frame are sent, and the next frame follows two line
+// gaps later, to keep the run short.
+task automatic run_overflow();
+  int lines = 6;
+  int sent, width, words, cycles;
+  logic [15:0] count, flags;
+
+  bring_up("workload");
+  width = frame_w[0];
+  if (width != 128 || frames < 2) fail("overflow: the case must hold two frames with lines of 128 words");
+  start_run();
+
+  words = group_words;
+  cycles = group_cycles;
+  group_words = 12;
+  group_cycles = 20;
+  sent = add_sent(0, UNCHECKED);
+  send_frame(0, sent, lines, 0);
+  in_idle(2 * line_gap);
+  group_words = words;
+  group_cycles = cycles;
+
+  spi_read(DROP_COUNT, count);
+  spi_read(STATUS, flags);
+  $display("12 words in 20 in_clk cycles: %0d of %0d words dropped, STATUS 0x%04h", count, width * lines, flags);
+  if ((flags & ~SATURATED) != (OVERFLOW | DROPPED)) fail($sformatf("overflow: STATUS 0x%04h", flags));
+  if (count < lines || count >= width * lines)
+    fail($sformatf("overflow: DROP_COUNT %0d, expected at least one word of each of %0d lines", count, lines));
+
+  sent = add_sent(1, FULL);
+  send_frame(1, sent);
+  frame_gap(1);
+  wait_done("after overflow");
+  spi_read(STATUS, flags);
+  if ((flags & ~SATURATED) != FRAMING) fail($sformatf("overflow: STATUS 0x%04h after the next frame", flags));
+  expect_clean("overflow");
+endtask
+
+// CONTROL's padding_stretch and exact_period inverted in the middle of the second padding line of a
+// frame, and set back before the next frame. The write changes only the timing of the padding
+// slots that follow, so the frame's words must not change and its latency must stay within the
+// bound, though the spread rule does not hold for it (Interface, section Registers).
+task automatic run_control_change();
+  int sent, width, height;
+  realtime landing;
+
+  bring_up("basic");
+  width = frame_w[0];
+  height = frame_h[0];
+  start_run();
+
+  sent = add_sent(0, BOUNDED);
+  send_frame(0, sent);
+  landing = word_time(width, height + 1, 0) + 0.5 * line_period(width) * in_period;
+  fork
+    frame_gap(0);
+    begin
+      #(landing - 79 * spi_half - $realtime);
+      spi_write(CONTROL, RUN | (control_bits() ^ (PADDING_STRETCH | EXACT_PERIOD)));
+      if (spi_last_rise < landing - 0.01 || spi_last_rise > landing + 0.01) fail("bench: CONTROL write landed off target");
+    end
+  join
+  wait_done("padding bits changed in the padding lines");
+  control_write(RUN);
+
+  sent = add_sent(1, FULL);
+  send_frame(1, sent);
+  frame_gap(1);
+  wait_done("padding bits set back");
+  expect_clean("controlchange");
+  $display("latency over the run %.2f to %.2f core cycles", latency_min, latency_max);
 endtask

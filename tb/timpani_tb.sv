@@ -24,6 +24,8 @@ module timpani_tb;
   localparam logic [15:0] RUN = 16'h0001;
   localparam logic [15:0] PIPE_RESET = 16'h0002;
   localparam logic [15:0] IN_RESET = 16'h0004;
+  localparam logic [15:0] PADDING_STRETCH = 16'h0008;
+  localparam logic [15:0] EXACT_PERIOD = 16'h0010;
   localparam logic [15:0] OVERFLOW = 16'h0001;
   localparam logic [15:0] FRAMING = 16'h0002;
   localparam logic [15:0] REFUSED = 16'h0004;
@@ -102,6 +104,11 @@ module timpani_tb;
   string case_root = "tests/cases";
   // +a1: the A1 stepping's blend index and STATUS[3], with the cases' A1 variants (folders *_a1)
   bit a1 = 1'b0;
+  // +a2: A1, and CONTROL[4:3] read back
+  bit a2 = 1'b0;
+  // +padding_stretch, +exact_period: set in every CONTROL write that the runs make
+  bit padding_stretch = 1'b0;
+  bit exact_period = 1'b0;
   int frames = 0;
   int write_count = 0;
   int frame_w [MAX_FRAMES];
@@ -230,6 +237,7 @@ module timpani_tb;
     end
     cadence = (slot_length + 3) / 4;
     slot_cycles = 4 * cadence;
+    if (!group_given) group_cycles = cadence;
   endtask
 
   task automatic write_weights();
@@ -257,9 +265,17 @@ module timpani_tb;
     configure();
   endtask
 
+  function automatic logic [15:0] control_bits();
+    return (padding_stretch ? PADDING_STRETCH : 16'h0000) | (exact_period ? EXACT_PERIOD : 16'h0000);
+  endfunction
+
+  task automatic control_write(input logic [15:0] value);
+    spi_write(CONTROL, value | control_bits());
+  endtask
+
   // The next in_cycle launches at the 12th in_clk rise after the write, the first one allowed
   task automatic start_run();
-    spi_write(CONTROL, RUN);
+    control_write(RUN);
     repeat (11) @(posedge in_clk);
   endtask
 
@@ -268,7 +284,7 @@ module timpani_tb;
     while (!frames_done()) begin
       if ($realtime > deadline) begin
         for (int s = 0; s < sent_count; s++)
-          if (sent_mode[s] != PREFIX && !sent_closed[s])
+          if (awaited(s) && !sent_closed[s])
             fail($sformatf("%s: frame %0d ended after %0d of %0d words", what, s, sent_words[s],
                            frame_w[sent_index[s]] * frame_h[sent_index[s]]));
         flush_expected();
@@ -308,17 +324,30 @@ module timpani_tb;
 
   // run selection
   string test = "basic";
+  string names [$];
   real watchdog_us = 20000.0;
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("period_ns=%f", clk_period));
-    void'($value$plusargs("cases=%s", case_root));
-    a1 = $test$plusargs("a1");
-    setup_window = 0.8 * clk_period;
+  // A run may name several tests, separated by commas, which follow each other in one simulation
+  function automatic void split_names();
+    int start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
-    case (test)
-      "workload":    begin in_period = 40.000; in_phase = 3.3;  rise_delay = 2.0; fall_delay = 8.0; end
+  // Delays, gaps and in_clk of one test. in_phase takes effect only for the first test of a run.
+  task automatic test_settings(input string name, input bit first);
+    real period = 40.004;
+
+    rise_delay = 5.0;
+    fall_delay = 5.0;
+    line_gap = 32;
+    frame_gap_lines = 8;
+    spi_launch = 5.0;
+    case (name)
+      "workload":    begin period = 40.000; in_phase = 3.3;  rise_delay = 2.0; fall_delay = 8.0; end
       "basic":       begin in_phase = 7.1;  rise_delay = 8.0; fall_delay = 2.0; end
       "rect":        begin in_phase = 11.9; rise_delay = 2.0; fall_delay = 8.0; line_gap = 41; frame_gap_lines = 9; end
       "wide":        begin in_phase = 19.4; rise_delay = 5.0; fall_delay = 5.0; end
@@ -332,12 +361,77 @@ module timpani_tb;
       "testmode":    begin in_phase = 6.6;  rise_delay = 1.0; fall_delay = 1.0; end
       "edge":        begin in_phase = 8.8;  rise_delay = 5.0; fall_delay = 3.0; end
       // in_clk locked to clk, so that each status read lands on a known core cycle
-      "requantizers": begin in_period = 4.0 * clk_period; in_phase = 3.3; rise_delay = 3.0; fall_delay = 6.0; end
+      "requantizers": begin period = 4.0 * clk_period; in_phase = 3.3; rise_delay = 3.0; fall_delay = 6.0; end
+      "cutread":       begin in_phase = 12.6; rise_delay = 7.0; fall_delay = 4.0; end
+      "padsaturation": begin in_phase = 4.4;  rise_delay = 4.0; fall_delay = 7.0; end
+      "readyedges":    begin in_phase = 16.1; rise_delay = 2.0; fall_delay = 6.0; end
+      "overflow":      begin in_phase = 10.5; rise_delay = 6.0; fall_delay = 2.0; end
+      "controlchange": begin in_phase = 14.8; rise_delay = 3.0; fall_delay = 5.0; end
       default: begin
-        fail({"unknown run ", test});
+        fail({"unknown run ", name});
         finish_run();
       end
     endcase
+
+    // The workload's figures and the requantizers' locked clocks need in_clk from time 0
+    if (!first && period != 40.004) begin
+      fail({name, " must be the first test of its run"});
+      finish_run();
+    end
+    in_period = period;
+  endtask
+
+  // Expectations and figures of the previous test are dropped before the next one resets the chip
+  function automatic void clear_bench();
+    flush_expected();
+    sent_count = 0;
+    next_expected = 0;
+    position = 0;
+    interval_sum = 0.0;
+    interval_count = 0;
+    latency_max = -1.0e9;
+    latency_min = 1.0e9;
+    quiet_from = 1.0e18;
+    quiet_until = 0.0;
+    tx_sent = -1;
+    tx_row = -1;
+    tx_col = -1;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "softresets": run_soft_resets();
+      "hardresets": run_hard_resets();
+      "spi":        run_spi();
+      "framing":    run_framing();
+      "testmode":   run_test_mode();
+      "edge":       run_edge();
+      "requantizers": run_requantizers();
+      "cutread":    run_cut_read();
+      "padsaturation": run_pad_saturation();
+      "readyedges": run_ready_edges();
+      "overflow":   run_overflow();
+      "controlchange": run_control_change();
+      default:      run_model_case(name);
+    endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("cases=%s", case_root));
+    a2 = $test$plusargs("a2");
+    a1 = $test$plusargs("a1") || a2;
+    padding_stretch = $test$plusargs("padding_stretch");
+    exact_period = $test$plusargs("exact_period");
+    group_given = $value$plusargs("words=%d", group_words);
+    if ($value$plusargs("cycles=%d", group_cycles) != group_given || group_words < 1 || group_cycles < group_words) begin
+      fail($sformatf("+words and +cycles go together, with at most one word a cycle (%0d in %0d)", group_words, group_cycles));
+      finish_run();
+    end
+    setup_window = 0.8 * clk_period;
+    split_names();
+    test_settings(names[0], 1'b1);
 
     fork
       forever #(clk_period / 2.0) clk = ~clk;
@@ -346,22 +440,21 @@ module timpani_tb;
         forever #(in_period / 2.0) in_clk = ~in_clk & in_clk_on;
       end
       begin
-        #(watchdog_us * 1000.0);
+        #(watchdog_us * 1000.0 * names.size());
         fail("watchdog: the run did not end");
         finish_run();
       end
     join_none
 
-    if (!finished) case (test)
-      "softresets": run_soft_resets();
-      "hardresets": run_hard_resets();
-      "spi":        run_spi();
-      "framing":    run_framing();
-      "testmode":   run_test_mode();
-      "edge":       run_edge();
-      "requantizers": run_requantizers();
-      default:      run_model_case(test);
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) begin
+        test_settings(names[i], 1'b0);
+        clear_bench();
+      end
+      if (finished) break;
+      if (i > 0) $display("test %s", names[i]);
+      run_test(names[i]);
+    end
     finish_run();
   end
 

@@ -281,6 +281,92 @@ def check_requantizer_frames(results):
                 sys.exit(f"requantizers: frame {frame} flag {flag} is set on {int(result.flags[flag].sum())} pixels")
 
 
+# Saturation outside the frame: layer 1 and layer 2 in turn saturate at every position outside the
+# frame and at none inside, then also at a few pixels inside. Biases of every frame, BIAS0 to BIAS8,
+# and the value of the peak pixels. The biases change from each frame to the next.
+PADDING_FRAMES = [
+    ("layer 1 outside", [300] * 4 + [0] * 4 + [0], None),
+    ("layer 2 outside", [255] * 4 + [300] * 4 + [0], None),
+    ("layer 1 inside", [300] * 4 + [0] * 4 + [0], 1100),
+    ("layer 2 inside", [255] * 4 + [300] * 4 + [0], 1728),
+]
+PADDING_PEAKS = ([3, 8, 12], [5, 10, 2])
+PADDING_SIZE = (16, 16)
+
+
+def padding_weights():
+    """Centre taps only: each layer-1 and layer-2 channel is minus its input channel, layer 3 is 0."""
+    layer1 = np.zeros((4, 1, 3, 3), dtype=np.int64)
+    layer2 = np.zeros((4, 4, 3, 3), dtype=np.int64)
+    layer3 = np.zeros((1, 4, 3, 3), dtype=np.int64)
+    for channel in range(4):
+        layer1[channel, 0, 1, 1] = -1
+        layer2[channel, channel, 1, 1] = -1
+    return model.pack_weights(layer1, layer2, layer3)
+
+
+def case_padsaturation(rng, weights):
+    """Four frames: layer 1, then layer 2, saturating outside the frame only, then also inside.
+
+    Pixels of 1300 to 1500 give a1 = 53 to 139 with IN_OFFSET = 1100. With BIAS0 to BIAS3 = 300 a
+    layer-1 channel is 300 - a1 inside the frame, at most 247, and 300 outside it, where a1 is 0.
+    With 255 there and BIAS4 to BIAS7 = 300, layer 1 stays at 255 outside and a layer-2 channel is
+    300 - h1 inside, at most 184, and 300 outside, where h1 is 0. The inside frames add three peak
+    pixels: 1100 gives a1 = 0 (layer 1 at 300), 1728 gives a1 = 230 (h1 = 25, layer 2 at 275).
+    """
+    del weights
+    height, width = PADDING_SIZE
+    blend = [min(255, 32 + max(0, i - 6) * 12) for i in range(32)]
+    registers = []
+    frames = []
+    for _, bias, peak in PADDING_FRAMES:
+        registers.append(model.encode_registers(width=width, height=height, in_offset=1100, motion_shift=3,
+                                                bias=bias, blend=blend))
+        pixels = rng.integers(1300, 1501, size=(height, width))
+        if peak is not None:
+            pixels[PADDING_PEAKS] = peak
+        frames.append(pixels)
+    states = [model.transform(frames[0], 0x4000, 0)] + [None] * (len(frames) - 1)
+    return Case(registers, frames, states, padding_weights())
+
+
+def outside_flags(registers, weights, pixels, margin=3):
+    """Saturation of layer 1 and layer 2 at the positions outside the frame, within margin of it.
+
+    The frame is set in a canvas of zeros, so that the layers see zero inputs outside it, and h1 is
+    set to 0 outside the frame before layer 2, as the zero padding of the Specification requires.
+    """
+    parameters = model.decode_registers(registers)
+    layer1, layer2, _ = model.split_weights(weights)
+    shift1, shift2, _ = parameters.layer_shifts
+    z = model.transform(pixels, parameters.gat_gain, parameters.gat_offset)
+    a1, _ = model.network_input(z, parameters.in_offset, parameters.input_shift)
+    inside = np.pad(np.ones(a1.shape, dtype=bool), margin)
+    h1, saturated1 = model.layer(np.pad(a1, margin)[np.newaxis], layer1, parameters.bias[0:4], shift1)
+    _, saturated2 = model.layer(h1 * inside, layer2, parameters.bias[4:8], shift2)
+    return saturated1[:, ~inside], saturated2[:, ~inside]
+
+
+def check_padding_frames(case, weights, results):
+    """Each outside frame saturates its layer on every channel at every position outside the frame
+    and nothing inside; each inside frame adds its layer inside, at the peaks alone."""
+    peaks = np.zeros(PADDING_SIZE, dtype=bool)
+    peaks[PADDING_PEAKS] = True
+    for frame, ((label, _, peak), registers, pixels, result) in enumerate(
+            zip(PADDING_FRAMES, case.registers, case.frames, results)):
+        layer = 1 if label.startswith("layer 1") else 2
+        outside1, outside2 = outside_flags(registers, weights, pixels)
+        outside, other = (outside1, outside2) if layer == 1 else (outside2, outside1)
+        if not outside.all() or other.any():
+            sys.exit(f"padsaturation: frame {frame} ({label}) does not saturate layer {layer} alone outside the frame")
+        wanted = np.zeros((model.FLAGS,) + PADDING_SIZE, dtype=bool)
+        if peak is not None:
+            channels = range(1, 5) if layer == 1 else range(5, 9)
+            wanted[list(channels)] = peaks
+        if (result.flags != wanted).any():
+            sys.exit(f"padsaturation: frame {frame} ({label}) flags {int(result.flags.sum())} pixels inside")
+
+
 CASES = {
     "basic": (case_basic, 1001),
     "rect": (case_rect, 1002),
@@ -291,6 +377,7 @@ CASES = {
     "widthchange": (case_widthchange, 1007),
     "edge": (case_edge, 1008),
     "requantizers": (case_requantizers, 1009),
+    "padsaturation": (case_padsaturation, 1010),
 }
 
 # Every case has a variant with the blend index of the A1 stepping (folder NAME_a1), from the same
@@ -393,6 +480,8 @@ def main():
         flag_counts, clamps = summarize(name, case, inputs, results)
         if name == "requantizers":
             check_requantizer_frames(results)
+        if name == "padsaturation":
+            check_padding_frames(case, case_weights, results)
 
         # The saturation case must reach every flag and every clamp
         if name == "saturation":

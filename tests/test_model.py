@@ -13,7 +13,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import timpani_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-CASE_NAMES = ["basic", "rect", "wide", "workload", "motion", "saturation", "widthchange", "edge", "requantizers"]
+CASE_NAMES = ["basic", "rect", "wide", "workload", "motion", "saturation", "widthchange", "edge", "requantizers",
+              "padsaturation"]
 CASE_NAMES += [name + "_a1" for name in CASE_NAMES]
 
 
