@@ -202,3 +202,108 @@ which the fix of S2-2 covers only while ``clk`` is four times ``in_clk``.
        slots under a register bit is described in the grade's run record.
      - bench ``wide`` at 9.09 ns in grade_110 (fails, listed as pending); a probe of the cadence
        outside the committed bench
+
+Stepping A2
+-----------
+
+The A2 plan (Specification, section Stepping A2, with the Interface's cadence, latency and reset
+sections) was reviewed before the change script was written, by a reviewer who had no part in it
+and read only the requirements and the plan. The reviewer worked both cadences at both periods, a
+narrow and a short frame, aborts, resets and ``CONTROL`` writes during the padding, and the line
+period's rounding through a timing model of the FIFO and the slots. The last two rows came from
+the testbench afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A2-1
+     - At 10 ns a line period of 8316 core cycles measured one cycle long (a slow ``in_clk`` and
+       the synchronizers' jitter) is rounded up by four, so each padding line starts four cycles
+       late and row H-1 lies 16 cycles outside the window, where the Interface promised j+1.
+     - medium
+     - The Interface now gives 4(j+1) for that case. A measurement within one cycle of the period
+       rounds back to the period exactly, which is the normal case at 10 ns, so ``exact_period``
+       stays clear there; the reviewer's proposal to set it at 10 ns would make that normal case
+       worse.
+     - released runs at 10 ns with ``in_clk`` 100 ppm slow (``wide``); the two-cycle measurement
+       itself was not produced by any run
+   * - A2-2
+     - At 11 words in 20 ``in_clk`` cycles a word that follows its neighbour in the next cycle
+       waits in the FIFO, so rows 0 to H-5 spread over 8 core cycles, not 4. "Spread evenly"
+       allowed 11 words in a row, which pushes the latency past 160.
+     - medium
+     - Word k of a line is launched ``floor(20k/11)`` cycles after the first; the window at this
+       cadence is 8 core cycles.
+     - ``workload`` at 9.09 ns with 11 words in 20 cycles
+   * - A2-3
+     - ``padding_stretch`` with the wrong cadence makes a padding line (W + 6 slots of 8.8 cycles)
+       longer than the line period, and the plan did not say when the next one starts.
+     - medium
+     - A padding line also waits for the previous one's last slot, as the sequencer already
+       does, so values stay right and only the latency rule is lost (Interface, section Cadence
+       and framing).
+     - ``controlchange`` (bits changed during the padding lines, every value checked); the
+       wrong setting over a whole frame was not run
+   * - A2-4
+     - The ready edge 1 for a word after the write that sets ``run`` leaves no margin: the word
+       leaves the FIFO about 100 ns after the 40th ``spi_sclk`` rise, when the write may just
+       take effect.
+     - medium
+     - Ready edge 2, and the Interface says where ``run`` is checked.
+     - ``readyedges``
+   * - A2-5
+     - An ``in_clk`` edge less than 5 ns after ``rst_n`` rises can release the receiver, so the
+       word at edge 1 is seen and counted; before edge 6 after ``pipe_reset`` or ``in_reset`` a
+       word with ``in_frame`` may already be accepted.
+     - low
+     - The Resets table gives both outcomes.
+     - ``readyedges`` at release phases of 4.9 and 5.0 ns before an edge
+   * - A2-6
+     - With ``padding_stretch`` the right-edge slots stand up to 0.8 cycles off the grid, and a
+       padding line runs up to 0.9 cycles ahead, so the window and spread of the 100 MHz rule do
+       not hold.
+     - low
+     - The Interface's latency table gives the window per cadence and setting.
+     - runs of the grade's list at 9.09 ns with both bits (``wide``, ``edge``, ``basic``)
+   * - A2-7
+     - At LANES = 18 the budget of six slots and 88 cycles of pipeline already makes 160, with no
+       room for the padding rows' allowance.
+     - medium
+     - The budget now counts 72 for the pipeline (49 to 56 measured) and 16 for the padding rows.
+     - ``make bench-lanes`` (release 1.0; not run again for A2)
+   * - A2-8
+     - The cadence rule "one word every ``ceil(P/4)`` cycles without a pause" contradicts the
+       11-in-20 cadence, which at 10 ns also overflows the FIFO.
+     - low
+     - The cadence is given per grade, and the overflow case is specified.
+     - ``overflow``
+   * - A2-9
+     - The plan gave no reset for the phase register.
+     - low
+     - It is reset with the sequencer (``rst_n``, ``pipe_reset``); unreachable states return to
+       the cycle within two steps.
+     - gate-level runs from random starts and all ones (sign-off's gate simulation); a four-state
+       simulation of A2 was not run
+   * - A2-10
+     - "Waits one cycle" had no release if the slot counter stopped at T.
+     - low
+     - The counter keeps counting, so the held slot starts at T + 1.
+     - ``wide`` and ``edge`` at 9.09 ns; fault ``stretch_hold_stuck`` of ``make bench-faults``
+   * - A2-11
+     - Stale text: 8.0009 for 8.0008, padding slots "every T", the drift allowance, output words
+       "every 8 cycles" at the two-cycle cadence, T reused for the core period.
+     - low
+     - Corrected in the Specification and the Interface.
+     - documents only
+   * - A2-12
+     - The testbench: with ``exact_period`` set every padding line started one cycle early,
+       because the patch loaded the line timer minus one.
+     - high
+     - The low bits now come from the timer itself.
+     - grade's list at 9.09 ns (``basic``, ``wide``, ``motion`` and five more failed before)

@@ -1,5 +1,6 @@
 # Sign-off: every stage rebuilt to GDS, the whole sign-off run and the project's own checks, then
-# the A1 stepping on that database with its own run and checks, and the spare map of both
+# the A1 stepping on that database and the A2 stepping on A1's, each with its own run and checks,
+# the spare maps, and the 110 MHz grade on the A2 masks. The whole runs go one after another.
 
 # SIGNOFF_CHECKS narrows the run (--only lock, say) while the target itself is tried out. SIGNOFF_CLEAN=0
 # keeps the stages that are already built, whose content stamps then decide what reruns.
@@ -8,7 +9,7 @@ SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES := 6
 SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check \
-  clock-check signoff-a1 spare-map
+  clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110
 
 # A whole run renews runs/signoff.csv; a narrowed one records nothing
 SIGNOFF_RECORD ?= $(if $(SIGNOFF_CHECKS),,--record)
