@@ -86,7 +86,7 @@ $(ECO_A1)/gate_count.rpt: $(ECO_A1)/route/$(DESIGN).odb eco/a1/gate_count.py
 
 # Slow-corner setup slack of the blend index stage, before and after, once the report has refused a
 # DEF whose index register is renamed
-$(ECO_BUILD)/timing/index.rpt: $(ECO_A1)/route/$(DESIGN).odb eco/a1/index_slack.tcl
+$(ECO_BUILD)/timing/index.rpt: $(ECO_A1)/route/$(DESIGN).odb eco/a1/index_slack.tcl eco/stage_timing.tcl
 	@mkdir -p $(@D)
 	sed 's/u_datapath\.u_motion\.index\\\[4\\\]/u_datapath.u_motion.renamed_4/g' $(ECO_START)/$(DESIGN).def \
 	  > $(@D)/renamed.def

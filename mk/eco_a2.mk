@@ -77,7 +77,7 @@ define stage_slack
 	  || { tail -5 $(ECO_A2_TIMING)/$(5).log; exit 1; }
 endef
 
-$(ECO_A2_TIMING)/stages.rpt: $(ECO_A2)/route/$(DESIGN).odb eco/a2/stage_slack.tcl
+$(ECO_A2_TIMING)/stages.rpt: $(ECO_A2)/route/$(DESIGN).odb eco/a2/stage_slack.tcl eco/stage_timing.tcl
 	@mkdir -p $(@D)
 	$(call stage_slack,$<,$(ECO_A2)/route/$(DESIGN).spef,$(ECO_A2_USED),10.0,a2_10)
 	$(call stage_slack,$<,$(ECO_A2)/route/$(DESIGN).spef,$(ECO_A2_USED),9.09,a2_9.09)
