@@ -246,6 +246,12 @@ fifth from one repeat to the next with the machine's load.
      - 12
      - 36.4
 
+``make eco-a2-bench`` ran the 24 runs of both A2 lists on its own build of the A2 RTL, and all
+passed. ``make bench-faults`` gave all 20 verdicts it must give. Each of the seven faults failed
+its runs, the same runs passed on the A2 RTL, and the A1 RTL failed ``spi +a2`` and, at 9.09 ns
+with both bits, ``edge`` and ``controlchange``, whose last six columns lay 4.6 to 4.7 core cycles
+below the window. It took 18 min, most of it in the nine builds.
+
 Earlier versions of the same lists, with longer ``cutread`` and ``overflow`` runs, took 31.2 to
 43 s at 10 ns and 38.2 to 42.8 s at 9.09 ns, so the two lists lie only a few seconds under the
 40 s that sign-off allows. At 12 words in 20 ``in_clk`` cycles the ``overflow`` run
@@ -279,6 +285,12 @@ These remain open:
 
    * - Item
      - What was seen or is missing
+   * - Padding lines one core cycle early
+     - A copy of the A2 RTL with the first version's period register (the line timer's low bits
+       less one, so every padding line starts a cycle early) passes ``basic`` and ``wide`` with
+       both bits and the workload at 11 in 20 at 9.09 ns. The Latency section lets row H-4+j
+       start 2(j+1) core cycles before the window, which holds that error, so the bench can't
+       tell the two RTL versions apart.
    * - ``FIGURE pixel_cycles`` at 11 words in 20 cycles
      - The mean output interval within lines is 8.0009 core cycles, the controller's rate at
        9.09 ns, and reads 9 rounded up. No reason other than a wider rounding was found to
