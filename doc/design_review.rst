@@ -305,5 +305,8 @@ the testbench afterwards.
      - The testbench: with ``exact_period`` set every padding line started one cycle early,
        because the patch loaded the line timer minus one.
      - high
-     - The low bits now come from the timer itself.
-     - grade's list at 9.09 ns (``basic``, ``wide``, ``motion`` and five more failed before)
+     - The low bits now come from the timer itself, and the Interface gives the window that the
+       remaining one-cycle shortfall (a measurement ending in two zero bits) needs.
+     - grade's list at 9.09 ns, where ``basic``, ``wide``, ``motion`` and five more failed under
+       the earlier window of j+1; the present window of 2(j+1) before no longer tells the two
+       versions apart (Verification, section Open items)
