@@ -3,6 +3,16 @@
 # and spares (free spare cells by master) before it calls these. A script may define spare_allowed
 # and spare_taken to screen the spares that take_spare chooses from.
 
+# Start of a change: the routed database with its clocks, and the global routes as the route stage
+# left them, so that only what changes is routed again
+proc start_change {prefix} {
+  set ::eco_prefix $prefix
+  set ::block [ord::get_db_block]
+  propagate_clocks
+  routing_layer_settings
+  global_route -start_incremental
+}
+
 # The one net among matches of nets_of_function in the wanted polarity
 proc only_net {description matches inverted} {
   set found {}

@@ -4,13 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source eco/a1/netlist_query.tcl
 source eco/spare_edit.tcl
-set eco_prefix eco_a1
-set block [ord::get_db_block]
-propagate_clocks
-
-# Global routes as the route stage left them, so that only what changes below is routed again
-routing_layer_settings
-global_route -start_incremental
+start_change eco_a1
 
 # A0 registers by their RTL names
 set registers [register_table]

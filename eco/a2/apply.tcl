@@ -4,13 +4,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source eco/a1/netlist_query.tcl
 source eco/spare_edit.tcl
-set eco_prefix eco_a2
-set block [ord::get_db_block]
-propagate_clocks
-
-# Global routes as the route stage left them, so that only what changes below is routed again
-routing_layer_settings
-global_route -start_incremental
+start_change eco_a2
 
 # Registers by their RTL names
 # Synthesis keeps a register whose reset value is 1 inverted (its name ends in _PP1 or _PN1), with the
