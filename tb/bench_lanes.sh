@@ -10,18 +10,11 @@ if [ "$1" = "--run" ]; then
   period=$5
   shift 5
 
-  start=$(date +%s%N)
-  timeout 600 "$binary" +verilator+seed+1 "$@" "+period_ns=$period" > "$log" 2>&1
-  status=$?
-  tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+  read verdict status tenths <<EOF
+$(sh "$(dirname "$0")/bench_run.sh" "$binary" "$log" "$@" "+period_ns=$period")
+EOF
 
-  # The verdict is the last line before Verilator's own report, whose lines begin with "- ".
   # A run must also show the LANES it was built with, wherever it prints CONFIG.
-  verdict=PASS
-  last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
-    verdict=FAIL
-  fi
   if grep -E '^LANES [0-9]+, P' "$log" | grep -qv "^LANES $lanes, P"; then
     verdict=FAIL
   fi

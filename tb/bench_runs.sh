@@ -11,19 +11,11 @@ if [ "$1" = "--run" ]; then
   log=$5
   shift 5
 
-  mkdir -p "$(dirname "$log")"
-  start=$(date +%s%N)
-  timeout 600 "$binary" +verilator+seed+1 "$@" > "$log" 2>&1
-  status=$?
-  tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+  read verdict status tenths <<EOF
+$(sh "$(dirname "$0")/bench_run.sh" "$binary" "$log" "$@")
+EOF
 
-  # The verdict is the last line before the simulator's own report, whose lines begin with "- ".
   # A crash, a time-out or a missing binary is a FAIL, and is never taken as the FAIL a fault must give.
-  verdict=PASS
-  last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
-    verdict=FAIL
-  fi
   result=ok
   if [ $verdict != "$expect" ]; then
     result=WRONG
