@@ -148,6 +148,46 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 
      - ``09_speed_grade.rst``
+   * - A2 trial (``--only logic,layout,timing``)
+     - 65eb2dc, A2 built on the A1 database of the rebuild
+     - A2 DEF: ``equiv``, ``rtl`` and ``frozen`` fail (149 registers differ from the RTL in a phase state never reached; 151 registers of the held ready term not excepted), the rest passes
+     - +0.373 (sign-off)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 
+     - ``10_stepping_a2.rst``
+   * - A2 decks (``--only drc,lvs``)
+     - 7be5d5a
+     - A2 GDS before the exact-period fix: DRC and LVS pass
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``10_stepping_a2.rst``
+   * - release_a2 (whole sign-off, recorded)
+     - 403ce23, A2 built on the A1 database of the rebuild
+     - A2 GDS, whole run: SIGNOFF OPEN (``tool:`` row only)
+     - +0.373 (sign-off); padding stretch stage +4.887
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 736,391
+     - ``10_stepping_a2.rst``
+   * - grade on A2 (``--only function,logic,layout,timing``)
+     - 403ce23 on the A2 build of release_a2
+     - A2 at 9.09 ns: 25 checks pass, ``tool:`` row open; decks and project checks not run
+     - +0.304 (sign-off, typ, output port)
+     - 0
+     - +0.041
+     - 0
+     - 
+     - 
+     - ``10_stepping_a2.rst``
 
 Function checks
 ---------------

@@ -31,6 +31,22 @@ timpani-a1,setup_slack_ns,0.373495
 timpani-a1,synth_cells,33027
 timpani-a1,timed_endpoints,37613
 timpani-a1,wire_length_um,2.91566e+06
+timpani-a2,bench_latency_cycles,102
+timpani-a2,bench_pixel_cycles,8
+timpani-a2,cell_area_um2,736391
+timpani-a2,core_area_um2,3.48272e+06
+timpani-a2,die_area_um2,6.72128e+06
+timpani-a2,excepted_endpoints,773
+timpani-a2,exceptions,18
+timpani-a2,hold_slack_ns,0.040911
+timpani-a2,max_delays_ns,10
+timpani-a2,multicycles,1
+timpani-a2,period_ns,10
+timpani-a2,power_mw,46.7392
+timpani-a2,setup_slack_ns,0.373364
+timpani-a2,synth_cells,33128
+timpani-a2,timed_endpoints,37633
+timpani-a2,wire_length_um,2.92726e+06
 timpani_110,bench_latency_cycles,110
 timpani_110,bench_pixel_cycles,9
 timpani_110,cell_area_um2,736391

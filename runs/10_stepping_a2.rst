@@ -1,0 +1,231 @@
+Stepping A2
+===========
+
+A2 is the metal-only stepping that lets the 110 MHz grade run with the controller of the 100 MHz
+grade. Release 1.1 had judged the A1 masks at 9.09 ns (grade_110): every timing, layout and power
+check passed, but run ``wide`` failed on the RTL and both netlists, because the padding slots after
+each line and the four padding lines after the last one start every T = 8 core cycles while the
+controller's words come every 8.8. A2 adds two ``CONTROL`` bits, ``padding_stretch`` and
+``exact_period`` (Specification, section Stepping A2), built from placed spares by a script on A1's
+routed database (``make eco-a2``). The whole run **release_a2** is ``make signoff-a2-run`` at
+403ce23, recorded.
+
+Change and review
+-----------------
+
+The plan went through a review before the change script was written (Design review, section
+Stepping A2). It moved the spec in several places: the 11-in-20 launch pattern and its wider
+window, the ready edges of the input port after each reset, and the bounds of the last rows. It
+also proposed ``exact_period`` at 10 ns, which was not taken, because at 10 ns the rounding
+recovers the true period from a measurement within one cycle of it.
+
+The first bench at 9.09 ns then found every padding line one core cycle early with
+``exact_period`` set. The register holds the period minus one, and the patch had loaded the line
+timer minus one, where the timer at the first word of a line already reads the period minus one.
+The fix loads the timer's own low bits, except where they are both 0: there the upper bits of the
+rounded value are one lower, and the period comes out one cycle short, which the Interface now
+allows for.
+
+The first trial sign-off run on the A2 layout (``--only logic,layout,timing``) failed ``equiv``
+and ``rtl`` on 149 registers::
+
+    fail registers: 149 of 5334 registers' next states differ from the RTL: u_in_port.read_gray[0], ...
+
+The RTL held the slot when the phase register was not 000, the script when bit 0 or bit 2 was
+set. The two differ only in state 010, which the register never reaches, but the proof compares
+next states from any state. The RTL now reads bits 0 and 2 as the script does. The same run
+listed 151 registers under ``frozen`` whose logic changed: every register that the held ready
+term reaches. They are excepted with their reason.
+
+Gates and spares
+----------------
+
+``make eco-a2-gates`` (the report refuses A1's DEF as a changed one, and a limit one gate below
+the total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gates
+     - Flops
+     - Cells
+   * - padding stretch
+     - 18
+     - 4
+     - 7 nor2, 5 nand2, 5 mux2, 1 inv, 4 scan flops
+   * - exact period
+     - 8
+     - 1
+     - 4 mux2, 2 nand2, 2 nor2, 1 scan flop
+
+The script finds the slot counter's ready term (two nets in A1, both gated), the ``CONTROL``
+address decode and the period register's load enable by function or structure, and keeps the
+reach rule itself: it skips any spare whose use would leave a cell with fewer than eight spare
+gates or one spare flop within 100 um, and any spare whose tie cell would lose its last load. A
+first try without that screening took three flops from the clusters beside the sequencer and left
+121 cells without a spare flop in reach, and two tie cells with no load. With it,
+``make eco-a2-spares`` passes with A1's 29 and A2's 31 spares counted as logic, and the fewest
+spare gates in reach of any cell stays at 8, as in A0. The map is ``doc/spares/a2``.
+
+Timing of the changed stages
+----------------------------
+
+``make eco-a2-timing``: worst setup slack at the slow corner of the paths that end at the
+registers the used spares reach, on the change script's own extraction, in A1 and in A2 (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - A1, 10 ns
+     - A2, 10 ns
+     - A1, 9.09 ns
+     - A2, 9.09 ns
+   * - padding stretch (sequencer, FIFO read side, ``read_misc[3]``)
+     - +4.843
+     - +4.822
+     - +3.933
+     - +3.912
+   * - exact period (period register, ``read_misc[4]``)
+     - +6.534
+     - +6.357
+     - +5.624
+     - +5.447
+
+The same report on sign-off's parasitics of release_a2 gives +4.887 and +6.382 ns at 10 ns, and
++3.977 and +5.472 ns at 9.09 ns, within 65 ps of the script's own. The worst path of the padding
+stretch stage runs from a FIFO entry through the held ready term to ``u_sequencer.col[2]``. The
+change costs 21 ps there and 177 ps on the period register, far from the limit: the A2 masks keep
+the grade's worst paths of A1 (output port, MAC accumulators), which the change does not touch.
+
+Layers and proof
+----------------
+
+``make eco-a2-xor``: against A0, 0 differences on every layer below Metal1, and every metal
+difference within reach of the 188 nets that A1 and A2 touched or the router moved. Against A1,
+the differences lie on Metal1 to Metal5 and Via1 to Via4 (574, 3,079, 1,523, 595 and 205 pieces
+of wire on Metal1 to Metal5), all at changed nets, and the rest is fill redrawn around them
+(``eco/a2/xor_a0.rst``, ``eco/a2/xor_a1.rst``).
+
+``make eco-a2-equivalence``: a copy of the A2 layout's netlist with the two data inputs of the
+``CONTROL[4]`` read-back mux swapped ends with a counterexample (NOT-EQUIVALENT, exit 1); the A2
+layout against the A2 RTL ends EQUIVALENT. The A1 self-test had ended INCONCLUSIVE.
+
+Bench
+-----
+
+The bench gained runs for A2 and for the open items of release 1.0 (Verification, sections
+Stepping A2 and Open items), and each A2 list holds twelve runs, some of which name two tests. At
+10 ns the A2 list runs with both bits clear, at 9.09 ns with the 100 MHz controller's cadence and
+both bits set, and the workload at 11 words in 20 cycles with ``exact_period``. ``make
+bench-faults`` gave all 20 verdicts it must give: each of seven planted faults fails its run, and
+the A1 RTL fails the A2 runs. Run ``wide`` at 9.09 ns, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and setting
+     - ``wide`` at 9.09 ns, two-cycle cadence
+   * - A1 (grade_110)
+     - fails, 3,603 misses, latency down to -723.88 core cycles
+   * - A2, both bits set
+     - passes, latency 97.72 to 109.96 core cycles (partial run of the grade on A2)
+
+Whole run
+---------
+
+``make signoff-a2-run`` (release_a2, ``--record -j 6``, 71 minutes, most of them in the DRC
+deck)::
+
+    PASS  gatesim      24 of 24 items passed, 1858 s
+    PASS  lvs          25 of 25 items passed, 2204 s
+    PASS  mutants      2 of 2 items passed, 3591 s
+    OPEN  routing      5 of 6 items passed, 1316 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN timpani-a2 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, record
+
+The only open item is the bond-pad ``tool:`` row of A0 and A1, under ``timpani-a2``. The frozen check
+finds nothing changed against A0's start but the excepted registers, and no name in the except list
+without a change. Coverage is 99.0% of lines and 98.8% of branches, and all 50 mutants are caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_a1
+     - release_a2
+   * - setup slack, worst (ns)
+     - +0.373
+     - +0.373
+   * - hold slack, worst (ns)
+     - +0.041
+     - +0.041
+   * - power, typical corner, workload (mW)
+     - 46.73
+     - 46.74
+   * - static IR drop, VDD and VSS
+     - 0.27% (A0)
+     - 0.27% (3.28 mV), 0.24%
+   * - synthesized cells of the patched RTL
+     - 33,027
+     - 33,128
+   * - bench_pixel_cycles, bench_latency_cycles
+     - 8, 102
+     - 8, 102
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
+
+The A2 views (``make handoff BUILD=build/eco/a2`` and ``make handoff-110``) pass the view check,
+and only ``timpani.func.sdc`` differs between the two periods.
+
+The 110 MHz grade on A2
+-----------------------
+
+The grade's configuration now names the A2 files. Its whole run was not made in this round. A
+run of every group but the decks and the project checks (``--only function,logic,layout,timing``
+at 403ce23 on the same A2 build) gave 25 checks passed and only the ``tool:`` row open. DRC and LVS
+of the A2 GDS passed in release_a2 at 10 ns, and they do not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grade_110 (A1)
+     - A2 at 9.09 ns, partial run
+   * - setup slack, worst (ns)
+     - +0.304 (typ, ``out_data[3]``)
+     - +0.304 (typ, ``out_data[3]``)
+   * - hold slack, worst (ns)
+     - +0.041
+     - +0.041
+   * - bench
+     - ``wide`` fails on the RTL and both netlists
+     - twelve runs pass on the RTL, and on both netlists from every start
+   * - coverage, mutants
+     - not measured
+     - 99.0% lines, 98.8% branches; 50 of 50 caught
+   * - power, typical corner (mW)
+     - 49.31, workload at 12.5 Mpixel/s
+     - 50.32, workload at 13.75 Mpixel/s (11 words in 20 cycles)
+   * - static IR drop, VDD
+     - 0.29% (3.50 mV)
+     - 0.30% (3.55 mV)
+   * - bench_pixel_cycles
+     - 9
+     - 9
+
+``bench_pixel_cycles`` stays 9 against the goal of 8. At 11 words in 20 cycles the output follows
+the controller's 8.0008 core cycles a word, and the figure is the mean interval rounded up, the
+same definition in every configuration (Verification, section Open items). It is a listed row of
+the grade.
+
+Not run
+-------
+
+The grade's whole run, with its goals and the comparison with the recorded figures. The four-state
+simulation of A2 with ``padding_stretch`` set. The A2 runs at other LANES. The new tests on the A0
+and A1 RTL since the Resets table changed. A padding line stretched at the wrong cadence over a
+whole frame (review finding A2-3). The whole A0 and A1 runs were not repeated; their DEFs were
+built again and equal the released ones (2b91ff2e, 6932a945).
