@@ -130,21 +130,20 @@ output data, so the controller captures the output port on ``out_clk`` and never
 110 MHz grade
 -------------
 
-The 110 MHz grade is the A1 die signed off with ``clk`` at 9.09 ns (Specification, section Speed
-grades). For the board it changes these things:
+The 110 MHz grade is the A2 die signed off with ``clk`` at 9.09 ns (Specification, section Speed
+grades). Release 1.1 binned the A1 die, which needs the 11-in-20 cadence below. For the board the
+grade changes these things:
 
 * ``out_clk`` runs at 27.5 MHz (36.36 ns). The output data still changes one core cycle after
   each ``out_clk`` edge, now 9.09 ns, and the controller keeps its 8 ns of setup and 0 ns of hold
   into 10 pF. The chip's worst output slack is 0.30 ns at the typical corner.
-* ``in_clk`` stays at 25 MHz with the same 2 to 8 ns input window. To get 13.75 Mpixel/s, and to
-  keep the latency of the last four rows of a frame, the controller sends each line at 11 words in
-  every 20 ``in_clk`` cycles, spread evenly, instead of one word every second cycle (Interface,
-  section Cadence and framing). At the 100 MHz cadence the chip runs at 12.5 Mpixel/s, and the
-  last four rows come up to 7.5 us early at W = 1024.
-* Power at the typical corner is 49.3 mW on the workload run at 9.09 ns, against 46.7 mW at
-  10 ns (runs grade_110 and release_a1). That run feeds the input at the 100 MHz cadence, so
-  the data-dependent part is that of 12.5 Mpixel/s. The static drop of the core grid is 0.29%
-  (3.5 mV).
+* ``in_clk`` stays at 25 MHz with the same 2 to 8 ns input window. The controller may keep the
+  100 MHz cadence, one word every second cycle, for 12.5 Mpixel/s, with ``padding_stretch`` and
+  ``exact_period`` set; or send each line at 11 words in every 20 ``in_clk`` cycles, for
+  13.75 Mpixel/s, with ``exact_period`` set (Interface, section Cadence and framing).
+* Power at the typical corner is 50.3 mW on the workload at 9.09 ns and 11 words in 20 cycles,
+  against 46.7 mW at 10 ns (a partial sign-off run of the grade on A2, and release_a2). The
+  static drop of the core grid is 0.30% (3.55 mV).
 * Waits that the Interface counts in core cycles get shorter by a tenth, such as the weight access
   window after a frame (about 200 core cycles, 1.8 us). Waits given in ns or in ``in_clk`` cycles,
   such as the 100 ns before the first SPI transfer after ``rst_n``, stay as they are.

@@ -477,8 +477,9 @@ at 9.09 ns.
 Speed grades
 ------------
 
-The A1 masks are sold in two speed grades, which differ only in the core clock at which they are
-signed off. The layout, the registers, the port budgets and every figure counted in core cycles
+The masks are sold in two speed grades, which differ only in the core clock at which they are
+signed off. Release 1.1 binned A1 at 110 MHz, and from release 1.2 the 110 MHz grade is a bin of
+A2, while A1 stays a 100 MHz part. The layout, the registers, the port budgets and every figure counted in core cycles
 (the slot of P = 8 cycles, the latency bound of 160 cycles) stay the same, so the pixel rate scales
 with the clock.
 

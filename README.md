@@ -7,8 +7,9 @@ filter and an inverse transform, and returns the display pixel and the new state
 port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (12.5 Mpixel/s), and
 holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
 flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die. It comes in
-two steppings: A0, and A1, a metal-only respin of A0 with two changes made from spare cells. The A1
-masks are also judged at a faster speed grade, 110 MHz (13.75 Mpixel/s).
+three steppings: A0; A1, a metal-only respin of A0 with two changes made from spare cells; and A2,
+a metal-only respin of A1 whose padding slots follow the controller's cadence at a faster clock.
+From release 1.2 the faster speed grade, 110 MHz (13.75 Mpixel/s), is a bin of the A2 masks.
 
 ![timpani A0, routed layout of the release run with the TopMetal mesh hidden (make doc-picture)](doc/layout.png)
 
@@ -16,6 +17,33 @@ The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification
 protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
 the testbench and its reset table (`verification.rst`), the design review table and the spare map
 (`spares/`).
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds stepping A2 (Specification, section Stepping A2). Two new ``CONTROL`` bits,
+``padding_stretch`` and ``exact_period``, let the padding slots and padding lines follow the
+100 MHz controller's word period of 8.8 core cycles at 9.09 ns, the case that failed the A1 grade.
+Both reset to 0, so an A2 part whose software never writes them runs as A1. The change is
+`eco/a2/apply.tcl` on A1's routed database (`make eco-a2`), from 26 spare gates and 5 spare flops
+found by query, with the reach rule kept. The plan was reviewed first (doc/design_review.rst,
+section Stepping A2). The whole run **release_a2** (`make signoff-a2-run` at 403ce23, recorded)
+judges A2 at 100 MHz against A0's limits. The grade's configuration now names the A2 files; its
+whole run is still to be made, and a run of every group but the decks and project checks stands
+in for it here. The record is [runs/10_stepping_a2.rst](runs/10_stepping_a2.rst). The tag `v1.2`
+waits for the grade's whole run.
+
+| Target | Measured | Run | Met |
+|---|---|---|---|
+| A2 at 10 ns: setup 0.3 ns uncertainty, 5% OCV; hold 0.05 ns | +0.373 ns and +0.041 ns, as A1 | release_a2 | yes |
+| A2: each change within 30 gates, metal only, no cell added, moved or resized | padding stretch 18 gates and 4 flops, exact period 8 gates and 1 flop; frozen check clean against A0; XOR against A0: 0 differences below Metal1 | release_a2, `make eco-a2` on its A2 build | yes |
+| A2 equal to the patched RTL | EQUIVALENT, after a planted wrong change ended NOT-EQUIVALENT; sign-off's `equiv` and `rtl` pass | `make eco-a2-equivalence`, release_a2 | yes |
+| spares: 8 gates and 1 flop within 100 um of every cell | holds with A1's 29 and A2's 31 spares as logic; fewest gates in reach 8 | `make eco-a2-spares` | yes |
+| A2 bench, coverage 90%, mutants | twelve runs pass (released tests and five new ones); 99.0% lines, 98.8% branches; 50 of 50 mutants caught | release_a2 | yes |
+| A2 DRC, LVS, IR drop 3%, power (reported) | pass, pass, 0.27%; 46.74 mW | release_a2 | yes |
+| grade on A2, `clk` 9.09 ns: setup, hold | +0.304 ns (typ, output port), +0.041 ns | grade on A2, partial run at 403ce23 | yes |
+| grade on A2: bench at the 100 MHz controller's cadence with both bits | twelve runs pass on the RTL and both netlists; run `wide` passes (latency 97.7 to 110.0, A1: 3,603 misses) | grade on A2, partial run | yes |
+| grade: one pixel every 8 cycles | `bench_pixel_cycles` 9: at 11 words in 20 cycles the output follows the controller's 8.0008 cycles a word, and the figure rounds up | grade on A2, partial run | open (listed) |
+| grade: power at 13.75 Mpixel/s, IR drop | 50.32 mW; 0.30% | grade on A2, partial run | yes |
 
 ## Release 1.1
 
@@ -87,7 +115,17 @@ index and 13 gates and a flop for the flag, the index stage at 3.61 ns of slack 
 four A1 bench runs (refused by the A0 RTL), the floorplan targets and bond-pad terminals of the A1
 layout, and the spare check with the used spares counted as logic.
 
-**The 110 MHz grade** is **not signed off**: run grade_110 ended in SIGNOFF OPEN with every
+**A2** is **not signed off** for the same reason only: run release_a2 ended in SIGNOFF OPEN with
+30 checks passing and only the `tool:` row under `timpani-a2`. Its own steps all passed: gate
+count, stage timing at 10 and 9.09 ns on both extractions, XOR against A0 and A1, equivalence
+with its planted-fault self-test, the bench lists and planted faults (`make eco-a2-bench`,
+`make bench-faults`), floorplan and bond-pad terminals, and the spare check.
+
+**The 110 MHz grade on A2** has no whole run yet. A run of every group but the decks and the
+project checks passes all 25 checks it made except the `tool:` row; DRC and LVS of the same GDS
+passed in release_a2. The pending list holds the `tool:` row and `bench_pixel_cycles` (9) for it.
+
+**The 110 MHz grade on A1** (release 1.1) is **not signed off**: run grade_110 ended in SIGNOFF OPEN with every
 timing, layout and power check passing at 9.09 ns, and open only on the rows of
 [signoff/pending](signoff/pending) under `timpani_110`. Beside the same `tool:` row as A1, they
 come from one cause. The released bench's controller sends a word every two `in_clk` cycles,
@@ -113,13 +151,15 @@ hand-off views of both steppings with a check of the views, and a flow whose pos
 agrees with sign-off's within 14 ps in every mode and corner ([runs/correlation.rst](runs/correlation.rst)).
 
 Known weaknesses: the A1 equivalence self-test ends INCONCLUSIVE rather than with a
-counterexample; the spare reach rule has no margin (134 cells have exactly eight spare gates
-within 100 um); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
+counterexample (A2's ends with one); the spare reach rule has no margin (134 cells have exactly
+eight spare gates within 100 um, kept so by A2); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
 the six placed beside it (the stage keeps 3.61 ns of slack at sign-off); the 10 pF board load lies above the output
 pad's Liberty limit, inside its delay tables; the flow's timer and sign-off's differ by 46 ps on
-the A1 index stage with the same parasitics (two slow nets that the change made); the grade's
-power comes from a workload fed at 12.5 Mpixel/s, not at the grade's 13.75; the verification
-gaps listed in doc/verification.rst (section Open items) have no test yet.
+the A1 index stage with the same parasitics (two slow nets that the change made); the A1 grade's
+power came from a workload fed at 12.5 Mpixel/s (A2's partial run feeds 13.75); the bench's window
+at 9.09 ns (2(j+1) cycles early for the padding rows) also admits the first, wrong exact-period
+patch, so the bench alone no longer tells the two apart; the A2 lists run only a few seconds
+under the bench's 40 s; the remaining items of doc/verification.rst (section Open items).
 
 **RTL freeze.** The RTL and the floorplan's outline are frozen, and the die area is a sign-off goal.
 With the 1.98 mm² of the two SRAM columns with their 40 um halos and the keep-out square of a fifth
@@ -137,12 +177,14 @@ netlist to the RTL, the early sign-off run on the placed design, and the floorpl
 | Target | What it does |
 |---|---|
 | `make layout` | synthesis, floorplan, placement, clock trees, routing and GDS under `build/timpani/` |
-| `make signoff` | every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (`signoff-a1`) and the spare map |
+| `make signoff` | every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (`signoff-a1`), A2 (`signoff-a2`), the spare maps and the grade (`signoff-110`), one whole run after another |
 | `make signoff-a1` | the A1 change on the routed A0 database, gate count, index-stage timing, XOR, equivalence, bench and the whole A1 sign-off run |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, with a check of the views; `BUILD=build/eco/a1` for A1 |
-| `make signoff-110`, `make handoff-110` | the whole recorded sign-off run of the 110 MHz grade on the A1 build (built first if missing), and its hand-off views |
+| `make signoff-a2` | the A2 change on the routed A1 database, gate count, stage timing, XOR against A0 and A1, equivalence, bench lists, layers, spare check and the whole A2 sign-off run |
+| `make eco-a2-bench`, `make bench-faults` | the A2 bench lists at 10 and 9.09 ns; the planted faults, each of which its run must refuse |
+| `make signoff-110`, `make handoff-110` | the whole recorded sign-off run of the 110 MHz grade on the A2 build (built first if missing), and its hand-off views |
 | `make grade-paths`, `make sdc-unchanged` | the worst path of each class at 10 and 9.09 ns on sign-off's parasitics; the constraints of every mode against release 1.0's |
-| `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` |
+| `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` (`spare-map-a2`, `spare-map-a2-doc` for A2) |
 | `make correlation` | the flow's post-route timing against sign-off's on the same DEF |
 | `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
 | `make scan-sim xprop-sim spares-check` | scan shift through the four chains, four-state reset, spare distribution |
@@ -161,11 +203,11 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the chip, one module per file, top `timpani` with its pad cells |
-| `tb/` | the self-checking top-level testbench and its fourteen runs, twelve of them in `design.json` |
+| `tb/` | the self-checking top-level testbench, its tests, and the scripts that run its lists and planted faults |
 | `model/`, `tests/` | the bit-exact reference model, its tests, the case generator and the cases it wrote |
 | `constraints/` | SDC by clock and interface, modes func, shift and capture |
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
-| `signoff/`, `designs/` | the sign-off configurations of A0, A1 and the 110 MHz grade, their design files, the locked limits and the pending list |
-| `eco/` | the A1 stepping's changes as RTL patches and database scripts, and its XOR report |
+| `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2 and the 110 MHz grade, their design files, the locked limits and the pending list |
+| `eco/` | the A1 and A2 steppings' changes as RTL patches and database scripts, and their XOR reports |
 | `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
