@@ -207,11 +207,10 @@ Stepping A2
 -----------
 
 The A2 plan (Specification, section Stepping A2, with the Interface's cadence, latency and reset
-sections) was reviewed before the change script was written, by a reviewer who had no part in it
-and read only the requirements and the plan. The reviewer worked both cadences at both periods, a
-narrow and a short frame, aborts, resets and ``CONTROL`` writes during the padding, and the line
-period's rounding through a timing model of the FIFO and the slots. The last two rows came from
-the testbench afterwards.
+sections) was reviewed before the change script was written, against the requirements and the plan
+alone. The review worked both cadences at both periods, a narrow and a short frame, aborts, resets
+and ``CONTROL`` writes during the padding, and the line period's rounding through a timing model of
+the FIFO and the slots. The last row came from the testbench afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +228,7 @@ the testbench afterwards.
      - medium
      - The Interface now gives 4(j+1) for that case. A measurement within one cycle of the period
        rounds back to the period exactly, which is the normal case at 10 ns, so ``exact_period``
-       stays clear there; the reviewer's proposal to set it at 10 ns would make that normal case
+       stays clear there, since setting it at 10 ns, as proposed, would make that normal case
        worse.
      - released runs at 10 ns with ``in_clk`` 100 ppm slow (``wide``); the two-cycle measurement
        itself was not produced by any run

@@ -427,9 +427,10 @@ A2 behaves exactly as A1, so a 100 MHz part whose software never writes them is 
   keeps counting, so the slot starts at T + 1. The hold is gated with the padding state (a padding
   line running or right-edge slots left), so the slots of real words keep T whatever the phase.
   The phase register is reset with the sequencer (``rst_n`` and ``pipe_reset``), and its states
-  010, 101 and 111, which it never reaches, lead back into the cycle within two steps. The controller's word period at 9.09 ns is
-  80 / 9.09 = 8.8009 core cycles, so over any run of padding slots the slots stay within 0.8 core
-  cycles of the controller's grid, and a padding line of 1030 slots runs 0.9 cycles further ahead.
+  010, 101 and 111, which it never reaches, lead back into the cycle within two steps. The
+  controller's word period at 9.09 ns is 80 / 9.09 = 8.8009 core cycles, so over any run of
+  padding slots the slots stay within 0.8 core cycles of the controller's grid, and a padding line
+  of 1030 slots runs 0.9 cycles further ahead.
 * ``exact_period`` (``CONTROL[4]``) makes the padding lines follow the measured line period
   instead of the period rounded to a multiple of four core cycles. At 10 ns the true period is
   such a multiple and the rounding recovers it, but at 4.4 core cycles an ``in_clk`` cycle it errs
