@@ -20,8 +20,8 @@ the testbench and its reset table (`verification.rst`), the design review table 
 
 ## Release 1.2 (in progress)
 
-Release 1.2 adds stepping A2 (Specification, section Stepping A2). Two new ``CONTROL`` bits,
-``padding_stretch`` and ``exact_period``, let the padding slots and padding lines follow the
+Release 1.2 adds stepping A2 (Specification, section Stepping A2). Two new `CONTROL` bits,
+`padding_stretch` and `exact_period`, let the padding slots and padding lines follow the
 100 MHz controller's word period of 8.8 core cycles at 9.09 ns, the case that failed the A1 grade.
 Both reset to 0, so an A2 part whose software never writes them runs as A1. The change is
 `eco/a2/apply.tcl` on A1's routed database (`make eco-a2`), from 26 spare gates and 5 spare flops
