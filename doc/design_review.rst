@@ -275,7 +275,7 @@ the FIFO and the slots. The last row came from the testbench afterwards.
        room for the padding rows' allowance.
      - medium
      - The budget now counts 72 for the pipeline (49 to 56 measured) and 16 for the padding rows.
-     - ``make bench-lanes`` (release 1.0; not run again for A2)
+     - ``make bench-lanes`` at 5dd5078 (36 of 36 runs, latency 121.3 to 128.0 at LANES = 18 and 24)
    * - A2-8
      - The cadence rule "one word every ``ceil(P/4)`` cycles without a pause" contradicts the
        11-in-20 cadence, which at 10 ns also overflows the FIFO.

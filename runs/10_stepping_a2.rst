@@ -227,5 +227,5 @@ Not run
 The grade's whole run, with its goals and the comparison with the recorded figures. The four-state
 simulation of A2 with ``padding_stretch`` set. The A2 runs at other LANES. The new tests on the A0
 and A1 RTL since the Resets table changed. A padding line stretched at the wrong cadence over a
-whole frame (review finding A2-3). The whole A0 and A1 runs were not repeated; their DEFs were
+whole frame (review finding A2-3). ``make bench-lanes`` ran again at 5dd5078 and passed all 36 runs. The whole A0 and A1 runs were not repeated; their DEFs were
 built again and equal the released ones (2b91ff2e, 6932a945).

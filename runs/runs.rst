@@ -213,6 +213,9 @@ Function checks
    * - ``make bench-lanes``
      - 65bb66b
      - 36 of 36 runs pass at LANES = 18, 24 and 32
+   * - ``make bench-lanes``
+     - 5dd5078 (bench of release 1.2)
+     - 36 of 36 runs pass at LANES = 18, 24 and 32; latency 121.3 to 128.0 at 18 and 24, 97.5 to 104.0 at 32
    * - A1 trial
      - f69eabe
      - ``a1_trial.rst``
