@@ -1,6 +1,6 @@
 # Spare cell edits shared by the change scripts of the metal-only steppings
-# A script sets eco_prefix (the prefix of the nets it creates), signals and touched (dicts of nets),
-# and spares (free spare cells by master) before it calls these. A script may define spare_allowed
+# A script calls start_change with the prefix of the nets it creates, and sets signals and touched
+# (dicts of nets) and spares (free spare cells by master) before it calls the rest. A script may define spare_allowed
 # and spare_taken to screen the spares that take_spare chooses from.
 
 # Start of a change: the routed database with its clocks, and the global routes as the route stage

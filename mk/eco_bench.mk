@@ -5,12 +5,8 @@ BENCH_A2 := build/tb/a2
 BENCH_FAULTS := build/tb/faults
 BENCH_A2_THREADS := 4
 
-# The A1 and A2 RTL as eco-a1-rtl and eco-a2-rtl make them, in a folder of the bench's own. The
-# patch lists of mk/eco.mk and mk/eco_a2.mk are read after this file, so they are named here again.
-BENCH_A1_PATCHES := eco/a1/blend_index.patch eco/a1/saturation_flag.patch
-BENCH_A2_PATCHES := $(BENCH_A1_PATCHES) eco/a2/padding_stretch.patch eco/a2/exact_period.patch
-BENCH_A1_RTL := $(patsubst rtl/%,$(BENCH_A2)/a1/rtl/%,$(RTL_FILES))
-BENCH_A2_RTL := $(patsubst rtl/%,$(BENCH_A2)/a2/rtl/%,$(RTL_FILES))
+# The A1 and A2 RTL are the copies that eco-a1-rtl and eco-a2-rtl make (mk/eco.mk, mk/eco_a2.mk,
+# read before this file)
 
 # eco-a2-bench runs the lists of these design files at their own clk period, or else
 # BENCH_A2_RUNS at BENCH_A2_PERIOD, one run per word with colons between its plusargs
@@ -27,31 +23,16 @@ BENCH_A1_MISSES := +test=spi:+a1:+a2:+period_ns=10 \
   +test=controlchange:+a1:+a2:+padding_stretch:+exact_period:+period_ns=9.09
 
 .PHONY: eco-a2-bench bench-faults
-.SECONDARY: $(BENCH_A2)/a1/rtl/patched $(BENCH_A2)/a2/rtl/patched \
-  $(foreach name,$(BENCH_FAULT_NAMES),$(BENCH_FAULTS)/$(name)/rtl/patched)
+.SECONDARY: $(foreach name,$(BENCH_FAULT_NAMES),$(BENCH_FAULTS)/$(name)/rtl/patched)
 
-# RTL copies
-$(BENCH_A2)/a1/rtl/patched: $(RTL_FILES) $(BENCH_A1_PATCHES)
+# RTL copies with one planted fault each
+$(BENCH_FAULTS)/%/rtl/patched: $(ECO_A2)/rtl/patched tests/faults/%.patch
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@cp $(RTL_FILES) $(@D)/
-	@for patch in $(BENCH_A1_PATCHES); do patch -s -p1 -d $(BENCH_A2)/a1 --no-backup-if-mismatch < $$patch || exit 1; done
-	@touch $@
-
-$(BENCH_A2)/a2/rtl/patched: $(RTL_FILES) $(BENCH_A2_PATCHES)
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@cp $(RTL_FILES) $(@D)/
-	@for patch in $(BENCH_A2_PATCHES); do patch -s -p1 -d $(BENCH_A2)/a2 --no-backup-if-mismatch < $$patch || exit 1; done
-	@touch $@
-
-$(BENCH_FAULTS)/%/rtl/patched: $(BENCH_A2)/a2/rtl/patched tests/faults/%.patch
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@cp $(BENCH_A2_RTL) $(@D)/
+	@cp $(ECO_A2_RTL) $(@D)/
 	@patch -s -p1 -d $(BENCH_FAULTS)/$* --no-backup-if-mismatch < tests/faults/$*.patch \
 	  || { echo "bench-faults: tests/faults/$*.patch does not apply to the A2 RTL"; exit 1; }
-	@if diff -q $(BENCH_A2)/a2/rtl $(@D) | grep -v patched | grep -q differ; then :; else \
+	@if diff -q $(ECO_A2)/rtl $(@D) | grep -v patched | grep -q differ; then :; else \
 	  echo "bench-faults: tests/faults/$*.patch changes nothing"; exit 1; fi
 	@touch $@
 
@@ -66,16 +47,16 @@ define bench_a2_build
 	  || { tail -20 $(@D)/../compile.log; exit 1; }
 endef
 
-$(BENCH_A2)/a0/obj/bench: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) mk/bench_a2.mk
+$(BENCH_A2)/a0/obj/bench: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) mk/eco_bench.mk
 	$(call bench_a2_build,A0 RTL,$(RTL_FILES))
 
-$(BENCH_A2)/a1/obj/bench: $(BENCH_A2)/a1/rtl/patched $(BENCH_MODELS) $(BENCH_FILES) mk/bench_a2.mk
-	$(call bench_a2_build,A1 RTL,$(BENCH_A1_RTL))
+$(BENCH_A2)/a1/obj/bench: $(ECO_A1)/rtl/patched $(BENCH_MODELS) $(BENCH_FILES) mk/eco_bench.mk
+	$(call bench_a2_build,A1 RTL,$(ECO_RTL))
 
-$(BENCH_A2)/a2/obj/bench: $(BENCH_A2)/a2/rtl/patched $(BENCH_MODELS) $(BENCH_FILES) mk/bench_a2.mk
-	$(call bench_a2_build,A2 RTL,$(BENCH_A2_RTL))
+$(BENCH_A2)/a2/obj/bench: $(ECO_A2)/rtl/patched $(BENCH_MODELS) $(BENCH_FILES) mk/eco_bench.mk
+	$(call bench_a2_build,A2 RTL,$(ECO_A2_RTL))
 
-$(BENCH_FAULTS)/%/obj/bench: $(BENCH_FAULTS)/%/rtl/patched $(BENCH_MODELS) $(BENCH_FILES) mk/bench_a2.mk
+$(BENCH_FAULTS)/%/obj/bench: $(BENCH_FAULTS)/%/rtl/patched $(BENCH_MODELS) $(BENCH_FILES) mk/eco_bench.mk
 	$(call bench_a2_build,A2 RTL with fault $*,$(patsubst rtl/%,$(BENCH_FAULTS)/$*/rtl/%,$(RTL_FILES)))
 
 # One line per run: verdict, label, binary, log, plusargs (bench_a2_line VERDICT LABEL BINARY DIR PLUSARGS)
