@@ -221,6 +221,26 @@ the controller's 8.0008 core cycles a word, and the figure is the mean interval 
 same definition in every configuration (Verification, section Open items). It is a listed row of
 the grade.
 
+The top-layer check retried
+---------------------------
+
+With sign-off 1.6d the ``tool:`` row was tried again on the A2 layout of 68c4d6d (run
+retry_routing_a2: ``signoff run signoff/timpani_a2.toml --only routing -j 8``, 448 s). Excerpt of
+its report::
+
+    OPEN  routing      5 of 6 items passed, 448 s
+            fail top_layer: 48 nets above Metal5: clk on TopMetal2 at 1576.000 2255.000 um,
+            in_clk on TopMetal2 at 105.000 1220.000 um, in_data[0] on TopMetal2 at 105.000 562.000 um,
+            in_data[10] on TopMetal2 at 105.000 1784.000 um, in_data[11] on TopMetal2 at
+            105.000 1878.000 um and 43 more
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=2.9273e+06
+
+The same 48 bond-pad terminals are reported as before, so the rows stay pending with their
+``tool:`` reasons. The A0 and A1 layouts, whose pads and top metals are the same, were not run
+again with 1.6d.
+
 Not run
 -------
 

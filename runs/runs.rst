@@ -188,6 +188,16 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 
      - 
      - ``10_stepping_a2.rst``
+   * - retry_routing_a2 (``timpani_a2 --only routing``, sign-off 1.6d)
+     - 68c4d6d on the A2 build of release_a2
+     - routing 5 of 6 items pass; ``top_layer`` reports the same 48 nets at their bond pads (``tool:`` row stays)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``10_stepping_a2.rst``
 
 Function checks
 ---------------

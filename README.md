@@ -119,7 +119,9 @@ layout, and the spare check with the used spares counted as logic.
 30 checks passing and only the `tool:` row under `timpani-a2`. Its own steps all passed: gate
 count, stage timing at 10 and 9.09 ns on both extractions, XOR against A0 and A1, equivalence
 with its planted-fault self-test, the bench lists and planted faults (`make eco-a2-bench`,
-`make bench-faults`), floorplan and bond-pad terminals, and the spare check.
+`make bench-faults`), floorplan and bond-pad terminals, and the spare check. The routing group,
+retried with sign-off 1.6d on the layout of 68c4d6d (run retry_routing_a2), reports the same 48
+bond-pad terminals, so the row stays.
 
 **The 110 MHz grade on A2** has no whole run yet. A run of every group but the decks and the
 project checks passes all 25 checks it made except the `tool:` row; DRC and LVS of the same GDS
