@@ -12,7 +12,7 @@ ECO_A1_USED := $(ECO_A1)/route/spares_used.tsv
 ECO_A2_USED := $(ECO_A2)/route/spares_used.tsv
 
 .PHONY: eco-a2 eco-a2-rtl eco-a2-synth eco-a2-route eco-a2-gates eco-a2-timing eco-a2-gds eco-a2-xor \
-  eco-a2-equivalence eco-a2-layers eco-a2-spares signoff-a2 signoff-a2-run
+  eco-a2-equivalence eco-a2-layers eco-a2-xprop eco-a2-spares signoff-a2 signoff-a2-run
 
 eco-a2: eco-a2-gates eco-a2-timing eco-a2-xor eco-a2-equivalence eco-a2-spares
 eco-a2-rtl: $(ECO_A2)/rtl/patched
@@ -158,6 +158,21 @@ eco-a2-layers: $(ECO_A2)/route/$(DESIGN).odb
 	  || { cat $(ECO_A2)/pad_terminals.rpt; exit 1; }
 	@tail -1 $(ECO_A2)/pad_terminals.rpt
 
+# Four-state run through a frame and its padding lines with padding_stretch set, on the netlists of
+# the patched RTL and of the A2 layout. It must first fail with the reset of one phase flop cut.
+ECO_A2_XPROP := $(ECO_A2)/xprop
+ECO_A2_PHASE_FLOP := $$(awk -F'\t' '$$2 == "phase0" { print $$3 }' $(ECO_A2_USED))
+
+eco-a2-xprop: $(ECO_A2)/synth/$(DESIGN).v $(ECO_A2)/route/$(DESIGN).odb
+	@echo "== four-state padding self-test: phase flop reset cut"
+	@flop=$(ECO_A2_PHASE_FLOP); test -n "$$flop" || { echo "eco-a2-xprop: no phase0 flop in $(ECO_A2_USED)"; exit 1; }; \
+	if tools/xprop_sim.sh --bench padding_xprop_tb --cut-reset "$$flop" $(ECO_A2)/route/$(DESIGN).v $(ECO_A2_XPROP)/cut; then \
+	  echo "eco-a2-xprop: the run passed a netlist with the reset of $$flop cut"; exit 1; fi
+	@echo "== four-state padding: netlist of the patched RTL"
+	tools/xprop_sim.sh --bench padding_xprop_tb $(ECO_A2)/synth/$(DESIGN).v $(ECO_A2_XPROP)/synth
+	@echo "== four-state padding: netlist of the A2 layout"
+	tools/xprop_sim.sh --bench padding_xprop_tb $(ECO_A2)/route/$(DESIGN).v $(ECO_A2_XPROP)/route
+
 # Sign-off of A2 at 10 ns, moved like the A1 configuration when the build folder is another
 ECO_A2_SIGNOFF_RUN_CONFIG := $(call eco_run_config,$(ECO_A2_SIGNOFF_CONFIG))
 
@@ -165,8 +180,8 @@ signoff-a2-run: $(ECO_A2_SIGNOFF_RUN_CONFIG)
 	$(call signoff_run,$(ECO_A2_SIGNOFF_RUN_CONFIG),$(ECO_BUILD)/signoff_a2)
 
 # Every A2 step, counted like the A1 sign-off
-SIGNOFF_A2_STEPS := eco-a2-gates eco-a2-timing eco-a2-xor eco-a2-equivalence eco-a2-bench eco-a2-layers eco-a2-spares \
-  signoff-a2-run
+SIGNOFF_A2_STEPS := eco-a2-gates eco-a2-timing eco-a2-xor eco-a2-equivalence eco-a2-bench eco-a2-layers eco-a2-xprop \
+  eco-a2-spares signoff-a2-run
 
 signoff-a2:
 	@passed=0; failed=0; failures=""; \
