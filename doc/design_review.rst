@@ -247,8 +247,9 @@ the FIFO and the slots. The last row came from the testbench afterwards.
      - A padding line also waits for the previous one's last slot, as the sequencer already
        does, so values stay right and only the latency rule is lost (Interface, section Cadence
        and framing).
-     - ``controlchange`` (bits changed during the padding lines, every value checked); the
-       wrong setting over a whole frame was not run
+     - ``controlchange`` (bits changed during the padding lines, every value checked);
+       ``wrongcadence`` (the wrong setting over a whole 1024 x 16 frame, every value checked), which
+       fault ``padding_line_overlap`` of ``make bench-faults`` fails
    * - A2-4
      - The ready edge 1 for a word after the write that sets ``run`` leaves no margin: the word
        leaves the FIFO about 100 ns after the 40th ``spi_sclk`` rise, when the write may just

@@ -151,6 +151,16 @@ phase that the first one left (Testbench, section Several tests in one run).
 Each new test has been seen to fail on a planted fault with ``make bench-faults`` (Testbench,
 section Stepping A2 and planted faults), and passes on the A2 RTL at the same period.
 
+``wrongcadence`` runs the case of review finding A2-3, ``padding_stretch`` set at 10 ns, where
+the controller's two-cycle cadence is 8 core cycles a word. Each padding line of a 1024-pixel frame
+then takes 1030 slots of 8.8 cycles, about 740 cycles more than the line period, and the next one
+must wait for its last slot. The run is in no list, because both A2 lists already lie close to
+sign-off's 40 s, and ``make bench-faults`` runs it. On the A2 RTL every word of the 1024 x 16 frame
+matched the model and its last pixel came out 3,161.56 core cycles after its word. The same frame
+after the bit was cleared lay at 100.01 to 104.01 core cycles. With fault
+``padding_line_overlap`` the second padding line starts over the first at column 940, and 7,909
+words are wrong.
+
 The phase register of ``padding_stretch`` is new state that only the padding slots step, so a
 missing reset would stay hidden until the first padding line. ``make eco-a2-xprop`` therefore runs
 the netlists of the A2 RTL and of the A2 layout from all-X in four states at 9.09 ns. After

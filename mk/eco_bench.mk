@@ -20,7 +20,8 @@ BENCH_FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
 BENCH_FAULT_NAMES := $(basename $(notdir $(BENCH_FAULT_PATCHES)))
 BENCH_A1_MISSES := +test=spi:+a1:+a2:+period_ns=10 \
   +test=edge:+a1:+a2:+padding_stretch:+exact_period:+period_ns=9.09 \
-  +test=controlchange:+a1:+a2:+padding_stretch:+exact_period:+period_ns=9.09
+  +test=controlchange:+a1:+a2:+padding_stretch:+exact_period:+period_ns=9.09 \
+  +test=wrongcadence:+a1:+a2:+period_ns=10
 
 .PHONY: eco-a2-bench bench-faults
 .SECONDARY: $(foreach name,$(BENCH_FAULT_NAMES),$(BENCH_FAULTS)/$(name)/rtl/patched)

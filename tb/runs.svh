@@ -1021,3 +1021,36 @@ task automatic run_control_change();
   expect_clean("controlchange");
   $display("latency over the run %.2f to %.2f core cycles", latency_min, latency_max);
 endtask
+
+// padding_stretch set at 10 ns with one word every two in_clk cycles, the cadence it does not fit.
+// Each padding line then outlasts the line period, and the next one waits for its last slot, so
+// every word must still be right while the last rows come out far beyond the latency bound
+// (Interface, section Cadence and framing). With the bit cleared the next frame is on time again.
+task automatic run_wrong_cadence();
+  int sent, width, height;
+  real last_latency;
+
+  bring_up("wide");
+  width = frame_w[0];
+  height = frame_h[0];
+  spi_write(CONTROL, RUN | PADDING_STRETCH);
+  repeat (11) @(posedge in_clk);
+
+  sent = add_sent(0, UNTIMED);
+  send_frame(0, sent);
+  wait_done("padding slots stretched at the two-cycle cadence");
+  last_latency = pixel_latency(sent, height - 1, width - 1, previous_out);
+  $display("frame %0d: %0d x %0d with padding_stretch, latency of the last pixel %.2f core cycles", sent, width,
+           height, last_latency);
+  if (last_latency <= 160.0)
+    fail($sformatf("wrongcadence: the last pixel came out %.2f core cycles after its word, within the bound, so the padding slots were not stretched",
+                   last_latency));
+
+  spi_write(CONTROL, RUN);
+  frame_gap(0);
+  sent = add_sent(0, FULL);
+  send_frame(0, sent);
+  wait_done("padding_stretch cleared");
+  expect_clean("wrongcadence");
+  $display("latency over the run %.2f to %.2f core cycles", latency_min, latency_max);
+endtask

@@ -367,6 +367,7 @@ module timpani_tb;
       "readyedges":    begin in_phase = 16.1; rise_delay = 2.0; fall_delay = 6.0; end
       "overflow":      begin in_phase = 10.5; rise_delay = 6.0; fall_delay = 2.0; end
       "controlchange": begin in_phase = 14.8; rise_delay = 3.0; fall_delay = 5.0; end
+      "wrongcadence":  begin in_phase = 18.3; rise_delay = 6.0; fall_delay = 3.0; end
       default: begin
         fail({"unknown run ", name});
         finish_run();
@@ -412,6 +413,7 @@ module timpani_tb;
       "readyedges": run_ready_edges();
       "overflow":   run_overflow();
       "controlchange": run_control_change();
+      "wrongcadence": run_wrong_cadence();
       default:      run_model_case(name);
     endcase
   endtask
