@@ -47,7 +47,7 @@ timpani-a2,setup_slack_ns,0.373364
 timpani-a2,synth_cells,33128
 timpani-a2,timed_endpoints,37633
 timpani-a2,wire_length_um,2.92726e+06
-timpani_110,bench_latency_cycles,110
+timpani_110,bench_latency_cycles,109
 timpani_110,bench_pixel_cycles,9
 timpani_110,cell_area_um2,736391
 timpani_110,core_area_um2,3.48272e+06
@@ -58,8 +58,8 @@ timpani_110,hold_slack_ns,0.040911
 timpani_110,max_delays_ns,9.09
 timpani_110,multicycles,1
 timpani_110,period_ns,9.09
-timpani_110,power_mw,49.3105
+timpani_110,power_mw,50.3219
 timpani_110,setup_slack_ns,0.304194
-timpani_110,synth_cells,33027
-timpani_110,timed_endpoints,37613
-timpani_110,wire_length_um,2.91566e+06
+timpani_110,synth_cells,33128
+timpani_110,timed_endpoints,37633
+timpani_110,wire_length_um,2.92726e+06
