@@ -48,6 +48,7 @@ $kit/sg13g2_io/verilog/sg13g2_io.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
++incdir+$here/tests/xprop
 $design
 $here/tests/xprop/$bench.sv
 FILES
