@@ -7,36 +7,7 @@ module reset_xprop_tb;
   localparam int SETTLE_CYCLES = 8;
   localparam int CHECK_CYCLES = 64;
 
-  logic        clk = 1'b0;
-  logic        in_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic [3:0]  scan_out;
-  logic        spi_miso;
-  logic        out_clk;
-  logic [12:0] out_data;
-  logic        out_valid;
-  logic        out_frame;
-
-  timpani dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .scan_in   (4'b0000),
-    .scan_out  (scan_out),
-    .spi_sclk  (1'b0),
-    .spi_cs_n  (1'b1),
-    .spi_mosi  (1'b0),
-    .spi_miso  (spi_miso),
-    .in_clk    (in_clk),
-    .in_data   (13'd0),
-    .in_valid  (1'b0),
-    .in_frame  (1'b0),
-    .out_clk   (out_clk),
-    .out_data  (out_data),
-    .out_valid (out_valid),
-    .out_frame (out_frame)
-  );
+  `include "chip_pins.svh"
 
   // clk at 100 MHz and in_clk at 25 MHz, out of phase; spi_sclk idles low outside a transfer
   always #5ns clk = ~clk;
@@ -44,11 +15,6 @@ module reset_xprop_tb;
     #3ns;
     forever #20ns in_clk = ~in_clk;
   end
-
-  logic [7:0] control;
-  assign control = {out_valid, out_frame, out_clk, spi_miso, scan_out};
-  string names [8] = '{"scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "spi_miso", "out_clk",
-                       "out_frame", "out_valid"};
 
   initial begin
     int unknown [8];
