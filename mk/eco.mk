@@ -139,21 +139,23 @@ $(ECO_A1)/xor.rst: $(ECO_START)/gds/$(DESIGN).gds $(ECO_A1)/gds/$(DESIGN).gds ec
 	@mv $@.new $@
 	@tail -1 $(ECO_A1)/xor.log
 
-# Proof: the changed layout's netlist against the patched RTL, after the A0 layout's netlist has
-# been refused against the same RTL. The A0 netlist has no register for the flag, and that proof
-# ends undecided (exit 2) rather than different (exit 1). Both count as refused, any other exit
-# (a refused job, a tool fault) fails the self-test.
-$(ECO_STAMPS)/equivalence.sha: FORCE | $(ECO_A1)/route/$(DESIGN).odb $(ECO_START)/$(DESIGN).v $(ECO_A1)/synth/$(DESIGN).v
-	@$(STAMP) $@ $(ECO_A1)/route/$(DESIGN).v $(ECO_START)/$(DESIGN).v $(ECO_RTL) $(wildcard $(ECO_A1)/synth/stages/*) \
+# Proof: the changed layout's netlist against the patched RTL, after a copy of that netlist with one
+# planted wrong change (the two data inputs of the STATUS[3] read-back mux swapped) has been refused
+# with a counterexample (exit 1). An undecided proof of the planted copy fails the self-test. The A0
+# netlist was the self-test's input up to release 1.2, and its proof ended undecided.
+$(ECO_STAMPS)/equivalence.sha: FORCE | $(ECO_A1)/route/$(DESIGN).odb $(ECO_A1)/synth/$(DESIGN).v
+	@$(STAMP) $@ $(ECO_A1)/route/$(DESIGN).v $(ECO_RTL) $(wildcard $(ECO_A1)/synth/stages/*) \
 	  tools/equivalence.sh tools/eco_equivalence.sh LANES=$(LANES) "EQUIVALENCE=$(EQUIVALENCE_VERSION)"
 
-$(ECO_A1)/equivalence/passed: $(ECO_STAMPS)/equivalence.sha
-	@echo "== equivalence self-test: the A0 layout against the A1 RTL"
-	@status=0; tools/eco_equivalence.sh $(ECO_A1)/equivalence_a0 $(ECO_START)/$(DESIGN).v $(ECO_A1)/synth/stages \
-	    $(LANES) $(ECO_RTL) > $(ECO_A1)/equivalence_a0.log 2>&1 || status=$$?; \
-	  grep -h Verdict $(ECO_A1)/equivalence_a0.log | tail -1 | cut -c1-160; \
-	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then \
-	    echo "eco: the A0 netlist against the A1 RTL ended with exit $$status, neither 1 nor 2"; exit 1; fi
+$(ECO_A1)/planted.v: $(ECO_A1)/route/$(DESIGN).odb eco/plant.py
+	$(PYTHON) eco/plant.py $(ECO_A1)/route/$(DESIGN).v $@ eco_a1_misc3
+
+$(ECO_A1)/equivalence/passed: $(ECO_STAMPS)/equivalence.sha $(ECO_A1)/planted.v
+	@echo "== equivalence self-test: the A1 layout with a planted wrong change against the A1 RTL"
+	@status=0; tools/eco_equivalence.sh $(ECO_A1)/equivalence_planted $(ECO_A1)/planted.v $(ECO_A1)/synth/stages \
+	    $(LANES) $(ECO_RTL) > $(ECO_A1)/equivalence_planted.log 2>&1 || status=$$?; \
+	  grep -h Verdict $(ECO_A1)/equivalence_planted.log | tail -1 | cut -c1-160; \
+	  if [ $$status -ne 1 ]; then echo "eco: the planted wrong change ended with exit $$status, not a counterexample"; exit 1; fi
 	@echo "== equivalence: the A1 layout against the A1 RTL"
 	tools/eco_equivalence.sh $(@D) $(ECO_A1)/route/$(DESIGN).v $(ECO_A1)/synth/stages $(LANES) $(ECO_RTL) \
 	  > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }

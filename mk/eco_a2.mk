@@ -125,8 +125,8 @@ $(ECO_STAMPS)/equivalence_a2.sha: FORCE | $(ECO_A2)/route/$(DESIGN).odb $(ECO_A2
 	@$(STAMP) $@ $(ECO_A2)/route/$(DESIGN).v $(ECO_A2_RTL) $(wildcard $(ECO_A2)/synth/stages/*) \
 	  tools/equivalence.sh tools/eco_equivalence.sh LANES=$(LANES) "EQUIVALENCE=$(EQUIVALENCE_VERSION)"
 
-$(ECO_A2)/planted.v: $(ECO_A2)/route/$(DESIGN).odb
-	$(PYTHON) eco/a2/plant.py $(ECO_A2)/route/$(DESIGN).v $@
+$(ECO_A2)/planted.v: $(ECO_A2)/route/$(DESIGN).odb eco/plant.py
+	$(PYTHON) eco/plant.py $(ECO_A2)/route/$(DESIGN).v $@ eco_a2_misc4
 
 $(ECO_A2)/equivalence/passed: $(ECO_STAMPS)/equivalence_a2.sha $(ECO_A2)/planted.v
 	@echo "== equivalence self-test: the A2 layout with a planted wrong change against the A2 RTL"

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-"""Copy of the A2 layout's netlist with one wrong change planted: the data inputs of the CONTROL[4]
-read-back mux are swapped, so that read_misc[4] samples the bit where it should hold its old value."""
+"""Copy of a stepping's layout netlist with one wrong change planted: the data inputs of the mux2 that
+drives NET are swapped. plant.py SOURCE TARGET NET"""
 
 import re
 import sys
 
-source, target = sys.argv[1:3]
+source, target, net = sys.argv[1:4]
 text = open(source).read()
 cells = [match for match in re.finditer(r"sg13g2_mux2_1\s+(\S+)\s*\(([^;]*?)\);", text)
-         if re.search(r"\.X\(eco_a2_misc4\)", match.group(2))]
+         if re.search(rf"\.X\({re.escape(net)}\)", match.group(2))]
 if len(cells) != 1:
-    sys.exit(f"plant: {len(cells)} mux2 cells drive eco_a2_misc4 in {source}, expected one")
+    sys.exit(f"plant: {len(cells)} mux2 cells drive {net} in {source}, expected one")
 cell = cells[0]
 pins = cell.group(2)
 first = re.search(r"\.A0\(([^)]*)\)", pins)
