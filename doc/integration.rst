@@ -142,8 +142,8 @@ grade changes these things:
   ``exact_period`` set; or send each line at 11 words in every 20 ``in_clk`` cycles, for
   13.75 Mpixel/s, with ``exact_period`` set (Interface, section Cadence and framing).
 * Power at the typical corner is 50.3 mW on the workload at 9.09 ns and 11 words in 20 cycles,
-  against 46.7 mW at 10 ns (a partial sign-off run of the grade on A2, and release_a2). The
-  static drop of the core grid is 0.30% (3.55 mV).
+  against 46.7 mW at 10 ns (sign-off runs grade_a2 and release_a2). The static drop of the core
+  grid is 0.30% (3.55 mV).
 * Waits that the Interface counts in core cycles get shorter by a tenth, such as the weight access
   window after a frame (about 200 core cycles, 1.8 us). Waits given in ns or in ``in_clk`` cycles,
   such as the 100 ns before the first SPI transfer after ``rst_n``, stay as they are.

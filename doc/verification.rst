@@ -267,7 +267,8 @@ fifth from one repeat to the next with the machine's load.
      - 36.4
 
 ``make eco-a2-bench`` ran the 24 runs of both A2 lists on its own build of the A2 RTL, and all
-passed. ``make bench-faults`` gave all 20 verdicts it must give. Each of the seven faults failed
+passed. ``make bench-faults`` gave all 20 verdicts it must give, and at 01a1575, with
+``wrongcadence`` and its fault added, all 23. Each of the seven faults failed
 its runs, the same runs passed on the A2 RTL, and the A1 RTL failed ``spi +a2`` and, at 9.09 ns
 with both bits, ``edge`` and ``controlchange``, whose last six columns lay 4.6 to 4.7 core cycles
 below the window. It took 18 min, most of it in the nine builds.

@@ -110,7 +110,10 @@ of wire on Metal1 to Metal5), all at changed nets, and the rest is fill redrawn 
 
 ``make eco-a2-equivalence``: a copy of the A2 layout's netlist with the two data inputs of the
 ``CONTROL[4]`` read-back mux swapped ends with a counterexample (NOT-EQUIVALENT, exit 1); the A2
-layout against the A2 RTL ends EQUIVALENT. The A1 self-test had ended INCONCLUSIVE.
+layout against the A2 RTL ends EQUIVALENT. The A1 self-test had ended INCONCLUSIVE. From 632c26d
+it plants the same kind of wrong change on A1's ``STATUS[3]`` read-back mux, and it ended
+NOT-EQUIVALENT in about 40 s. ``make eco-a2-equivalence`` ran again with the shared ``eco/plant.py``
+and gave the same two verdicts.
 
 Bench
 -----
@@ -130,7 +133,7 @@ the A1 RTL fails the A2 runs. Run ``wide`` at 9.09 ns, before and after:
    * - A1 (grade_110)
      - fails, 3,603 misses, latency down to -723.88 core cycles
    * - A2, both bits set
-     - passes, latency 97.72 to 109.96 core cycles (partial run of the grade on A2)
+     - passes, latency 97.72 to 109.96 core cycles (grade_a2)
 
 Whole run
 ---------
@@ -183,17 +186,34 @@ and only ``timpani.func.sdc`` differs between the two periods.
 The 110 MHz grade on A2
 -----------------------
 
-The grade's configuration now names the A2 files. Its whole run was not made in this round. A
-run of every group but the decks and the project checks (``--only function,logic,layout,timing``
-at 403ce23 on the same A2 build) gave 25 checks passed and only the ``tool:`` row open. DRC and LVS
-of the A2 GDS passed in release_a2 at 10 ns, and they do not depend on the period.
+The grade's configuration names the A2 files. Its whole run **grade_a2** is ``make signoff-110``
+at 69ba1ba on the A2 build of this machine (routed DEF ad1f1de5, as in release_a2), recorded, with
+``-j 6``. It took 35 minutes, of which the DRC deck took 2,116 s::
+
+    PASS  bench        17 of 17 items passed, 373 s
+    PASS  coverage     3 of 3 items passed, 519 s
+    OPEN  routing      5 of 6 items passed, 521 s
+    PASS  ir           2 of 2 items passed, 577 s
+    PASS  gatesim      24 of 24 items passed, 1461 s
+    PASS  mutants      2 of 2 items passed, 1699 s
+    PASS  drc          3 of 3 items passed, 2116 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail bench_pixel_cycles: 9 (at most 8) [open: ...]
+    figures: bench_pixel_cycles=9 bench_latency_cycles=109 synth_cells=33128 ... power_mw=50.322
+             period_ns=9.09 setup_slack_ns=0.30419 hold_slack_ns=0.040911
+    SIGNOFF OPEN timpani_110 (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt, levels, record
+
+Both open items are rows of the pending list: the bond-pad ``tool:`` row and ``bench_pixel_cycles``.
+The partial run of the same configuration at 403ce23 (``--only function,logic,layout,timing``) had
+given the same timing, power, coverage and bench results. The record replaced the A1 grade's
+``timpani_110`` rows of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - grade_110 (A1)
-     - A2 at 9.09 ns, partial run
+     - grade_a2 (A2)
    * - setup slack, worst (ns)
      - +0.304 (typ, ``out_data[3]``)
      - +0.304 (typ, ``out_data[3]``)
@@ -202,24 +222,31 @@ of the A2 GDS passed in release_a2 at 10 ns, and they do not depend on the perio
      - +0.041
    * - bench
      - ``wide`` fails on the RTL and both netlists
-     - twelve runs pass on the RTL, and on both netlists from every start
+     - twelve runs pass on the RTL, and on both netlists from every start; ``wide`` latency
+       97.72 to 109.96 core cycles
    * - coverage, mutants
      - not measured
      - 99.0% lines, 98.8% branches; 50 of 50 caught
    * - power, typical corner (mW)
      - 49.31, workload at 12.5 Mpixel/s
      - 50.32, workload at 13.75 Mpixel/s (11 words in 20 cycles)
-   * - static IR drop, VDD
+   * - static IR drop, VDD and VSS
      - 0.29% (3.50 mV)
-     - 0.30% (3.55 mV)
-   * - bench_pixel_cycles
-     - 9
-     - 9
+     - 0.30% (3.55 mV), 0.25% (3.05 mV)
+   * - synthesized cells, wire length
+     - 33,027; 2.916 m
+     - 33,128; 2.927 m
+   * - bench_pixel_cycles, bench_latency_cycles
+     - 9, 110
+     - 9, 109
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
 
 ``bench_pixel_cycles`` stays 9 against the goal of 8. At 11 words in 20 cycles the output follows
-the controller's 8.0008 core cycles a word, and the figure is the mean interval rounded up, the
-same definition in every configuration (Verification, section Open items). It is a listed row of
-the grade.
+the controller's 8.0008 core cycles a word (the workload's mean output interval within lines
+reads 8.0009), and the figure is the mean interval rounded up, the same definition in every configuration
+(Verification, section Open items). It is a listed row of the grade.
 
 The top-layer check retried
 ---------------------------
@@ -241,11 +268,49 @@ The same 48 bond-pad terminals are reported as before, so the rows stay pending 
 ``tool:`` reasons. The A0 and A1 layouts, whose pads and top metals are the same, were not run
 again with 1.6d.
 
+Four-state padding run and the wrong cadence
+--------------------------------------------
+
+Two review findings had no run. For A2-9 (the phase register's reset), ``make eco-a2-xprop`` at
+cac7f8c ran the netlists of the A2 RTL and of the A2 layout from all-X in four states at 9.09 ns,
+through one 16 x 16 frame and its padding lines with ``CONTROL`` = 0x19. Both passed, each in a few
+seconds. Its self-test, the same run on the layout's netlist with the reset of the phase flop
+``phase0`` (``spare_218_flop``) tied off, failed as it must. The same verdicts came again at 3024a86, after the two four-state benches took
+their pins from one include::
+
+    == four-state padding self-test: phase flop reset cut
+    out_valid: unknown in 7558 cycles
+    out_frame: unknown in 7558 cycles
+    output words: 0 of 256, frame markers: 0
+    == four-state padding: netlist of the patched RTL
+    output words: 256 of 256, frame markers: 1
+    padding x-propagation: PASS, every control output known through the frame and its padding lines
+    == four-state padding: netlist of the A2 layout
+    output words: 256 of 256, frame markers: 1
+    padding x-propagation: PASS, every control output known through the frame and its padding lines
+
+For A2-3 (``padding_stretch`` at a cadence it does not fit), the bench run ``wrongcadence`` of
+01a1575 sets the bit at 10 ns with one word every two ``in_clk`` cycles over a 1024 x 16 frame.
+Every word matched, and the last pixel came out 3,161.56 core cycles after its word, so the four
+padding lines each ran about 740 cycles past the line period and each waited for the one before.
+The same frame with the bit cleared lay at 100.01 to 104.01 core cycles. Fault
+``padding_line_overlap``, which lets a padding line start over the previous one, gave 7,909 wrong
+words from (12, 940) on.
+
+``make bench-faults`` at 01a1575, in a build folder of its own, gave all 23 verdicts it must give in
+30 minutes, most of them in the ten bench builds. Besides the earlier 20, fault
+``padding_line_overlap`` failed ``wrongcadence``, the A2 RTL passed it, and the A1 RTL failed it
+because its last pixel came out only 97.56 core cycles after its word::
+
+    ok    A1           test=wrongcadence,a1,a2,period_ns=10       FAIL    4.9 s  MISS ... wrongcadence: the last pixel came out 97.56 core cycles after its word, within the bound
+    ok    padding_line_overlap test=wrongcadence,a1,a2,period_ns=10 FAIL  3.9 s  MISS ... frame 0 (12, 940): word 0x0d3030c, expected 0x1df4e58
+    ok    A2           test=wrongcadence,a1,a2,period_ns=10       PASS    2.5 s
+    23 of 23 runs gave the verdict they must give
+
 Not run
 -------
 
-The grade's whole run, with its goals and the comparison with the recorded figures. The four-state
-simulation of A2 with ``padding_stretch`` set. The A2 runs at other LANES. The new tests on the A0
-and A1 RTL since the Resets table changed. A padding line stretched at the wrong cadence over a
-whole frame (review finding A2-3). ``make bench-lanes`` ran again at 5dd5078 and passed all 36 runs. The whole A0 and A1 runs were not repeated; their DEFs were
-built again and equal the released ones (2b91ff2e, 6932a945).
+The A2 lists at other LANES (``make bench-lanes`` ran again at 5dd5078 and passed all 36 runs of
+the released list). The new tests on the A0 and A1 RTL since the Resets table changed.
+``wrongcadence`` on the netlists, at 9.09 ns, or with the 11-in-20 cadence and the bit set. The
+four-state padding run with ``pipe_reset`` during the padding lines.

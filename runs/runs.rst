@@ -198,6 +198,16 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 
      - 
      - ``10_stepping_a2.rst``
+   * - grade_a2 (whole sign-off of the 110 MHz grade on A2, recorded)
+     - 69ba1ba on the A2 build of a new machine (DEF ad1f1de5, as release_a2)
+     - A2 GDS at 9.09 ns, whole run: SIGNOFF OPEN (``tool:`` row and ``bench_pixel_cycles`` 9, both listed)
+     - +0.304 (sign-off, typ, output port)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 736,391
+     - ``10_stepping_a2.rst``
 
 Function checks
 ---------------

@@ -18,7 +18,7 @@ protocols and registers (`interface.rst`), integration and production test (`int
 the testbench and its reset table (`verification.rst`), the design review table and the spare map
 (`spares/`).
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds stepping A2 (Specification, section Stepping A2). Two new `CONTROL` bits,
 `padding_stretch` and `exact_period`, let the padding slots and padding lines follow the
@@ -27,10 +27,10 @@ Both reset to 0, so an A2 part whose software never writes them runs as A1. The 
 `eco/a2/apply.tcl` on A1's routed database (`make eco-a2`), from 26 spare gates and 5 spare flops
 found by query, with the reach rule kept. The plan was reviewed first (doc/design_review.rst,
 section Stepping A2). The whole run **release_a2** (`make signoff-a2-run` at 403ce23, recorded)
-judges A2 at 100 MHz against A0's limits. The grade's configuration now names the A2 files; its
-whole run is still to be made, and a run of every group but the decks and project checks stands
-in for it here. The record is [runs/10_stepping_a2.rst](runs/10_stepping_a2.rst). The tag `v1.2`
-waits for the grade's whole run.
+judges A2 at 100 MHz against A0's limits, and the whole run **grade_a2** (`make signoff-110` at
+69ba1ba, recorded) judges the same A2 build at 9.09 ns against the grade's limits. From this
+release the 110 MHz grade is a bin of the A2 masks and A1 stays a 100 MHz part. The record is
+[runs/10_stepping_a2.rst](runs/10_stepping_a2.rst). The release commit is tagged `v1.2`.
 
 | Target | Measured | Run | Met |
 |---|---|---|---|
@@ -40,10 +40,12 @@ waits for the grade's whole run.
 | spares: 8 gates and 1 flop within 100 um of every cell | holds with A1's 29 and A2's 31 spares as logic; fewest gates in reach 8 | `make eco-a2-spares` | yes |
 | A2 bench, coverage 90%, mutants | twelve runs pass (released tests and five new ones); 99.0% lines, 98.8% branches; 50 of 50 mutants caught | release_a2 | yes |
 | A2 DRC, LVS, IR drop 3%, power (reported) | pass, pass, 0.27%; 46.74 mW | release_a2 | yes |
-| grade on A2, `clk` 9.09 ns: setup, hold | +0.304 ns (typ, output port), +0.041 ns | grade on A2, partial run at 403ce23 | yes |
-| grade on A2: bench at the 100 MHz controller's cadence with both bits | twelve runs pass on the RTL and both netlists; run `wide` passes (latency 97.7 to 110.0, A1: 3,603 misses) | grade on A2, partial run | yes |
-| grade: one pixel every 8 cycles | `bench_pixel_cycles` 9: at 11 words in 20 cycles the output follows the controller's 8.0008 cycles a word, and the figure rounds up | grade on A2, partial run | open (listed) |
-| grade: power at 13.75 Mpixel/s, IR drop | 50.32 mW; 0.30% | grade on A2, partial run | yes |
+| grade on A2, `clk` 9.09 ns: setup, hold | +0.304 ns (typ, output port), +0.041 ns | grade_a2 | yes |
+| grade on A2: bench at the 100 MHz controller's cadence with both bits | twelve runs pass on the RTL and both netlists; run `wide` passes (latency 97.7 to 110.0, A1: 3,603 misses); coverage 99.0% and 98.8%, 50 of 50 mutants | grade_a2 | yes |
+| grade: latency at most 160 core cycles | `bench_latency_cycles` 109 | grade_a2 | yes |
+| grade: one pixel every 8 cycles | `bench_pixel_cycles` 9: at 11 words in 20 cycles the output follows the controller's 8.0008 cycles a word, and the figure rounds up | grade_a2 | open (listed) |
+| grade: power at 13.75 Mpixel/s, IR drop | 50.32 mW; 0.30% (3.55 mV) | grade_a2 | yes |
+| grade: DRC, LVS, signal layers | pass, pass; the `tool:` row as A0 | grade_a2 | yes, except the `tool:` row |
 
 ## Release 1.1
 
@@ -123,9 +125,10 @@ with its planted-fault self-test, the bench lists and planted faults (`make eco-
 retried with sign-off 1.6d on the layout of 68c4d6d (run retry_routing_a2), reports the same 48
 bond-pad terminals, so the row stays.
 
-**The 110 MHz grade on A2** has no whole run yet. A run of every group but the decks and the
-project checks passes all 25 checks it made except the `tool:` row; DRC and LVS of the same GDS
-passed in release_a2. The pending list holds the `tool:` row and `bench_pixel_cycles` (9) for it.
+**The 110 MHz grade on A2** is **not signed off**: run grade_a2 ended in SIGNOFF OPEN with 29
+checks passing and two listed rows open under `timpani_110`, the same `tool:` row and
+`bench_pixel_cycles` (9 against 8, from the rounding up of the controller's 8.0008 cycles a word at
+11 words in 20 `in_clk` cycles; Verification, section Open items).
 
 **The 110 MHz grade on A1** (release 1.1) is **not signed off**: run grade_110 ended in SIGNOFF OPEN with every
 timing, layout and power check passing at 9.09 ns, and open only on the rows of
@@ -152,13 +155,12 @@ synthesized names), its equivalence to the patched RTL, the per-layer XOR, the s
 hand-off views of both steppings with a check of the views, and a flow whose post-route timing
 agrees with sign-off's within 14 ps in every mode and corner ([runs/correlation.rst](runs/correlation.rst)).
 
-Known weaknesses: the A1 equivalence self-test ends INCONCLUSIVE rather than with a
-counterexample (A2's ends with one); the spare reach rule has no margin (134 cells have exactly
+Known weaknesses: the spare reach rule has no margin (134 cells have exactly
 eight spare gates within 100 um, kept so by A2); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
 the six placed beside it (the stage keeps 3.61 ns of slack at sign-off); the 10 pF board load lies above the output
 pad's Liberty limit, inside its delay tables; the flow's timer and sign-off's differ by 46 ps on
 the A1 index stage with the same parasitics (two slow nets that the change made); the A1 grade's
-power came from a workload fed at 12.5 Mpixel/s (A2's partial run feeds 13.75); the bench's window
+power came from a workload fed at 12.5 Mpixel/s (grade_a2 on A2 feeds 13.75); the bench's window
 at 9.09 ns (2(j+1) cycles early for the padding rows) also admits the first, wrong exact-period
 patch, so the bench alone no longer tells the two apart; the A2 lists run only a few seconds
 under the bench's 40 s; the remaining items of doc/verification.rst (section Open items).
