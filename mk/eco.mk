@@ -150,17 +150,22 @@ $(ECO_STAMPS)/equivalence.sha: FORCE | $(ECO_A1)/route/$(DESIGN).odb $(ECO_A1)/s
 $(ECO_A1)/planted.v: $(ECO_A1)/route/$(DESIGN).odb eco/plant.py
 	$(PYTHON) eco/plant.py $(ECO_A1)/route/$(DESIGN).v $@ eco_a1_misc3
 
-$(ECO_A1)/equivalence/passed: $(ECO_STAMPS)/equivalence.sha $(ECO_A1)/planted.v
-	@echo "== equivalence self-test: the A1 layout with a planted wrong change against the A1 RTL"
-	@status=0; tools/eco_equivalence.sh $(ECO_A1)/equivalence_planted $(ECO_A1)/planted.v $(ECO_A1)/synth/stages \
-	    $(LANES) $(ECO_RTL) > $(ECO_A1)/equivalence_planted.log 2>&1 || status=$$?; \
-	  grep -h Verdict $(ECO_A1)/equivalence_planted.log | tail -1 | cut -c1-160; \
+# Planted copy, then the layout, of one stepping (eco_proofs NAME BUILD RTL_FILES)
+define eco_proofs
+	@echo "== equivalence self-test: the $(1) layout with a planted wrong change against the $(1) RTL"
+	@status=0; tools/eco_equivalence.sh $(2)/equivalence_planted $(2)/planted.v $(2)/synth/stages \
+	    $(LANES) $(3) > $(2)/equivalence_planted.log 2>&1 || status=$$?; \
+	  grep -h Verdict $(2)/equivalence_planted.log | tail -1 | cut -c1-160; \
 	  if [ $$status -ne 1 ]; then echo "eco: the planted wrong change ended with exit $$status, not a counterexample"; exit 1; fi
-	@echo "== equivalence: the A1 layout against the A1 RTL"
-	tools/eco_equivalence.sh $(@D) $(ECO_A1)/route/$(DESIGN).v $(ECO_A1)/synth/stages $(LANES) $(ECO_RTL) \
-	  > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
-	@grep -h Verdict $(@D).log | tail -1
-	@date -u +%FT%TZ > $@
+	@echo "== equivalence: the $(1) layout against the $(1) RTL"
+	tools/eco_equivalence.sh $(2)/equivalence $(2)/route/$(DESIGN).v $(2)/synth/stages $(LANES) $(3) \
+	  > $(2)/equivalence.log 2>&1 || { tail -20 $(2)/equivalence.log; exit 1; }
+	@grep -h Verdict $(2)/equivalence.log | tail -1
+	@date -u +%FT%TZ > $(2)/equivalence/passed
+endef
+
+$(ECO_A1)/equivalence/passed: $(ECO_STAMPS)/equivalence.sha $(ECO_A1)/planted.v
+	$(call eco_proofs,A1,$(ECO_A1),$(ECO_RTL))
 
 # The bench on the A1 RTL with +a1, which takes the cases' A1 variants, checks STATUS[3] after the
 # saturation case and around single saturations of each requantizer, and the centre term on a moving

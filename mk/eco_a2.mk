@@ -129,16 +129,7 @@ $(ECO_A2)/planted.v: $(ECO_A2)/route/$(DESIGN).odb eco/plant.py
 	$(PYTHON) eco/plant.py $(ECO_A2)/route/$(DESIGN).v $@ eco_a2_misc4
 
 $(ECO_A2)/equivalence/passed: $(ECO_STAMPS)/equivalence_a2.sha $(ECO_A2)/planted.v
-	@echo "== equivalence self-test: the A2 layout with a planted wrong change against the A2 RTL"
-	@status=0; tools/eco_equivalence.sh $(ECO_A2)/equivalence_planted $(ECO_A2)/planted.v $(ECO_A2)/synth/stages \
-	    $(LANES) $(ECO_A2_RTL) > $(ECO_A2)/equivalence_planted.log 2>&1 || status=$$?; \
-	  grep -h Verdict $(ECO_A2)/equivalence_planted.log | tail -1 | cut -c1-160; \
-	  if [ $$status -ne 1 ]; then echo "eco: the planted wrong change ended with exit $$status, not a counterexample"; exit 1; fi
-	@echo "== equivalence: the A2 layout against the A2 RTL"
-	tools/eco_equivalence.sh $(@D) $(ECO_A2)/route/$(DESIGN).v $(ECO_A2)/synth/stages $(LANES) $(ECO_A2_RTL) \
-	  > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
-	@grep -h Verdict $(@D).log | tail -1
-	@date -u +%FT%TZ > $@
+	$(call eco_proofs,A2,$(ECO_A2),$(ECO_A2_RTL))
 
 # Spare check with the spares of A1 and A2 counted as logic, after its self-test
 $(ECO_A2)/spares_used_all.tsv: $(ECO_A2)/route/$(DESIGN).odb
