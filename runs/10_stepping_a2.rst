@@ -307,6 +307,49 @@ because its last pixel came out only 97.56 core cycles after its word::
     ok    A2           test=wrongcadence,a1,a2,period_ns=10       PASS    2.5 s
     23 of 23 runs gave the verdict they must give
 
+A0 and A1 judged again
+----------------------
+
+On this machine A0 and A1 were built again from the committed scripts (``make route``, then
+``make eco-a1-route eco-a1-synth eco-a1-gds``), and their routed DEFs equal the released ones
+(2b91ff2e, 6932a945); the A2 DEF equals release_a2's (ad1f1de5). Both were then judged again by
+whole recorded runs with the release 1.2 bench.
+
+The first A0 run (``make signoff-run`` at fc9bbc8) ended in SIGNOFF FAIL, because only
+``make route`` had been run and the A0 GDS did not exist::
+
+    ERROR drc          0 of 1 items passed, 16 s
+            error run: files.gds: there is no file build/timpani/gds/timpani.gds
+    SIGNOFF FAIL timpani (not signed off): 27 passed; failed: drc, lvs; open: routing; ...
+
+``make gds`` built it (3.6 minutes) and the run was made again as recheck_a0.
+
+**recheck_a1** (``make signoff-a1-run`` at 3024a86, 44 minutes with other jobs running) ended as
+release_a1 did::
+
+    PASS  bench        17 of 17 items passed, 342 s
+    PASS  frozen       8 of 8 items passed, 250 s
+    OPEN  routing      5 of 6 items passed, 754 s
+    PASS  drc          3 of 3 items passed, 2733 s
+    SIGNOFF OPEN timpani-a1 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, record
+
+Its 16 recorded figures are those of release_a1 to the last digit, so ``runs/signoff.csv`` did not
+change.
+
+**recheck_a0** (``make signoff-run`` at 737f024, 37 minutes) ended as release_a0 did, and its 16
+recorded figures are release_a0's to the last digit::
+
+    PASS  bench        17 of 17 items passed, 225 s
+    OPEN  routing      5 of 6 items passed, 561 s
+    PASS  drc          3 of 3 items passed, 2150 s
+    SIGNOFF OPEN timpani (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
+
+The project's own checks of A0 passed again on the same database, each after its self-test had
+failed as it must (``make scan-sim xprop-sim spares-check routed-floorplan-check
+pad-terminals-check keepout-check clock-check``): four chains of 1397, 1395, 1395 and 1393 flops,
+every control output known after reset, 48 of 48 bond-pad terminals inside their pads, and the
+floorplan, keep-out and clock checks.
+
 Not run
 -------
 

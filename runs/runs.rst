@@ -208,6 +208,36 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 736,391
      - ``10_stepping_a2.rst``
+   * - A0 whole run without its GDS
+     - fc9bbc8 on the A0 rebuild of a new machine
+     - ``drc`` and ``lvs`` ERROR: no A0 GDS (only ``make route`` had run); SIGNOFF FAIL, 27 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``10_stepping_a2.rst``
+   * - recheck_a1 (whole sign-off of A1 again, recorded)
+     - 3024a86 on the A1 rebuild of a new machine (DEF 6932a945)
+     - A1 GDS, whole run: SIGNOFF OPEN (``tool:`` row only), 16 figures equal to release_a1's
+     - +0.373 (sign-off)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 736,391
+     - ``10_stepping_a2.rst``
+   * - recheck_a0 (whole sign-off of A0 again, recorded)
+     - 737f024 on the A0 rebuild of a new machine (DEF 2b91ff2e), with its GDS
+     - A0 GDS, whole run: SIGNOFF OPEN (``tool:`` row only), 16 figures equal to release_a0's
+     - +0.373 (sign-off)
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 736,391
+     - ``10_stepping_a2.rst``
 
 Function checks
 ---------------
@@ -245,3 +275,12 @@ Function checks
    * - A1 steps on the rebuilt database (``eco-a1-xor``, ``-equivalence``, ``-bench``, ``-layers``)
      - 5966ff4
      - all pass; the XOR report's tables equal the committed ones (only the GDS digests in its header differ, since a GDS records its write time)
+   * - ``make eco-a2-xprop`` (four-state padding run)
+     - cac7f8c, and again at 3024a86
+     - the netlists of the A2 RTL and layout pass (256 words, every control output known); the layout's netlist with the phase0 flop's reset cut fails
+   * - ``make bench-faults``
+     - 01a1575 (``wrongcadence`` and fault ``padding_line_overlap`` added)
+     - 23 of 23 verdicts as they must be; the A1 RTL fails ``wrongcadence`` (last pixel at 97.56 cycles)
+   * - ``make eco-a1-equivalence`` with the planted self-test
+     - 632c26d (working tree before the commit), and ``make eco-a2-equivalence`` after it; both again at 51186eb (one recipe)
+     - planted copies NOT-EQUIVALENT (A1 in about 40 s); the A1 and A2 layouts EQUIVALENT; at 51186eb a copy without the planted change was refused (exit 0, not a counterexample)

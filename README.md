@@ -29,7 +29,10 @@ found by query, with the reach rule kept. The plan was reviewed first (doc/desig
 section Stepping A2). The whole run **release_a2** (`make signoff-a2-run` at 403ce23, recorded)
 judges A2 at 100 MHz against A0's limits, and the whole run **grade_a2** (`make signoff-110` at
 69ba1ba, recorded) judges the same A2 build at 9.09 ns against the grade's limits. From this
-release the 110 MHz grade is a bin of the A2 masks and A1 stays a 100 MHz part. The record is
+release the 110 MHz grade is a bin of the A2 masks and A1 stays a 100 MHz part. On a new machine
+A0, A1 and A2 were built again with routed DEFs equal to the released ones, and the whole recorded
+runs **recheck_a0** (at 737f024) and **recheck_a1** (at 3024a86) judged A0 and A1 again with this
+release's bench: the same verdicts and the same recorded figures as in release 1.0. The record is
 [runs/10_stepping_a2.rst](runs/10_stepping_a2.rst). The release commit is tagged `v1.2`.
 
 | Target | Measured | Run | Met |
@@ -107,7 +110,9 @@ signal wire of the layout lies above Metal5. The project's floorplan check holds
 to Metal1 to Metal5 in its stead (and refuses a planted TopMetal1 wire), and `make
 pad-terminals-check` lists the 48 terminals with the bond pad around each. The project's own
 checks all passed on the same database: scan shift through the four chains, four-state reset,
-spares, floorplan and keep-out, and the clock trees.
+spares, floorplan and keep-out, and the clock trees. Run recheck_a0 (at 737f024, on a rebuild
+whose routed DEF is the released one) judged A0 again with the release 1.2 bench: the same
+verdict and 16 recorded figures equal to release_a0's, and the project's own checks passed again.
 
 **A1** is **not signed off** for the same reason only: run release_a1 ended in SIGNOFF OPEN with
 30 checks passing (frozen included: no cell added, removed, resized or moved) and the same
@@ -115,13 +120,17 @@ spares, floorplan and keep-out, and the clock trees.
 index and 13 gates and a flop for the flag, the index stage at 3.61 ns of slack (6.98 ns in A0),
 0 differences on every layer below Metal1, equivalence of the A1 layout to the patched RTL, the
 four A1 bench runs (refused by the A0 RTL), the floorplan targets and bond-pad terminals of the A1
-layout, and the spare check with the used spares counted as logic.
+layout, and the spare check with the used spares counted as logic. Run recheck_a1 (at 3024a86,
+on a rebuild whose A1 DEF is the released one) judged A1 again with the release 1.2 bench: the same
+verdict and 16 recorded figures equal to release_a1's. Since 632c26d the A1 equivalence self-test
+plants a wrong change and ends with a counterexample, as A2's does.
 
 **A2** is **not signed off** for the same reason only: run release_a2 ended in SIGNOFF OPEN with
 30 checks passing and only the `tool:` row under `timpani-a2`. Its own steps all passed: gate
 count, stage timing at 10 and 9.09 ns on both extractions, XOR against A0 and A1, equivalence
 with its planted-fault self-test, the bench lists and planted faults (`make eco-a2-bench`,
-`make bench-faults`), floorplan and bond-pad terminals, and the spare check. The routing group,
+`make bench-faults`), the four-state run through the padding lines (`make eco-a2-xprop`),
+floorplan and bond-pad terminals, and the spare check. The routing group,
 retried with sign-off 1.6d on the layout of 68c4d6d (run retry_routing_a2), reports the same 48
 bond-pad terminals, so the row stays.
 
@@ -148,6 +157,11 @@ hand-off views (only the functional SDC differs from A1's), the change script's 
 index report now reads 3.553 ns against 3.562 in the same timer on sign-off's parasitics, and
 sign-off's 3.608 ns on another path), and the correlation table's earlier column rebuilt from commit
 a26f850.
+
+Closed in release 1.2: the runs of review findings A2-9 (a four-state run through the padding
+lines with `padding_stretch` set, `make eco-a2-xprop`) and A2-3 (`padding_stretch` at the wrong
+cadence over a whole frame, bench run `wrongcadence` in `make bench-faults`), each seen to fail on
+a planted fault, and an A1 equivalence self-test that ends with a counterexample.
 
 Closed in release 1.0: the DRC (whole deck, 0 markers, after the fill was
 snapped to the 5 nm grid), the clock pin slew, the recorded run, the A1 script by query (no
