@@ -265,8 +265,8 @@ its report::
     figures: wire_length_um=2.9273e+06
 
 The same 48 bond-pad terminals are reported as before, so the rows stay pending with their
-``tool:`` reasons. The A0 and A1 layouts, whose pads and top metals are the same, were not run
-again with 1.6d.
+``tool:`` reasons. The A0 and A1 layouts, whose pads and top metals are the same, were judged
+with 1.6d in recheck_a0 and recheck_a1 (below), which report the same 48 nets.
 
 Four-state padding run and the wrong cadence
 --------------------------------------------
