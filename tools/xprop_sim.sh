@@ -56,7 +56,7 @@ FILES
 status=0
 poppy sim -f "$work/files.f" --top "$bench" -nospecify --threads 4 --build-threads 4 --seed 1 \
   > "$work/sim.log" 2>&1 || status=$?
-grep -E '^(out_|spi_|scan_out|output words|[a-z]+ x-propagation)' "$work/sim.log" || true
+grep -E '^(out_|spi_|scan_out|output words|frame 0|[a-z]+ x-propagation)' "$work/sim.log" || true
 if [ $status -ne 0 ] || ! grep -q -E '^[a-z]+ x-propagation: PASS' "$work/sim.log"; then
   grep -E '^(ERROR|FATAL|Error)|error:' "$work/sim.log" | head -5 || true
   echo "xprop_sim: FAIL (simulator exit $status), log in $work/sim.log"
