@@ -289,8 +289,9 @@ the FIFO and the slots. The last row came from the testbench afterwards.
      - It is reset with the sequencer (``rst_n``, ``pipe_reset``); unreachable states return to
        the cycle within two steps.
      - gate-level runs from random starts and all ones (sign-off's gate simulation);
-       ``make eco-a2-xprop``, a four-state run through a frame and its padding lines with the bit
-       set, which fails with the reset of one phase flop cut
+       ``make eco-a2-xprop``, a four-state run through two frames and their padding lines with the
+       bit set and ``pipe_reset`` in the first one's padding, which fails with the reset of one
+       phase flop cut
    * - A2-10
      - "Waits one cycle" had no release if the slot counter stopped at T.
      - low

@@ -164,9 +164,12 @@ words are wrong.
 The phase register of ``padding_stretch`` is new state that only the padding slots step, so a
 missing reset would stay hidden until the first padding line. ``make eco-a2-xprop`` therefore runs
 the netlists of the A2 RTL and of the A2 layout from all-X in four states at 9.09 ns. After
-``rst_n`` it writes ``WIDTH`` and ``HEIGHT`` of 16 and ``CONTROL`` = 0x19 (``run``, both bits),
-sends one frame at one word every two ``in_clk`` cycles, and waits twelve line periods. Every
-control output must stay known, and exactly 256 output words and one frame marker must come out.
+``rst_n`` it writes ``WIDTH`` and ``HEIGHT`` of 16 and ``CONTROL`` = 0x19 (``run``, both bits) and
+sends a frame at one word every two ``in_clk`` cycles. In the middle of that frame's second padding
+line it sets ``pipe_reset`` and clears it again, and then sends a second frame and waits twelve
+line periods. Every control output must stay known throughout. The first frame must have come out
+beyond row H-5 but not in full, and exactly 256 words and one frame marker must come out after the
+reset.
 The weights are never written, so ``out_data`` is unknown and is not checked. Before the two
 runs, the same run on a copy of the layout's netlist with the reset of the phase flop
 ``phase0`` tied off must fail.

@@ -276,7 +276,10 @@ cac7f8c ran the netlists of the A2 RTL and of the A2 layout from all-X in four s
 through one 16 x 16 frame and its padding lines with ``CONTROL`` = 0x19. Both passed, each in a few
 seconds. Its self-test, the same run on the layout's netlist with the reset of the phase flop
 ``phase0`` (``spare_218_flop``) tied off, failed as it must. The same verdicts came again at 3024a86, after the two four-state benches took
-their pins from one include::
+their pins from one include. The bench then got ``pipe_reset`` in the middle of the frame's second
+padding line and a second frame after it, and at HEAD after f9cb793 both netlists passed again:
+237 words of the first frame came out before the reset, and 256 words and one frame marker after
+it. The output of the cac7f8c version::
 
     == four-state padding self-test: phase flop reset cut
     out_valid: unknown in 7558 cycles
@@ -355,5 +358,4 @@ Not run
 
 The A2 lists at other LANES (``make bench-lanes`` ran again at 5dd5078 and passed all 36 runs of
 the released list). The new tests on the A0 and A1 RTL since the Resets table changed.
-``wrongcadence`` on the netlists, at 9.09 ns, or with the 11-in-20 cadence and the bit set. The
-four-state padding run with ``pipe_reset`` during the padding lines.
+``wrongcadence`` on the netlists, at 9.09 ns, or with the 11-in-20 cadence and the bit set.

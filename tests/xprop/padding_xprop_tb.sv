@@ -1,4 +1,4 @@
-// Four-state run of an A2 netlist through one frame and its padding lines with padding_stretch set
+// Four-state run of an A2 netlist through frames and padding lines with padding_stretch set
 `timescale 1ns / 10ps
 
 module padding_xprop_tb;
@@ -12,6 +12,7 @@ module padding_xprop_tb;
 
   // run, padding_stretch and exact_period: the grade's setting for the two-cycle cadence
   localparam logic [15:0] CONTROL_VALUE = 16'h0019;
+  localparam logic [15:0] PIPE_RESET = 16'h0002;
 
   `include "chip_pins.svh"
 
@@ -48,6 +49,17 @@ module padding_xprop_tb;
     in_data = word[25:13];
   endtask
 
+  // One frame at one word every two in_clk cycles
+  task automatic send_frame();
+    for (int row = 0; row < HEIGHT; row++) begin
+      for (int col = 0; col < WIDTH; col++) begin
+        in_cycle(1'b1, row == 0 && col == 0, 26'($urandom));
+        in_cycle(1'b0, 1'b0, 26'($urandom));
+      end
+      repeat (LINE_GAP - 1) in_cycle(1'b0, 1'b0, 26'($urandom));
+    end
+  endtask
+
   int unknown [8];
   bit checking = 1'b0;
   int words_out = 0;
@@ -76,6 +88,7 @@ module padding_xprop_tb;
 
   initial begin
     int errors;
+    int cut_words;
 
     repeat (RESET_CYCLES) @(posedge clk);
     #2ns rst_n = 1'b1;
@@ -86,14 +99,18 @@ module padding_xprop_tb;
     spi_write(15'h005, 16'(HEIGHT));
     spi_write(15'h001, CONTROL_VALUE);
 
-    // One frame at one word every two in_clk cycles, then idle through the padding lines
-    for (int row = 0; row < HEIGHT; row++) begin
-      for (int col = 0; col < WIDTH; col++) begin
-        in_cycle(1'b1, row == 0 && col == 0, 26'($urandom));
-        in_cycle(1'b0, 1'b0, 26'($urandom));
-      end
-      repeat (LINE_GAP - 1) in_cycle(1'b0, 1'b0, 26'($urandom));
-    end
+    // Frame 0, cut by pipe_reset in the middle of its second padding line
+    send_frame();
+    repeat (LINE_PERIOD + LINE_PERIOD / 2) in_cycle(1'b0, 1'b0, 26'($urandom));
+    spi_write(15'h001, CONTROL_VALUE | PIPE_RESET);
+    spi_write(15'h001, CONTROL_VALUE);
+    repeat (20) in_cycle(1'b0, 1'b0, 26'($urandom));
+
+    // Frame 1 in full, through its padding lines
+    cut_words = words_out;
+    words_out = 0;
+    frames_out = 0;
+    send_frame();
     repeat (TAIL_LINES * LINE_PERIOD) in_cycle(1'b0, 1'b0, 26'($urandom));
 
     errors = 0;
@@ -101,12 +118,16 @@ module padding_xprop_tb;
       $display("%s: %s", names[pin], unknown[pin] ? $sformatf("unknown in %0d cycles", unknown[pin]) : "known");
       errors += unknown[pin] != 0;
     end
-    $display("output words: %0d of %0d, frame markers: %0d", words_out, WIDTH * HEIGHT, frames_out);
+    $display("frame 0: %0d words before pipe_reset, rows 0 to %0d hold %0d", cut_words, HEIGHT - 5, (HEIGHT - 4) * WIDTH);
+    $display("output words after pipe_reset: %0d of %0d, frame markers: %0d", words_out, WIDTH * HEIGHT, frames_out);
+    if (cut_words < (HEIGHT - 4) * WIDTH || cut_words >= WIDTH * HEIGHT) begin
+      errors++;
+    end
     if (words_out != WIDTH * HEIGHT || frames_out != 1) begin
       errors++;
     end
     if (errors == 0) begin
-      $display("padding x-propagation: PASS, every control output known through the frame and its padding lines");
+      $display("padding x-propagation: PASS, every control output known through two frames, their padding lines and a pipe_reset");
     end else begin
       $display("padding x-propagation: FAIL, %0d control outputs unknown or words missing", errors);
       $error("padding x-propagation failed");
