@@ -277,7 +277,7 @@ through one 16 x 16 frame and its padding lines with ``CONTROL`` = 0x19. Both pa
 seconds. Its self-test, the same run on the layout's netlist with the reset of the phase flop
 ``phase0`` (``spare_218_flop``) tied off, failed as it must. The same verdicts came again at 3024a86, after the two four-state benches took
 their pins from one include. The bench then got ``pipe_reset`` in the middle of the frame's second
-padding line and a second frame after it, and at HEAD after f9cb793 both netlists passed again:
+padding line and a second frame after it, and at f9992ac both netlists passed again:
 237 words of the first frame came out before the reset, and 256 words and one frame marker after
 it. The output of the cac7f8c version::
 

@@ -276,7 +276,7 @@ Function checks
      - 5966ff4
      - all pass; the XOR report's tables equal the committed ones (only the GDS digests in its header differ, since a GDS records its write time)
    * - ``make eco-a2-xprop`` (four-state padding run)
-     - cac7f8c, and again at 3024a86; with ``pipe_reset`` in the padding and a second frame after f9cb793
+     - cac7f8c, and again at 3024a86; with ``pipe_reset`` in the padding and a second frame at f9992ac
      - the netlists of the A2 RTL and layout pass (256 words, every control output known; with the reset, 237 words of the cut frame and 256 of the next); the layout's netlist with the phase0 flop's reset cut fails
    * - ``make bench-faults``
      - 01a1575 (``wrongcadence`` and fault ``padding_line_overlap`` added)
