@@ -149,8 +149,9 @@ eco-a2-layers: $(ECO_A2)/route/$(DESIGN).odb
 	  || { cat $(ECO_A2)/pad_terminals.rpt; exit 1; }
 	@tail -1 $(ECO_A2)/pad_terminals.rpt
 
-# Four-state run through two frames and their padding lines with padding_stretch set and pipe_reset in the first, on the netlists of
-# the patched RTL and of the A2 layout. It must first fail with the reset of one phase flop cut.
+# Four-state run through two frames and their padding lines with padding_stretch set and pipe_reset
+# in the first, on the netlists of the patched RTL and of the A2 layout. It must first fail with the
+# reset of one phase flop cut.
 ECO_A2_XPROP := $(ECO_A2)/xprop
 ECO_A2_PHASE_FLOP := $$(awk -F'\t' '$$2 == "phase0" { print $$3 }' $(ECO_A2_USED))
 
