@@ -554,6 +554,189 @@ each line at the slot rate, 11 words in every 20 ``in_clk`` cycles, which also g
 13.75 Mpixel/s. A2 follows either cadence (Stepping A2, and Interface, section Cadence and
 framing), and from release 1.2 the 110 MHz grade is a bin of the A2 masks.
 
+Stepping B0
+-----------
+
+B0 is a base stepping: new RTL, synthesis, floorplan, clock tree, routing and masks. Its function
+is A2's, register for register and port for port, with the A1 and A2 changes written into the RTL,
+so no spare cell of B0 carries logic. It exists to cut power. Software written for A2 runs on B0
+unchanged.
+
+B0's RTL is the A2 copy of the RTL (``rtl/`` with the patches of ``eco/a1`` and ``eco/a2``) with the
+patches of ``b0/rtl`` applied on top, one patch per unit that changes. Modules that B0 does not
+change come from the A2 copy, so there is no second copy of them. B0's flow settings that differ
+from A0's are the scripts in ``b0/flow``.
+
+Power analysis
+~~~~~~~~~~~~~~
+
+Sign-off's power of the A0 release database on the workload is 46.76 mW at the typical corner
+(run power_a0 of the Stepping B0 run record). By part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - registers (5,555 scan flops)
+     - 22.18
+   * - pads
+     - 8.79
+   * - clock tree and clock gates
+     - 8.65
+   * - SRAMs
+     - 3.90
+   * - other logic
+     - 3.24
+
+A flop that sees every ``clk`` edge draws about 3.3 uW from its clock pin alone, whatever its data
+does, and the leaf buffers of the tree add about 1.1 uW per flop. Most datapath registers load
+once per slot, in the cycle named by a slot token, and the workload keeps the pipeline busy 45% of
+the time (the duty of ``stage_active``), so a slot token is high in 5.6% of the cycles. A register
+group behind a clock gate keeps its data power and the rate times its clock power. Applied group by
+group (``scripts/power_groups.py`` on the same run), this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - A0 flops + leaves (mW)
+     - Enable
+     - Load rate
+     - B0 estimate (mW)
+   * - position holds (``info``, ``image_oldest``), input pixel
+     - 234
+     - 1.07
+     - ``slot_start``, ``tap[6k]``
+     - 0.056
+     - 0.09
+   * - transform stages
+     - 203
+     - 1.02
+     - ``tap[1]`` to ``tap[8]``
+     - 0.056
+     - 0.17
+   * - windows of layers 1, 2 and 3
+     - 647
+     - 3.15
+     - the window's load token
+     - 0.056
+     - 0.44
+   * - line and state-delay captures
+     - 285
+     - 1.38
+     - the token two cycles after the read
+     - 0.056
+     - 0.17
+   * - residual, motion window and stages, filter and inverse stages
+     - 369
+     - 1.79
+     - the token of each stage
+     - 0.056
+     - 0.23
+   * - lane operands and products, adder trees
+     - 1,324
+     - 9.53
+     - ``stage_active[3]`` to ``[7]``
+     - 0.448
+     - 6.30
+   * - channel accumulators
+     - 207
+     - 1.08
+     - per channel, stage 8 of its cycles
+     - 0.06 to 0.11
+     - 0.20
+   * - weight row capture
+     - 253
+     - 2.00
+     - ``stage_active[2]`` or an SPI read
+     - 0.448
+     - 1.36
+   * - weight write fields
+     - 64
+     - 0.31
+     - the bank's SPI write
+     - 0
+     - 0.03
+   * - total of the gated groups
+     - 3,586
+     - 21.33
+     -
+     -
+     - 9.00
+
+The saving is 12.3 mW, so B0 comes to about 34.4 mW plus 0.1 mW for 57 new gates, 3 mW under the
+goal of 37.5 mW. The estimate assumes that the part of the tree above the gates keeps its A0 power.
+The MAC lanes dominate what remains, and they do real work in every busy cycle, so gating cannot
+take them further. The pads (8.8 mW) carry the 10 pF board load of the output port and stay.
+
+Flops that stay on the free-running clock, and why:
+
+* the slot tokens, ``stage_active`` and the MAC schedule state, which are the enables themselves;
+* the SRAM pin registers (enable, write and read clear every cycle; the address registers are 8 to
+  10 flops each, less than a gate's worth of saving);
+* the motion sum and blend index, the result and saturation strobes, the noise estimate (under 15
+  flops each);
+* the sequencer's counters and timers, the input and output ports and every synchronizer, which
+  step every cycle of their clock;
+* the register file, whose tables have had gates since A0 and whose other registers are small;
+* the spare flops, so that a metal-only change can use them for logic clocked every cycle.
+
+The SRAMs already see their chip enable only in the cycles that access them, so B0 leaves them as
+they are. The multipliers take their operands from gated registers, which hold still while the
+pipeline is idle, so no further operand isolation is needed.
+
+Gates
+~~~~~
+
+Every gate is a ``clock_gate`` wrapper (``sg13g2_slgcp_1``, a latch and an AND). Its enable comes
+from a register of the schedule, at most through the decode of a few bits (the accumulators' channel
+cycles, the weight banks' SPI select), and is true in the cycle at whose end the group loads. The
+group then loads its input without an enable mux, so the data path loses a mux level. One gate
+serves each group in the table above, with one per pipeline stage, one per line buffer, one per
+weight bank and one per accumulator channel: 57 gates in all.
+
+The gates' test enable is ``test_mode``, as for the register file's tables. In the shift and
+capture modes every gate is open, so the scan chains shift through every group and a capture pulse
+loads every flop, as in A0. Stuck-at faults on the enables themselves are therefore not observed by
+scan; the gates' enable logic is tested only by the functional bench.
+
+Registers without reset stay without reset. A register behind a closed gate holds its last value
+where A2's loaded a copy of its unchanged input, and a reader only reads it in the cycles after the
+token that loads it, which every soft reset clears (the tokens are reset by the datapath reset).
+Flops with an asynchronous reset behind a gate still reset while the gate is closed.
+
+Clocking
+~~~~~~~~
+
+The ``clk`` tree runs from the root through each gate to its group: the tree builder balances the
+gates' clock pins with the free-running sinks and builds a subtree under each gate's output. A gate
+is placed at the centre of its group, so its subtree is local. Each 1024x64 SRAM and the gate of its
+capture band hang under one parent buffer, so the read path keeps a common clock path down to that
+buffer, and the capture flops' clock arrives one gate and one leaf later than the macro's, which
+adds to the read's setup margin. The weight banks and their capture gates do the same.
+
+The gate's own clock arrives ahead of its flops' clocks by the subtree's insertion, so an enable
+path has that much less than a period. Enables come straight from registers, so this costs nothing
+that matters at 10 ns. Hold between a gated and a free-running branch is repaired at the fast
+corner like any other hold path. The project's clock script reports the insertion delay and skew of
+the gated and the free-running sinks separately.
+
+Outline and spares
+~~~~~~~~~~~~~~~~~~
+
+Gating removes a load mux from about 3,500 flops, so B0 has less cell area than A0. If its routed
+utilization in A0's outline stays within the floorplan check's band of 53% (2 points), B0 keeps
+A0's outline and pad ring, so the package and the probe card stay. Otherwise the outline is derived
+again at 53% and 1.3:1 by the equation of the Floorplan section, and the pads keep their order.
+
+Spare clusters are A0's: two nand2, two nor2, an inverter, a mux2, an a21oi and an xor2 with tied
+inputs, and one scan flop. Every spare flop hangs on the free-running ``clk`` tree, never behind a
+gate. In A0, 134 cells had exactly eight spare gates within 100 um, so a change there could use
+every gate in reach and nothing would be left. B0 adds spare gates where the reach count of a cell
+would be eight, so that every cell has at least nine.
+
 Floorplan
 ---------
 
