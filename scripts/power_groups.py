@@ -126,6 +126,8 @@ def main():
     parser.add_argument("--instances", required=True)
     parser.add_argument("--activity", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--measured", action="store_true",
+                        help="a gated design: print each group's power as it stands, without the estimate")
     args = parser.parse_args()
 
     rows = list(csv.DictReader(open(args.instances), delimiter="\t"))
@@ -182,6 +184,9 @@ def main():
         flops, flop_mw, leaf_mw = groups[name]
         if not flops:
             continue
+        if args.measured:
+            print("%-22s %6d %9.3f %9.3f" % (name, flops, flop_mw, leaf_mw))
+            continue
         if enable:
             rate = duty.get(rate_register) if rate_register else 0.0
             if rate is None:
@@ -193,6 +198,8 @@ def main():
         else:
             print("%-22s %6d %9.3f %9.3f  %-28s %9s %7s" % (name, flops, flop_mw, leaf_mw, "none: " + reason[:22], "", ""))
     print()
+    if args.measured:
+        return
     print("estimated saving %.3f mW, B0 %.3f mW before the gates' own power" % (saved, total - saved))
 
 
