@@ -312,3 +312,86 @@ the FIFO and the slots. The last row came from the testbench afterwards.
      - grade's list at 9.09 ns, where ``basic``, ``wide``, ``motion`` and five more failed under
        the earlier window of j+1; the present window of 2(j+1) before no longer tells the two
        versions apart (Verification, section Open items)
+
+Stepping B0
+-----------
+
+The B0 plan (Specification, section Stepping B0) was reviewed before its RTL was written, against
+the requirements and the plan, with the A2 RTL, A0's timing and power tables and its routed DEF as
+the ground to work cases on. The review worked an enable path at slow with OCV, hold between gated
+and free branches, each reset in mid-traffic, ``CONTROL`` writes during the padding, scan shift and
+capture, a spare flop on a gated leaf, and the power arithmetic group by group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-1
+     - With ``test_mode`` at 1 and ``scan_en`` at 0 the chip must still process frames on ``clk``
+       (Interface, section Pins). With ``test_mode`` as the new gates' test enable they are open
+       there, and the groups that lost their enable mux load every edge. ``info`` becomes a shift
+       register, so ``result_valid`` at the end of cycle 39 of slot n takes the flags of slot n+4:
+       every output row gains four words ahead of its first pixel and ``out_frame`` comes four
+       words early. Run ``testmode`` fails on it.
+     - high
+     - The new gates take ``scan_en`` as test enable: open in shift, functional in capture and in
+       test-mode operation, which also lets capture observe the enable logic. The table gates
+       keep ``test_mode``.
+     - bench ``testmode`` on the B0 RTL and netlists; scan shift simulation of every chain
+   * - B0-2
+     - One gate for the lane products spreads over 1169 x 722 um of A0's placement, the windows
+       over 1400 um: a drive-1 gate then feeds a subtree of about 1.4 ns at slow, not a local one.
+       About 450 stage-to-stage flops without logic between them (``info``, ``image_oldest``, the
+       transform's remainder, the filter and inverse stages) cross two subtrees where A0 had a
+       common clock path, and the plan set no skew figure for them.
+     - medium
+     - Lane registers split by weight bank, adder trees by segment slot, the layer-2 and layer-3
+       windows by channel. The tree balances gated with free flops; the clock script reports the
+       gated and free skew, and hold repair at fast covers the rest.
+     - the project's clock report; sign-off hold at fast in every mode
+   * - B0-3
+     - The capture row gave "two cycles after the read" for ``state_delayed`` too, which loads on
+       ``select``, three cycles after. Sharing the capture's gate would take the previous slot's
+       word, and every state reaching the motion stage would be a wrong column's.
+     - low
+     - ``state_delayed`` has its own gate on ``select``; the table says so.
+     - bench ``basic`` and ``motion``
+   * - B0-4
+     - Taking the bank's SPI select as the row capture's enable would load the capture before the
+       macro has read, and a ``WEIGHT`` read would return a byte of the last row that the MAC read.
+     - low
+     - The row capture loads on ``stage_active[2]`` or ``read_pending[1]``, one cycle after the
+       bank's ``read`` pin; the SPI select only gates the write fields.
+     - bench ``spi`` (weights read back)
+   * - B0-5
+     - "Gating removes a load mux from about 3,500 flops": only 1,289 of the 3,586 gated flops had
+       an enable in A2, and the split leaves and hold cells take area back.
+     - low
+     - Count corrected; the outline decision rests on the measured utilization.
+     - floorplan check on B0's routed design
+   * - B0-6
+     - "Every soft reset clears the tokens": ``in_reset`` does not reset the datapath, so started
+       slots run to their end (A2's behaviour, which the Interface allows).
+     - low
+     - Wording corrected.
+     - bench ``softresets``
+   * - B0-7
+     - In the MAC area nearly every functional flop becomes gated: 118 of 265 sampled lane flops
+       have no free-running flop within 100 um, so free leaves there serve spare flops alone, and a
+       spare flop that stands in for a gated one needs a hold loop.
+     - low
+     - The plan says that the free tree keeps leaves in gated regions for the spare flops, and
+       that such a change uses the cluster's ``mux2`` on the stage's token. Their power stays in
+       the estimate (spare flops 1.4 mW with their leaves).
+     - spare reach check on B0's routed design
+
+The review found the stage timing sound on A2's schedule at LANES = 27: every stage's input is
+stable at its token, slots are never closer than eight cycles, and a stretched nine-cycle slot
+only adds an idle cycle. No gated flop has a synchronous reset, and no gated register is read
+before its first load after ``rst_n`` or ``pipe_reset``. It recomputed the power estimate to
+34.5 mW within about 1 mW. Nothing was simulated or laid out for the review.

@@ -626,7 +626,7 @@ group (``scripts/power_groups.py`` on the same run), this gives:
    * - line and state-delay captures
      - 285
      - 1.38
-     - the token two cycles after the read
+     - the token two cycles after the read (``state_delayed``: ``select``, three after)
      - 0.056
      - 0.17
    * - residual, motion window and stages, filter and inverse stages
@@ -666,8 +666,9 @@ group (``scripts/power_groups.py`` on the same run), this gives:
      -
      - 9.00
 
-The saving is 12.3 mW, so B0 comes to about 34.4 mW plus 0.1 mW for 57 new gates, 3 mW under the
-goal of 37.5 mW. The estimate assumes that the part of the tree above the gates keeps its A0 power.
+The saving is 12.3 mW, so B0 comes to about 34.4 mW plus 0.1 mW for about 80 new gates, 3 mW
+under the goal of 37.5 mW. The estimate assumes that the part of the tree above the leaves keeps
+its A0 power (3.1 mW).
 The MAC lanes dominate what remains, and they do real work in every busy cycle, so gating cannot
 take them further. The pads (8.8 mW) carry the 10 pF board load of the output port and stay.
 
@@ -692,30 +693,43 @@ Gates
 
 Every gate is a ``clock_gate`` wrapper (``sg13g2_slgcp_1``, a latch and an AND). Its enable comes
 from a register of the schedule, at most through the decode of a few bits (the accumulators' channel
-cycles, the weight banks' SPI select), and is true in the cycle at whose end the group loads. The
-group then loads its input without an enable mux, so the data path loses a mux level. One gate
-serves each group in the table above, with one per pipeline stage, one per line buffer, one per
-weight bank and one per accumulator channel: 57 gates in all.
+cycles, the weight banks' SPI select for the write fields), and is true in the cycle at whose end
+the group loads. The weight row capture of a bank loads one cycle after the bank's ``read`` pin,
+that is on ``stage_active[2]`` or ``read_pending[1]``, so that a register-file read returns the row
+that the macro has just read. The 1,289 flops of these groups that had a load enable in A2 lose
+their enable mux. One gate serves each pipeline stage of a group, one each line buffer and weight
+bank, and one each accumulator channel. Groups that spread over the MAC area are split further,
+so that no gate's flops spread much beyond 300 um: the lane registers by the weight bank that
+feeds them (lanes 0 to 7, 8 to 15, 16 to 23 and 24 to 26), the adder trees by segment slot, and
+the layer-2 and layer-3 windows by channel.
 
-The gates' test enable is ``test_mode``, as for the register file's tables. In the shift and
-capture modes every gate is open, so the scan chains shift through every group and a capture pulse
-loads every flop, as in A0. Stuck-at faults on the enables themselves are therefore not observed by
-scan; the gates' enable logic is tested only by the functional bench.
+The new gates' test enable is ``scan_en``. In shift every gate is open, so the chains shift
+through every group. In capture, and in test-mode operation with ``scan_en`` at 0, each gate
+follows its functional enable, so a capture pulse loads a gated group only when its enable is set,
+and the chip processes frames in test mode as A2 does (Interface, section Pins). The enable logic
+is then observed by capture like any other logic. The register file's table gates keep
+``test_mode`` as their test enable, as the Interface describes.
 
 Registers without reset stay without reset. A register behind a closed gate holds its last value
 where A2's loaded a copy of its unchanged input, and a reader only reads it in the cycles after the
-token that loads it, which every soft reset clears (the tokens are reset by the datapath reset).
-Flops with an asynchronous reset behind a gate still reset while the gate is closed.
+token that loads it. ``rst_n`` and ``pipe_reset`` clear the tokens with the sequencer, and
+``in_reset`` lets the slots already started run to their end, as in A2. Flops with an asynchronous
+reset behind a gate still reset while the gate is closed.
 
 Clocking
 ~~~~~~~~
 
-The ``clk`` tree runs from the root through each gate to its group: the tree builder balances the
-gates' clock pins with the free-running sinks and builds a subtree under each gate's output. A gate
-is placed at the centre of its group, so its subtree is local. Each 1024x64 SRAM and the gate of its
-capture band hang under one parent buffer, so the read path keeps a common clock path down to that
-buffer, and the capture flops' clock arrives one gate and one leaf later than the macro's, which
-adds to the read's setup margin. The weight banks and their capture gates do the same.
+The ``clk`` tree runs from the root through each gate to its group: the tree builder builds a
+subtree under each gate's output and balances the gated flops with the free-running ones, so each
+gate's clock pin is early by its subtree's insertion. A gate is placed at the centre of its group.
+Stage-to-stage paths without logic (``info``, ``image_oldest``, the transform's remainder bits, the
+filter and inverse stages) now cross two subtrees where A0 had a common path, so the skew between
+gated and free-running sinks is reported on its own by the clock script, and hold repair at the fast
+corner covers what the tree leaves. The free-running tree keeps leaves in the gated regions for the
+spare flops. Each 1024x64 SRAM and the gate of its capture band hang under one parent buffer, so the
+read path keeps a common clock path down to that buffer, and the capture flops' clock arrives one
+gate and one leaf later than the macro's, which adds to the read's setup margin. The weight banks
+and their capture gates do the same.
 
 The gate's own clock arrives ahead of its flops' clocks by the subtree's insertion, so an enable
 path has that much less than a period. Enables come straight from registers, so this costs nothing
@@ -726,16 +740,18 @@ the gated and the free-running sinks separately.
 Outline and spares
 ~~~~~~~~~~~~~~~~~~
 
-Gating removes a load mux from about 3,500 flops, so B0 has less cell area than A0. If its routed
-utilization in A0's outline stays within the floorplan check's band of 53% (2 points), B0 keeps
-A0's outline and pad ring, so the package and the probe card stay. Otherwise the outline is derived
-again at 53% and 1.3:1 by the equation of the Floorplan section, and the pads keep their order.
+Gating removes the load mux of 1,289 flops, but the split leaves and hold cells take back part of
+that, so B0's area is measured, not assumed. If its routed utilization in A0's outline stays within
+the floorplan check's band of 53% (2 points), B0 keeps A0's outline and pad ring, so the package and
+the probe card stay. Otherwise the outline is derived again at 53% and 1.3:1 by the equation of the
+Floorplan section, and the pads keep their order.
 
 Spare clusters are A0's: two nand2, two nor2, an inverter, a mux2, an a21oi and an xor2 with tied
 inputs, and one scan flop. Every spare flop hangs on the free-running ``clk`` tree, never behind a
-gate. In A0, 134 cells had exactly eight spare gates within 100 um, so a change there could use
-every gate in reach and nothing would be left. B0 adds spare gates where the reach count of a cell
-would be eight, so that every cell has at least nine.
+gate. A spare flop that stands in for a gated flop in a later metal-only change needs the cluster's
+``mux2`` as a hold loop on the stage's token. In A0, 134 cells had exactly eight spare gates within
+100 um, so a change there could use every gate in reach and nothing would be left. B0 adds spare
+gates where the reach count of a cell would be eight, so that every cell has at least nine.
 
 Floorplan
 ---------
