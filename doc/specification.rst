@@ -656,7 +656,7 @@ group (``scripts/power_groups.py`` on the same run), this gives:
    * - weight write fields
      - 64
      - 0.31
-     - the bank's SPI write
+     - an SPI access to the bank
      - 0
      - 0.03
    * - total of the gated groups
@@ -697,10 +697,14 @@ group then loads its input without an enable mux, so the data path loses a mux l
 serves each group in the table above, with one per pipeline stage, one per line buffer, one per
 weight bank and one per accumulator channel: 57 gates in all.
 
-The gates' test enable is ``test_mode``, as for the register file's tables. In the shift and
-capture modes every gate is open, so the scan chains shift through every group and a capture pulse
-loads every flop, as in A0. Stuck-at faults on the enables themselves are therefore not observed by
-scan; the gates' enable logic is tested only by the functional bench.
+The test enable of the datapath's gates is ``scan_en``. In the shift mode every gate is open, so
+the scan chains shift through every group. With ``test_mode`` = 1 and ``scan_en`` = 0 the gates
+follow their enables, because the Interface document (section Pins) lets words pass in that state
+and expects the same results as in functional operation. A test enable of ``test_mode`` would
+hold every gate open there, so the windows would shift and the stages load in every cycle, and the
+bench run ``testmode`` fails with that choice (312 misses). The register file's tables keep
+``test_mode``, as in A0. A capture pulse loads only the groups whose enable is true, which lets
+scan observe stuck-at faults on the enables too.
 
 Registers without reset stay without reset. A register behind a closed gate holds its last value
 where A2's loaded a copy of its unchanged input, and a reader only reads it in the cycles after the
