@@ -50,6 +50,17 @@ proc capture_flops {macro} {
   return [lsort -unique $flops]
 }
 
+# Sink that a flop's clock pin hangs under: the clock input of the nearest clock gate above it, or
+# the pin itself on a free-running branch. A band behind a gate shares its parent through the gate.
+proc clock_sink_of {iterm} {
+  foreach cell [clock_ancestors $iterm] {
+    if {[string match sg13g2_slgcp* [[$cell getMaster] getName]]} {
+      return [$cell findITerm CLK]
+    }
+  }
+  return $iterm
+}
+
 # Flop that drives an output port through its pad
 proc port_flop {port} {
   set flop [flop_behind [pad_core_net $port c2p]]
@@ -73,7 +84,14 @@ proc clock_groups {} {
       error "memory [$inst getName] has no capture flops"
     }
     set name [regsub {\.u_(sram|macro)$} [regsub {\.u_macro$} [$inst getName] {}] {}]
-    dict set groups $name [concat [list [$inst findITerm A_CLK]] [lmap flop $flops {$flop findITerm CLK}]]
+    set pins [list [$inst findITerm A_CLK]]
+    foreach flop $flops {
+      set sink [clock_sink_of [$flop findITerm CLK]]
+      if {[lsearch -exact $pins $sink] < 0} {
+        lappend pins $sink
+      }
+    }
+    dict set groups $name $pins
   }
   set ports [list out_clk out_valid out_frame]
   for {set bit 0} {$bit < 13} {incr bit} {

@@ -44,8 +44,9 @@ utl::report [format "Outline: netlist %.0f um2, routed %.0f um2 (x %s), memories
   $cell_area $routed_area $::env(AREA_GROWTH) $blocked $core_height_target]
 
 set core_rows [expr {int(ceil($core_height_target / $row_height))}]
+set core_sites [expr {int(ceil($core_rows * $row_height * $core_aspect / $site_width))}]
+stage_hook outline
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($core_height * $core_aspect / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 
 # Ring depth from the die edge: seal ring offset, bond pad, pad cell, then room for the core's supply ring

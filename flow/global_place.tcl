@@ -63,6 +63,8 @@ foreach inst $spare_cells {
   $inst setPlacementStatus PLACED
 }
 
+stage_hook global_place
+
 # Legal sites
 # Timing-driven placement leaves its buffers where it made them, some in halos and the keep-out, so
 # the stage ends legal for the checks that read its DEF.

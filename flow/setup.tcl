@@ -198,6 +198,20 @@ proc read_corner_spefs {directory} {
   }
 }
 
+# Stepping hooks
+# A stepping whose settings differ from A0 names a folder of its own scripts in FLOW_HOOKS. A stage
+# sources the script of a hook's name from there, at top level, and runs as for A0 without the folder.
+proc stage_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) == ""} {
+    return
+  }
+  set script [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $script]} {
+    utl::report "Stage hook: $script"
+    uplevel #0 [list source $script]
+  }
+}
+
 # Cells kept out of repair: pads, the kit's list, and gates that only scan insertion places
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
