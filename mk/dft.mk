@@ -14,11 +14,15 @@ XPROP_CUT_FLOP := u_out_port.divider_low$$
 
 .PHONY: spares-check scan-sim xprop-sim
 
-# Spare clusters on the placed DEF, after the check has refused a copy without one cluster
+# Spare clusters on the placed DEF, after the check has refused a copy without one cluster. A
+# stepping that asks for more spare gates in reach than A0's eight sets SPARE_GATES_IN_REACH.
+SPARE_GATES_IN_REACH ?=
+SPARE_REACH_OPTION = $(if $(SPARE_GATES_IN_REACH), --gates-in-reach $(SPARE_GATES_IN_REACH))
+
 spares-check: $(DFT_DB)
-	$(PYTHON) scripts/check_spares.py --def $(DFT_DEF) --self-test $(DFT_BUILD)/spares_self_test
+	$(PYTHON) scripts/check_spares.py --def $(DFT_DEF)$(SPARE_REACH_OPTION) --self-test $(DFT_BUILD)/spares_self_test
 	@mkdir -p $(DFT_BUILD)
-	@status=0; $(PYTHON) scripts/check_spares.py --def $(DFT_DEF) > $(DFT_BUILD)/spares.rpt || status=$$?; \
+	@status=0; $(PYTHON) scripts/check_spares.py --def $(DFT_DEF)$(SPARE_REACH_OPTION) > $(DFT_BUILD)/spares.rpt || status=$$?; \
 	  cat $(DFT_BUILD)/spares.rpt; exit $$status
 
 # Stitched netlist of the placed database

@@ -349,8 +349,8 @@ def nearest(bins_and_size, point, limit):
     return best if best <= limit else max(best, limit + 1e-3)
 
 
-def check_reach(design, report, spares):
-    """Every standard cell has eight spare gates and a spare flop within the reach, centre to centre."""
+def check_reach(design, report, spares, wanted_gates=GATES_IN_REACH):
+    """Every standard cell has eight spare gates (or wanted_gates) and a spare flop within the reach, centre to centre."""
     gates = [design.components[n]["centre"] for n in spares if design.master(n) not in TIES and design.master(n) != SPARE_FLOP]
     flops = [design.components[n]["centre"] for n in spares if design.master(n) == SPARE_FLOP]
     gate_bins = binned(gates, REACH_UM)[0]
@@ -373,11 +373,11 @@ def check_reach(design, report, spares):
                 near_gates += sum(1 for p in gate_bins.get(cell_key, []) if distance(p, centre) <= REACH_UM)
                 near_flops += sum(1 for p in flop_bins.get(cell_key, []) if distance(p, centre) <= REACH_UM)
         fewest = min(fewest, near_gates)
-        if near_gates < GATES_IN_REACH or near_flops < FLOPS_IN_REACH:
+        if near_gates < wanted_gates or near_flops < FLOPS_IN_REACH:
             short.append(f"{name} at ({centre[0]:.0f}, {centre[1]:.0f}) um has {near_gates} gates and {near_flops} flops")
     report.figure("spare_gates_in_reach_min", fewest if cells else 0)
     report.result("spares/reach", cells > 0 and not short,
-                  f"every one of {cells} standard cells has {GATES_IN_REACH} spare gates and {FLOPS_IN_REACH} spare flop "
+                  f"every one of {cells} standard cells has {wanted_gates} spare gates and {FLOPS_IN_REACH} spare flop "
                   f"within {REACH_UM:.0f} um" if cells and not short
                   else f"{len(short)} of {cells} cells fall short: " + "; ".join(short[:3]))
 
@@ -597,7 +597,7 @@ def load(def_path):
     return Def(def_path, Lef(platform_lefs()))
 
 
-def run(design, chains, quiet=False, used=None):
+def run(design, chains, quiet=False, used=None, wanted_gates=GATES_IN_REACH):
     report = Report(quiet)
     placed = spare_cells(design)
     clusters = clusters_of(design)
@@ -609,7 +609,7 @@ def run(design, chains, quiet=False, used=None):
     check_clusters(design, report, clusters)
     if clusters:
         check_area(design, report, placed, clusters)
-    check_reach(design, report, spares)
+    check_reach(design, report, spares, wanted_gates)
     check_index_stage(design, report, spares)
     check_ties(design, report, spares)
     check_flops(design, report, spares, chains)
@@ -631,7 +631,7 @@ def drop_cluster(def_path, copy_path, cluster):
     return removed
 
 
-def self_test(def_path, chains, work, used=None):
+def self_test(def_path, chains, work, used=None, wanted_gates=GATES_IN_REACH):
     """The cluster that most cells rely on alone is removed from a copy, and the check must fail on it."""
     design = load(def_path)
     clusters = clusters_of(design)
@@ -650,7 +650,7 @@ def self_test(def_path, chains, work, used=None):
     work.mkdir(parents=True, exist_ok=True)
     copy_path = work / "without_cluster.def"
     removed = drop_cluster(def_path, copy_path, cluster)
-    report = run(load(copy_path), chains, quiet=True, used=used)
+    report = run(load(copy_path), chains, quiet=True, used=used, wanted_gates=wanted_gates)
     print(f"self-test: {cluster} ({removed} cells, the only cluster within reach of {alone[cluster]} cells) "
           f"removed from a copy; failed: {', '.join(report.failed) or 'nothing'}")
     if "spares/reach" not in report.failed or "spares/flops" not in report.failed:
@@ -695,6 +695,8 @@ def main():
     parser.add_argument("--chains", type=int, default=4, help="scan chains to trace")
     parser.add_argument("--self-test", metavar="WORK", help="remove a cluster from a copy of the DEF in WORK and expect a failure")
     parser.add_argument("--used", metavar="TSV", help="spares taken by a metal-only change, one instance a line")
+    parser.add_argument("--gates-in-reach", type=int, default=GATES_IN_REACH,
+                        help=f"spare gates that every cell must have within {REACH_UM:.0f} um (B0 asks for 9)")
     args = parser.parse_args()
     if not Path(args.def_path).is_file():
         print(f"check_spares: FAIL, no DEF at {args.def_path}")
@@ -705,8 +707,8 @@ def main():
     try:
         used = read_used(args.used) if args.used else None
         if args.self_test:
-            return self_test(args.def_path, args.chains, Path(args.self_test), used)
-        report = run(load(args.def_path), args.chains, used=used)
+            return self_test(args.def_path, args.chains, Path(args.self_test), used, args.gates_in_reach)
+        report = run(load(args.def_path), args.chains, used=used, wanted_gates=args.gates_in_reach)
     except (ValueError, KeyError, IndexError) as error:
         print(f"check_spares: FAIL, cannot read {args.def_path}{' or ' + args.used if args.used else ''}: {error!r}")
         return 1
