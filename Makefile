@@ -24,7 +24,13 @@ SDC_FILES := $(sort $(SDC) $(wildcard constraints/*.sdc))
 # for its sign-off and hand-off only, since it judges the masks built at 10 ns.
 CLK_PERIOD ?=
 export CLK_PERIOD
-FLOW_COMMON := flow/setup.tcl flow/report.tcl tools/tools.mk $(SDC_FILES) $(STAMP) CLK_PERIOD=$(CLK_PERIOD)
+
+# A stepping's own stage scripts (mk/b0.mk), which stage_hook in flow/setup.tcl sources; none for A0
+FLOW_HOOKS ?=
+export FLOW_HOOKS
+FLOW_HOOK_FILES := $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
+FLOW_COMMON := flow/setup.tcl flow/report.tcl tools/tools.mk $(SDC_FILES) $(STAMP) CLK_PERIOD=$(CLK_PERIOD)$(if \
+  $(FLOW_HOOK_FILES), $(FLOW_HOOK_FILES) FLOW_HOOKS=$(FLOW_HOOKS))
 FLOOR_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl
 
 # From the clock tree on, every stage times all three modes at the slow and the fast corner

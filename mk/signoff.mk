@@ -9,7 +9,7 @@ SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES := 6
 SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check \
-  clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110
+  clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110 signoff-b0
 
 # A whole run renews runs/signoff.csv; a narrowed one records nothing
 SIGNOFF_RECORD ?= $(if $(SIGNOFF_CHECKS),,--record)
@@ -57,6 +57,11 @@ signoff-run: $(SIGNOFF_RUN_CONFIG)
 
 # Floorplan and scan targets on the routed design
 # The layer rule must first refuse a copy of the routed DEF with one signal wire planted on TopMetal1.
+# FLOORPLAN_OUTLINE=final also holds utilization to its band, for a stepping whose outline is new.
+FLOORPLAN_OUTLINE ?=
+FLOORPLAN_SETTINGS = --settings flow/floorplan.tcl --settings flow/macros.tcl$(if $(FLOW_HOOK_FILES), \
+  $(addprefix --settings ,$(FLOW_HOOK_FILES)))$(if $(filter final,$(FLOORPLAN_OUTLINE)), --final-outline)
+
 routed-floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py --self-test --work $(BUILD)/floorplan_self_test
 	awk '/^NETS/ { nets = 1 } nets && !planted && /^ *\+ ROUTED Metal/ { sub(/\+ ROUTED /, "+ ROUTED TopMetal1 ( 500000 1200000 ) ( 540000 * ) NEW "); planted = 1 } { print }' \
@@ -65,7 +70,7 @@ routed-floorplan-check:
 	    --settings flow/macros.tcl --signoff $(SIGNOFF_CONFIG) --stage routed --chains 4 > $(BUILD)/floorplan_self_test/planted.log 2>&1; then \
 	  echo "floorplan check: a signal wire on TopMetal1 passed"; exit 1; fi
 	@grep -h "layers/routing" $(BUILD)/floorplan_self_test/planted.log
-	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) $(FLOORPLAN_SETTINGS) \
 	  --signoff $(SIGNOFF_CONFIG) --stage routed --chains 4
 
 # Each signal port's top-metal shape inside its bond pad, for the top-layer row of the pending list
