@@ -1,0 +1,166 @@
+# B0 after global placement: clock gates moved to their groups, and spare gates added where few reach
+# Sourced by the global placement stage after the spares and the scan chains, before legalization.
+
+set b0_block [ord::get_db_block]
+set b0_dbu [$b0_block getDbUnitsPerMicron]
+
+# Clock gates at the centre of their flops
+# A0 leaves a gate where the placer puts it, near its enable logic. B0 has a gate for every datapath
+# group, and a gate at the centroid of its flops keeps its subtree local and short.
+set moved 0
+set farthest 0.0
+foreach inst [$b0_block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output == "NULL"} {
+    error "clock gate [$inst getName] drives no net"
+  }
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock gate [$inst getName] clocks nothing"
+  }
+  set master [$inst getMaster]
+  set new_x [expr {round($x / $count - [$master getWidth] / 2.0)}]
+  set new_y [expr {round($y / $count - [$master getHeight] / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  set farthest [expr {max($farthest, hypot($new_x - $old_x, $new_y - $old_y) / $b0_dbu)}]
+  $inst setLocation $new_x $new_y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::report [format "B0 clock gates: %d moved to the centroid of their flops, the farthest by %.1f um" $moved $farthest]
+
+# Spare gates within reach of every cell
+# A0's clusters leave some cells with exactly eight spare gates within 100 um, so a change there
+# could take every one of them. B0 wants nine. Cells that have fewer than nine within a planning
+# reach of 85 um get pairs of spare gates, each pair where it serves the most such cells; the 15 um
+# left of the rule cover legalization and the cells that repair and the tree add later. Cells that
+# global placement left off the rows (in a halo or on a memory) are counted where they are legalized.
+set wanted_gates 9
+set plan_reach [expr {85.0 * $b0_dbu}]
+set extra_gates {
+  nand2 sg13g2_nand2_1 {A low B low}
+  nor2 sg13g2_nor2_1 {A low B low}
+}
+set extra_ties {low sg13g2_tielo L_LO}
+
+proc b0_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc b0_bin {point} {
+  global plan_reach
+  return [expr {int(floor([lindex $point 0] / $plan_reach))}],[expr {int(floor([lindex $point 1] / $plan_reach))}]
+}
+
+proc b0_near {bins point} {
+  global plan_reach
+  lassign [split [b0_bin $point] ,] bin_x bin_y
+  set count 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach other [dict get $bins $key] {
+        if {hypot([lindex $other 0] - [lindex $point 0], [lindex $other 1] - [lindex $point 1]) <= $plan_reach} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+set gate_bins [dict create]
+set cells {}
+foreach inst [$b0_block getInsts] {
+  set master [[$inst getMaster] getName]
+  set type [[$inst getMaster] getType]
+  if {$type != "CORE" && ![string match CORE_* $type]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    if {![regexp {^sg13g2_(tielo|tiehi|sdfrbp_1)$} $master]} {
+      set centre [b0_centre $inst]
+      dict lappend gate_bins [b0_bin $centre] $centre
+    }
+  } elseif {![regexp {^sg13g2_(fill|decap|antennanp)} $master]} {
+    set centre [b0_centre $inst]
+    if {[spare_span [expr {int([lindex $centre 1] / $row_height)}] [lindex $centre 0]] != {}} {
+      lappend cells $centre
+    }
+  }
+}
+set short {}
+set fewest inf
+foreach cell $cells {
+  set near [b0_near $gate_bins $cell]
+  set fewest [expr {min($fewest, $near)}]
+  if {$near < $wanted_gates} {
+    lappend short [list {*}$cell $near]
+  }
+}
+utl::report [format "B0 spares: %d of %d cells have fewer than %d spare gates within %.0f um (fewest %s)" \
+  [llength $short] [llength $cells] $wanted_gates [expr {$plan_reach / $b0_dbu}] $fewest]
+
+# Greedy cover: each pair goes to the row site near a short cell that serves most short cells
+set pairs 0
+set gates_per_pair [expr {[llength $extra_gates] / 3}]
+while {$short != {}} {
+  set best {}
+  set best_gain 0
+  set stride [expr {max(1, [llength $short] / 150)}]
+  for {set index 0} {$index < [llength $short]} {incr index $stride} {
+    lassign [lindex $short $index] x y
+    set site [spare_snap [expr {round($x)}] [expr {round($y)}] [expr {round($plan_reach)}]]
+    if {$site == {}} {
+      continue
+    }
+    set centre [list [lindex $site 0] [expr {[lindex $site 1] + $row_height / 2.0}]]
+    set gain 0
+    foreach entry $short {
+      if {hypot([lindex $entry 0] - [lindex $centre 0], [lindex $entry 1] - [lindex $centre 1]) <= $plan_reach} {
+        incr gain
+      }
+    }
+    if {$gain > $best_gain} {
+      set best $site
+      set best_gain $gain
+    }
+  }
+  if {$best == {}} {
+    error "B0 spares: [llength $short] cells are short of spare gates and no row site near them is free"
+  }
+  spare_group spare_extra_$pairs $best $extra_gates $extra_ties
+  incr pairs
+  set centre [list [lindex $best 0] [expr {[lindex $best 1] + $row_height / 2.0}]]
+  set left {}
+  foreach entry $short {
+    lassign $entry x y near
+    if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) <= $plan_reach} {
+      incr near $gates_per_pair
+    }
+    if {$near < $wanted_gates} {
+      lappend left [list $x $y $near]
+    }
+  }
+  set short $left
+}
+global_connect
+utl::report [format "B0 spares: %d pairs of spare gates added (%d gates)" $pairs [expr {$pairs * $gates_per_pair}]]

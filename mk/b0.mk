@@ -1,0 +1,90 @@
+# B0 stepping: the main flow's stages on the B0 RTL into build/b0, with the stage scripts of b0/flow
+# The B0 RTL (B0_RTL_DIR, B0_RTL and its patched target) comes from mk/b0_rtl.mk. Each stage runs in
+# a make of its own that is started once that RTL exists, so that B0_RTL lists its files.
+
+B0_BUILD := build/b0
+B0_HOOKS := b0/flow
+B0_SIGNOFF_CONFIG := signoff/$(DESIGN)_b0.toml
+B0_SIGNOFF_OUT ?= $(B0_BUILD)/signoff
+B0_ROUTED_DB := $(B0_BUILD)/route/$(DESIGN).odb
+B0_PLACED_DEF := $(B0_BUILD)/detail_place/$(DESIGN).def
+B0_STAGES := synth floorplan global_place detail_place cts route gds equivalence
+B0_MAKE = $(MAKE) --no-print-directory
+
+# B0 keeps every spare flop and adds spare gates, so that every cell has nine gates in reach
+B0_SETTINGS = BUILD=$(B0_BUILD) FLOW_HOOKS=$(B0_HOOKS) SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) SPARE_GATES_IN_REACH=9
+
+.PHONY: b0-rtl b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-stage \
+  b0-flow-checks b0-ci-flow b0-clock-report b0-early-check b0-floorplan-check b0-function-check signoff-b0 signoff-b0-run
+
+b0-rtl:
+	@test -n "$(B0_RTL_DIR)" || { echo "b0: no B0 RTL (mk/b0_rtl.mk defines B0_RTL_DIR)"; exit 1; }
+	@$(B0_MAKE) $(B0_RTL_DIR)/patched
+
+b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-flow-checks: b0-rtl
+	@$(B0_MAKE) b0-stage B0_STAGE=$(subst -,_,$(patsubst b0-%,%,$@))
+
+b0-stage:
+	@test -n "$(strip $(B0_RTL))" || { echo "b0: B0_RTL lists no file"; exit 1; }
+	@$(B0_MAKE) $(B0_SETTINGS) RTL_FILES="$(B0_RTL)" $(subst flow_checks,flow-checks,$(B0_STAGE))
+
+# Insertion and skew of the gated and the free-running clk sinks on the routed parasitics, after a
+# copy of the database with one spare flop moved behind a clock gate has been refused
+B0_CLOCK := $(B0_BUILD)/clock_gated
+
+b0-clock-report: b0-route
+	@mkdir -p $(B0_CLOCK)
+	@echo "== gated clock report self-test: a spare flop behind a gate"
+	@if INPUT_DB=$(B0_ROUTED_DB) SPEF_DIR=$(B0_BUILD)/route SDC=$(SDC) CORNERS=slow MODES=func RESULTS=$(B0_CLOCK)/planted PLANT=spare_flop \
+	    $(LAYOUT_RUN) -log $(B0_CLOCK)/planted.log $(B0_HOOKS)/gated_clock_report.tcl > /dev/null 2>&1; then \
+	  echo "b0-clock-report: a spare flop behind a clock gate passed"; exit 1; fi
+	@grep -h "Gated clock report:" $(B0_CLOCK)/planted.log | tail -1
+	for corner in slow fast; do \
+	  INPUT_DB=$(B0_ROUTED_DB) SPEF_DIR=$(B0_BUILD)/route SDC=$(SDC) CORNERS=$$corner MODES=func \
+	    RESULTS=$(B0_CLOCK)/$$corner $(LAYOUT_RUN) -log $(B0_CLOCK)/$$corner.log $(B0_HOOKS)/gated_clock_report.tcl \
+	    > /dev/null || { tail -20 $(B0_CLOCK)/$$corner.log; exit 1; }; \
+	done
+	@cat $(B0_CLOCK)/slow/gated_sinks.rpt $(B0_CLOCK)/fast/gated_sinks.rpt
+
+# Sign-off of B0: the whole run, recorded, unless SIGNOFF_CHECKS narrows it
+signoff-b0-run:
+	$(call signoff_run,$(B0_SIGNOFF_CONFIG),$(B0_SIGNOFF_OUT))
+
+# The A0 checks on the B0 layout, each with B0's build folder, database and configuration
+B0_OWN_CHECKS := scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check clock-check
+
+$(addprefix b0-,$(B0_OWN_CHECKS)):
+	@$(B0_MAKE) $(patsubst b0-%,%,$@) $(B0_SETTINGS) DFT_DB=$(B0_ROUTED_DB) DFT_BUILD=$(B0_BUILD)/dft \
+	  FLOORPLAN_OUTLINE=final
+
+SIGNOFF_B0_STEPS := signoff-b0-run $(addprefix b0-,$(B0_OWN_CHECKS)) b0-clock-report b0-equivalence
+
+# Every stage rebuilt to GDS, then each step counted like the A0 sign-off
+signoff-b0:
+	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(addprefix $(B0_BUILD)/,$(B0_STAGES) dft signoff); fi
+	@echo "== signoff-b0: build to GDS"
+	@$(B0_MAKE) b0-gds || { echo "signoff-b0: the build stopped, so nothing was checked"; \
+	  echo "signoff-b0: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_B0_STEPS); do \
+	  echo "== signoff-b0: $$step"; \
+	  if $(B0_MAKE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "signoff-b0: failed:$$failures"; fi; \
+	echo "signoff-b0: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# CI: lock, design, bench, coverage and mutants of the B0 configuration, the B0 flow through
+# placement with its early run and floorplan check, and the proof of its netlist
+b0-function-check:
+	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/b0_function
+
+b0-ci-flow: b0-global-place b0-flow-checks b0-equivalence
+
+b0-early-check: b0-place
+	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) --early $(B0_PLACED_DEF) --out $(SIGNOFF_OUT)/b0_early
+
+b0-floorplan-check: b0-place
+	$(PYTHON) scripts/check_floorplan.py --def $(B0_PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
+	  --settings $(B0_HOOKS)/outline.tcl --signoff $(B0_SIGNOFF_CONFIG) --stage placed --chains 4
