@@ -33,7 +33,8 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --signoff $(SIGNOFF_CONFIG) --stage placed --chains 4
 
-CI_STEPS := test-model config-check function-check ci-flow early-check floorplan-check
+CI_STEPS := test-model config-check function-check ci-flow early-check floorplan-check \
+  b0-function-check b0-ci-flow b0-early-check b0-floorplan-check
 
 ci:
 	@for step in $(CI_STEPS); do \
