@@ -190,7 +190,8 @@ freeze).
 The test command is `make ci` (what `.ci/run` calls after installing pytest). It runs the reference
 model's unit tests, the sign-off command's lock, design, bench, coverage and mutant checks on the
 RTL, the flow from synthesis through global placement with its own checks and equivalence of the
-netlist to the RTL, the early sign-off run on the placed design, and the floorplan target check.
+netlist to the RTL, the early sign-off run on the placed design, and the floorplan target check,
+then the same for stepping B0.
 
 | Target | What it does |
 |---|---|
@@ -205,6 +206,7 @@ netlist to the RTL, the early sign-off run on the placed design, and the floorpl
 | `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` (`spare-map-a2`, `spare-map-a2-doc` for A2) |
 | `make correlation` | the flow's post-route timing against sign-off's on the same DEF |
 | `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
+| `make b0-route`, `make signoff-b0` | stepping B0: the main stages on the B0 RTL into `build/b0/` with the settings of `b0/flow/`; the whole recorded B0 run and the A0 checks on B0's layout, with nine spare gates in reach and the gated clock report |
 | `make scan-sim xprop-sim spares-check` | scan shift through the four chains, four-state reset, spare distribution |
 
 Stages keep a database and a DEF each and rerun only when the content of their inputs changes.
@@ -226,6 +228,7 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | `constraints/` | SDC by clock and interface, modes func, shift and capture |
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
-| `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2 and the 110 MHz grade, their design files, the locked limits and the pending list |
+| `b0/flow/` | stepping B0's stage scripts where they differ from A0's: outline, clock gates, added spare gates, and the gated clock report |
+| `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2, B0 and the 110 MHz grade, their design files, the locked limits and the pending list |
 | `eco/` | the A1 and A2 steppings' changes as RTL patches and database scripts, and their XOR reports |
 | `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
