@@ -1,6 +1,6 @@
 # B0 stepping: the main flow's stages on the B0 RTL into build/b0, with the stage scripts of b0/flow
-# The B0 RTL (B0_RTL_DIR, B0_RTL and its patched target) comes from mk/b0_rtl.mk. Each stage runs in
-# a make of its own that is started once that RTL exists, so that B0_RTL lists its files.
+# The B0 RTL (b0-rtl, B0_RTL) comes from mk/b0_rtl.mk. Each stage runs in a make of its own that is
+# started once that RTL exists.
 
 B0_BUILD := build/b0
 B0_HOOKS := b0/flow
@@ -14,12 +14,8 @@ B0_MAKE = $(MAKE) --no-print-directory
 # B0 keeps every spare flop and adds spare gates, so that every cell has nine gates in reach
 B0_SETTINGS = BUILD=$(B0_BUILD) FLOW_HOOKS=$(B0_HOOKS) SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) SPARE_GATES_IN_REACH=9
 
-.PHONY: b0-rtl b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-stage \
+.PHONY: b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-stage \
   b0-flow-checks b0-ci-flow b0-clock-report b0-early-check b0-floorplan-check b0-function-check signoff-b0 signoff-b0-run
-
-b0-rtl:
-	@test -n "$(B0_RTL_DIR)" || { echo "b0: no B0 RTL (mk/b0_rtl.mk defines B0_RTL_DIR)"; exit 1; }
-	@$(B0_MAKE) $(B0_RTL_DIR)/patched
 
 b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-flow-checks: b0-rtl
 	@$(B0_MAKE) b0-stage B0_STAGE=$(subst -,_,$(patsubst b0-%,%,$@))
