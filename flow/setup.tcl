@@ -214,5 +214,6 @@ proc stage_hook {name} {
 
 # Cells kept out of repair: pads, the kit's list, and gates that only scan insertion places
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+stage_hook cells
 
 source [file dirname [info script]]/report.tcl

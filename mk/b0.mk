@@ -12,7 +12,8 @@ B0_STAGES := synth floorplan global_place detail_place cts route gds equivalence
 B0_MAKE = $(MAKE) --no-print-directory
 
 # B0 keeps every spare flop and adds spare gates, so that every cell has nine gates in reach
-B0_SETTINGS = BUILD=$(B0_BUILD) FLOW_HOOKS=$(B0_HOOKS) SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) SPARE_GATES_IN_REACH=9
+B0_SETTINGS = BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL)" FLOW_HOOKS=$(B0_HOOKS) SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) \
+  SPARE_GATES_IN_REACH=9
 
 .PHONY: b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-stage \
   b0-flow-checks b0-ci-flow b0-clock-report b0-early-check b0-floorplan-check b0-function-check signoff-b0 signoff-b0-run
@@ -22,7 +23,7 @@ b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equival
 
 b0-stage:
 	@test -n "$(strip $(B0_RTL))" || { echo "b0: B0_RTL lists no file"; exit 1; }
-	@$(B0_MAKE) $(B0_SETTINGS) RTL_FILES="$(B0_RTL)" $(subst flow_checks,flow-checks,$(B0_STAGE))
+	@$(B0_MAKE) $(B0_SETTINGS) $(subst flow_checks,flow-checks,$(B0_STAGE))
 
 # Insertion and skew of the gated and the free-running clk sinks on the routed parasitics, after a
 # copy of the database with one spare flop moved behind a clock gate has been refused
@@ -46,7 +47,8 @@ b0-clock-report: b0-route
 signoff-b0-run:
 	$(call signoff_run,$(B0_SIGNOFF_CONFIG),$(B0_SIGNOFF_OUT))
 
-# The A0 checks on the B0 layout, each with B0's build folder, database and configuration
+# The A0 checks on the B0 layout, each with B0's build folder, RTL, database and configuration, so
+# that the stamps find the B0 build as it is and rebuild nothing from another RTL
 B0_OWN_CHECKS := scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check clock-check
 
 $(addprefix b0-,$(B0_OWN_CHECKS)):
