@@ -238,6 +238,26 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0
      - 736,391
      - ``10_stepping_a2.rst``
+   * - B0 first layout (``--only power``, ``--only timing``)
+     - 538bd73, DEF 9a9a8c54
+     - B0 GDS; timing pass, spare check fails (``spare_208_flop`` upsized); 34.75 mW
+     - +0.255 (sign-off)
+     - 0
+     - +0.073
+     - 0 (670 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 615,688 (synthesis, scan twins)
+     - ``11_stepping_b0_flow.rst``
+   * - B0 second layout (``--only power``, ``--only timing``)
+     - 713020b, DEF 617d61e6
+     - B0 GDS; 2 pins over the slew limit, spare check fails (``spare_36_flop``); 35.09 mW
+     - +0.474 (sign-off)
+     - 0
+     - +0.060
+     - 0 (657 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 730,200; utilization 52.2%
+     - ``11_stepping_b0_flow.rst``
 
 Function checks
 ---------------
