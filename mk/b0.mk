@@ -75,7 +75,7 @@ signoff-b0:
 
 # CI: lock, design, bench, coverage and mutants of the B0 configuration, the B0 flow through
 # placement with its early run and floorplan check, and the proof of its netlist
-b0-function-check:
+b0-function-check: b0-rtl
 	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/b0_function
 
 b0-ci-flow: b0-global-place b0-flow-checks b0-equivalence
