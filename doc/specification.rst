@@ -656,7 +656,7 @@ group (``scripts/power_groups.py`` on the same run), this gives:
    * - weight write fields
      - 64
      - 0.31
-     - the bank's SPI write
+     - an SPI access to the bank
      - 0
      - 0.03
    * - total of the gated groups
