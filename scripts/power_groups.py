@@ -178,7 +178,10 @@ def main():
         print("  %-22s %8.3f" % (part, value))
     print()
     header = ("group", "flops", "flops mW", "leaves mW", "enable in B0", "load rate", "B0 mW")
-    print("%-22s %6s %9s %9s  %-28s %9s %7s" % header)
+    if args.measured:
+        print("%-22s %6s %9s %9s" % header[:4])
+    else:
+        print("%-22s %6s %9s %9s  %-28s %9s %7s" % header)
     saved = 0.0
     for name, pattern, enable, rate_register, reason in GROUPS:
         flops, flop_mw, leaf_mw = groups[name]

@@ -107,6 +107,19 @@ foreach inst [$b0_block getInsts] {
     }
   }
 }
+
+# Row points on a 20 um grid count as well, so that the tree and repair buffers that later stages
+# add (the clk tree's root buffers by the north pad, say) find nine gates in reach too.
+set grid_step [expr {20.0 * $b0_dbu}]
+set core [$b0_block getCoreArea]
+for {set y [expr {[$core yMin] + $grid_step / 2}]} {$y < [$core yMax]} {set y [expr {$y + $grid_step}]} {
+  for {set x [expr {[$core xMin] + $grid_step / 2}]} {$x < [$core xMax]} {set x [expr {$x + $grid_step}]} {
+    if {[spare_span [expr {int($y / $row_height)}] $x] != {}} {
+      lappend cells [list $x $y]
+    }
+  }
+}
+
 set short {}
 set fewest inf
 foreach cell $cells {
@@ -116,7 +129,7 @@ foreach cell $cells {
     lappend short [list {*}$cell $near]
   }
 }
-utl::report [format "B0 spares: %d of %d cells have fewer than %d spare gates within %.0f um (fewest %s)" \
+utl::report [format "B0 spares: %d of %d cells and row points have fewer than %d spare gates within %.0f um (fewest %s)" \
   [llength $short] [llength $cells] $wanted_gates [expr {$plan_reach / $b0_dbu}] $fewest]
 
 # Greedy cover: each pair goes to the row site near a short cell that serves most short cells
@@ -164,3 +177,89 @@ while {$short != {}} {
 }
 global_connect
 utl::report [format "B0 spares: %d pairs of spare gates added (%d gates)" $pairs [expr {$pairs * $gates_per_pair}]]
+
+# Spare flops beside their nearest flop in the chains
+# The chains are stitched before the incremental placement, which then moves the functional flops,
+# the gated groups most, toward their gates, while the spares stay put. In B0 that left spare flops
+# more than 100 um from both chain neighbours, on chains that held none of the flops nearest to
+# them, which the spare check refuses. Each spare flop that does not end a chain is therefore taken
+# out of its chain and put back behind the functional flop nearest to it. A flop whose scan output
+# does not go straight to a scan input (a buffered hop or a chain end) takes no spare. The cells are
+# legalized first, because legalization moves flops that the placer left in a memory's halo by up
+# to 200 um.
+detailed_placement
+
+proc b0_scan_successor {flop} {
+  set net [[$flop findITerm Q] getNet]
+  if {$net == "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] == "SCD"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set spare_flops {}
+set functional {}
+foreach inst [$b0_block getInsts] {
+  if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_*_flop [$inst getName]]} {
+    if {[b0_scan_successor $inst] != {}} {
+      lappend spare_flops $inst
+    }
+  } else {
+    lappend functional $inst
+  }
+}
+
+# Out of the chains: the spare's successors move to the spare's scan input net
+foreach spare $spare_flops {
+  set input [[$spare findITerm SCD] getNet]
+  set output [[$spare findITerm Q] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$spare findITerm SCD] disconnect
+  [$spare findITerm Q] disconnect
+  odb::dbNet_destroy $output
+}
+
+# Back in, behind the nearest functional flop with a plain scan hop
+set anchors {}
+foreach flop $functional {
+  if {[b0_scan_successor $flop] != {}} {
+    lassign [$flop getLocation] x y
+    lappend anchors [list $flop $x $y]
+  }
+}
+set farthest 0.0
+foreach spare $spare_flops {
+  lassign [$spare getLocation] spare_x spare_y
+  set best {}
+  set best_distance inf
+  foreach anchor $anchors {
+    lassign $anchor flop x y
+    set distance [expr {hypot($x - $spare_x, $y - $spare_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  set farthest [expr {max($farthest, $best_distance / $b0_dbu)}]
+  set next [b0_scan_successor $best]
+  set hop [odb::dbNet_create $b0_block [$spare getName]_scan]
+  $next disconnect
+  $next connect $hop
+  [$spare findITerm Q] connect $hop
+  [$spare findITerm SCD] connect [[$best findITerm Q] getNet]
+}
+utl::report [format "B0 spare flops: %d put behind their nearest functional flop, the farthest %.1f um away" \
+  [llength $spare_flops] $farthest]
