@@ -12,11 +12,13 @@ B0_STAGES := synth floorplan global_place detail_place cts route gds equivalence
 B0_MAKE = $(MAKE) --no-print-directory
 
 # B0 keeps every spare flop and adds spare gates, so that every cell has nine gates in reach
+B0_GATES_IN_REACH := 9
 B0_SETTINGS = BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL)" FLOW_HOOKS=$(B0_HOOKS) SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) \
-  SPARE_GATES_IN_REACH=9
+  SPARE_GATES_IN_REACH=$(B0_GATES_IN_REACH)
 
 .PHONY: b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-stage \
-  b0-flow-checks b0-ci-flow b0-clock-report b0-early-check b0-floorplan-check b0-function-check signoff-b0 signoff-b0-run
+  b0-flow-checks b0-ci-flow b0-clock-report b0-early-check b0-floorplan-check b0-function-check signoff-b0 \
+  signoff-b0-run b0-spare-map b0-spare-map-doc
 
 b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-flow-checks: b0-rtl
 	@$(B0_MAKE) b0-stage B0_STAGE=$(subst -,_,$(patsubst b0-%,%,$@))
@@ -86,3 +88,36 @@ b0-early-check: b0-place
 b0-floorplan-check: b0-place
 	$(PYTHON) scripts/check_floorplan.py --def $(B0_PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --settings $(B0_HOOKS)/outline.tcl --signoff $(B0_SIGNOFF_CONFIG) --stage placed --chains 4
+
+# Spare map of B0 on its own routed DEF, since B0 takes no spare, with the spare check at B0's reach
+B0_SPARES := $(B0_BUILD)/spares
+B0_SPARE_DEF := $(B0_BUILD)/route/$(DESIGN).def
+B0_SPARE_MAP := $(B0_SPARES)/spares.csv $(B0_SPARES)/spares.rst $(B0_SPARES)/spares.png
+
+b0-spare-map: $(B0_SPARE_MAP)
+	@grep -H -E '^(FAIL|spares:)' $(B0_SPARES)/b0_check.rpt
+	@! grep -q '^spares: FAIL' $(B0_SPARES)/b0_check.rpt
+
+$(B0_SPARES)/b0.sha: FORCE
+	@test -f $(B0_SPARE_DEF) || { echo "b0-spare-map: no B0 DEF at $(B0_SPARE_DEF) (make b0-route)"; exit 1; }
+	@$(STAMP) $@ $(B0_SPARE_DEF) scripts/check_spares.py FLOW_HOME=$(FLOW_HOME) GATES_IN_REACH=$(B0_GATES_IN_REACH)
+
+$(B0_SPARES)/map.sha: FORCE | $(B0_SPARES)/b0.sha
+	@$(STAMP) $@ $(B0_SPARES)/b0.sha scripts/spare_map.py
+
+# As for A0, a FAIL of the check stays in the report and shows in the map
+$(B0_SPARES)/b0_check.rpt: $(B0_SPARES)/b0.sha
+	$(PYTHON) scripts/check_spares.py --def $(B0_SPARE_DEF) --gates-in-reach $(B0_GATES_IN_REACH) \
+	  --self-test $(B0_SPARES)/selftest_check
+	@status=0; $(PYTHON) scripts/check_spares.py --def $(B0_SPARE_DEF) --gates-in-reach $(B0_GATES_IN_REACH) > $@ \
+	  || status=$$?; test $$status -le 1
+
+$(B0_SPARE_MAP) &: $(B0_SPARES)/map.sha $(B0_SPARES)/b0_check.rpt
+	$(KLAYOUT_PYTHON) scripts/spare_map.py --stepping B0 --base $(B0_SPARE_DEF) --base-check $(B0_SPARES)/b0_check.rpt \
+	  --self-test $(B0_SPARES)/selftest_map
+	$(KLAYOUT_PYTHON) scripts/spare_map.py --stepping B0 --base $(B0_SPARE_DEF) --base-check $(B0_SPARES)/b0_check.rpt \
+	  --table $(B0_SPARES)/spares.csv --summary $(B0_SPARES)/spares.rst --picture $(B0_SPARES)/spares.png
+
+b0-spare-map-doc: $(B0_SPARE_MAP)
+	@mkdir -p doc/spares/b0
+	cp $(B0_SPARE_MAP) doc/spares/b0/
