@@ -90,8 +90,9 @@ b0-floorplan-check: b0-place
 	$(PYTHON) scripts/check_floorplan.py --def $(B0_PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --settings $(B0_HOOKS)/outline.tcl --signoff $(B0_SIGNOFF_CONFIG) --stage placed --chains 4
 
-# Spare map of B0 on its own routed DEF, since B0 takes no spare, with the spare check at B0's reach
-B0_SPARES := $(B0_BUILD)/spares
+# Spare map of B0 on its own routed DEF, since B0 takes no spare, with the spare check at B0's reach.
+# It is kept out of build/b0/spares, which the A0 map's rules name whenever a B0 make sets BUILD.
+B0_SPARES := $(B0_BUILD)/spare_map
 B0_SPARE_DEF := $(B0_BUILD)/route/$(DESIGN).def
 B0_SPARE_MAP := $(B0_SPARES)/spares.csv $(B0_SPARES)/spares.rst $(B0_SPARES)/spares.png
 
