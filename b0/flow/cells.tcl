@@ -15,3 +15,15 @@ proc repair_scenes {} {
   repair_timing -hold -hold_margin 0.1
   repair_design -slew_margin 20 -cap_margin 20
 }
+
+# Signal layers
+# The deck's rule M1.e wants 0.22 um beside a Metal1 line wider than 0.15 um over a parallel run
+# of more than 1 um, which the router's rules leave out, and B0's first whole run found two such
+# places between long Metal1 wires in the channel between the memory columns. B0 routes signals and
+# clocks on Metal2 to Metal5, as the platform does, and reaches the cells' Metal1 pins by vias.
+proc routing_layer_settings {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}

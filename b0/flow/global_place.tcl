@@ -233,9 +233,12 @@ foreach spare $spare_flops {
 }
 
 # Back in, behind the nearest functional flop with a plain scan hop
+# Falling-edge flops head the chains, and a rising-edge spare between two of them would take the
+# same bit as the flop after it, so no spare goes behind one.
 set anchors {}
 foreach flop $functional {
-  if {[b0_scan_successor $flop] != {}} {
+  set next [b0_scan_successor $flop]
+  if {$next != {} && ![inverted_clock $flop] && ![inverted_clock [$next getInst]]} {
     lassign [$flop getLocation] x y
     lappend anchors [list $flop $x $y]
   }
