@@ -121,9 +121,11 @@ foreach inst $index_flops {
 }
 set index_x [expr {$index_x / [llength $index_flops]}]
 set index_y [expr {$index_y / [llength $index_flops]}]
-set index_site [spare_snap $index_x $index_y [expr {round(50 * $spare_dbu)}]]
+# A stepping's cells hook may widen the search (spare_index_reach_um); A0 looks within 50 um.
+set index_reach [expr {[info exists ::spare_index_reach_um] ? $::spare_index_reach_um : 50}]
+set index_site [spare_snap $index_x $index_y [expr {round($index_reach * $spare_dbu)}]]
 if {$index_site == {}} {
-  error "spares: no row within 50 um of the blend index stage"
+  error "spares: no row within $index_reach um of the blend index stage"
 }
 
 # Cluster sites on two grids, the east strip at its own pitch

@@ -27,3 +27,9 @@ proc routing_layer_settings {} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
+
+# Spare group of the blend index stage
+# The stage's registers can lie on both sides of a memory, and in B0 their centre fell more than
+# 50 um from any row. The group then goes to the nearest row within 100 um, which still keeps its
+# mux2 within the reach rule's 100 um of the stage for the spare check to count.
+set ::spare_index_reach_um 100
