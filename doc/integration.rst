@@ -237,6 +237,16 @@ network input. The testbench's saturation run with the A1 option checks that suc
 ``STATUS[3]`` and that the read clears it. The A1 GDS of the release run shows no difference from
 A0's on any layer below Metal1 (``eco/a1/xor.rst``).
 
+B0 is a base stepping with new masks on every layer. It has A2's pins, pads, registers and
+function, so software written for A2 runs on it unchanged, and it fits A2's package and probe card:
+the die, the pad ring and every pad position are A0's. What differs is power, the scan chains and
+the cells. The datapath's registers sit behind 75 clock gates that open only in the cycles in
+which their group loads, which takes the typical power on the released workload from 46.8 mW to
+34.4 mW (Specification, section Stepping B0). The chains hold A2's registers, in
+a new order with different lengths, and the spare cells sit in new places, so the scan patterns
+and the spare map are B0's own (``doc/spares/b0``). B0 ships as a 100 MHz part. The 110 MHz grade
+stays a bin of the A2 masks; B0 has not been judged at 9.09 ns.
+
 Production test
 ---------------
 
@@ -296,6 +306,11 @@ model, the platform's extraction rules with vias at their LEF resistance and the
 cells' Liberty pins already hold the bond pad's load. A view check, once it has refused a planted
 fault of each kind, compares the pins of the LEF, netlist and Liberty views and the corner or mode
 of each view. ``manifest.txt`` lists each view's SHA-256 and size.
+
+``make b0-handoff`` builds the same views of B0 from its own routed design into
+``build/b0/handoff``. From the layout of run release_b0 the view check passed, and the SPEF files
+hold 42,585 nets each (491.0, 438.4 and 385.8 pF at slow, typ and fast). B0's scan order
+(``timpani.scan``) is its own.
 
 .. list-table:: Views of the release run (make handoff at f75c004 for A0, e27f0f2 for A1), sizes in bytes
    :header-rows: 1

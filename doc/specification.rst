@@ -666,7 +666,7 @@ group (``scripts/power_groups.py`` on the same run), this gives:
      -
      - 9.00
 
-The saving is 12.3 mW, so B0 comes to about 34.4 mW plus 0.1 mW for about 80 new gates, 3 mW
+The saving is 12.3 mW, so B0 comes to about 34.4 mW plus 0.1 mW for the 75 new gates, 3 mW
 under the goal of 37.5 mW. The estimate assumes that the part of the tree above the leaves keeps
 its A0 power (3.1 mW).
 The MAC lanes dominate what remains, and they do real work in every busy cycle, so gating cannot
@@ -701,7 +701,10 @@ their enable mux. One gate serves each pipeline stage of a group, one each line 
 bank, and one each accumulator channel. Groups that spread over the MAC area are split further,
 so that no gate's flops spread much beyond 300 um: the lane registers by the weight bank that
 feeds them (lanes 0 to 7, 8 to 15, 16 to 23 and 24 to 26), the adder trees by segment slot, and
-the layer-2 and layer-3 windows by channel.
+the layer-2 and layer-3 windows by channel. That makes 75 new gates: 7 for the slot inputs and
+position holds, 8 for the transform, 10 for the windows, 6 for the line and state-delay captures,
+10 for the residual, motion, filter and inverse stages, 17 for the lanes and adder trees, 9 for the
+accumulators and 8 for the weight banks.
 
 The new gates' test enable is ``scan_en``. In shift every gate is open, so the chains shift
 through every group. In capture, and in test-mode operation with ``scan_en`` at 0, each gate
@@ -745,6 +748,11 @@ that, so B0's area is measured, not assumed. If its routed utilization in A0's o
 the floorplan check's band of 53% (2 points), B0 keeps A0's outline and pad ring, so the package and
 the probe card stay. Otherwise the outline is derived again at 53% and 1.3:1 by the equation of the
 Floorplan section, and the pads keep their order.
+
+B0 routes signals and clocks on Metal2 to Metal5 and reaches the cells' Metal1 pins by vias. The
+deck's rule M1.e asks for 0.22 um beside a Metal1 line wider than 0.15 um over a parallel run of
+more than 1 um, which the router's rules leave out, and the first whole run of B0 found two such
+places between long Metal1 wires in the channel between the memory columns.
 
 Spare clusters are A0's: two nand2, two nor2, an inverter, a mux2, an a21oi and an xor2 with tied
 inputs, and one scan flop. Every spare flop hangs on the free-running ``clk`` tree, never behind a

@@ -197,6 +197,36 @@ output words within lines is 8.0009 core cycles, the controller's own rate, so
 ``FIGURE pixel_cycles`` reads 9, and ``FIGURE latency_cycles`` reads 109. The figure keeps its
 definition, the mean interval rounded up, and the 100 MHz runs still read 8 (see Open items).
 
+Stepping B0
+-----------
+
+B0 keeps A2's function, so it runs A2's twelve runs at 10 ns with ``+a1 +a2``
+(``designs/timpani_b0.json``) on its RTL and on both netlists, and the bench, which is now locked,
+is not changed for it. ``make b0-bench`` runs the same list outside sign-off. The first version of
+the gates, held open by ``test_mode``, failed ``testmode`` with 312 misses: in the Interface's
+test mode the groups that had lost their enable mux loaded at every edge. The gates now take
+``scan_en`` (Design review, finding B0-1).
+
+The bench sees a gate that opens too late or not at all, since its group then holds a stale
+value. It cannot see a gate that opens too often, as long as the group's input is steady in the
+extra cycles: the windows, the GAT stages and the captures then load the same value again and only
+power changes. In run release_b0 sign-off tried 30 mutants on B0 and the bench caught 29 of them (19 of 20 in
+control logic). Two were proved equivalent and one was set aside. The survivors cannot get a
+better test while the bench is locked, and stay listed here:
+
+* ``row_arrival`` stuck at 1 in bank 2's capture gate enable: the bank's row capture then also
+  loads in idle cycles, when ``A_DOUT`` holds the last row, so only power changes.
+* ``noise_capture`` stuck at 1 for ``noise_saturated`` (control logic, unchanged from A2): the
+  flag then follows the layer-3 requantizer in every cycle, and the status pulse samples it at
+  the noise token, while the accumulator still holds the sum that the capture would have taken, so
+  no output differs.
+* set aside: bit 9 of the hidden-1 buffer's address pins inverted, which moves every access of
+  that buffer alike, so every read still finds its own write.
+
+The bench also does not see
+clock timing: a gate's enable path and the hold paths between gated and free branches are left to
+sign-off's timing in every mode. The power saving itself is seen only by sign-off's power check.
+
 Results
 -------
 

@@ -247,7 +247,7 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0 (670 edges over the adjusted capacity, all with free tracks)
      - 0
      - 615,688 (synthesis, scan twins)
-     - ``11_stepping_b0_flow.rst``
+     - ``11_stepping_b0.rst``
    * - B0 second layout (``--only power``, ``--only timing``)
      - 713020b, DEF 617d61e6
      - B0 GDS; 2 pins over the slew limit, spare check fails (``spare_36_flop``); 35.09 mW
@@ -257,7 +257,47 @@ detailed router's marker count. Area is the standard-cell area of that stage.
      - 0 (657 edges over the adjusted capacity, all with free tracks)
      - 0
      - 730,200; utilization 52.2%
-     - ``11_stepping_b0_flow.rst``
+     - ``11_stepping_b0.rst``
+   * - B0 with the gates split by region (``--only power``, ``--only timing``)
+     - 3c9266e, DEF 82cb521c
+     - B0 GDS; capacitance 304.3 fF against 300 on a MAC net, spare check fails (``spare_210_flop``); 34.36 mW
+     - +0.144 (sign-off)
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 
+     - ``11_stepping_b0.rst``
+   * - B0 with repair margins, spare flops and gate pairs fixed (``--only power``, ``--only timing``)
+     - 594f73e, DEF a51fca38
+     - B0 GDS; timing, electrical and spare check pass; 34.12 mW
+     - +0.385 (sign-off)
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 
+     - ``11_stepping_b0.rst``
+   * - release_b0, first attempt (``make signoff-b0``, recorded)
+     - 773cd46, DEF a51fca38
+     - SIGNOFF FAIL: ``rtl`` (memories with several write clocks in the RTL) and ``drc`` (2 markers of M1.e); scan shift fails (three chains a stage short); 27 checks pass; 34.12 mW
+     - +0.385
+     - 0
+     - +0.065
+     - 0
+     - 0 (router); 2 (deck)
+     - 728,260
+     - ``11_stepping_b0.rst``
+   * - release_b0 (``make signoff-b0``, recorded)
+     - 41f4052, DEF 8a6b8f2b
+     - SIGNOFF OPEN, 29 passed, open only the listed ``tool:`` row of the top layer; the project's own checks pass; 34.44 mW
+     - +0.424
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 727,487; utilization 52.0%
+     - ``11_stepping_b0.rst``
 
 Function checks
 ---------------

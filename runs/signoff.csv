@@ -63,3 +63,19 @@ timpani_110,setup_slack_ns,0.304194
 timpani_110,synth_cells,33128
 timpani_110,timed_endpoints,37633
 timpani_110,wire_length_um,2.92726e+06
+timpani_b0,bench_latency_cycles,102
+timpani_b0,bench_pixel_cycles,8
+timpani_b0,cell_area_um2,727487
+timpani_b0,core_area_um2,3.48272e+06
+timpani_b0,die_area_um2,6.72128e+06
+timpani_b0,excepted_endpoints,813
+timpani_b0,exceptions,18
+timpani_b0,hold_slack_ns,0.051106
+timpani_b0,max_delays_ns,10
+timpani_b0,multicycles,1
+timpani_b0,period_ns,10
+timpani_b0,power_mw,34.4365
+timpani_b0,setup_slack_ns,0.423821
+timpani_b0,synth_cells,31049
+timpani_b0,timed_endpoints,37876
+timpani_b0,wire_length_um,2.88056e+06

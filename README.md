@@ -7,16 +7,50 @@ filter and an inverse transform, and returns the display pixel and the new state
 port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (12.5 Mpixel/s), and
 holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
 flat layout: pad ring, about 33,000 logic cells and the SRAMs on a 2848 x 2360 um die. It comes in
-three steppings: A0; A1, a metal-only respin of A0 with two changes made from spare cells; and A2,
-a metal-only respin of A1 whose padding slots follow the controller's cadence at a faster clock.
-From release 1.2 the faster speed grade, 110 MHz (13.75 Mpixel/s), is a bin of the A2 masks.
+four steppings: A0; A1, a metal-only respin of A0 with two changes made from spare cells; A2,
+a metal-only respin of A1 whose padding slots follow the controller's cadence at a faster clock;
+and B0, a new base with A2's function and pins whose datapath registers sit behind clock gates,
+for a quarter less power. From release 1.2 the faster speed grade, 110 MHz (13.75 Mpixel/s), is a
+bin of the A2 masks.
 
-![timpani A0, routed layout of the release run with the TopMetal mesh hidden (make doc-picture)](doc/layout.png)
+![timpani B0, routed layout of run release_b0 with the TopMetal mesh hidden (make doc-picture BUILD=build/b0)](doc/layout.png)
 
 The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
 protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
 the testbench and its reset table (`verification.rst`), the design review table and the spare map
 (`spares/`).
+
+## Release 2.0
+
+Release 2.0 adds stepping B0, an all-layer stepping with A2's function, registers, pins and pad
+positions (Specification, section Stepping B0). A power analysis of A0 by register group (run
+power_a0) showed two thirds of the power in the clock tree and the registers, with most datapath
+registers loading once a slot, one cycle in eight, or only while the pipeline is busy. B0 puts
+them behind 75 clock gates that open only in their load cycles. Its RTL is the A2 RTL with the
+patches of `b0/rtl`, and its layout the main flow with the settings of `b0/flow` (`make
+signoff-b0`), in A0's outline and pad ring. The plan was reviewed first (doc/design_review.rst,
+section Stepping B0). The whole run **release_b0** (`make signoff-b0` at 41f4052, recorded) judges
+B0 against A0's limits and the power goal of 37.5 mW. Its record is
+[runs/11_stepping_b0.rst](runs/11_stepping_b0.rst).
+
+| Target (specification) | B0 measured | Run | Met |
+|---|---|---|---|
+| power on the released workload at 10 ns, at most 37.5 mW (A0 46.76) | 34.44 mW: registers 12.87, clock tree and gates 5.82, pads 8.78, SRAMs 3.88, other logic 3.09 | release_b0 | yes |
+| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst over func, shift and capture and the three corners (A0 +0.373) | release_b0 | yes |
+| hold 0.05 ns uncertainty, at fast too | +0.051 ns worst (A0 +0.041) | release_b0 | yes |
+| port budgets, clock slew and skew at port registers | all pass, as A0 | release_b0 | yes |
+| function of A2, register for register | A2's twelve bench runs pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); equivalence of layout and RTL; `bench_pixel_cycles` 8, `bench_latency_cycles` 102 | release_b0 | yes |
+| coverage 90%, mutants | 99.0% lines, 98.7% branches; 29 of 30 mutants caught (2 proved equivalent, 1 set aside), 19 of 20 in control logic | release_b0 | yes (survivors listed in Verification) |
+| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | A0's core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square, pads in A0's order and places | release_b0, floorplan check | yes |
+| signals on Metal1 to Metal5 | every signal wire on Metal2 to Metal5 (2,014,466 shapes); the check also reports the bond pads' own pins (`tool:` row as A0) | release_b0, floorplan check | open, `tool:` |
+| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b0 | yes |
+| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b0 | yes |
+| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell; no cell left at exactly eight | 5.39% (2,261); every cell has 9 gates and a flop in reach; every spare flop on a free-running clk leaf | release_b0, spare check and map | yes |
+| scan and clock gating | four chains shift through all 5,586 flops; 75 new clock gates, test enable `scan_en`; four-state reset passes | release_b0 own checks | yes |
+
+Releases and their commits (tags don't travel with the branch, so the hashes stand here): release
+1.0 at d54b066 (tag `v1.0`), release 1.1 at c9eef72 (`v1.1`), release 1.2 at 01f0346 (`v1.2`), and
+release 2.0 at the commit that adds this section's figures.
 
 ## Release 1.2
 
@@ -102,6 +136,20 @@ script, its own checks, the bench and the whole A1 sign-off (run **release_a1**)
 
 ## Status
 
+**B0** is **not signed off** for the same reason as A0 only: run release_b0 (at 41f4052) ended in
+SIGNOFF OPEN with 29 checks passing and the only open item the listed `tool:` row of the top
+layer under `timpani_b0`, whose 48 nets are the bond pads' port terminals as in A0. Its power is
+34.44 mW against the goal of 37.5 mW (A0 46.76), and the project's own checks all passed on the
+same database: scan shift through the four chains, four-state reset, spares with nine gates in
+reach, the routed floorplan and keep-out, the bond-pad terminals, the clock tree, the gated clock
+report and the proof of the netlist. Its hand-off views and spare map were built from that layout
+(`make b0-handoff`, `make b0-spare-map`; `doc/spares/b0`). The first whole attempt (at 773cd46)
+failed on the RTL reader, two DRC markers and the scan shift; the run record says what changed.
+On this machine A0, A1 and A2 were built again with routed DEFs equal to the released ones
+(2b91ff2e, 6932a945, ad1f1de5), A0 once more after the last change to the shared flow scripts; their
+whole runs and the grade's were not repeated in this release, and `make signoff`, which now ends
+with `signoff-b0`, was not run whole.
+
 **A0** is **not signed off**: run release_a0 ended in SIGNOFF OPEN with 29 checks passing, and the
 only open item is the `tool:` row `routing:top_layer` in [signoff/pending](signoff/pending). The
 check reports the 48 signal nets at their bond pads on TopMetal2: each reported shape is a port
@@ -169,8 +217,8 @@ synthesized names), its equivalence to the patched RTL, the per-layer XOR, the s
 hand-off views of both steppings with a check of the views, and a flow whose post-route timing
 agrees with sign-off's within 14 ps in every mode and corner ([runs/correlation.rst](runs/correlation.rst)).
 
-Known weaknesses: the spare reach rule has no margin (134 cells have exactly
-eight spare gates within 100 um, kept so by A2); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
+Known weaknesses: the spare reach rule has no margin in A0, A1 and A2 (134 cells have exactly
+eight spare gates within 100 um, kept so by A2; B0 has nine or more everywhere); B0's gating is tested only by A2's locked bench, which cannot see a gate that opens too often (Verification, section Stepping B0); the A1 blend-index change took mux2 up to about 400 um from its stage rather than
 the six placed beside it (the stage keeps 3.61 ns of slack at sign-off); the 10 pF board load lies above the output
 pad's Liberty limit, inside its delay tables; the flow's timer and sign-off's differ by 46 ps on
 the A1 index stage with the same parasitics (two slow nets that the change made); the A1 grade's
@@ -206,7 +254,7 @@ then the same for stepping B0.
 | `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` (`spare-map-a2`, `spare-map-a2-doc` for A2) |
 | `make correlation` | the flow's post-route timing against sign-off's on the same DEF |
 | `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
-| `make b0-route`, `make signoff-b0` | stepping B0: the main stages on the B0 RTL into `build/b0/` with the settings of `b0/flow/`; the whole recorded B0 run and the A0 checks on B0's layout, with nine spare gates in reach and the gated clock report |
+| `make b0-route`, `make signoff-b0`, `make b0-handoff`, `make b0-spare-map` | stepping B0: the main stages on the B0 RTL into `build/b0/` with the settings of `b0/flow/`; the whole recorded B0 run and the A0 checks on B0's layout, with nine spare gates in reach and the gated clock report; B0's hand-off views; its spare map (`b0-spare-map-doc` copies it to `doc/spares/b0/`) |
 | `make scan-sim xprop-sim spares-check` | scan shift through the four chains, four-state reset, spare distribution |
 
 Stages keep a database and a DEF each and rerun only when the content of their inputs changes.
@@ -229,6 +277,7 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
 | `b0/flow/` | stepping B0's stage scripts where they differ from A0's: outline, clock gates, added spare gates, and the gated clock report |
+| `b0/rtl/` | stepping B0's RTL: patches on the A2 copy of the RTL, one per module that the clock gates change |
 | `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2, B0 and the 110 MHz grade, their design files, the locked limits and the pending list |
 | `eco/` | the A1 and A2 steppings' changes as RTL patches and database scripts, and their XOR reports |
 | `runs/` | the run table, a record of each run that decided something, and the recorded sign-off figures |
