@@ -240,23 +240,15 @@ foreach flop $functional {
   set next [b0_scan_successor $flop]
   if {$next != {} && ![inverted_clock $flop] && ![inverted_clock [$next getInst]]} {
     lassign [$flop getLocation] x y
-    lappend anchors [list $flop $x $y]
+    lappend anchors [list $x $y $flop]
   }
 }
 set farthest 0.0
 foreach spare $spare_flops {
   lassign [$spare getLocation] spare_x spare_y
-  set best {}
-  set best_distance inf
-  foreach anchor $anchors {
-    lassign $anchor flop x y
-    set distance [expr {hypot($x - $spare_x, $y - $spare_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $flop
-    }
-  }
-  set farthest [expr {max($farthest, $best_distance / $b0_dbu)}]
+  set best [spare_nearest $anchors $spare_x $spare_y]
+  lassign [$best getLocation] x y
+  set farthest [expr {max($farthest, hypot($x - $spare_x, $y - $spare_y) / $b0_dbu)}]
   set next [b0_scan_successor $best]
   set hop [odb::dbNet_create $b0_block [$spare getName]_scan]
   $next disconnect
