@@ -36,12 +36,12 @@ b0-clock-report: b0-route
 	@mkdir -p $(B0_CLOCK)
 	@echo "== gated clock report self-test: a spare flop behind a gate"
 	@if INPUT_DB=$(B0_ROUTED_DB) SPEF_DIR=$(B0_BUILD)/route SDC=$(SDC) CORNERS=slow MODES=func RESULTS=$(B0_CLOCK)/planted PLANT=spare_flop \
-	    $(LAYOUT_RUN) -log $(B0_CLOCK)/planted.log $(B0_HOOKS)/gated_clock_report.tcl > /dev/null 2>&1; then \
+	    $(LAYOUT_RUN) -log $(B0_CLOCK)/planted.log flow/gated_clock_report.tcl > /dev/null 2>&1; then \
 	  echo "b0-clock-report: a spare flop behind a clock gate passed"; exit 1; fi
 	@grep -h "Gated clock report:" $(B0_CLOCK)/planted.log | tail -1
 	for corner in slow fast; do \
 	  INPUT_DB=$(B0_ROUTED_DB) SPEF_DIR=$(B0_BUILD)/route SDC=$(SDC) CORNERS=$$corner MODES=func \
-	    RESULTS=$(B0_CLOCK)/$$corner $(LAYOUT_RUN) -log $(B0_CLOCK)/$$corner.log $(B0_HOOKS)/gated_clock_report.tcl \
+	    RESULTS=$(B0_CLOCK)/$$corner $(LAYOUT_RUN) -log $(B0_CLOCK)/$$corner.log flow/gated_clock_report.tcl \
 	    > /dev/null || { tail -20 $(B0_CLOCK)/$$corner.log; exit 1; }; \
 	done
 	@cat $(B0_CLOCK)/slow/gated_sinks.rpt $(B0_CLOCK)/fast/gated_sinks.rpt

@@ -3,9 +3,8 @@
 # PLANT=spare_flop first hangs one spare flop behind a clock gate, which the report must refuse.
 
 set ::clock_tree_built 1
-set flow_dir [file join [file dirname [info script]] .. .. flow]
-source $flow_dir/setup.tcl
-source $flow_dir/clock_report.tcl
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_report.tcl
 set block [ord::get_db_block]
 
 # Planted fault
@@ -38,13 +37,7 @@ foreach inst [$block getInsts] {
   if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
     continue
   }
-  set chain [clock_ancestors $iterm]
-  set behind_gate 0
-  foreach cell $chain {
-    if {[string match sg13g2_slgcp* [[$cell getMaster] getName]]} {
-      set behind_gate 1
-    }
-  }
+  set behind_gate [expr {[clock_sink_of $iterm] != $iterm}]
   set name [$inst getName]/$pin
   if {$pin == "A_CLK"} {
     lappend memories $name

@@ -276,7 +276,7 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | `constraints/` | SDC by clock and interface, modes func, shift and capture |
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
-| `b0/flow/` | stepping B0's stage scripts where they differ from A0's: outline, clock gates, added spare gates, and the gated clock report |
+| `b0/flow/` | stepping B0's stage scripts where they differ from A0's: outline, repair and routing settings, clock gates, added spare gates and the spare flops' place in the chains |
 | `b0/rtl/` | stepping B0's RTL: patches on the A2 copy of the RTL, one per module that the clock gates change |
 | `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2, B0 and the 110 MHz grade, their design files, the locked limits and the pending list |
 | `eco/` | the A1 and A2 steppings' changes as RTL patches and database scripts, and their XOR reports |
