@@ -344,3 +344,12 @@ Function checks
    * - ``make eco-a1-equivalence`` with the planted self-test
      - 632c26d (working tree before the commit), and ``make eco-a2-equivalence`` after it; both again at 51186eb (one recipe)
      - planted copies NOT-EQUIVALENT (A1 in about 40 s); the A1 and A2 layouts EQUIVALENT; at 51186eb a copy without the planted change was refused (exit 0, not a counterexample)
+   * - power_a0 (``signoff run signoff/timpani.toml --only power``, own --out)
+     - d848f53, on the rebuilt A0 release database (DEF 2b91ff2e)
+     - 46.756 mW, the released figure; its instance table and activity give the group table of ``scripts/power_groups.py`` that the B0 plan rests on (``11_stepping_b0.rst``)
+   * - ``make b0-bench`` (A2's twelve runs on the B0 RTL)
+     - d4b90d5 (57 gates, ``scan_en`` test enable; with ``test_mode`` the ``testmode`` run had failed with 312 misses), db80eea (75 gates), and on the patches of 4798131
+     - 12 of 12 each time; the A2 bench on the A2 RTL still 12 of 12
+   * - ``make b0-clock-report`` after the report moved to ``flow/`` (B0 rebuilt from synthesis)
+     - 09d418c
+     - the same DEF (8a6b8f2b) and the same figures as in release_b0; the planted spare flop behind a gate refused
