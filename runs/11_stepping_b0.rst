@@ -356,6 +356,250 @@ The tree balances the gated and the free-running sinks to within 0.06 ns of each
 corners, so a gate's own clock pin arrives early by its subtree's insertion, as planned. The
 report first refused a copy of the database with ``spare_0_flop`` hung behind a gate.
 
+Worst paths
+-----------
+
+The paths below come from the timing reports of run **release_b0** (timpani_b0 at 41f4052, routed
+DEF 8a6b8f2b as the run's ``report.json`` lists it among its inputs). We read ``setup.rpt``,
+``hold.rpt`` and the timer's endpoint table ``sta.tsv`` of every mode and corner that sign-off ran,
+and nothing was timed again. Every corner carries the constraints' 5% OCV derate.
+``runs/b0_paths.txt`` holds a short excerpt of each path, written by ``scripts/path_excerpts.py
+build/b0/signoff --run release_b0 --commit 41f4052``. Flop names are given without synthesis's cell
+suffix (``$_DFF_P_`` and the like).
+
+The shift and capture reports are byte-equal at every corner, so they share one row below. The
+capture constraints differ from shift's only in the value held on ``scan_en``, and the timer still
+checks the flops' scan inputs in capture (the worst capture hold is a chain hop). That only
+adds paths to capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Units crossed
+   * - func
+     - slow
+     - setup
+     - +1.209
+     - ``u_datapath.u_inverse_gat.square[16]``
+     - ``u_datapath.u_inverse_gat.scaled_high[27]``
+     - ``inverse_gat``, first to second stage
+   * - func
+     - slow
+     - hold
+     - +0.196
+     - ``spare_38_flop``
+     - ``u_datapath.u_lb_hidden1.read_data[31]`` (SCD)
+     - spare flop into a ``line_buffer`` capture band, chain hop
+   * - func
+     - typ
+     - setup
+     - +1.371
+     - ``u_out_port.out_data[0]``
+     - ``out_data[0]``, against the fall of ``out_clk``
+     - ``out_port`` to its pad
+   * - func
+     - typ
+     - hold
+     - +0.125
+     - ``u_datapath.info_hold[4].held[1]``
+     - ``u_datapath.u_state_delay.u_sram.u_macro`` (``A_DIN[1]``)
+     - ``datapath`` position hold into the ``state_delay`` SRAM
+   * - func
+     - fast
+     - setup
+     - +1.352
+     - ``u_out_port.out_data[0]``
+     - ``out_data[0]``, against the fall of ``out_clk``
+     - ``out_port`` to its pad
+   * - func
+     - fast
+     - hold
+     - +0.051
+     - ``u_datapath.info_hold[4].held[1]``
+     - ``u_datapath.u_state_delay.u_sram.u_macro`` (``A_DIN[1]``)
+     - ``datapath`` position hold into the ``state_delay`` SRAM
+   * - shift, capture
+     - slow
+     - setup
+     - +0.424
+     - ``u_spi_regs.miso_shift[15]``, falling edge
+     - ``spi_miso``
+     - ``spi_regs`` to its pad, clocked through ``clock_reset``'s SPI clock mux
+   * - shift, capture
+     - slow
+     - hold
+     - +0.145
+     - ``spare_228_flop``
+     - ``u_in_port.port_word[5]`` (SCD)
+     - spare flop into ``in_port``, clocked through ``clock_reset``'s ``in_clk`` mux, chain hop
+   * - shift, capture
+     - typ
+     - setup
+     - +3.158
+     - ``u_spi_regs.miso_shift[15]``, falling edge
+     - ``spi_miso``
+     - as at slow
+   * - shift, capture
+     - typ
+     - hold
+     - +0.095
+     - ``spare_48_flop``
+     - ``u_in_port.port_word[20]`` (SCD)
+     - as at slow
+   * - shift, capture
+     - fast
+     - setup
+     - +4.541
+     - ``u_spi_regs.miso_shift[15]``, falling edge
+     - ``spi_miso``
+     - as at slow
+   * - shift, capture
+     - fast
+     - hold
+     - +0.051
+     - ``u_datapath.info_hold[4].held[1]``
+     - ``u_datapath.u_state_delay.u_sram.u_macro`` (``A_DIN[1]``)
+     - as in func at fast
+
+The run's setup figure (+0.424) is therefore the test modes' ``spi_miso``, not a functional path,
+and its hold figure (+0.051) is a functional path that every mode shares. At typ and fast the worst
+register-to-register setup of func is the same ``inverse_gat`` path as at slow (+4.431 and +6.307),
+and at slow the worst ``out_data`` setup is +1.531.
+
+**Inverse transform product.** The path is the gain times the upper half of the square, a 16 x 12
+multiply in one stage. From ``Q`` to ``D`` it runs through 36 cells, every one of drive 1 and most
+of them ``a21oi`` and ``nor2`` of a rippling carry, in 7.75 ns at slow. Both flops hang below one
+leaf buffer through their own stage gates, and the two subtrees below it differ by 0.01 ns, so the
+clock costs the path only the derate that reconvergence pessimism gives back. Repair leaves a path
+with positive slack alone, so the first thing to try would be sizing up this carry chain, and then a
+faster final adder for the product in synthesis. Splitting the multiply over two stages would change
+the RTL and the pipeline's latency.
+
+**Output port setup.** The data leave one core cycle before the ``out_clk`` edge that samples them,
+so of the 10 ns the controller's 8 ns of setup leaves 2 ns, less 0.3 ns of uncertainty. The rest
+goes to the pads. The ``out_data`` pad rises into 10 pF in 2.740 ns at typ while the ``out_clk`` pad
+falls in 2.184 ns, which costs 0.56 ns. Both ends go through the same pad cell, so the slack hardly
+changes with the corner. The port's hold has over 8 ns at every corner, so the first thing to try
+would be a delay between the divider flop and the ``out_clk`` pad, which moves the sampling edge
+later for setup and takes the same amount from hold. That is a layout change, and the multicycle
+hold of the output constraints would need its proof checked again.
+
+**spi_miso in the test modes.** In test mode the SPI shift register runs on ``clk`` and
+``miso_shift[15]`` launches on its falling edge, 20 ns into the 40 ns cycle, and the tester strobes
+every output 12 ns before the next rising edge. That leaves 7.7 ns, of which the 10 pF pad takes
+4.498 ns at slow and the clock insertion to the flop 2.108 ns (the falling edge alone takes 0.864 ns
+through the ``clk`` input pad at slow, then the SPI clock mux). ``spi_miso`` carries no scan chain,
+so the first thing to try would be a later strobe of that one pin in the test program, which changes
+the tester timing of the scan constraints but not the layout. In the layout only the insertion in
+front of ``miso_shift`` could shrink.
+
+**Hold into the state-delay SRAM.** The SRAM asks for 0.381 ns of hold on ``A_DIN`` at fast. The
+data leave the launch flop 0.135 ns after its clock and reach the pin through one buffer in another
+0.063 ns. The launch flop sits behind ``info_hold[4]``'s gate, whose subtree makes its clock 0.23 ns
+later than the macro's, and that is what keeps the path positive. It is the kind of path that
+finding B0-2 of the design review named, a gated branch into a free one. Repair kept 0.1 ns of hold
+margin on the global routes' parasitics, and the route stage's own scene report of the same layout
+reads +0.053 ns at this pin after detailed routing, so the margin was spent in routing. The first
+thing to try would be a larger hold margin at the memories' data pins or a hold repair after
+detailed routing, both settings of the flow.
+
+**Chain hops into late clocks.** In func at slow a spare flop on a free-running leaf feeds
+``u_lb_hidden1.read_data[31]``, whose capture band hangs a gate and a leaf below the memory's parent
+buffer (Specification, section Stepping B0, Clocking), so the capture clock is 0.40 ns later and the
+hop has only the flop's own 0.29 ns. In the test modes ``in_port``'s flops take ``clk`` through the
+``in_clk`` mux of ``clock_reset`` after a drive-1 leaf buffer, 0.71 ns later than the spare flop
+ahead of them at slow, and the hold cell already on the hop (0.24 ns) leaves +0.145 ns. Both are
+scan paths. The first thing to try would be the chain order, putting each spare flop ahead of a flop
+on its own branch of the tree, and then a hold cell on the hop.
+
+Clock gate checks
+~~~~~~~~~~~~~~~~~
+
+The report files hold no clock gating check as such. Every gate is the library's integrated cell
+``sg13g2_slgcp_1``, whose Liberty gives the enable's setup and hold as ordinary check arcs between
+``CLK`` and ``GATE``, so the timer checks each ``GATE`` pin as a setup and a hold endpoint of
+``clk``. Sign-off's timing script for each mode and corner (``timing/<mode>/<corner>/sta.tcl``) also
+turns on the timer's inferred gating checks, which apply to plain logic gates on a clock. No
+endpoint of any ``sta.tsv`` has a check other than setup, hold, output setup and hold, recovery and
+removal, so the timer inferred none. The script writes every endpoint's slack to ``sta.tsv``, whose
+worst rows agree with the run's slack items, and asks ``report_checks`` for only the five worst
+paths of each path group for ``setup.rpt`` and ``hold.rpt``. No gate is among those, so the gates'
+figures below are the ``sta.tsv`` rows of the 132 ``GATE`` pins, and no path report with their clock
+arrivals exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Slack (ns)
+     - Enable from
+     - Gate
+     - Units crossed
+   * - setup
+     - slow
+     - +6.241
+     - ``u_datapath.u_mac_array.weight_read`` (``Q_N``)
+     - ``u_datapath.u_weight_store.banks[3].u_field_gate``
+     - ``mac_array`` to ``weight_store``
+   * - setup
+     - fast
+     - +8.458
+     - ``u_datapath.u_mac_array.weight_read`` (``Q_N``)
+     - ``u_datapath.u_weight_store.banks[3].u_field_gate``
+     - ``mac_array`` to ``weight_store``
+   * - hold
+     - slow
+     - +0.618
+     - ``u_spi_regs.blend_write[7]``
+     - ``u_spi_regs.gen_blend[7].u_gate``
+     - ``spi_regs``, a blend table gate kept from A0
+   * - hold
+     - fast
+     - +0.210
+     - ``u_spi_regs.blend_write[7]``
+     - ``u_spi_regs.gen_blend[7].u_gate``
+     - ``spi_regs``, a blend table gate kept from A0
+   * - hold, B0's gates
+     - slow
+     - +0.842
+     - ``u_datapath.u_mac_array.stage_index[8][1]``
+     - ``u_datapath.u_mac_array.channels[6].u_gate``
+     - ``mac_array``
+   * - hold, B0's gates
+     - fast
+     - +0.299
+     - ``u_datapath.u_mac_array.stage_index[8][1]`` (``Q_N``)
+     - ``u_datapath.u_mac_array.channels[5].u_gate``
+     - ``mac_array``
+
+The shift and capture modes give the same hold figures and 30 ns more setup, from the 40 ns clock.
+The write-field gate's enable is the bank's SPI select while the MAC array is not reading, so it
+comes from ``weight_read`` through a little logic. What limits it is the period less the gate's
+early clock and the latch's setup, and with 6.2 ns in hand nothing needs trying. An enable's hold
+path is a register, at most through a small decode, into ``GATE``, and the gate's early clock only
+helps it. Should one ever need more, hold repair would put a delay cell there.
+
+The design review's B0 findings hold no row on clock gating checks. What the review asked about them
+stands in its list of worked cases, an enable path at the slow corner with OCV and hold between
+gated and free branches, and in finding B0-2, whose cover is sign-off's hold at fast in every mode.
+These reports answer both. Every enable meets setup at slow with OCV by at least 6.241 ns and hold
+at fast by at least 0.210 ns. The run's worst hold, +0.051 ns at fast in every mode, is itself a
+gated branch into a free one (``info_hold[4]`` into the state-delay SRAM), and the worst func hold
+at slow runs the other way, from a free leaf into a gated capture band (+0.196 ns). Both meet, with
+the margins given above.
+
+No endpoint in any mode is a gate's test-enable pin ``SCE``, because the constraints hold
+``scan_en`` and ``test_mode`` constant in every mode. ``scan_en`` changes on the tester between
+shift and capture, so its path to the new gates' ``SCE`` pins and to the flops' scan enables is not
+timed by this run. The excerpts cover the paths named here and nothing else, and nothing was
+simulated or timed again for this section.
 Not run
 -------
 
