@@ -14,7 +14,8 @@ CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, 
 # Mode straps that each mode's SDC must hold, (test_mode, scan_en)
 MODE_STRAPS = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("1", "0")}
 
-# Least spread of total wire capacitance between neighbouring corners
+# Least spread of total wire capacitance, and of each output's clock-to-output delay, between
+# neighbouring corners
 MIN_SPREAD = 0.05
 
 
@@ -77,9 +78,23 @@ def liberty_view(path, design):
             raise ViewError(f"{path.name}: no {key}")
         conditions.append(float(value.group(1)))
     pins = {}
-    for match in re.finditer(r'(?<!pg_)pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text[cell.end():]):
+    delays = {}
+    body = text[cell.end():]
+    starts = list(re.finditer(r'(?<!pg_)pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', body))
+    for match, following in zip(starts, starts[1:] + [None]):
         pins[match.group(1)] = match.group(2)
-    return pins, tuple(conditions)
+        block = body[match.end():following.start() if following else len(body)]
+        period = re.search(r"timing_type\s*:\s*minimum_period\s*;.*?values\s*\(\s*\"\s*([-\d.eE+]+)", block, re.S)
+        if period:
+            delays[f"{match.group(1)} minimum period"] = float(period.group(1))
+        if match.group(2) != "output":
+            continue
+        values = []
+        for table in re.finditer(r"cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\(([^;]*)\)\s*;", block):
+            values += [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", table.group(1))]
+        if values:
+            delays[f"{match.group(1)} delay"] = max(values)
+    return pins, tuple(conditions), delays
 
 
 def spef_capacitance(path, design):
@@ -146,10 +161,11 @@ def check(directory, design, corners, modes):
     # Pins of every view against the netlist's ports
     ports = attempt(netlist_ports, directory / f"{design}.v", design)
     others = {f"{design}.lef": attempt(lef_pins, directory / f"{design}.lef", design)}
+    output_delays = {}
     for corner in corners:
         view = attempt(liberty_view, directory / f"{design}.{corner}.lib", design)
         if view:
-            pins, conditions = view
+            pins, conditions, output_delays[corner] = view
             others[f"{design}.{corner}.lib"] = pins
             expected = CORNER_CONDITIONS.get(corner)
             if expected and any(abs(a - b) > 1e-3 for a, b in zip(conditions, expected)):
@@ -165,6 +181,19 @@ def check(directory, design, corners, modes):
             for name in sorted(set(pins) & set(ports)):
                 if pins[name] != ports[name]:
                     faults.append(f"{view}: pin {name} is {pins[name]}, the netlist's port {ports[name]}")
+
+    # Delays: every output's delay and every clock's minimum period longer at each corner than at the
+    # next faster one, which a view written with another corner's libraries also loaded need not give
+    for corner, delays in output_delays.items():
+        if not any(key.endswith(" delay") for key in delays):
+            faults.append(f"{design}.{corner}.lib: no output has a delay table")
+    order = [corner for corner in ("slow", "typ", "fast") if output_delays.get(corner)]
+    for slower, faster in zip(order, order[1:]):
+        for key in sorted(set(output_delays[slower]) & set(output_delays[faster])):
+            slow, fast = output_delays[slower][key], output_delays[faster][key]
+            if fast > slow * (1 - MIN_SPREAD):
+                faults.append(f"{design}.{faster}.lib: {key} {fast:.3f} ns is not {MIN_SPREAD:.0%} under "
+                              f"{design}.{slower}.lib's {slow:.3f} ns")
 
     # Parasitics: the same nets at every corner, and capacitance in the corners' order
     extracted = {}
@@ -194,6 +223,13 @@ def summary(directory, design, corners):
     for corner in corners:
         capacitance, nets = spef_capacitance(directory / f"{design}.{corner}.spef", design)
         lines.append(f"{design}.{corner}.spef: {len(nets)} nets, {capacitance:.1f} pF")
+    for corner in corners:
+        delays = liberty_view(directory / f"{design}.{corner}.lib", design)[2]
+        outputs = {key: value for key, value in delays.items() if key.endswith(" delay")}
+        slowest = max(outputs, key=outputs.get)
+        periods = ", ".join(f"{key.split()[0]} {value:.3f}" for key, value in sorted(delays.items()) if key.endswith(" period"))
+        lines.append(f"{design}.{corner}.lib: {len(outputs)} outputs, the slowest {slowest.split()[0]} up to "
+                     f"{outputs[slowest]:.3f} ns; minimum periods {periods or 'none'} ns")
     return lines
 
 
@@ -240,6 +276,13 @@ endmodule
     }
     pin("clk") {
       direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : minimum_period;
+        rise_constraint(scalar) {
+          values("PERIOD");
+        }
+      }
     }
     bus("d") {
       bus_type : d;
@@ -253,6 +296,13 @@ endmodule
     }
     pin("q") {
       direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(delay_template) {
+          values("DELAY, DELAY");
+        }
+      }
     }
   }
 }
@@ -284,10 +334,12 @@ def write_good(directory):
         (directory / f"top.{name}").write_text(GOOD[name])
     (directory / "top.gds").write_bytes(b"\x00\x06\x00\x02\x02\x58")
     (directory / "top.scan").write_text("chain position flop\n")
-    for corner, scale in (("slow", "1.12"), ("typ", "1"), ("fast", "0.88")):
+    for corner, scale, delay, period in (("slow", "1.12", "0.84", "8.9"), ("typ", "1", "0.52", "5.1"),
+                                         ("fast", "0.88", "0.37", "3.7")):
         volt, temp = CORNER_CONDITIONS[corner]
-        (directory / f"top.{corner}.lib").write_text(
-            GOOD["lib"].replace("CORNER", corner).replace("VOLT", str(volt)).replace("TEMP", str(temp)))
+        (directory / f"top.{corner}.lib").write_text(GOOD["lib"].replace("CORNER", corner).replace("VOLT", str(volt))
+                                                     .replace("TEMP", str(temp)).replace("DELAY", delay)
+                                                     .replace("PERIOD", period))
         (directory / f"top.{corner}.spef").write_text(GOOD["spef"].replace("SCALE", scale))
     for mode, (test, scan) in MODE_STRAPS.items():
         (directory / f"top.{mode}.sdc").write_text(GOOD["sdc"].replace("TEST", test).replace("SCAN", scan))
@@ -306,7 +358,10 @@ FAULTS = {
         edit(d / "top.v", "q,\n", "q,\n    en,\n"),
     "liberty_direction": lambda d: edit(d / "top.typ.lib", 'pin("q") {\n      direction : output;', 'pin("q") {\n      direction : input;'),
     "liberty_bus_bit_missing": lambda d: edit(d / "top.fast.lib", 'pin("d[0]") {', 'pin("e[0]") {'),
-    "fast_liberty_slow_delays": lambda d: edit(d / "top.fast.lib", "nom_voltage : 1.32", "nom_voltage : 1.08"),
+    "fast_liberty_slow_conditions": lambda d: edit(d / "top.fast.lib", "nom_voltage : 1.32", "nom_voltage : 1.08"),
+    "fast_liberty_slow_delays": lambda d: edit(d / "top.fast.lib", 'values("0.37, 0.37")', 'values("0.37, 0.84")'),
+    "fast_liberty_slow_period": lambda d: edit(d / "top.fast.lib", 'values("3.7")', 'values("8.9")'),
+    "liberty_no_delays": lambda d: edit(d / "top.typ.lib", "cell_rise(delay_template)", "rise_transition(delay_template)"),
     "spef_one_model": lambda d: edit(d / "top.fast.spef", "*C_UNIT 0.88 PF", "*C_UNIT 1 PF"),
     "spef_other_nets": lambda d: edit(d / "top.slow.spef", "*D_NET *2 1.5", "*D_NET *3 1.5"),
     "sdc_wrong_mode": lambda d: edit(d / "top.shift.sdc", "set_case_analysis 1 [get_ports {scan_en}]",
