@@ -36,7 +36,7 @@ FLOOR_SCRIPTS := flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan.tcl 
 # From the clock tree on, every stage times all three modes at the slow and the fast corner
 SCENES := CORNERS="slow fast" MODES="func shift capture"
 
-.PHONY: all synth floorplan global_place place cts route gds layout handoff picture equivalence flow-checks ci-flow \
+.PHONY: all synth floorplan global_place place cts route gds layout handoff handoff-boundary picture equivalence flow-checks ci-flow \
   clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -178,6 +178,37 @@ $(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha
 	  printf '%s  %11d  %s\n' "$$(sha256sum < $$view | cut -d' ' -f1)" "$$(stat -c %s $$view)" "$$view"; \
 	done > manifest.txt
 	@cat $@
+
+# Port slack of the routed design against that of the Liberty views, each inside a netlist of one
+# instance and timed with the functional SDC, at the slow and the fast corner
+BOUNDARY := $(HANDOFF)/boundary
+BOUNDARY_CORNERS := slow fast
+
+handoff-boundary: $(BOUNDARY)/report.txt
+
+$(BOUNDARY)/inputs.sha: FORCE | $(HANDOFF)/manifest.txt
+	@$(STAMP) $@ $(HANDOFF)/manifest.txt flow/handoff_boundary.tcl flow/setup.tcl scripts/boundary_table.py \
+	  scripts/check_views.py "BOUNDARY=$(BOUNDARY_CORNERS)" "LAYOUT=$(LAYOUT_VERSION)"
+
+$(BOUNDARY)/report.txt: $(BOUNDARY)/inputs.sha
+	@echo "== hand-off boundary"
+	$(PYTHON) scripts/boundary_table.py wrapper $(HANDOFF)/$(DESIGN).v --design $(DESIGN) > $(BOUNDARY)/board.v
+	$(PYTHON) scripts/boundary_table.py sdc $(HANDOFF)/logs/views.sdc > $(BOUNDARY)/board.sdc
+	for corner in $(BOUNDARY_CORNERS); do \
+	  mkdir -p $(BOUNDARY)/$$corner; \
+	  BOUNDARY_VIEW=flat CORNERS=$$corner SDC=$(HANDOFF)/logs/views.sdc SPEF_DIR=$(HANDOFF) INPUT_DB=$(HANDOFF_DB) \
+	    RESULTS=$(BOUNDARY)/$$corner $(LAYOUT_RUN) -log $(BOUNDARY)/$$corner/flat.log flow/handoff_boundary.tcl > /dev/null \
+	    || { tail -20 $(BOUNDARY)/$$corner/flat.log; exit 1; }; \
+	  BOUNDARY_VIEW=model MODEL_LIB=$(HANDOFF)/$(DESIGN).$$corner.lib MODEL_NETLIST=$(BOUNDARY)/board.v MODEL_TOP=board \
+	    SDC=$(BOUNDARY)/board.sdc RESULTS=$(BOUNDARY)/$$corner $(LAYOUT_RUN) -log $(BOUNDARY)/$$corner/model.log \
+	    flow/handoff_boundary.tcl > /dev/null || { tail -20 $(BOUNDARY)/$$corner/model.log; exit 1; }; \
+	done
+	for corner in $(BOUNDARY_CORNERS); do \
+	  $(PYTHON) scripts/boundary_table.py table $(BOUNDARY)/$$corner/flat.txt $(BOUNDARY)/$$corner/model.txt --corner $$corner \
+	    || exit 1; echo; \
+	done > $(BOUNDARY)/unchecked.txt
+	mv $(BOUNDARY)/unchecked.txt $@
+	@grep -h "view less design" $@
 
 # The stage databases pass between stages in order, so each one waits for the one before
 $(BUILD)/floorplan/inputs.sha: | $(BUILD)/synth/$(DESIGN).odb

@@ -18,11 +18,14 @@ B0_SETTINGS = BUILD=$(B0_BUILD) RTL_FILES="$(B0_RTL)" FLOW_HOOKS=$(B0_HOOKS) SIG
 
 .PHONY: b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-stage \
   b0-flow-checks b0-ci-flow b0-clock-report b0-early-check b0-floorplan-check b0-function-check signoff-b0 \
-  signoff-b0-run b0-handoff b0-spare-map b0-spare-map-doc
+  signoff-b0-run b0-handoff b0-handoff-boundary b0-spare-map b0-spare-map-doc
 
 # The hand-off views are the main flow's, written to build/b0/handoff
 b0-synth b0-floorplan b0-global-place b0-place b0-cts b0-route b0-gds b0-equivalence b0-flow-checks b0-handoff: b0-rtl
 	@$(B0_MAKE) b0-stage B0_STAGE=$(subst -,_,$(patsubst b0-%,%,$@))
+
+b0-handoff-boundary: b0-rtl
+	@$(B0_MAKE) $(B0_SETTINGS) handoff-boundary
 
 b0-stage:
 	@test -n "$(strip $(B0_RTL))" || { echo "b0: B0_RTL lists no file"; exit 1; }
