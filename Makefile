@@ -180,20 +180,23 @@ $(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha
 	@cat $@
 
 # Port slack of the routed design against that of the Liberty views, each inside a netlist of one
-# instance and timed with the functional SDC, at the slow and the fast corner
-BOUNDARY := $(HANDOFF)/boundary
+# instance and timed with the functional SDC, at the slow and the fast corner. BOUNDARY_LOAD puts
+# another load (pF) on every output of the views, and only there.
+BOUNDARY_LOAD ?=
+BOUNDARY ?= $(HANDOFF)/boundary$(if $(BOUNDARY_LOAD),_$(BOUNDARY_LOAD)pF)
 BOUNDARY_CORNERS := slow fast
 
 handoff-boundary: $(BOUNDARY)/report.txt
 
 $(BOUNDARY)/inputs.sha: FORCE | $(HANDOFF)/manifest.txt
 	@$(STAMP) $@ $(HANDOFF)/manifest.txt flow/handoff_boundary.tcl flow/setup.tcl scripts/boundary_table.py \
-	  scripts/check_views.py "BOUNDARY=$(BOUNDARY_CORNERS)" "LAYOUT=$(LAYOUT_VERSION)"
+	  scripts/check_views.py "BOUNDARY=$(BOUNDARY_CORNERS) $(BOUNDARY_LOAD)" "LAYOUT=$(LAYOUT_VERSION)"
 
 $(BOUNDARY)/report.txt: $(BOUNDARY)/inputs.sha
 	@echo "== hand-off boundary"
 	$(PYTHON) scripts/boundary_table.py wrapper $(HANDOFF)/$(DESIGN).v --design $(DESIGN) > $(BOUNDARY)/board.v
-	$(PYTHON) scripts/boundary_table.py sdc $(HANDOFF)/logs/views.sdc > $(BOUNDARY)/board.sdc
+	$(PYTHON) scripts/boundary_table.py sdc $(HANDOFF)/logs/views.sdc $(if $(BOUNDARY_LOAD),--load $(BOUNDARY_LOAD)) \
+	  > $(BOUNDARY)/board.sdc
 	for corner in $(BOUNDARY_CORNERS); do \
 	  mkdir -p $(BOUNDARY)/$$corner; \
 	  BOUNDARY_VIEW=flat CORNERS=$$corner SDC=$(HANDOFF)/logs/views.sdc SPEF_DIR=$(HANDOFF) INPUT_DB=$(HANDOFF_DB) \

@@ -26,10 +26,14 @@ def wrapper(netlist, design, top):
     return "\n".join(lines)
 
 
-def view_sdc(sdc):
-    """The SDC without its lines on cells inside the design, which the view does not have."""
+def view_sdc(sdc, load):
+    """The SDC without its lines on cells inside the design, which the view does not have, and with
+    another load on the outputs if one is given."""
     text = re.sub(r"\\\n\s*", " ", sdc.read_text())
-    return "".join(line + "\n" for line in text.splitlines() if "get_cells" not in line and "get_pins" not in line)
+    lines = [line for line in text.splitlines() if "get_cells" not in line and "get_pins" not in line]
+    if load is not None:
+        lines = [re.sub(r"^set_load -pin_load \S+", f"set_load -pin_load {load}", line) for line in lines]
+    return "".join(line + "\n" for line in lines)
 
 
 def slacks(path):
@@ -84,6 +88,7 @@ def main():
     netlist.add_argument("--top", default="board")
     sdc = commands.add_parser("sdc")
     sdc.add_argument("sdc", type=Path)
+    sdc.add_argument("--load", type=float, help="load on every output in pF, in place of the SDC's")
     compare = commands.add_parser("table")
     compare.add_argument("flat", type=Path)
     compare.add_argument("view", type=Path)
@@ -93,7 +98,7 @@ def main():
         if arguments.command == "wrapper":
             print(wrapper(arguments.netlist, arguments.design, arguments.top), end="")
         elif arguments.command == "sdc":
-            print(view_sdc(arguments.sdc), end="")
+            print(view_sdc(arguments.sdc, arguments.load), end="")
         else:
             print(table(arguments.flat, arguments.view, arguments.corner))
     except ViewError as error:
