@@ -173,7 +173,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF)/inputs.sha
 	$(PYTHON) scripts/check_views.py --self-test > $(HANDOFF)/logs/check_views.log || { cat $(HANDOFF)/logs/check_views.log; exit 1; }
 	$(PYTHON) scripts/check_views.py --dir $(HANDOFF) --design $(DESIGN) --corners "$(HANDOFF_CORNERS)" \
 	  --modes "$(HANDOFF_MODES)" >> $(HANDOFF)/logs/check_views.log || { cat $(HANDOFF)/logs/check_views.log; exit 1; }
-	@tail -n $(words x $(HANDOFF_CORNERS)) $(HANDOFF)/logs/check_views.log
+	@tail -n $(words x $(HANDOFF_CORNERS) $(HANDOFF_CORNERS)) $(HANDOFF)/logs/check_views.log
 	cd $(HANDOFF) && for view in $(DESIGN).*; do \
 	  printf '%s  %11d  %s\n' "$$(sha256sum < $$view | cut -d' ' -f1)" "$$(stat -c %s $$view)" "$$view"; \
 	done > manifest.txt
