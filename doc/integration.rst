@@ -385,3 +385,72 @@ hold 42,585 nets each (491.0, 438.4 and 385.8 pF at slow, typ and fast). B0's sc
      - 378,020
      - 378,020
      - chain walk in ``flow/handoff.tcl``
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view is one cell that holds the chip's port checks, its clock-to-output arcs and its
+clock tree delays. It is written by ``write_timing_model`` in a session that reads only its own
+corner's libraries (cells, pads and both memories) and its own corner's SPEF, so the recipe runs
+three sessions for slow, typ and fast. We never write a view with a second corner loaded. In a trial
+session that also held the slow libraries, the B0 fast view kept its fast output delays but took the
+slow corner's minimum periods (8.94 ns for ``clk`` instead of 3.74 ns) and the memories' -55 C as
+its temperature. The view check therefore asks, besides each corner's nominal voltage and
+temperature, that every output's largest delay and every clock's minimum period fall by at least 5%
+from slow to typ and from typ to fast. It passes on the views of A0, A1, A2 and B0 built at
+80f593d.
+
+An integrator times a view with ``timpani.func.sdc`` and drops its two ``set_disable_timing`` lines,
+which name cells inside the die. The ``set_timing_derate`` lines must stay, because the view's delay
+arcs carry no OCV derate while its checks already include it. ``make handoff-boundary`` (for B0
+``make b0-handoff-boundary``) does exactly that. It places the view in a netlist of one instance,
+times every port on it and on the routed design with its SPEF, and lists both slacks in
+``handoff/boundary/report.txt``. The differences below are the view's slack less the design's, from
+the views built at 80f593d. A1 and A2 give A0's figures to the picosecond.
+
+=====================================  ==========================  ==========================
+Ports                                  A0, slow / fast (ns)        B0, slow / fast (ns)
+=====================================  ==========================  ==========================
+inputs, ``scan_out``, ``spi_miso``,    within 0.003 / 0.001        within 0.007 / 0.001
+``out_clk``
+``out_data``, ``out_valid``,           -0.20 / -0.09               -0.18 / -0.07
+``out_frame``, setup and hold
+``scan_in``, setup                     +1.64 / +0.63               +1.76 / +0.78
+``rst_n``, setup                       +1.45 / +0.58               +1.56 / +0.61
+=====================================  ==========================  ==========================
+
+The output port reads less slack from the view, because the launch of ``out_data`` and the edge of
+``out_clk`` share the clock tree up to the divider, and a timing model cannot credit that common
+path. The routed design's hold path to ``out_data[7]`` at slow takes 0.20 ns of reconvergence
+pessimism off, and the view shows that 0.20 ns less slack. The view is safe there. It is optimistic on ``scan_in`` and ``rst_n``, whose only setup constraints
+are the one-period bounds without clock latency. The view's check already subtracts the capture
+clock's latency, which the bound then never adds back. Both bounds are internal to the die and
+closed at sign-off on the routed design, so an integrator should not read them from the view.
+
+Two warnings are logged while each view is written, at every corner of every stepping, and neither
+leaves the view wrong.
+
+The first says that 48 nets have no parasitics. They are the 48 signal port nets, each joining a pad
+cell's ``pad`` pin, its bond pad and the port, which the SPEF leaves out as described above, so the
+timer gives them only their pin loads. The view's output tables are indexed by the load at the port,
+and its input pins carry the pad cell's 0.19 to 0.24 pF, so the board, the package and the bond pad
+itself are the integrator's load. Note that no view and no sign-off figure counts any capacitance
+for the bond pad. The extractor read 1.62 pF on each of four such nets (``clk``, ``in_data[0]``,
+``out_clk``, ``out_data[0]``) written out from the B0 layout at the typical corner. If all of it is
+added to the 10 pF board load, ``make handoff-boundary BOUNDARY_LOAD=11.62`` (at 80f593d) lowers
+the worst output setup slack of the views from 1.039 to 0.997 ns for A0 and from 1.285 to
+1.267 ns for B0.
+
+The second says that path exceptions with ``-through`` or ``-to`` are left out, so the model may be
+too tight. The functional SDC has no ``-through``, and each of its ``-to`` names a clock: the
+one-period bounds and hold false paths between ``clk``, ``in_clk`` and ``spi_sclk``, and the hold
+multicycle from ``clk`` to ``out_clk``. A view written once from the SDC without these seven lines
+was byte for byte the B0 slow view, so they are absent from the views, not applied wrongly. Most of
+them join registers inside the die, where a view has no path. Two reach a port, and the integrator
+takes them from ``timpani.func.sdc`` with the rest:
+
+* The hold multicycle from ``clk`` to ``out_clk`` on ``out_data``, ``out_valid`` and ``out_frame``.
+  Without it the A0 views show hold misses of up to 1.76 ns at slow and 0.94 ns at fast that the
+  die does not have.
+* The bound and the hold false path from ``clk`` to ``spi_sclk`` on ``scan_in``, whose paths in the
+  functional mode end at flops of the SPI block.

@@ -247,6 +247,7 @@ then the same for stepping B0.
 | `make signoff` | every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (`signoff-a1`), A2 (`signoff-a2`), the spare maps and the grade (`signoff-110`), one whole run after another |
 | `make signoff-a1` | the A1 change on the routed A0 database, gate count, index-stage timing, XOR, equivalence, bench and the whole A1 sign-off run |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, with a check of the views; `BUILD=build/eco/a1` for A1 |
+| `make handoff-boundary` | port slack of the routed design against that of its Liberty views at slow and fast; `b0-handoff-boundary` for B0, `BOUNDARY_LOAD=11.62` for another load (pF) on every output |
 | `make signoff-a2` | the A2 change on the routed A1 database, gate count, stage timing, XOR against A0 and A1, equivalence, bench lists, layers, the four-state padding run (`eco-a2-xprop`), spare check and the whole A2 sign-off run |
 | `make eco-a2-bench`, `make bench-faults` | the A2 bench lists at 10 and 9.09 ns; the planted faults, each of which its run must refuse |
 | `make signoff-110`, `make handoff-110` | the whole recorded sign-off run of the 110 MHz grade on the A2 build (built first if missing), and its hand-off views |
