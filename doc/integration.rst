@@ -406,26 +406,25 @@ arcs carry no OCV derate while its checks already include it. ``make handoff-bou
 ``make b0-handoff-boundary``) does exactly that. It places the view in a netlist of one instance,
 times every port on it and on the routed design with its SPEF, and lists both slacks in
 ``handoff/boundary/report.txt``. The differences below are the view's slack less the design's, from
-the views built at 80f593d. A1 and A2 give A0's figures to the picosecond.
+the views built at 80f593d. A1 and A2 give the same figures as A0.
 
-=====================================  ==========================  ==========================
-Ports                                  A0, slow / fast (ns)        B0, slow / fast (ns)
-=====================================  ==========================  ==========================
-inputs, ``scan_out``, ``spi_miso``,    within 0.003 / 0.001        within 0.007 / 0.001
-``out_clk``
-``out_data``, ``out_valid``,           -0.20 / -0.09               -0.18 / -0.07
-``out_frame``, setup and hold
-``scan_in``, setup                     +1.64 / +0.63               +1.76 / +0.78
-``rst_n``, setup                       +1.45 / +0.58               +1.56 / +0.61
-=====================================  ==========================  ==========================
+===============================================  ======================  ======================
+Ports                                            A0, slow / fast (ns)    B0, slow / fast (ns)
+===============================================  ======================  ======================
+inputs, ``scan_out``, ``spi_miso``, ``out_clk``  within 0.003 / 0.001    within 0.007 / 0.001
+``out_data``, ``out_valid``, ``out_frame``       -0.20 / -0.09           -0.18 / -0.07
+``scan_in``, setup                               +1.64 / +0.63           +1.76 / +0.78
+``rst_n``, setup                                 +1.45 / +0.58           +1.56 / +0.61
+===============================================  ======================  ======================
 
-The output port reads less slack from the view, because the launch of ``out_data`` and the edge of
-``out_clk`` share the clock tree up to the divider, and a timing model cannot credit that common
+The output port reads less slack from the view, because the flops that launch ``out_data`` and the
+divider that makes ``out_clk`` hang on one clock tree, and a timing model cannot credit their common
 path. The routed design's hold path to ``out_data[7]`` at slow takes 0.20 ns of reconvergence
-pessimism off, and the view shows that 0.20 ns less slack. The view is safe there. It is optimistic on ``scan_in`` and ``rst_n``, whose only setup constraints
-are the one-period bounds without clock latency. The view's check already subtracts the capture
-clock's latency, which the bound then never adds back. Both bounds are internal to the die and
-closed at sign-off on the routed design, so an integrator should not read them from the view.
+pessimism off, and the view shows exactly that much less slack, so the view is safe there. It is
+optimistic on ``scan_in`` and ``rst_n``, whose only setup constraints are the one-period bounds
+without clock latency. The view's check already subtracts the capture clock's latency, which the
+bound then never adds back. Both bounds are internal to the die and are met on the routed design
+(the report's first column), so an integrator should not read them from the view.
 
 Two warnings are logged while each view is written, at every corner of every stepping, and neither
 leaves the view wrong.
@@ -450,7 +449,7 @@ them join registers inside the die, where a view has no path. Two reach a port, 
 takes them from ``timpani.func.sdc`` with the rest:
 
 * The hold multicycle from ``clk`` to ``out_clk`` on ``out_data``, ``out_valid`` and ``out_frame``.
-  Without it the A0 views show hold misses of up to 1.76 ns at slow and 0.94 ns at fast that the
-  die does not have.
+  A boundary run on the A0 views without that line showed hold misses of up to 1.76 ns at slow
+  and 0.94 ns at fast, which the die does not have.
 * The bound and the hold false path from ``clk`` to ``spi_sclk`` on ``scan_in``, whose paths in the
   functional mode end at flops of the SPI block.
