@@ -5,6 +5,9 @@ Each row is a layout that decided something. Slack is from the sign-off command 
 made, otherwise from the flow's own reports, as marked. Overflow is the global router's, DRC the
 detailed router's marker count. Area is the standard-cell area of that stage.
 
+Every release, with its commit, whole runs, targets table and status at the time, is in the
+release history (Releases, ``releases.rst``).
+
 .. list-table::
    :header-rows: 1
 
