@@ -293,9 +293,10 @@ Hand-off views
 ``make handoff`` builds the A0 views from the routed design into ``build/timpani/handoff``. For A1,
 ``make eco-a1`` applies the metal changes to a copy of the routed A0 database and writes its GDS,
 and ``make handoff BUILD=build/eco/a1`` then builds the same views into ``build/eco/a1/handoff``.
-``make handoff-110`` builds the views of the 110 MHz grade from the same A1 layout into
-``build/eco/a1/handoff_110``, every view with the constraints at 9.09 ns. Only the functional
-mode's SDC differs from A1's (20,274 bytes). The Liberty views come out byte for byte equal,
+``make handoff-110`` builds the views of the 110 MHz grade from the A2 layout, on which the
+grade now stands, into ``build/eco/a2/handoff_110``, every view with the constraints at 9.09 ns.
+Only the functional mode's SDC differs from A2's. When the grade stood on the A1 masks (release
+1.1), that SDC was 20,274 bytes and the Liberty views came out byte for byte equal to A1's,
 because a timing model holds the chip's arcs and checks and no clock period, and the GDS, LEF,
 netlist, SPEF, scan order and the test modes' SDC do not depend on the core clock.
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the pad cells at 3.0 V,
