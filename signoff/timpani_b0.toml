@@ -173,3 +173,12 @@ reason = "read data is loaded into the SPI shifter at the 24th falling edge, at 
 patch = "constraints/proofs/launch_at_toggle.patch"
 command = "cd constraints/proofs && sby -f -d ../../build/constraints/proofs/out_port_launch out_port_launch.sby prove"
 says = "DONE (FAIL"
+
+# Clock gate activity: the bench with a counter bound onto every gate cell, judged against the
+# slots, SPI accesses and test-mode cycles that the bench sent (Verification, section Stepping B0)
+[[extra_bench]]
+top = "timpani_tb"
+files = ["tb/timpani_tb.sv", "tb/gate_activity.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +a1 +a2", "+test=spi,cutread +a1 +a2", "+test=testmode +a1 +a2"]
