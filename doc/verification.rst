@@ -210,22 +210,218 @@ test mode the groups that had lost their enable mux loaded at every edge. The ga
 The bench sees a gate that opens too late or not at all, since its group then holds a stale
 value. It cannot see a gate that opens too often, as long as the group's input is steady in the
 extra cycles: the windows, the GAT stages and the captures then load the same value again and only
-power changes. In run release_b0 sign-off tried 30 mutants on B0 and the bench caught 29 of them (19 of 20 in
-control logic). Two were proved equivalent and one was set aside. The survivors cannot get a
-better test while the bench is locked, and stay listed here:
+power changes. The gate activity check below counts the open cycles instead.
 
-* ``row_arrival`` stuck at 1 in bank 2's capture gate enable: the bank's row capture then also
-  loads in idle cycles, when ``A_DOUT`` holds the last row, so only power changes.
-* ``noise_capture`` stuck at 1 for ``noise_saturated`` (control logic, unchanged from A2): the
-  flag then follows the layer-3 requantizer in every cycle, and the status pulse samples it at
-  the noise token, while the accumulator still holds the sum that the capture would have taken, so
-  no output differs.
+Clock gate activity
+~~~~~~~~~~~~~~~~~~~
+
+``tb/gate_activity.sv`` binds a counter onto every ``sg13g2_slgcp_1`` cell. The ``clock_gate``
+wrapper instantiates that cell, so the same counter sits in the RTL and in both netlists, where the
+cell keeps its RTL path as an escaped name. The counter adds one at every rising ``clk`` edge at
+which the cell's ``GATE`` or ``SCE`` pin is high, while ``rst_n`` is high. A checker bound into
+the bench watches the pins only. It counts the words sent while ``run`` is 1 and ``pipe_reset`` is
+0, takes W from the ``WIDTH`` writes and LANES and P from the ``CONFIG`` read, and decodes every SPI
+transfer. A frame of n words with width W runs n + 6 ceil(n/W) + 4(W + 6) slots, that is
+(H + 4)(W + 6) for a whole frame. When the run ends, each gate is held to the count that its group
+loads for those slots and accesses (Specification, section Stepping B0, tables of the power
+analysis and Gates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Expected open cycles
+   * - position holds and input pixel, transform stages, windows of layers 1 to 3, line and
+       state-delay captures, residual, motion, filter and inverse stages
+     - 7, 8, 9, 6, 11
+     - one per slot
+   * - lane operands and products, adder trees
+     - 17
+     - P per slot
+   * - channel accumulators
+     - 9
+     - per slot, the MAC cycles that carry the channel's products (product k runs in cycle
+       k div LANES): 1 for each layer-1 channel and 2 for the others at LANES = 27
+   * - weight row capture
+     - 4
+     - P per slot for a bank that feeds lanes, and one per register-file weight read in all four
+   * - weight write fields
+     - 4
+     - one per weight access to the bank (address bits [4:3]) while ``run`` and ``pipe_reset``
+       are 0
+   * - ``BIAS``, ``BLEND`` and ``INV_BIAS`` entries of the register file
+     - 9, 32, 16
+     - one per SPI write to the entry, and one per ``clk`` edge in test mode
+
+A gate may miss its count by a sixty-fourth of it plus four cycles. The run prints a count per
+group and ends with ``BENCH FAIL`` when a gate lies outside, when a gate belongs to no group, when
+it finds other than 132 gates, or when ``CONFIG`` was never read in full. A gate held open for a
+whole workload run loads in every cycle instead of 5.6% or 44.8% of them, far outside.
+
+The count is right only where the chip takes every word that the pins show and every frame runs to
+its end. Runs that drop words or cut frames against the rules (``framing``, ``overflow``,
+``softresets``, ``hardresets``) therefore fail it, and the check is not used there. It runs in
+``workload``, ``spi,cutread`` and ``testmode`` with ``+a1 +a2`` at 10 ns: the pipeline under load,
+register-file weight reads and writes (some of them refused while running), and test mode, where
+the datapath gates follow their enables and the register file's gates are held open.
+
+``make b0-gates`` builds the bench with the check on the B0 RTL, on the synthesized netlist
+(``build/b0/synth``) and on the netlist of the routed layout (``build/b0/handoff``), and runs the
+three runs on each. The netlists take their cells from the typical Liberty through Yosys's
+``read_liberty``, with the gate cell and the pads from ``tb/models/sg13g2_cells.sv``. The same three
+runs are an extra bench of ``signoff/timpani_b0.toml``, so sign-off's coverage and mutation checks
+run them on the RTL. The sign-off command counts an extra bench for those two checks but not at a
+release, and its design check reads only the bench of the design file. A trial extra bench that
+forced a signal inside ``dut`` passed that check as well, so the rule that a bench does not reach
+inside the design is not applied to an extra bench. The gate activity bench does reach inside, but
+only to read the gate cells' pins.
+
+Gate activity results
+~~~~~~~~~~~~~~~~~~~~~
+
+Counts of the ``workload`` run (three frames, 11,256 slots, 201,521 ``clk`` cycles with ``rst_n``
+high) on the B0 RTL, from ``make b0-gates`` at commit 55420af. The rate is the open cycles per gate
+and ``clk`` cycle, beside the load rate that the power analysis takes (Specification, section
+Stepping B0, Power analysis). The synthesized and the layout netlist gave the same group totals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Open cycles
+     - Expected
+     - Rate
+     - Load rate of the power analysis
+   * - position holds, input pixel
+     - 7
+     - 78,792
+     - 78,792
+     - 0.0559
+     - 0.056
+   * - transform stages
+     - 8
+     - 90,048
+     - 90,048
+     - 0.0559
+     - 0.056
+   * - windows of layers 1, 2 and 3
+     - 9
+     - 101,304
+     - 101,304
+     - 0.0559
+     - 0.056
+   * - line and state-delay captures
+     - 6
+     - 67,536
+     - 67,536
+     - 0.0559
+     - 0.056
+   * - residual, motion, filter and inverse stages
+     - 11
+     - 123,816
+     - 123,816
+     - 0.0559
+     - 0.056
+   * - lane operands and products, adder trees
+     - 17
+     - 1,530,816
+     - 1,530,816
+     - 0.4468
+     - 0.448
+   * - channel accumulators
+     - 9
+     - 157,584
+     - 157,584
+     - 0.0559 to 0.1117
+     - 0.06 to 0.11
+   * - weight row capture
+     - 4
+     - 360,192
+     - 360,192
+     - 0.4468
+     - 0.448
+   * - weight write fields
+     - 4
+     - 216
+     - 216
+     - 0.0003
+     - 0
+   * - register file tables
+     - 57
+     - 54
+     - 54
+     - 0.0000
+     -
+
+In all three runs and on all three builds each group's total equalled its expected count and no
+gate lay outside its allowance (9 of 9 runs passed).
+The weight write fields open once for each of the 216 weight writes before the frames, which the
+power analysis leaves out. On the B0 RTL the check also passed with exact group totals in ``basic,controlchange``,
+``edge``, ``wide``, ``motion,padsaturation``, ``requantizers`` and ``widthchange``, and failed
+``framing,overflow``, ``softresets,readyedges`` and ``hardresets`` with 71 gates outside, as
+expected where words are dropped or frames cut. ``make b0-gates`` took 7.5 min from a clean build
+folder on three build threads, almost all of it in the three builds, and 10 s with the builds up to
+date. The nine runs take 0.1 to 7 s each.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make b0-gate-faults`` applies each patch of ``tests/faults/b0/`` to a copy of the B0 RTL in
+``build/tb/gates/faults/NAME``, builds the bench with the check, and runs the runs that the patch
+names. ``Run:`` lines must fail and pass on the B0 RTL, and ``Pass:`` lines name runs that must pass
+because no pin can show the fault. At commit 55420af all 4 verdicts were right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Run
+     - Verdict
+   * - ``capture_gate_open``
+     - bank 2's row capture gate opens at every edge (``row_arrival`` stuck at 1 in its enable)
+     - ``workload``
+     - fails: the gate is open 201,521 cycles against 90,048, while the bench's own checks pass
+   * - ``noise_flag_every_cycle``
+     - ``noise_saturated`` loads in every cycle (``noise_capture`` stuck at 1 for it)
+     - ``workload``, ``requantizers``
+     - both pass, as they must (see below)
+
+Mutants
+~~~~~~~
+
+In run release_b0 sign-off tried 30 mutants on B0 and the bench caught 29 of them (19 of 20 in
+control logic), with two proved equivalent and one set aside. With the gate activity bench as an
+extra bench, ``signoff run signoff/timpani_b0.toml --only lock,design,bench,coverage,mutants`` at
+commit 9daae3e caught 30 of 30 of the general draw and 19 of 20 in control logic, with the same
+three proved equivalent or set aside. Coverage stayed at 99.0% of lines and 98.7% of branches. The
+lock check was not applicable in that run, since the working copy had no locked files beside it.
+Both survivors of release_b0 are answered, but only one is caught, and at a release, where the
+extra bench does not count, both still stand:
+
+* ``row_arrival`` stuck at 1 in bank 2's capture gate enable: caught by the gate activity check
+  in ``testmode``. The design's own bench cannot see it, because the capture then loads again in
+  idle cycles, when ``A_DOUT`` holds the last row.
+* ``noise_capture`` stuck at 1 for ``noise_saturated`` (control logic, unchanged from A2): no
+  pin-level test can see it, and it survived again. The flag's only reader is the saturation pulse
+  at ``tap[NOISE_READY]``, cycle 24 of a slot. ``noise_capture`` is high in cycle 23 of every slot,
+  because the MAC schedule's last accumulation of channel 8 ends cycle 22 of the same slot, and
+  ``rst_n`` clears the taps and the schedule together. In cycle 23 the correct register loads the
+  layer-3 requantizer's flag, and the mutated one loads the same value in that cycle as in every
+  other. The next change of the accumulator comes at the end of cycle 29, after the next slot's
+  bias load (slots are at least T = 8 cycles apart), and ``SHIFTS`` is read by both in cycle 23.
+  So in cycle 24 both registers hold the same value, and no output can differ. This was worked
+  through from the RTL, not proved, and sign-off's own proof did not decide it.
 * set aside: bit 9 of the hidden-1 buffer's address pins inverted, which moves every access of
   that buffer alike, so every read still finds its own write.
 
-The bench also does not see
-clock timing: a gate's enable path and the hold paths between gated and free branches are left to
-sign-off's timing in every mode. The power saving itself is seen only by sign-off's power check.
+The bench does not see clock timing: a gate's enable path and the hold paths between gated and free
+branches are left to sign-off's timing in every mode. The power saving itself is seen only by
+sign-off's power check. The netlist runs of ``make b0-gates`` start from the simulator's default
+initial values, not from the random and all-ones starts of sign-off's gate-level check, and the
+gate activity check is not part of that check.
 
 Results
 -------
