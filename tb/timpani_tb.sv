@@ -337,7 +337,7 @@ module timpani_tb;
       end
   endfunction
 
-  // Delays, gaps and in_clk of one test. in_phase takes effect only for the first test of a run.
+  // Delays, gaps and in_clk of one test
   task automatic test_settings(input string name, input bit first);
     real period = 40.004;
 
@@ -399,6 +399,30 @@ module timpani_tb;
     tx_col = -1;
   endfunction
 
+  // in_clk generator; a later one stops the earlier
+  int in_clk_generation = 0;
+
+  task automatic in_clock(input int generation);
+    #(in_phase);
+    while (generation == in_clk_generation) begin
+      #(in_period / 2.0);
+      if (generation == in_clk_generation) in_clk = ~in_clk & in_clk_on;
+    end
+  endtask
+
+  // A later test of a run starts from rst_n low at a falling edge of clk, with in_clk low and its
+  // first rise at in_phase plus half a period, as at time 0 of a run of its own. The old in_clk stops
+  // at a falling edge, so the chip sees one long low phase while it is in reset.
+  task automatic restart_clocks();
+    assert_reset();
+    @(negedge in_clk);
+    in_clk_generation++;
+    @(negedge clk);
+    fork
+      in_clock(in_clk_generation);
+    join_none
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "softresets": run_soft_resets();
@@ -437,10 +461,7 @@ module timpani_tb;
 
     fork
       forever #(clk_period / 2.0) clk = ~clk;
-      begin
-        #(in_phase);
-        forever #(in_period / 2.0) in_clk = ~in_clk & in_clk_on;
-      end
+      in_clock(in_clk_generation);
       begin
         #(watchdog_us * 1000.0 * names.size());
         fail("watchdog: the run did not end");
@@ -452,6 +473,7 @@ module timpani_tb;
       if (i > 0) begin
         test_settings(names[i], 1'b0);
         clear_bench();
+        restart_clocks();
       end
       if (finished) break;
       if (i > 0) $display("test %s", names[i]);
