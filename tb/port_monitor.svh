@@ -109,15 +109,19 @@ endfunction
 // columns lie 0.8 cycles outside it and a padding line's slots 1.7 early to 0.8 late, and padding
 // row H-4+j may start 2(j+1) early to j+1 late with exact_period, or 4(j+1) either way without.
 // The padding slots are timed by clk, so their drift against the controller's word period is
-// added to every allowance of the padding slots, since the table gives nominal clocks.
+// added, since the table gives nominal clocks. The 1.7 of padding_stretch already holds the drift
+// at the nominal in_clk of 40 ns, so there only the drift of in_clk against its nominal period is
+// added over the line.
 function automatic void check_spread(input int sent);
   int index = sent_index[sent];
   int width = frame_w[index];
   int height = frame_h[index];
   int slot = sent % SLOTS;
   real word_period = real'(group_cycles) * in_period / real'(group_words);
+  real nominal_period = real'(group_cycles) * 40.0 / real'(group_words);
   real padding_period = (slot_cycles + (padding_stretch ? 0.8 : 0.0)) * clk_period;
   real drift = (word_period - padding_period) / clk_period;
+  real line_drift = (word_period - nominal_period) / clk_period;
   bit locked = in_period / clk_period > 3.99 && in_period / clk_period < 4.01;
   real window = 4.0 + launch_jitter();
   real outside = padding_stretch ? 0.8 : 0.0;
@@ -125,11 +129,15 @@ function automatic void check_spread(input int sent);
   real high = -1.0e9;
   real edge_low = 1.0e9;
   real edge_high = -1.0e9;
-  real early, late, value;
+  real period, error_low, error_high;
+  real early, late, value, slack, beyond;
+  real least = 1.0e9;
   int j;
   int misses = 0;
 
   if (drift < 0) drift = -drift;
+  if (line_drift < 0) line_drift = -line_drift;
+  if (!padding_stretch) line_drift = drift;
 
   // The stretched slots follow the controller only at the two-cycle cadence of the 110 MHz grade
   if (padding_stretch && (locked || word_period / clk_period < slot_cycles + 0.75 || word_period / clk_period > slot_cycles + 0.85)) begin
@@ -175,23 +183,33 @@ function automatic void check_spread(input int sent);
     fail($sformatf("frame %0d: latency of columns 0 to %0d over rows 0 to %0d is %.2f to %.2f core cycles, window %.2f", sent,
                    width - 7, height - 5, low, high, window));
   value = outside + 6.0 * drift;
-  if ((edge_high - value > high ? edge_high - value : high) - (edge_low + value < low ? edge_low + value : low) > window + 0.001)
+  slack = window - ((edge_high - value > high ? edge_high - value : high) - (edge_low + value < low ? edge_low + value : low));
+  if (slack < -0.001)
     fail($sformatf("frame %0d: latency of the last six columns is %.2f to %.2f, more than %.2f outside the window of %.2f to %.2f",
                    sent, edge_low, edge_high, value, low, high));
+  beyond = low - edge_low > edge_high - high ? low - edge_low : edge_high - high;
 
+  // padding lines: the error of one line period
+  period = (in_time[slot][(height - 1) * width] - in_time[slot][(height - 2) * width]) / clk_period;
+  error_low = exact_period ? -2.0 : -4.0;
+  error_high = exact_period ? 1.0 : 4.0;
   for (int row = height - 4; row < height; row++) begin
     j = row - (height - 4);
-    early = (exact_period ? 2.0 : 4.0) * (j + 1) + (padding_stretch ? 1.7 : 0.0) + (width + 6) * drift + 0.001;
-    late = (exact_period ? 1.0 : 4.0) * (j + 1) + outside + (width + 6) * drift + 0.001;
+    early = -error_low * (j + 1) + (padding_stretch ? 1.7 : 0.0) + (width + 6) * line_drift + 0.001;
+    late = error_high * (j + 1) + outside + (width + 6) * line_drift + 0.001;
     for (int col = 0; col < width; col++) begin
       value = latency[slot][row * width + col];
+      if (value - (low - early) < least) least = value - (low - early);
+      if (high + late - value < least) least = high + late - value;
       if (value < low - early || value > high + late)
-        miss(misses, 4, $sformatf("frame %0d: latency of (%0d, %0d) is %.2f, columns 0 to %0d of rows above span %.2f to %.2f",
-                       sent, row, col, value, width - 7, low, high));
+        miss(misses, 4, $sformatf("frame %0d: latency of (%0d, %0d) is %.2f, columns 0 to %0d of rows above span %.2f to %.2f, each padding line %.2f to %.2f",
+                       sent, row, col, value, width - 7, low, high, error_low, error_high));
     end
   end
-  $display("frame %0d: %0d x %0d, latency %.2f to %.2f core cycles, last six columns %.2f to %.2f", sent, width, height,
-           low, high, edge_low, edge_high);
+  $display("frame %0d: %0d x %0d, latency %.2f to %.2f core cycles, last six columns %.2f to %.2f", sent, width, height, low,
+           high, edge_low, edge_high);
+  $display("frame %0d: last six columns %.3f beyond columns 0 to %0d (allowed %.3f), line period %.3f, padding rows %.3f inside their bounds",
+           sent, beyond, width - 7, value, period, least);
 endfunction
 
 function automatic void take_word(input logic valid, input logic frame, input logic [25:0] word, input realtime out_edge);
