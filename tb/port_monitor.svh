@@ -107,7 +107,9 @@ endfunction
 // padding row H-4+j may lie j+1 cycles outside it. In the 110 MHz grade the window takes the
 // launch jitter of the cadence (4 more at 11 words in 20), padding_stretch lets the last six
 // columns lie 0.8 cycles outside it and a padding line's slots 1.7 early to 0.8 late, and padding
-// row H-4+j may start 2(j+1) early to j+1 late with exact_period, or 4(j+1) either way without.
+// row H-4+j may start 4(j+1) early or late without exact_period. With exact_period each padding
+// line starts e after the line period, where e is what the measurement of that period can give
+// (see period_error), so row H-4+j lies (j+1) times that range outside the window.
 // The padding slots are timed by clk, so their drift against the controller's word period is
 // added, since the table gives nominal clocks. The 1.7 of padding_stretch already holds the drift
 // at the nominal in_clk of 40 ns, so there only the drift of in_clk against its nominal period is
@@ -189,10 +191,13 @@ function automatic void check_spread(input int sent);
                    sent, edge_low, edge_high, value, low, high));
   beyond = low - edge_low > edge_high - high ? low - edge_low : edge_high - high;
 
-  // padding lines: the error of one line period
+  // padding lines: the error of one line period, from the bench's own line period
   period = (in_time[slot][(height - 1) * width] - in_time[slot][(height - 2) * width]) / clk_period;
-  error_low = exact_period ? -2.0 : -4.0;
-  error_high = exact_period ? 1.0 : 4.0;
+  if (exact_period) period_error(period, error_low, error_high);
+  else begin
+    error_low = -4.0;
+    error_high = 4.0;
+  end
   for (int row = height - 4; row < height; row++) begin
     j = row - (height - 4);
     early = -error_low * (j + 1) + (padding_stretch ? 1.7 : 0.0) + (width + 6) * line_drift + 0.001;
@@ -210,6 +215,21 @@ function automatic void check_spread(input int sent);
            high, edge_low, edge_high);
   $display("frame %0d: last six columns %.3f beyond columns 0 to %0d (allowed %.3f), line period %.3f, padding rows %.3f inside their bounds",
            sent, beyond, width - 7, value, period, least);
+endfunction
+
+// With exact_period the padding lines repeat the line period as measured in whole core cycles
+// between the first words of lines H-2 and H-1, whose pops have up to one cycle of jitter, so the
+// count lies within one cycle of the bench's own period. A count whose two low bits are 0 comes
+// out one cycle short. The Interface does not say whether that count is the number of cycles from
+// the first word to the second or one less, so either may come out short. The range is per line.
+function automatic void period_error(input real period, output real error_low, output real error_high);
+  error_low = 1.0e9;
+  error_high = -1.0e9;
+  for (int count = int'($ceil(period - 1.0)); count <= int'($floor(period + 1.0)); count++) begin
+    if (count - period < error_low) error_low = count - period;
+    if (count - period > error_high) error_high = count - period;
+    if (count % 4 <= 1 && count - 1 - period < error_low) error_low = count - 1 - period;
+  end
 endfunction
 
 function automatic void take_word(input logic valid, input logic frame, input logic [25:0] word, input realtime out_edge);

@@ -368,6 +368,8 @@ module timpani_tb;
       "overflow":      begin in_phase = 10.5; rise_delay = 6.0; fall_delay = 2.0; end
       "controlchange": begin in_phase = 14.8; rise_delay = 3.0; fall_delay = 5.0; end
       "wrongcadence":  begin in_phase = 18.3; rise_delay = 6.0; fall_delay = 3.0; end
+      // a line period of 65 in_clk cycles, 286.06 core cycles at 9.09 ns (see Latency spread)
+      "exactperiod":   begin in_phase = 3.9;  rise_delay = 4.0; fall_delay = 4.0; line_gap = 34; end
       default: begin
         fail({"unknown run ", name});
         finish_run();
@@ -438,6 +440,7 @@ module timpani_tb;
       "overflow":   run_overflow();
       "controlchange": run_control_change();
       "wrongcadence": run_wrong_cadence();
+      "exactperiod": run_model_case("basic");
       default:      run_model_case(name);
     endcase
   endtask
