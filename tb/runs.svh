@@ -840,12 +840,29 @@ task automatic expect_whole_or_dropped(input string what, input int sent, input 
     fail($sformatf("%s: DROP_COUNT %0d, expected 0 or %0d", what, count, words));
 endtask
 
+// A frame whose first word is complete before the write that clears pipe_reset ends meets the bit
+// still set, so every word of it must be dropped and counted and none sent
+task automatic expect_dropped(input string what, input int sent);
+  int words = frame_w[0] * frame_h[0];
+  logic [15:0] count, flags;
+
+  wait_done(what);
+  spi_read(DROP_COUNT, count);
+  spi_read(STATUS, flags);
+  $display("%s: DROP_COUNT %0d, STATUS 0x%04h, %0d words out", what, count, flags, sent_words[sent]);
+  if (count != words || sent_words[sent] != 0)
+    fail($sformatf("%s: DROP_COUNT %0d and %0d words out, expected %0d dropped and none out", what, count, sent_words[sent], words));
+  if ((flags & ~(FRAMING | SATURATED)) != DROPPED) fail($sformatf("%s: STATUS 0x%04h", what, flags));
+  flush_expected();
+endtask
+
 // Words at the ready edges of the Interface's Resets table and at the edges before. The release of
 // rst_n comes at four times before an in_clk rise, or at the one that +release_ns gives. Edge 1 is
 // the first rise at least 5 ns after the release, so at 4.9 ns it is the rise after the next. The
 // CONTROL writes end at three times before edge 1, since the edge up to which words are dropped
 // moves with the phase of the clocks. A frame from the edge before the ready edge goes after each
-// write at one of the three times only, to keep the run short.
+// write at one of the three times only, to keep the run short. One frame after the write that
+// clears pipe_reset starts two edges before edge 1 and must be dropped whole.
 task automatic run_ready_edges();
   real rises [$] = '{5.0, 21.3, 39.9, 4.9};
   real leads [3] = '{1.0, 14.3, 27.6};
@@ -922,6 +939,16 @@ task automatic run_ready_edges();
       sent = add_sent(0, OPTIONAL);
       ready_edge(RUN, leads[i], 5, 1'b0, sent);
       expect_whole_or_dropped({what, ", frame from edge 5"}, sent, 1'b0);
+    end
+
+    // pipe_reset cleared, frame from the edge before edge 0: its first word is complete at edge 0,
+    // before the write ends, so the whole frame is dropped
+    if (i == 0) begin
+      control_write(RUN | PIPE_RESET);
+      #(20 * in_period);
+      sent = add_sent(0, OPTIONAL);
+      ready_edge(RUN, leads[i], -1, 1'b0, sent);
+      expect_dropped({what, ", frame from edge -1"}, sent);
     end
 
     // in_reset cleared: the word at edge 5 is not seen, or dropped and counted
