@@ -132,7 +132,7 @@ function automatic void check_spread(input int sent);
   real edge_low = 1.0e9;
   real edge_high = -1.0e9;
   real period, error_low, error_high;
-  real early, late, value, slack, beyond;
+  real early, late, value, slack, beyond, allowed;
   real least = 1.0e9;
   int j;
   int misses = 0;
@@ -184,7 +184,8 @@ function automatic void check_spread(input int sent);
   if (high - low > window + 0.001)
     fail($sformatf("frame %0d: latency of columns 0 to %0d over rows 0 to %0d is %.2f to %.2f core cycles, window %.2f", sent,
                    width - 7, height - 5, low, high, window));
-  value = outside + 6.0 * drift;
+  allowed = outside + 6.0 * drift;
+  value = allowed;
   slack = window - ((edge_high - value > high ? edge_high - value : high) - (edge_low + value < low ? edge_low + value : low));
   if (slack < -0.001)
     fail($sformatf("frame %0d: latency of the last six columns is %.2f to %.2f, more than %.2f outside the window of %.2f to %.2f",
@@ -214,7 +215,7 @@ function automatic void check_spread(input int sent);
   $display("frame %0d: %0d x %0d, latency %.2f to %.2f core cycles, last six columns %.2f to %.2f", sent, width, height, low,
            high, edge_low, edge_high);
   $display("frame %0d: last six columns %.3f beyond columns 0 to %0d (allowed %.3f), line period %.3f, padding rows %.3f inside their bounds",
-           sent, beyond, width - 7, value, period, least);
+           sent, beyond, width - 7, allowed, period, least);
 endfunction
 
 // With exact_period the padding lines repeat the line period as measured in whole core cycles
