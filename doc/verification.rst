@@ -67,8 +67,10 @@ The ``readyedges`` run sends words at the ready edges of the Interface's Resets 
 edge before, after ``rst_n`` and after the writes that set ``run`` and clear ``pipe_reset`` and
 ``in_reset`` (Testbench, section Ready edges). Every frame sent from a ready edge passes in
 full, and the drop counts are those of the table, on A2 at 10 ns and 9.09 ns. A frame that starts
-at the edge before the ready edge may be accepted or dropped, and in every run so far it was
-accepted.
+at the edge before the ready edge may be accepted or dropped, and at the phases tried it was always
+accepted. One more frame starts two edges before edge 1 after ``pipe_reset`` is cleared. Its first
+word is complete while the bit still holds, so the frame must be dropped whole, and on the A2 RTL
+all 256 of its words were counted and none came out.
 
 Stepping A1
 -----------
@@ -117,8 +119,10 @@ with ``+a1 +a2`` at 10 ns, where software leaves both bits clear.
 Sign-off takes at most twelve runs per list, so five runs of each A2 list name two tests, which
 follow each other in one simulation, each from its own ``rst_n`` pulse: ``basic,controlchange``,
 ``motion,padsaturation``, ``softresets,readyedges``, ``spi,cutread`` and ``framing,overflow``.
-The released test comes first and keeps its stimulus. The new one runs on with the ``in_clk``
-phase that the first one left (Testbench, section Several tests in one run).
+The released test comes first and keeps its stimulus. The new one starts from its own ``rst_n``
+pulse and its own ``in_clk`` phase, so it gets the stimulus it has when run alone (Testbench,
+section Several tests in one run). The grade's list also runs ``exactperiod`` after
+``widthchange``.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +149,12 @@ phase that the first one left (Testbench, section Several tests in one run).
      - passes
    * - ``controlchange``
      - a write of ``CONTROL[4:3]`` during the padding lines changes no output word, and the frame
-       stays within 160 core cycles (up to 120.12 at 10 ns, 84.79 to 109.86 at 9.09 ns)
+       stays within 160 core cycles (up to 118.06 at 10 ns, 84.11 to 110.20 at 9.09 ns)
      - passes at 10 ns; fails at 9.09 ns with both bits, where A1 leaves the padding slots at T
+   * - ``exactperiod``
+     - at 9.09 ns with both bits, a line period of 286.06 core cycles, at which every padding line
+       must start between 0.06 cycles early and 0.94 late
+     - not run; A1 has no ``exact_period``
 
 Each new test has been seen to fail on a planted fault with ``make bench-faults`` (Testbench,
 section Stepping A2 and planted faults), and passes on the A2 RTL at the same period.
@@ -186,11 +194,31 @@ the grade's own cadence, and gives the throughput figure.
 
 The first bench version found every padding line one core cycle early with ``exact_period``. The
 A2 RTL now takes the line timer's own low bits, and the Interface's Latency section gives the
-window per cadence that the bench applies. All twelve runs of the list pass. Over the frames of
-the list, columns 0 to W-7 of rows 0 to H-5 spread over at most 4.00 core cycles at the two-cycle
-cadence (105.63 to 109.54 in the first frame of ``basic``) and 8.00 at 11 words in 20. The last
-six columns went up to 0.81 core cycles outside the columns before them, in ``readyedges``,
-against an allowance of 0.8 plus 0.011 of drift, so this check passes with almost no margin.
+window per cadence that the bench applies. With ``exact_period`` the bench bounds each padding
+line by what a count of the line period within one cycle of the bench's own can give, and
+``exactperiod`` runs at a line period where the first version misses that bound (Testbench,
+section Latency spread). All twelve runs of the list pass. Over the frames of the list, columns 0
+to W-7 of rows 0 to H-5 spread over at most 4.00 core cycles at the two-cycle cadence (105.63 to
+109.54 in the first frame of ``basic``) and 8.00 at 11 words in 20. The padding rows kept at
+least 0.13 core cycles to their bounds (in ``widthchange``, at a line period of 453.29), and 1.47
+in ``exactperiod``.
+
+The last six columns lie up to 0.8 plus the drift over six slots beyond the other columns, which
+is 0.811 core cycles with the bench's ``in_clk`` of 40.004 ns. They reached 0.803 in ``overflow``
+and 0.784 in ``readyedges``. Before the tests of a run started at their own phase, ``readyedges``
+reached 0.81 (frame 10, 104.88 against columns from 105.69), which this document called a margin
+of 0.001. That value is the bound itself. Six padding slots of 8, 9, 9, 9, 9 and 8 core
+cycles take 52 cycles against 6 x 8.8018 = 52.811 of the controller, so the sixth starts 0.811
+early, and since 52 cycles are 13 ``out_clk`` periods, its output word leaves on the same phase
+of the ``out_clk`` grid as the line's last word. In the A2 RTL the phase register of
+``padding_stretch`` is reset with the datapath, by ``rst_n`` and ``pipe_reset``, so we expect the
+first line after either to get this pattern, and ``readyedges`` sends its frames right after
+resets. The run does not print which line reached the figure, so that part is reasoning, not a
+measurement. No other bound applies here: the
+Interface's Resets table says when a frame is accepted, and an accepted frame keeps the Latency
+section's bounds. The check also judges the last six columns against a window of 4 cycles rather
+than against the columns seen, so in frame 10 it had 0.08 cycles to spare, and each frame now
+prints both figures.
 
 The workload at 11 words in 20 cycles matched every word with no drop. The mean interval between
 output words within lines is 8.0009 core cycles, the controller's own rate, so
@@ -263,7 +291,7 @@ simulations passed, and the race offsets were those of the RTL: -106 for the net
 for layer 1, -93 for layer 2 and -91 for layer 3. A gate-level run of ``requantizers`` took 14 to
 20 s and one of ``edge`` 6 to 9 s.
 
-The runs of stepping A2 come from the working tree on the RTL of commit 2db1051 (A2 with the
+The runs of stepping A2 in the table below come from the working tree on the RTL of commit 2db1051 (A2 with the
 corrected ``exact_period``), in the build folders ``build/tb/a2`` and ``build/tb/faults``. The
 list rows come from the sign-off command's bench check (``--only design,bench`` for the A2 lists,
 ``--only bench`` for the released ones), whose build and runs take 65 to 85 s per list. Seconds
@@ -308,8 +336,41 @@ below the window. It took 18 min, most of it in the nine builds.
 
 Earlier versions of the same lists, with longer ``cutread`` and ``overflow`` runs, took 31.2 to
 43 s at 10 ns and 38.2 to 42.8 s at 9.09 ns, so the two lists lie only a few seconds under the
-40 s that sign-off allows. At 12 words in 20 ``in_clk`` cycles the ``overflow`` run
-counted 120 dropped words of 768 at 10 ns and 61 at 9.09 ns.
+40 s that sign-off allows.
+
+At 777e86b, with ``exactperiod``, the dropped frame of ``readyedges``, the later tests at their own
+phase and the bounds of this section, every list passed in the sign-off command's bench check
+(``--only lock,design,bench``, four cores, 23 December 2026). The lock check had nothing to
+compare. The second column gives the runs' simulation time (``rtl_simulation_s``), the third the
+whole check with the build. The same check on 01db39d, before these changes, ran the grade's list
+in 19.4 s and A2's in 18.5 s, so the added test and frame cost no measurable time at that load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Simulation (s)
+     - Check (s)
+   * - ``design.json`` (A0)
+     - 11.7
+     - 42.4
+   * - ``designs/timpani_a1.json``
+     - 14.3
+     - 43.8
+   * - ``designs/timpani_a2.json``
+     - 18.1
+     - 45.3
+   * - ``designs/timpani_110.json``
+     - 18.3
+     - 43.0
+   * - ``designs/timpani_b0.json``
+     - 28.6
+     - 48.7
+
+``make bench-faults`` at 3530d47 gave all 26 verdicts it must give, with the faults
+``period_one_short`` and ``drop_under_flush_lost`` added, in 32 min with the builds. At 12 words in 20 ``in_clk`` cycles the ``overflow`` run
+counted 120 dropped words of 768 at 10 ns and 61 at 9.09 ns, also since it starts at its own
+``in_clk`` phase.
 
 Open items
 ----------
@@ -332,6 +393,27 @@ The four gaps that release 1.1 listed here are closed by these runs:
    * - Controller cadence of the 110 MHz grade
      - ``+words`` and ``+cycles``, with the workload at 11 words in 20 cycles in the grade's list
 
+Four gaps that release 2.0 listed are closed by these changes to the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Closed by
+   * - Padding lines one core cycle early
+     - With ``exact_period`` each padding line may start only as far from the bench's own line
+       period as a count within one cycle of it allows (Testbench, section Latency spread).
+       ``exactperiod`` runs at a line period of 286.06 core cycles, where no count comes out
+       short, and fault ``period_one_short``, the first version, fails it.
+   * - Frames before a ready edge
+     - ``readyedges`` sends a frame whose first word comes while ``pipe_reset`` still holds, and
+       it is dropped whole. Fault ``drop_under_flush_lost`` fails that check alone.
+   * - Several tests in one run
+     - Every later test starts from its own ``in_clk`` phase, as in a run of its own.
+   * - Drift in the 110 MHz allowance
+     - With ``padding_stretch`` the padding rows add only the drift of ``in_clk`` against its
+       nominal period, so the drift at nominal clocks is no longer counted twice.
+
 These remain open:
 
 .. list-table::
@@ -339,12 +421,12 @@ These remain open:
 
    * - Item
      - What was seen or is missing
-   * - Padding lines one core cycle early
-     - A copy of the A2 RTL with the first version's period register (the line timer's low bits
-       less one, so every padding line starts a cycle early) passes ``basic`` and ``wide`` with
-       both bits and the workload at 11 in 20 at 9.09 ns. The Latency section lets row H-4+j
-       start 2(j+1) core cycles before the window, which holds that error, so the bench can't
-       tell the two RTL versions apart.
+   * - Count of the line period
+     - The Interface does not say whether the count whose two low bits are 0 is the number of
+       cycles from one first word to the next or one less. The bench allows both, so only a line
+       period such as that of ``exactperiod`` tells the first ``exact_period`` version from the
+       released one. At the line periods of ``basic`` (277.255 core cycles) and the workload
+       (1157.316) the fault ``period_one_short`` still passes.
    * - ``FIGURE pixel_cycles`` at 11 words in 20 cycles
      - The mean output interval within lines is 8.0009 core cycles, the controller's rate at
        9.09 ns, and reads 9 rounded up. No reason other than a wider rounding was found to
@@ -352,18 +434,10 @@ These remain open:
    * - Time per list
      - Both A2 lists lie a few seconds under the 40 s that sign-off allows, and the machine's
        load moved them by up to a fifth (see Results).
-   * - Frames before a ready edge
-     - ``readyedges`` sends a frame from the edge before each ready edge at one phase per row
-       only, and at those phases the chip accepted every such frame, so the outcome of a dropped
-       frame (all of its words counted, none sent) has not been seen.
-   * - Several tests in one run
-     - The second test of a run starts at the ``in_clk`` phase that the first one left, not at
-       its own, so its phase depends on the first test's length.
-   * - Drift in the 110 MHz allowance
-     - The table of the Latency section gives -1.7 to +0.8 within a padding line with nominal
-       clocks, which holds 0.9 of drift over 1030 slots. The bench adds its own drift over W+6
-       slots on top, so that term is counted twice, by up to 0.9 core cycles at W = 1024 and
-       0.04 at W = 16.
+   * - Frames from the edge before a ready edge
+     - At the one phase per row that ``readyedges`` tries, the chip accepted every frame from the
+       edge just before the ready edge, so a frame dropped there has not been seen. The dropped
+       outcome is seen only for the frame two edges before edge 1.
    * - Cut read
      - ``spi_cs_n`` rises one ``spi_sclk`` period after the 16th rise, with ``spi_sclk`` low. A
        rise during the high phase of the 16th clock is not tried.
