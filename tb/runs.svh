@@ -701,13 +701,16 @@ task automatic run_requantizers();
 endtask
 
 // STATUS and DROP_COUNT read with the transfer cut after 15, 16 and 24 clocks, each after five
-// words sent while run is 0 (five drops). A read is carried out at its 16th clock (Interface,
-// section SPI), so the full reads that follow find the flag and the count only after the cut at
-// 15 clocks. The chip is not configured, since no word is accepted.
+// words sent while run is 0 (five drops), and last with spi_cs_n rising in the middle of the 16th
+// clock's high phase. A read is carried out at its 16th rising edge (Interface, section SPI), so
+// the full reads that follow find the flag and the count only after the cut at 15 clocks. The chip
+// is not configured, since no word is accepted.
 task automatic run_cut_read();
-  int clocks [3] = '{15, 16, 24};
+  int clocks [4] = '{15, 16, 24, 16};
+  realtime cuts [4] = '{-1.0, -1.0, -1.0, 0.5 * spi_half};
   logic [15:0] unused, flags, count;
   realtime launch;
+  string what;
 
   assert_reset();
   #(20 * clk_period + 3.7);
@@ -721,16 +724,18 @@ task automatic run_cut_read();
     end
     in_idle(20);
 
-    spi_transfer(1'b0, STATUS, 16'h0000, unused, clocks[i]);
-    spi_transfer(1'b0, DROP_COUNT, 16'h0000, unused, clocks[i]);
+    spi_transfer(1'b0, STATUS, 16'h0000, unused, clocks[i], cuts[i]);
+    spi_transfer(1'b0, DROP_COUNT, 16'h0000, unused, clocks[i], cuts[i]);
     spi_read(STATUS, flags);
     spi_read(DROP_COUNT, count);
-    $display("reads cut after %0d clocks, then STATUS 0x%04h and DROP_COUNT %0d", clocks[i], flags, count);
+    what = cuts[i] < 0.0 ? $sformatf("after %0d clocks", clocks[i]) :
+                           $sformatf("%.0f ns after the %0dth rise", cuts[i], clocks[i]);
+    $display("reads cut %s, then STATUS 0x%04h and DROP_COUNT %0d", what, flags, count);
     if (clocks[i] < 16) begin
       if (flags != DROPPED || count != 5)
-        fail($sformatf("reads cut after %0d clocks cleared STATUS to 0x%04h or DROP_COUNT to %0d", clocks[i], flags, count));
+        fail($sformatf("reads cut %s cleared STATUS to 0x%04h or DROP_COUNT to %0d", what, flags, count));
     end else if (flags != 16'h0000 || count != 0)
-      fail($sformatf("reads cut after %0d clocks left STATUS 0x%04h and DROP_COUNT %0d", clocks[i], flags, count));
+      fail($sformatf("reads cut %s left STATUS 0x%04h and DROP_COUNT %0d", what, flags, count));
   end
   expect_clean("cutread");
 endtask
@@ -951,9 +956,14 @@ endtask
 // the next frame, sent at the run's cadence, aborts it with a framing error and comes out in full.
 // Only the first six lines of the overflowing frame are sent, and the next frame follows two line
 // gaps later, to keep the run short.
+// The Interface fixes no exact count, since it depends on the phase of the clocks at the FIFO's
+// crossing, so DROP_COUNT is held between two bounds per line. The line gap empties the FIFO, so
+// the first eight words of a line find room. A slot lasts at least P core cycles and a word leaves
+// the FIFO only when its slot starts, so a line takes at most eight words plus one for every slot
+// that can begin while it is sent. The lower bound is never less than one word a line.
 task automatic run_overflow();
   int lines = 6;
-  int sent, width, words, cycles;
+  int sent, width, words, cycles, taken, low, high;
   logic [15:0] count, flags;
 
   bring_up("workload");
@@ -968,15 +978,19 @@ task automatic run_overflow();
   sent = add_sent(0, UNCHECKED);
   send_frame(0, sent, lines, 0);
   in_idle(2 * line_gap);
+  taken = 9 + int'($floor(word_offset(width - 1) * in_period / (slot_length * clk_period)));
+  low = lines * (width - taken) > lines ? lines * (width - taken) : lines;
+  high = lines * (width - 8);
   group_words = words;
   group_cycles = cycles;
 
   spi_read(DROP_COUNT, count);
   spi_read(STATUS, flags);
-  $display("12 words in 20 in_clk cycles: %0d of %0d words dropped, STATUS 0x%04h", count, width * lines, flags);
+  $display("12 words in 20 in_clk cycles: %0d of %0d words dropped (%0d to %0d allowed), STATUS 0x%04h", count,
+           width * lines, low, high, flags);
   if ((flags & ~SATURATED) != (OVERFLOW | DROPPED)) fail($sformatf("overflow: STATUS 0x%04h", flags));
-  if (count < lines || count >= width * lines)
-    fail($sformatf("overflow: DROP_COUNT %0d, expected at least one word of each of %0d lines", count, lines));
+  if (count < low || count > high)
+    fail($sformatf("overflow: DROP_COUNT %0d, expected %0d to %0d over %0d lines", count, low, high, lines));
 
   sent = add_sent(1, FULL);
   send_frame(1, sent);
@@ -1020,6 +1034,69 @@ task automatic run_control_change();
   wait_done("padding bits set back");
   expect_clean("controlchange");
   $display("latency over the run %.2f to %.2f core cycles", latency_min, latency_max);
+endtask
+
+// CONTROL[3] or CONTROL[4] inverted alone, the other bit staying as the run's plusargs set it.
+// Each bit is inverted in the middle of the second padding line of one frame, the next frame is
+// sent and judged with the bit inverted, and the frame after it gets the bit back in the middle of
+// line 5, during its own words. The frames with a change must match the model word for word and
+// stay within 160 core cycles, without the spread check (Interface, section Registers).
+task automatic run_control_bits();
+  logic [15:0] changes [2] = '{PADDING_STRETCH, EXACT_PERIOD};
+  string names [2] = '{"padding_stretch", "exact_period"};
+  int sent, width, height;
+  realtime landing;
+
+  bring_up("basic");
+  width = frame_w[0];
+  height = frame_h[0];
+  start_run();
+
+  foreach (changes[b]) begin
+    // inverted in the padding lines
+    sent = add_sent(0, BOUNDED);
+    send_frame(0, sent);
+    landing = word_time(width, height + 1, 0) + 0.5 * line_period(width) * in_period;
+    fork
+      frame_gap(0);
+      control_landing(RUN | (control_bits() ^ changes[b]), landing);
+    join
+    wait_done({names[b], " inverted in the padding lines"});
+    if (changes[b] == PADDING_STRETCH) padding_stretch = !padding_stretch;
+    else exact_period = !exact_period;
+    $display("%s alone inverted, CONTROL 0x%04h", names[b], RUN | control_bits());
+
+    // a whole frame with the bit inverted
+    sent = add_sent(0, FULL);
+    send_frame(0, sent);
+    frame_gap(0);
+    wait_done({names[b], " inverted"});
+
+    // set back during the frame's own words
+    if (changes[b] == PADDING_STRETCH) padding_stretch = !padding_stretch;
+    else exact_period = !exact_period;
+    sent = add_sent(0, BOUNDED);
+    tx_frame_start = -1.0;
+    fork
+      send_frame(0, sent);
+      begin
+        wait (tx_frame_start >= 0.0);
+        control_landing(RUN | control_bits(), word_time(width, 5, width / 2) + 1.0);
+      end
+    join
+    frame_gap(0);
+    wait_done({names[b], " set back in line 5"});
+  end
+
+  expect_clean("controlbits");
+  $display("latency over the run %.2f to %.2f core cycles", latency_min, latency_max);
+endtask
+
+// A CONTROL write whose 40th spi_sclk rise comes at 'landing'
+task automatic control_landing(input logic [15:0] value, input realtime landing);
+  #(landing - 79 * spi_half - $realtime);
+  spi_write(CONTROL, value);
+  if (spi_last_rise < landing - 0.01 || spi_last_rise > landing + 0.01) fail("bench: CONTROL write landed off target");
 endtask
 
 // padding_stretch set at 10 ns with one word every two in_clk cycles, the cadence it does not fit.

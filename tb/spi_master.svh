@@ -6,8 +6,9 @@ realtime spi_gap = 100.0;
 realtime spi_cs_rise = 0.0;
 realtime spi_last_rise = 0.0;
 
+// With cut_ns >= 0, spi_cs_n rises cut_ns after the last clock's rise, while spi_sclk is still high.
 task automatic spi_transfer(input bit write, input logic [14:0] address, input logic [15:0] data,
-                            output logic [15:0] read_data, input int clocks = 40);
+                            output logic [15:0] read_data, input int clocks = 40, input realtime cut_ns = -1.0);
   logic [39:0] bits;
   logic [15:0] shifted = '0;
 
@@ -31,6 +32,15 @@ task automatic spi_transfer(input bit write, input logic [14:0] address, input l
                        write ? "write" : "read", address));
     end
     if (i == 39) spi_last_rise = $realtime;
+    if (i == clocks - 1 && cut_ns >= 0.0) begin
+      #(cut_ns);
+      spi_cs_n = 1'b1;
+      spi_cs_rise = $realtime;
+      #(spi_half - cut_ns);
+      spi_sclk = 1'b0;
+      read_data = shifted;
+      return;
+    end
     #(spi_half);
     spi_sclk = 1'b0;
     #(spi_launch);

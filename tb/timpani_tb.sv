@@ -368,6 +368,7 @@ module timpani_tb;
       "overflow":      begin in_phase = 10.5; rise_delay = 6.0; fall_delay = 2.0; end
       "controlchange": begin in_phase = 14.8; rise_delay = 3.0; fall_delay = 5.0; end
       "wrongcadence":  begin in_phase = 18.3; rise_delay = 6.0; fall_delay = 3.0; end
+      "controlbits":   begin in_phase = 6.2;  rise_delay = 4.0; fall_delay = 5.0; end
       default: begin
         fail({"unknown run ", name});
         finish_run();
@@ -414,6 +415,7 @@ module timpani_tb;
       "overflow":   run_overflow();
       "controlchange": run_control_change();
       "wrongcadence": run_wrong_cadence();
+      "controlbits": run_control_bits();
       default:      run_model_case(name);
     endcase
   endtask
