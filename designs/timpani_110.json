@@ -70,7 +70,7 @@
       "+test=wide +a1 +a2 +padding_stretch +exact_period",
       "+test=motion,padsaturation +a1 +a2 +padding_stretch +exact_period",
       "+test=requantizers +a1 +a2",
-      "+test=widthchange +a1 +a2 +padding_stretch +exact_period",
+      "+test=widthchange,controlbits +a1 +a2 +padding_stretch +exact_period",
       "+test=softresets,readyedges +a1 +a2 +padding_stretch +exact_period",
       "+test=hardresets +a1 +a2 +padding_stretch +exact_period",
       "+test=spi,cutread +a1 +a2 +padding_stretch +exact_period",
