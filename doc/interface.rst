@@ -434,8 +434,9 @@ significant bit first:
      - read data ``[15:0]`` on a read, else 0
 
 A write needs all 40 clocks: a shorter write transfer does nothing. A read is carried out at
-its 16th clock, so a read transfer cut short after that still reads the register and, for
-``STATUS`` and ``DROP_COUNT``, clears it. Clocks after the 40th are ignored. A write
+the 16th rising edge of ``spi_sclk``, so a read transfer cut short after that edge, also while
+``spi_sclk`` is still high, still reads the register and, for ``STATUS`` and ``DROP_COUNT``,
+clears it. Clocks after the 40th are ignored. A write
 takes effect within 10 core cycles after the 40th rising edge of ``spi_sclk``. A read returns the
 register's value as of one core cycle between the 16th and the 24th rising edge. ``spi_cs_n`` must
 stay high for at least 100 ns between transfers. ``spi_sclk`` must be low when ``spi_cs_n`` falls.
