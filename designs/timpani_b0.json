@@ -70,7 +70,7 @@
       "+test=wide +a1 +a2",
       "+test=motion,padsaturation +a1 +a2",
       "+test=requantizers +a1 +a2",
-      "+test=widthchange +a1 +a2",
+      "+test=widthchange,controlbits +a1 +a2",
       "+test=softresets,readyedges +a1 +a2",
       "+test=hardresets +a1 +a2",
       "+test=spi,cutread +a1 +a2",
