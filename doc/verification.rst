@@ -114,9 +114,10 @@ every ``CONTROL`` write, and the latency allowance follows them (Testbench, sect
 spread). The list of ``designs/timpani_a2.json`` runs the twelve released runs and five new ones
 with ``+a1 +a2`` at 10 ns, where software leaves both bits clear.
 
-Sign-off takes at most twelve runs per list, so five runs of each A2 list name two tests, which
+Sign-off takes at most twelve runs per list, so six runs of each A2 list name two tests, which
 follow each other in one simulation, each from its own ``rst_n`` pulse: ``basic,controlchange``,
-``motion,padsaturation``, ``softresets,readyedges``, ``spi,cutread`` and ``framing,overflow``.
+``motion,padsaturation``, ``widthchange,controlbits``, ``softresets,readyedges``, ``spi,cutread``
+and ``framing,overflow``.
 The released test comes first and keeps its stimulus. The new one runs on with the ``in_clk``
 phase that the first one left (Testbench, section Several tests in one run).
 
@@ -130,8 +131,8 @@ phase that the first one left (Testbench, section Several tests in one run).
      - ``CONTROL[4:3]`` read back, reset to 0
      - fails: ``CONTROL`` reads 0x0007 after a write of all ones
    * - ``cutread``
-     - a ``STATUS`` or ``DROP_COUNT`` read cut after 16 or 24 clocks clears the register, one cut
-       after 15 clocks leaves it
+     - a ``STATUS`` or ``DROP_COUNT`` read cut after 16 or 24 clocks, or while the 16th clock is
+       still high, clears the register, one cut after 15 clocks leaves it
      - passes
    * - ``padsaturation``
      - layer 1 and layer 2 saturating outside the frame leave ``STATUS[3]`` at 0, inside they set it
@@ -140,13 +141,19 @@ phase that the first one left (Testbench, section Several tests in one run).
      - the ready edges of the Interface's Resets table
      - not run since the table changed
    * - ``overflow``
-     - 12 words in 20 ``in_clk`` cycles overflow the FIFO on every line, and the next frame
-       aborts the open one and comes out in full
+     - 12 words in 20 ``in_clk`` cycles overflow the FIFO on every line, ``DROP_COUNT`` lies
+       within the bounds that the FIFO depth and the slot length give (Testbench, section
+       Overflow count), and the next frame aborts the open one and comes out in full
      - passes
    * - ``controlchange``
      - a write of ``CONTROL[4:3]`` during the padding lines changes no output word, and the frame
        stays within 160 core cycles (up to 120.12 at 10 ns, 84.79 to 109.86 at 9.09 ns)
      - passes at 10 ns; fails at 9.09 ns with both bits, where A1 leaves the padding slots at T
+   * - ``controlbits``
+     - ``CONTROL[3]`` or ``CONTROL[4]`` changed alone, in the padding lines and during a frame's
+       own words, changes no output word and keeps the frame within 160 core cycles, and a frame
+       with one bit inverted passes every check
+     - A1 RTL at 2b3aa53: passes at 10 ns; fails at 9.09 ns with both bits, for the same reason
 
 Each new test has been seen to fail on a planted fault with ``make bench-faults`` (Testbench,
 section Stepping A2 and planted faults), and passes on the A2 RTL at the same period.
@@ -311,10 +318,46 @@ Earlier versions of the same lists, with longer ``cutread`` and ``overflow`` run
 40 s that sign-off allows. At 12 words in 20 ``in_clk`` cycles the ``overflow`` run
 counted 120 dropped words of 768 at 10 ns and 61 at 9.09 ns.
 
+The bench of commit 2b3aa53 adds the fourth cut of ``cutread``, the two-sided bound of
+``overflow`` and the run ``controlbits``, which the A2 and B0 lists run after ``widthchange``
+(commits 3d72d7e and 0926639). The sign-off command's bench check at 8dea2e2
+(``--only lock,design,bench``) passed all twelve runs of each of the three lists. The lock check was not
+applicable in the working tree, which has no locked copy beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - RTL, ``clk``
+     - Passed
+     - ``rtl_simulation_s`` at 01db39d
+     - ``rtl_simulation_s`` at 8dea2e2
+   * - ``designs/timpani_a2.json``
+     - A2, 10 ns
+     - 12 of 12
+     - 19.7
+     - 20.2
+   * - ``designs/timpani_110.json``
+     - A2, 9.09 ns
+     - 12 of 12
+     - 30.0
+     - 23.6
+   * - ``designs/timpani_b0.json``
+     - B0, 10 ns
+     - 12 of 12
+     - not run
+     - 27.4
+
+The two columns differ mostly by the machine's load: at 01db39d the 110 MHz list ran at 0.8 to
+1.6 ms of simulated time per second, against 0.9 to 1.8 for the A2 list a minute before.
+``make bench-faults`` with the three new faults (``BENCH_FAULT_NAMES`` set to them) gave all 14
+verdicts it must give: each fault failed its run, the same runs passed on the A2 RTL, and the A1
+RTL failed its four runs. The other faults were not run again with this bench.
+
 Open items
 ----------
 
-The four gaps that release 1.1 listed here are closed by these runs:
+These gaps, the first four of them listed in release 1.1, are closed by these runs:
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +374,23 @@ The four gaps that release 1.1 listed here are closed by these runs:
      - the Interface's Resets table, and ``readyedges`` for every row of it
    * - Controller cadence of the 110 MHz grade
      - ``+words`` and ``+cycles``, with the workload at 11 words in 20 cycles in the grade's list
+   * - Cut read with ``spi_sclk`` high
+     - ``cutread``: the fourth pair of cut reads raises ``spi_cs_n`` 20 ns after the 16th rise,
+       in the high phase, and both registers must be cleared, since the Interface carries the read
+       out at that rising edge (Interface, section SPI). Fault ``spi_read_at_fall`` passes the
+       other cuts and fails this one.
+   * - Drop count at overflow
+     - ``overflow``: the Interface fixes no exact count, because the word that finds the FIFO full
+       depends on the clocks' phase at the crossing, so the count is held between bounds from the
+       FIFO depth and the slot length, 84 to 720 at 10 ns and 18 to 720 at 9.09 ns over six lines
+       (Testbench, section Overflow count). The runs counted 120 and 61. Fault
+       ``overflow_half_counted`` (60 at 10 ns) passed the earlier bound of one word a line and
+       fails this one. At 9.09 ns the same fault counted 31 and is not caught.
+   * - ``controlchange`` with one bit
+     - ``controlbits`` at 10 ns and at 9.09 ns with both bits: each bit inverted alone in the
+       padding lines, a whole frame with it inverted, and the bit set back during the words of
+       line 5. Fault ``stretch_needs_exact``, invisible to any list where both bits change
+       together, fails it at 9.09 ns.
 
 These remain open:
 
@@ -350,8 +410,14 @@ These remain open:
        9.09 ns, and reads 9 rounded up. No reason other than a wider rounding was found to
        change the definition, so the grade's figure stays 9 against the goal of 8.
    * - Time per list
-     - Both A2 lists lie a few seconds under the 40 s that sign-off allows, and the machine's
-       load moved them by up to a fifth (see Results).
+     - Sign-off sums the runs' wall times (``rtl_simulation_s`` in its report) against the 40 s
+       allowed, and a margin of a third leaves 26.7 s. How the tests are grouped into runs does
+       not change that sum, since every test simulates the same time in any run, so no
+       arrangement within the rules gains a margin. What moves it is the machine's load. At
+       8dea2e2 with a quiet machine the A2 list took 20.2 s and the 110 MHz list 23.6 s, both
+       within the margin, while the 110 MHz list had taken 30.0 s at 01db39d a little earlier, with
+       other builds running (see Results). The B0 list, which now runs ``controlbits`` too, took
+       27.4 s in the same quiet minutes, just outside the margin.
    * - Frames before a ready edge
      - ``readyedges`` sends a frame from the edge before each ready edge at one phase per row
        only, and at those phases the chip accepted every such frame, so the outcome of a dropped
@@ -364,16 +430,18 @@ These remain open:
        clocks, which holds 0.9 of drift over 1030 slots. The bench adds its own drift over W+6
        slots on top, so that term is counted twice, by up to 0.9 core cycles at W = 1024 and
        0.04 at W = 16.
-   * - Cut read
-     - ``spi_cs_n`` rises one ``spi_sclk`` period after the 16th rise, with ``spi_sclk`` low. A
-       rise during the high phase of the 16th clock is not tried.
-   * - Drop count at overflow
-     - ``overflow`` bounds ``DROP_COUNT`` from below only (one word per line), because the
-       exact count depends on FIFO timing that the pins don't show.
-   * - ``controlchange``
-     - Both bits change together, from clear at 10 ns and from set at 9.09 ns. A change of one
-       bit alone, or during the frame's own words, is not tried.
+   * - Bound of a frame with a changed bit
+     - The Interface gives the latency rule only for frames in which both bits stay the same, so
+       it promises no more than the words of a frame in which a bit changes. ``controlchange``
+       and ``controlbits`` also hold such frames to 160 core cycles, which basic's 16-word lines
+       leave room for, and a chip that broke only that bound would fail them without breaking the
+       Interface.
+   * - Other LANES
+     - ``make bench-lanes`` now runs every list, and 11 of its 180 runs miss (Testbench, section
+       Other LANES). Ten come from cadences and bits that the Interface gives for LANES = 27
+       only. The ``overflow`` run at LANES = 18 loses the whole frame after the overflow in the
+       A2, 110 MHz and B0 lists, and its cause has not been found.
    * - Not run
-     - The new tests on the netlists (gate-level check), at other LANES (``make bench-lanes``
-       runs the list of ``design.json`` only), and the new tests on the A0 and A1 RTL since the
-       Resets table changed.
+     - The new tests on the netlists (gate-level check), the new tests on the A0 and A1 RTL since
+       the Resets table changed, and the faults of ``tests/faults`` other than the three new ones
+       with the bench of 2b3aa53.
