@@ -370,6 +370,7 @@ module timpani_tb;
       "wrongcadence":  begin in_phase = 18.3; rise_delay = 6.0; fall_delay = 3.0; end
       // a line period of 65 in_clk cycles, 286.06 core cycles at 9.09 ns (see Latency spread)
       "exactperiod":   begin in_phase = 3.9;  rise_delay = 4.0; fall_delay = 4.0; line_gap = 34; end
+      "controlbits":   begin in_phase = 6.2;  rise_delay = 4.0; fall_delay = 5.0; end
       default: begin
         fail({"unknown run ", name});
         finish_run();
@@ -441,6 +442,7 @@ module timpani_tb;
       "controlchange": run_control_change();
       "wrongcadence": run_wrong_cadence();
       "exactperiod": run_model_case("basic");
+      "controlbits": run_control_bits();
       default:      run_model_case(name);
     endcase
   endtask
