@@ -234,9 +234,8 @@ definition, the mean interval rounded up, and the 100 MHz runs still read 8 (see
 Stepping B0
 -----------
 
-B0 keeps A2's function, so it runs A2's twelve runs at 10 ns with ``+a1 +a2``
-(``designs/timpani_b0.json``) on its RTL and on both netlists, and the bench, which is now locked,
-is not changed for it. ``make b0-bench`` runs the same list outside sign-off. The first version of
+B0 keeps A2's function, so it runs A2's list at 10 ns with ``+a1 +a2``
+(``designs/timpani_b0.json``) on its RTL and on both netlists. ``make b0-bench`` runs the same list outside sign-off. The first version of
 the gates, held open by ``test_mode``, failed ``testmode`` with 312 misses: in the Interface's
 test mode the groups that had lost their enable mux loaded at every edge. The gates now take
 ``scan_en`` (Design review, finding B0-1).
