@@ -356,3 +356,24 @@ Function checks
    * - ``make b0-clock-report`` after the report moved to ``flow/`` (B0 rebuilt from synthesis)
      - 09d418c
      - the same DEF (8a6b8f2b) and the same figures as in release_b0; the planted spare flop behind a gate refused
+   * - ``signoff run signoff/timpani_b0.toml --only lock,design,bench,coverage,mutants`` with the gate activity bench as an extra bench (own --out)
+     - 9daae3e
+     - bench 12 of 12; coverage 99.0% lines, 98.7% branches; mutants 30 of 30 and 19 of 20 in control logic (96.7% with the design's own bench alone); ``row_arrival`` stuck at 1 now caught by ``testmode``, ``noise_capture`` stuck at 1 survives (Verification, Stepping B0); 4 min 46 s
+   * - ``make b0-gates`` (gate activity on the B0 RTL and both B0 netlists)
+     - 55420af
+     - 9 of 9 runs pass; every group total of ``workload`` exact on the RTL and both netlists; 7.5 min from a clean folder
+   * - ``make b0-gate-faults``
+     - 55420af
+     - 4 of 4 verdicts right: bank 2's capture gate held open fails ``workload`` (201,521 open cycles against 90,048); the ``noise_capture`` fault passes, as it must
+   * - ``make bench-faults``
+     - 3530d47 (faults ``period_one_short`` and ``drop_under_flush_lost`` added), and at 8dea2e2 with the three new faults alone
+     - 26 of 26 verdicts right; then 14 of 14 (``spi_read_at_fall``, ``overflow_half_counted``, ``stretch_needs_exact``)
+   * - ``--only lock,design,bench`` of every list (own --out each)
+     - 777e86b, and the A2, grade and B0 lists again at 8dea2e2
+     - every run passes; simulation 11.7 s (A0), 14.3 (A1), 18.1 (A2), 18.3 (grade), 28.6 (B0); at 8dea2e2 20.2, 23.6 and 27.4 s
+   * - ``make bench-lanes`` on every list
+     - 8dea2e2
+     - 169 of 180 runs pass at LANES = 18, 24 and 32; the misses are listed in Verification, Open items (ten from cadences given for LANES = 27 only, and ``overflow`` at LANES = 18 on the A2, grade and B0 lists, cause not found); 16 min 42 s on six threads
+   * - ``make handoff-boundary`` (A0, A1, A2) and ``make b0-handoff-boundary``, views rebuilt after the view check's new rule
+     - 80f593d, views of d3dba98
+     - view check passes for A0, A1, A2 and B0; inputs, ``scan_out``, ``spi_miso`` and ``out_clk`` agree with the routed design within 7 ps; outputs read up to 0.20 ns less slack from the views (Integration notes, Liberty views)
