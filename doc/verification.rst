@@ -446,7 +446,9 @@ extra bench does not count, both still stand:
   other. The next change of the accumulator comes at the end of cycle 29, after the next slot's
   bias load (slots are at least T = 8 cycles apart), and ``SHIFTS`` is read by both in cycle 23.
   So in cycle 24 both registers hold the same value, and no output can differ. This was worked
-  through from the RTL, not proved, and sign-off's own proof did not decide it.
+  through from the RTL, not proved, and sign-off's own proof did not decide it on B0. On the A1
+  RTL, whose MAC array has the same capture logic and no datapath clock gates, sign-off proved the
+  same mutant equivalent (run bench21_a1, mutant 92), which agrees with that reasoning.
 * set aside: bit 9 of the hidden-1 buffer's address pins inverted, which moves every access of
   that buffer alike, so every read still finds its own write.
 

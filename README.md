@@ -104,7 +104,8 @@ then the same for stepping B0.
 | `make grade-paths`, `make sdc-unchanged` | the worst path of each class at 10 and 9.09 ns on sign-off's parasitics; the constraints of every mode against release 1.0's |
 | `make spare-map`, `make spare-map-doc` | the spare map of A0 and A1 with the spare check's figures; the copy in `doc/spares/` (`spare-map-a2`, `spare-map-a2-doc` for A2) |
 | `make correlation` | the flow's post-route timing against sign-off's on the same DEF |
-| `make bench-lanes` | every bench run with the chip built at LANES = 18, 24 and 32 |
+| `make bench-lanes` | every list's bench runs (A0, A1, A2, the grade and B0) with the chip built at LANES = 18, 24 and 32 |
+| `make b0-gates`, `make b0-gate-faults` | the clock gate activity check of B0 on its RTL and both netlists; its planted faults |
 | `make b0-route`, `make signoff-b0`, `make b0-handoff`, `make b0-spare-map` | stepping B0: the main stages on the B0 RTL into `build/b0/` with the settings of `b0/flow/`; the whole recorded B0 run and the A0 checks on B0's layout, with nine spare gates in reach and the gated clock report; B0's hand-off views; its spare map (`b0-spare-map-doc` copies it to `doc/spares/b0/`) |
 | `make scan-sim xprop-sim spares-check` | scan shift through the four chains, four-state reset, spare distribution |
 
