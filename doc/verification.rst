@@ -712,6 +712,7 @@ These remain open:
        only. The ``overflow`` run at LANES = 18 loses the whole frame after the overflow in the
        A2, 110 MHz and B0 lists, and its cause has not been found.
    * - Not run
-     - The new tests on the netlists (gate-level check), the new tests on the A0 and A1 RTL since
-       the Resets table changed, and the faults of ``tests/faults`` other than the three new ones
-       with the bench of 2b3aa53.
+     - The new tests on the A0 and A1 RTL since the Resets table changed (their lists hold none
+       of them), and the faults of ``tests/faults`` other than the five new ones with the bench as
+       merged. The new tests did run on the netlists: sign-off's gate-level check passed every list
+       with them at every level (runs bench21_a0 to bench21_b0, Release 2.1 run record).

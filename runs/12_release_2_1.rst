@@ -1,0 +1,86 @@
+Release 2.1: the new bench at every level
+==========================================
+
+Release 2.1 changes no stepping. The routed DEFs of A0, A1, A2 and B0 are the released ones
+(sha256 beginning 2b91ff2e, 6932a945, ad1f1de5 and 8a6b8f2b). What changed is the bench: the gate
+activity check of B0 (Verification, section Stepping B0), later tests of a multi-test run at their
+own ``in_clk`` phase, the padding-row bound taken from the Interface, ``exactperiod``,
+``controlbits``, a fourth cut of ``cutread``, a two-sided bound on ``DROP_COUNT`` at overflow, and
+a frame that ``readyedges`` must see dropped (Verification, section Open items). Every level was
+judged again with that bench, and B0 had a whole recorded run.
+
+Bench items at every level
+--------------------------
+
+Each level ran sign-off's function checks alone, with its own output folder, on the tree of
+e3a61f1 (the bench has not changed since): ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4 --out build/bench21/NAME``, sign-off 1.6d, three
+and then two runs side by side on 23 December 2026. Every check passed at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, RTL
+     - Bench (simulation s)
+     - Gate-level
+     - Lines / branches (%)
+     - Mutants (all / control)
+     - Survivors and set aside
+     - Wall time (s)
+   * - bench21_a0
+     - ``timpani``, A0
+     - 12 of 12 (11.7)
+     - 24 of 24
+     - 99.5 / 99.4
+     - 30 of 30 / 20 of 20
+     - none (4 proved equivalent)
+     - 641
+   * - bench21_a1
+     - ``timpani-a1``, A1
+     - 12 of 12 (13.0)
+     - 24 of 24
+     - 99.0 / 98.8
+     - 30 of 30 / 20 of 20
+     - none (5 proved equivalent, among them ``noise_capture`` stuck at 1)
+     - 669
+   * - bench21_a2
+     - ``timpani-a2``, A2 at 10 ns
+     - 12 of 12 (18.1)
+     - 24 of 24
+     - 99.0 / 98.8
+     - 30 of 30 / 20 of 20
+     - none (5 proved equivalent)
+     - 835
+   * - bench21_110
+     - ``timpani_110``, A2 at 9.09 ns
+     - 12 of 12 (19.3)
+     - 24 of 24
+     - 99.0 / 98.8
+     - 30 of 30 / 20 of 20
+     - none (5 proved equivalent)
+     - 883
+   * - bench21_b0
+     - ``timpani_b0``, B0, with the gate activity bench as extra bench
+     - 12 of 12 (29.3)
+     - 24 of 24
+     - 99.0 / 98.7
+     - 30 of 30 / 19 of 20
+     - ``noise_capture`` stuck at 1 for ``noise_saturated`` (control, survived); bit 9 of the
+       hidden-1 buffer's address pins inverted (set aside)
+     - 995
+
+The gate-level check ran the new tests on the synthesized and the final netlist of every level,
+from three random starts and from all ones, which Verification had listed as not run. The figures
+``bench_pixel_cycles`` and ``bench_latency_cycles`` are those of the released runs: 8 and 102 at
+10 ns, 9 and 109 for the grade, since the workload's stimulus is the locked one.
+
+Sign-off counts the extra bench for coverage and mutants, but not at a release. By the design's
+own bench alone, B0's mutants read 96.7% of the general draw and 95.0% in control logic, the
+release_b0 figures, so at a release both B0 survivors of release 2.0 still stand. The gate
+activity check catches ``row_arrival`` stuck at 1, and ``noise_capture`` stuck at 1 cannot show
+at any pin (Verification, section Stepping B0). The same ``noise_capture`` mutant was proved
+equivalent on A1, A2 and the grade, whose MAC array has no datapath gates.
+
+B0's list took 29.3 s of the 40 s that sign-off allows, with four other runs on the machine, and
+27.4 s on a quiet machine. Verification, section Open items, keeps the list time open.
