@@ -84,3 +84,59 @@ equivalent on A1, A2 and the grade, whose MAC array has no datapath gates.
 
 B0's list took 29.3 s of the 40 s that sign-off allows, with four other runs on the machine, and
 27.4 s on a quiet machine. Verification, section Open items, keeps the list time open.
+
+Whole run of B0
+---------------
+
+Run **release_b0_21** is ``make signoff-b0`` at 1dd2c0c with a clean B0 build folder: every B0
+stage rebuilt from the RTL to GDS, sign-off's whole run (recorded) and the project's own checks.
+It took 47 minutes. The rebuilt routed DEF is again 8a6b8f2b, so the layout is release_b0's::
+
+    PASS  mutants      2 of 2 items passed, 2064 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_pixel_cycles=8 bench_latency_cycles=102 synth_cells=31049 ... power_mw=34.437
+             period_ns=10 setup_slack_ns=0.42382 hold_slack_ns=0.051106
+    SIGNOFF OPEN timpani_b0 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
+    signoff-b0: 10 passed, 0 failed
+
+The only open item is the listed ``tool:`` row of the top layer, tried again in this run: the
+same 48 port terminals inside their bond pads are reported on TopMetal2. Every other figure equals
+release_b0's, and the recorded figures in ``runs/signoff.csv`` did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_b0 (41f4052)
+     - release_b0_21 (1dd2c0c)
+   * - verdict
+     - SIGNOFF OPEN, 29 passed
+     - SIGNOFF OPEN, 29 passed
+   * - power (mW)
+     - 34.44
+     - 34.44
+   * - setup / hold slack (ns)
+     - +0.424 / +0.051
+     - +0.424 / +0.051
+   * - mutants, general / control (with the extra bench)
+     - 29 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+   * - bench simulation (s)
+     - not recorded here
+     - 30.0
+   * - DRC, LVS, IR drop
+     - pass, pass, 0.24%
+     - pass, pass, 0.24%
+   * - own checks
+     - 10 of 10
+     - 10 of 10
+
+The worst paths of every mode and corner, read from this run's reports, are in the B0 run record
+(section Worst paths).
+
+Not run
+-------
+
+The whole runs of A0, A1, A2 and the grade were not repeated: their layouts did not change, and
+their function checks ran with the new bench (above). ``make signoff`` was not run whole.
