@@ -454,3 +454,45 @@ takes them from ``timpani.func.sdc`` with the rest:
   and 0.94 ns at fast, which the die does not have.
 * The bound and the hold false path from ``clk`` to ``spi_sclk`` on ``scan_in``, whose paths in the
   functional mode end at flops of the SPI block.
+
+Make targets
+------------
+
+Every target runs from the repository's root, and each stage reruns only when the content of its
+inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make layout``
+     - synthesis, floorplan, placement, clock trees, routing and GDS under ``build/timpani/``
+   * - ``make signoff``
+     - every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (``signoff-a1``), A2 (``signoff-a2``), the spare maps and the grade (``signoff-110``) and B0 (``signoff-b0``), one whole run after another
+   * - ``make signoff-a1``
+     - the A1 change on the routed A0 database, gate count, index-stage timing, XOR, equivalence, bench and the whole A1 sign-off run
+   * - ``make handoff``
+     - GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode, with a check of the views; ``BUILD=build/eco/a1`` for A1
+   * - ``make handoff-boundary``
+     - port slack of the routed design against that of its Liberty views at slow and fast; ``b0-handoff-boundary`` for B0, ``BOUNDARY_LOAD=11.62`` for another load (pF) on every output
+   * - ``make signoff-a2``
+     - the A2 change on the routed A1 database, gate count, stage timing, XOR against A0 and A1, equivalence, bench lists, layers, the four-state padding run (``eco-a2-xprop``), spare check and the whole A2 sign-off run
+   * - ``make eco-a2-bench``, ``make bench-faults``
+     - the A2 bench lists at 10 and 9.09 ns; the planted faults, each of which its run must refuse
+   * - ``make signoff-110``, ``make handoff-110``
+     - the whole recorded sign-off run of the 110 MHz grade on the A2 build (built first if missing), and its hand-off views
+   * - ``make grade-paths``, ``make sdc-unchanged``
+     - the worst path of each class at 10 and 9.09 ns on sign-off's parasitics; the constraints of every mode against release 1.0's
+   * - ``make spare-map``, ``make spare-map-doc``
+     - the spare map of A0 and A1 with the spare check's figures; the copy in ``doc/spares/`` (``spare-map-a2``, ``spare-map-a2-doc`` for A2)
+   * - ``make correlation``
+     - the flow's post-route timing against sign-off's on the same DEF
+   * - ``make bench-lanes``
+     - every list's bench runs (A0, A1, A2, the grade and B0) with the chip built at LANES = 18, 24 and 32
+   * - ``make b0-gates``, ``make b0-gate-faults``
+     - the clock gate activity check of B0 on its RTL and both netlists; its planted faults
+   * - ``make b0-route``, ``make signoff-b0``, ``make b0-handoff``, ``make b0-spare-map``
+     - stepping B0: the main stages on the B0 RTL into ``build/b0/`` with the settings of ``b0/flow/``; the whole recorded B0 run and the A0 checks on B0's layout, with nine spare gates in reach and the gated clock report; B0's hand-off views; its spare map (``b0-spare-map-doc`` copies it to ``doc/spares/b0/``)
+   * - ``make scan-sim xprop-sim spares-check``
+     - scan shift through the four chains, four-state reset, spare distribution

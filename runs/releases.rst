@@ -4,7 +4,26 @@ Releases
 Each release of timpani is kept here as it was written at its release, newest first, with its
 targets against the figures of its whole runs. The Status section of release 2.0 gives every
 level's verdict as it stood then. Release 2.0 is the commit 01db39d (tag ``v2.0``), and its
-figures come from run release_b0 at 41f4052.
+figures come from run release_b0 at 41f4052. Release 2.1 is the commit RELEASE_21_COMMIT (tag
+``v2.1``), and the README carries its targets table and status.
+
+Release 2.1
+-----------
+
+Release 2.1 changes no stepping: the routed DEFs of A0, A1, A2 and B0 are the released ones. The
+bench now sees B0's clock gates. A counter bound onto every gate cell holds each gate's open
+cycles to what its group loads for the slots and SPI accesses sent, so a gate that opens too
+often fails a run (Verification, section Stepping B0). The Verification document's open items
+were taken in turn: a run that tells the first ``exact_period`` version from the released one,
+a frame dropped before a ready edge, each later test of a run at its own ``in_clk`` phase, the
+drift no longer counted twice, a read cut while the 16th ``spi_sclk`` clock is high, a two-sided
+bound on ``DROP_COUNT`` at overflow, ``CONTROL[3]`` and ``CONTROL[4]`` changed alone, and
+``make bench-lanes`` on every list. Items that could not be closed stay listed there with their
+reasons. Every level's function checks ran again with that bench (runs bench21_a0 to
+bench21_b0), and B0 had a whole recorded run, release_b0_21 at 1dd2c0c, with the same verdict and
+figures as release_b0. The B0 run record now names the worst path of every mode and corner, and
+the integration notes explain the two warnings that the Liberty views log. Its record is
+`runs/12_release_2_1.rst <12_release_2_1.rst>`__.
 
 Release 2.0
 -----------

@@ -301,6 +301,16 @@ release history (Releases, ``releases.rst``).
      - 0
      - 727,487; utilization 52.0%
      - ``11_stepping_b0.rst``
+   * - release_b0_21 (``make signoff-b0``, recorded, release 2.1 bench)
+     - 1dd2c0c, DEF 8a6b8f2b
+     - SIGNOFF OPEN, 29 passed, open only the listed ``tool:`` row of the top layer; the project's own checks pass; 34.44 mW; mutants 30 of 30 and 19 of 20 with the gate activity bench
+     - +0.424
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 727,487; utilization 52.0%
+     - ``12_release_2_1.rst``
 
 Function checks
 ---------------
@@ -377,3 +387,6 @@ Function checks
    * - ``make handoff-boundary`` (A0, A1, A2) and ``make b0-handoff-boundary``, views rebuilt after the view check's new rule
      - 80f593d, views of d3dba98
      - view check passes for A0, A1, A2 and B0; inputs, ``scan_out``, ``spi_miso`` and ``out_clk`` agree with the routed design within 7 ps; outputs read up to 0.20 ns less slack from the views (Integration notes, Liberty views)
+   * - bench21_a0, bench21_a1, bench21_a2, bench21_110, bench21_b0 (``--only lock,design,bench,coverage,mutants,gatesim``, own --out each)
+     - e3a61f1 (bench of release 2.1)
+     - every check passes at every level; gate-level 24 of 24 each; mutants 30 of 30 and 20 of 20 on A0, A1, A2 and the grade, 30 of 30 and 19 of 20 on B0 (``noise_capture`` survives); ``12_release_2_1.rst``
