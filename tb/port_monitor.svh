@@ -1,9 +1,9 @@
 // Output port monitor: samples as the controller does and checks against the expected frames
 
 // A FULL frame must arrive whole and on time, an UNTIMED one whole, a PREFIX one only in order.
-// A BOUNDED frame must arrive whole and within the latency bound, with no spread check, and the
-// words of an UNCHECKED one are only counted. An OPTIONAL frame is checked as a FULL one once its
-// first word comes out, but nothing waits for it.
+// A BOUNDED frame must arrive whole and within the latency bound, with no spread check. The words
+// of an UNCHECKED one are only counted, and it may send none. An OPTIONAL frame is checked as a
+// FULL one once its first word comes out, but nothing waits for it.
 localparam int FULL = 0;
 localparam int PREFIX = 1;
 localparam int UNTIMED = 2;
@@ -251,6 +251,15 @@ function automatic void take_word(input logic valid, input logic frame, input lo
   if (out_edge >= quiet_from && out_edge <= quiet_until) fail("out_valid is 1 after pipe_reset");
 
   if (frame) begin
+    // An UNCHECKED frame may send no word at all, since its output is unspecified, and an aborted
+    // frame sends only what its pipeline held. The next frame's first word cannot come before its
+    // input word (4, 0), so an out_frame from that launch on is given to the next frame.
+    if (next_expected + 1 < sent_count && sent_mode[next_expected] == UNCHECKED
+        && frame_h[sent_index[next_expected + 1]] > 4
+        && out_edge >= in_time[(next_expected + 1) % SLOTS][4 * frame_w[sent_index[next_expected + 1]]]) begin
+      sent_closed[next_expected] = 1'b1;
+      next_expected++;
+    end
     if (current >= 0 && !sent_closed[current]) begin
       if (must_end(current))
         fail($sformatf("frame %0d: out_frame after %0d of %0d words", current, position,

@@ -981,6 +981,8 @@ endtask
 // the line gap empties it, so every line drops words (Interface, section Cadence and framing). The
 // frame's output is not specified from its first dropped word on, and the frame stays open until
 // the next frame, sent at the run's cadence, aborts it with a framing error and comes out in full.
+// At P = 12 the six lines leave fewer than four rows accepted, so the overflowing frame sends no
+// word at all, and the monitor then gives the first out_frame to the next frame.
 // Only the first six lines of the overflowing frame are sent, and the next frame follows two line
 // gaps later, to keep the run short.
 // The Interface fixes no exact count, since it depends on the phase of the clocks at the FIFO's
