@@ -707,8 +707,11 @@ These remain open:
    * - Other LANES
      - ``make bench-lanes`` now runs every list, and 11 of its 180 runs miss (Testbench, section
        Other LANES). Ten come from cadences and bits that the Interface gives for LANES = 27
-       only. The ``overflow`` run at LANES = 18 loses the whole frame after the overflow in the
-       A2, 110 MHz and B0 lists, and its cause has not been found.
+       only. The eleventh, the ``overflow`` run at LANES = 18 of the A2, 110 MHz and B0 lists, was
+       a fault of the bench. At P = 12 the overflowing frame is aborted before its input row 4
+       and sends no word, which the Interface allows, and the monitor gave the next frame's words
+       to it. At 7e82dc2 the run passes on the A2 and B0 builds at LANES = 18. ``make bench-lanes`` has not
+       been run again in full.
    * - Not run
      - The new tests on the netlists (gate-level check), the new tests on the A0 and A1 RTL since
        the Resets table changed, and the faults of ``tests/faults`` other than the three new ones
