@@ -718,4 +718,4 @@ These remain open:
      - The new tests on the A0 and A1 RTL since the Resets table changed (their lists hold none
        of them), and the faults of ``tests/faults`` other than the five new ones with the bench as
        merged. The new tests did run on the netlists: sign-off's gate-level check passed every list
-       with them at every level (runs bench21_a0 to bench21_b0, Release 2.1 run record).
+       with them at every level (runs bench21b_a0 to bench21b_b0, Release 2.1 run record).

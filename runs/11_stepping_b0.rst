@@ -359,14 +359,14 @@ report first refused a copy of the database with ``spare_0_flop`` hung behind a 
 Worst paths
 -----------
 
-The paths below come from the timing reports of run **release_b0_21** (``make signoff-b0`` at
-1dd2c0c, release 2.1, routed DEF 8a6b8f2b as the run's ``report.json`` lists it among its inputs).
+The paths below come from the timing reports of run **release_b0_21b** (``make signoff-b0`` at
+4aecf41, release 2.1, routed DEF 8a6b8f2b as the run's ``report.json`` lists it among its inputs).
 Its setup and hold reports of every mode and corner are byte-equal to those of release_b0 (41f4052),
 which was timed on the same DEF with the same constraints. We read ``setup.rpt``,
 ``hold.rpt`` and the timer's endpoint table ``sta.tsv`` of every mode and corner that sign-off ran,
 and nothing was timed again. Every corner carries the constraints' 5% OCV derate.
 ``runs/b0_paths.txt`` holds a short excerpt of each path, written by ``scripts/path_excerpts.py
-build/b0/signoff --run release_b0_21 --commit 1dd2c0c``. Flop names are given without synthesis's cell
+build/b0/signoff --run release_b0_21b --commit 4aecf41``. Flop names are given without synthesis's cell
 suffix (``$_DFF_P_`` and the like).
 
 The shift and capture reports are byte-equal at every corner, so they share one row below. The

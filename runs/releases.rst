@@ -19,8 +19,8 @@ a frame dropped before a ready edge, each later test of a run at its own ``in_cl
 drift no longer counted twice, a read cut while the 16th ``spi_sclk`` clock is high, a two-sided
 bound on ``DROP_COUNT`` at overflow, ``CONTROL[3]`` and ``CONTROL[4]`` changed alone, and
 ``make bench-lanes`` on every list. Items that could not be closed stay listed there with their
-reasons. Every level's function checks ran again with that bench (runs bench21_a0 to
-bench21_b0), and B0 had a whole recorded run, release_b0_21 at 1dd2c0c, with the same verdict and
+reasons. Every level's function checks ran again with that bench (runs bench21b_a0 to
+bench21b_b0), and B0 had a whole recorded run, release_b0_21b at 4aecf41, with the same verdict and
 figures as release_b0. The B0 run record now names the worst path of every mode and corner, and
 the integration notes explain the two warnings that the Liberty views log. Its record is
 `runs/12_release_2_1.rst <12_release_2_1.rst>`__.

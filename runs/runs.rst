@@ -301,9 +301,19 @@ release history (Releases, ``releases.rst``).
      - 0
      - 727,487; utilization 52.0%
      - ``11_stepping_b0.rst``
-   * - release_b0_21 (``make signoff-b0``, recorded, release 2.1 bench)
+   * - release_b0_21 (``make signoff-b0``, recorded, release 2.1 bench before the monitor's fix)
      - 1dd2c0c, DEF 8a6b8f2b
      - SIGNOFF OPEN, 29 passed, open only the listed ``tool:`` row of the top layer; the project's own checks pass; 34.44 mW; mutants 30 of 30 and 19 of 20 with the gate activity bench
+     - +0.424
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 727,487; utilization 52.0%
+     - ``12_release_2_1.rst``
+   * - release_b0_21b (``make signoff-b0``, recorded, the release's bench with the monitor's fix)
+     - 4aecf41, DEF 8a6b8f2b
+     - SIGNOFF OPEN, 29 passed, open only the listed ``tool:`` row; own checks pass; the same figures as release_b0_21; timing reports byte-equal to release_b0's
      - +0.424
      - 0
      - +0.051

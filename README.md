@@ -26,29 +26,29 @@ the [release history](runs/releases.rst).
 
 ## Targets and results of B0
 
-The figures below are those of the latest whole run of B0, **release_b0_21** (`make signoff-b0`
-at 1dd2c0c, recorded, routed DEF 8a6b8f2b, release 2.1), and of the project's own checks that the
+The figures below are those of the latest whole run of B0, **release_b0_21b** (`make signoff-b0`
+at 4aecf41, recorded, routed DEF 8a6b8f2b, release 2.1), and of the project's own checks that the
 same make target ran on that database. Its layout, timing and power equal those of release_b0
 (41f4052, release 2.0); the bench is that of release 2.1. A0's figures for comparison come from
 run release_a0 (at f75c004).
 
 | Target (specification) | B0 measured | Run | Commit | Met |
 |---|---|---|---|---|
-| power on the released workload at 10 ns, at most 37.5 mW (A0 46.76) | 34.44 mW: registers 12.87, clock tree and gates 5.82, pads 8.78, SRAMs 3.88, other logic 3.09 | release_b0_21 | 1dd2c0c | yes |
-| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst over func, shift and capture and the three corners (A0 +0.373) | release_b0_21 | 1dd2c0c | yes |
-| hold 0.05 ns uncertainty, at fast too | +0.051 ns worst (A0 +0.041) | release_b0_21 | 1dd2c0c | yes |
-| port budgets, clock slew and skew at port registers | all pass, as A0 | release_b0_21 | 1dd2c0c | yes |
-| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_b0_21 | 1dd2c0c | yes |
-| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 | release_b0_21 | 1dd2c0c | yes |
-| function of A2, register for register | the twelve runs of B0's list pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); every clock gate opens in its group's load cycles only, within the activity check's allowance (`make b0-gates`, and sign-off's extra bench); equivalence of layout and RTL | release_b0_21 | 1dd2c0c | yes |
-| coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants caught with the gate activity bench (29 by the design's own bench; 2 proved equivalent, 1 set aside), 19 of 20 in control logic | release_b0_21 | 1dd2c0c | yes (survivors listed in Verification) |
-| size at LANES = 27 (reported) | 31,049 synthesized cells (A0 33,075); 727,487 um² of placed cells | release_b0_21 | 1dd2c0c | |
-| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | A0's core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square, pads in A0's order and places | release_b0_21, floorplan check | 1dd2c0c | yes |
-| signals on Metal1 to Metal5 | every signal wire on Metal2 to Metal5 (2,014,466 shapes); the check also reports the bond pads' own pins (`tool:` row as A0) | release_b0_21, floorplan check | 1dd2c0c | open, `tool:` |
-| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b0_21 | 1dd2c0c | yes |
-| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b0_21 | 1dd2c0c | yes |
-| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell; no cell left at exactly eight | 5.39% (2,261); every cell has 9 gates and a flop in reach; every spare flop on a free-running clk leaf | release_b0_21, spare check and map | 1dd2c0c | yes |
-| scan and clock gating | four chains shift through all 5,586 flops; 75 new clock gates, test enable `scan_en`; four-state reset passes | release_b0_21 own checks | 1dd2c0c | yes |
+| power on the released workload at 10 ns, at most 37.5 mW (A0 46.76) | 34.44 mW: registers 12.87, clock tree and gates 5.82, pads 8.78, SRAMs 3.88, other logic 3.09 | release_b0_21b | 4aecf41 | yes |
+| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst over func, shift and capture and the three corners (A0 +0.373) | release_b0_21b | 4aecf41 | yes |
+| hold 0.05 ns uncertainty, at fast too | +0.051 ns worst (A0 +0.041) | release_b0_21b | 4aecf41 | yes |
+| port budgets, clock slew and skew at port registers | all pass, as A0 | release_b0_21b | 4aecf41 | yes |
+| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_b0_21b | 4aecf41 | yes |
+| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 | release_b0_21b | 4aecf41 | yes |
+| function of A2, register for register | the twelve runs of B0's list pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); every clock gate opens in its group's load cycles only, within the activity check's allowance (`make b0-gates`, and sign-off's extra bench); equivalence of layout and RTL | release_b0_21b | 4aecf41 | yes |
+| coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants caught with the gate activity bench (29 by the design's own bench; 2 proved equivalent, 1 set aside), 19 of 20 in control logic | release_b0_21b | 4aecf41 | yes (survivors listed in Verification) |
+| size at LANES = 27 (reported) | 31,049 synthesized cells (A0 33,075); 727,487 um² of placed cells | release_b0_21b | 4aecf41 | |
+| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | A0's core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square, pads in A0's order and places | release_b0_21b, floorplan check | 4aecf41 | yes |
+| signals on Metal1 to Metal5 | every signal wire on Metal2 to Metal5 (2,014,466 shapes); the check also reports the bond pads' own pins (`tool:` row as A0) | release_b0_21b, floorplan check | 4aecf41 | open, `tool:` |
+| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b0_21b | 4aecf41 | yes |
+| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b0_21b | 4aecf41 | yes |
+| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell; no cell left at exactly eight | 5.39% (2,261); every cell has 9 gates and a flop in reach; every spare flop on a free-running clk leaf | release_b0_21b, spare check and map | 4aecf41 | yes |
+| scan and clock gating | four chains shift through all 5,586 flops; 75 new clock gates, test enable `scan_en`; four-state reset passes | release_b0_21b own checks | 4aecf41 | yes |
 
 ## Status
 
@@ -58,7 +58,7 @@ run release_a0 (at f75c004).
 | `timpani-a1` (A1) | not signed off: SIGNOFF OPEN, 30 passed | release_a1, again as recheck_a1 | 226d0b5, 3024a86 | `routing:top_layer` (`tool:`) |
 | `timpani-a2` (A2) | not signed off: SIGNOFF OPEN, 30 passed | release_a2 | 403ce23 | `routing:top_layer` (`tool:`), retried in retry_routing_a2 at 68c4d6d |
 | `timpani_110` (110 MHz grade on A2) | not signed off: SIGNOFF OPEN, 29 passed | grade_a2 | 69ba1ba | `routing:top_layer` (`tool:`), `goals:bench_pixel_cycles` (9 against 8) |
-| `timpani_b0` (B0) | not signed off: SIGNOFF OPEN, 29 passed | release_b0_21 (again release_b0 at 41f4052) | 1dd2c0c | `routing:top_layer` (`tool:`) |
+| `timpani_b0` (B0) | not signed off: SIGNOFF OPEN, 29 passed | release_b0_21b (again release_b0 at 41f4052) | 4aecf41 | `routing:top_layer` (`tool:`) |
 
 No level is signed off. The `tool:` row is the same at every level: the top-layer check reports
 the 48 bond pads' port terminals on TopMetal2, while the project's floorplan check holds every
@@ -68,7 +68,7 @@ the A1 masks (run grade_110 at 2c84134, release 1.1) was not signed off either, 
 since moved to A2. A0, A1 and A2 were built again for release 2.0 with routed DEFs equal to the
 released ones, but their whole runs and the grade's were not repeated, and `make signoff` was not
 run whole. For release 2.1 every level's bench, coverage, mutant and gate-level checks ran again
-with the new bench (runs bench21_a0 to bench21_b0 at e3a61f1) and passed, with one B0 survivor
+with the new bench (runs bench21b_a0 to bench21b_b0 at 4aecf41) and passed, with one B0 survivor
 that no pin can show (Verification, section Stepping B0). The release history's Status section gives each level's own checks, what each release
 closed and the known weaknesses.
 
@@ -82,12 +82,12 @@ Tags don't travel with the branch, so the release commits stand here.
 | 1.1 | c9eef72 | `v1.1` | the 110 MHz grade of the A1 masks | grade_110 (2c84134) |
 | 1.2 | 01f0346 | `v1.2` | stepping A2, and the 110 MHz grade on the A2 masks | release_a2 (403ce23), grade_a2 (69ba1ba), recheck_a0 (737f024), recheck_a1 (3024a86) |
 | 2.0 | 01db39d | `v2.0` | stepping B0 | release_b0 (41f4052) |
-| 2.1 | RELEASE_21_COMMIT | `v2.1` | the B0 clock gate activity check, the Verification document's open items, B0's worst paths, the hand-off warnings explained, this README | release_b0_21 (1dd2c0c); function checks bench21_a0 to bench21_b0 (e3a61f1) |
+| 2.1 | RELEASE_21_COMMIT | `v2.1` | the B0 clock gate activity check, the Verification document's open items, B0's worst paths, the hand-off warnings explained, this README | release_b0_21b (4aecf41); function checks bench21b_a0 to bench21b_b0 (4aecf41) |
 
 Release 2.0 is the commit tagged `v2.0`, 01db39d. Its figures are those of run release_b0 at
 41f4052, and its release notes, now in the release history, were committed at 3207db5. Release 2.1
 is the commit tagged `v2.1`, RELEASE_21_COMMIT. It changes no layout, and its B0 figures are those
-of run release_b0_21 at 1dd2c0c.
+of run release_b0_21b at 4aecf41.
 
 ## Building and testing
 
