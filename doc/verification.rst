@@ -708,9 +708,9 @@ These remain open:
        Interface.
    * - Other LANES
      - ``make bench-lanes`` now runs every list, and 11 of its 180 runs miss (Testbench, section
-       Other LANES). Ten come from cadences and bits that the Interface gives for LANES = 27
-       only. The eleventh, the ``overflow`` run at LANES = 18 of the A2, 110 MHz and B0 lists, was
-       a fault of the bench. At P = 12 the overflowing frame is aborted before its input row 4
+       Other LANES). Eight come from cadences and bits that the Interface gives for LANES = 27
+       only. The other three, the ``overflow`` run at LANES = 18 of the A2, 110 MHz and B0 lists,
+       were a fault of the bench. At P = 12 the overflowing frame is aborted before its input row 4
        and sends no word, which the Interface allows, and the monitor gave the next frame's words
        to it. At 7e82dc2 the run passes on the A2 and B0 builds at LANES = 18. ``make bench-lanes`` has not
        been run again in full.

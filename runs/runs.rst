@@ -393,7 +393,7 @@ Function checks
      - every run passes; simulation 11.7 s (A0), 14.3 (A1), 18.1 (A2), 18.3 (grade), 28.6 (B0); at 8dea2e2 20.2, 23.6 and 27.4 s
    * - ``make bench-lanes`` on every list
      - 8dea2e2
-     - 169 of 180 runs pass at LANES = 18, 24 and 32; the misses are listed in Verification, Open items (ten from cadences given for LANES = 27 only, and ``overflow`` at LANES = 18 on the A2, grade and B0 lists, cause not found); 16 min 42 s on six threads
+     - 169 of 180 runs pass at LANES = 18, 24 and 32; the misses are listed in Verification, Open items (eight from cadences given for LANES = 27 only, and ``overflow`` at LANES = 18 on the A2, grade and B0 lists, a fault of the output monitor that 7e82dc2 mends); 16 min 42 s on six threads
    * - ``make handoff-boundary`` (A0, A1, A2) and ``make b0-handoff-boundary``, views rebuilt after the view check's new rule
      - 80f593d, views of d3dba98
      - view check passes for A0, A1, A2 and B0; inputs, ``scan_out``, ``spi_miso`` and ``out_clk`` agree with the routed design within 7 ps; outputs read up to 0.20 ns less slack from the views (Integration notes, Liberty views)
