@@ -139,11 +139,11 @@ side, ``-j 3``; A2 and B0 at ``-j 4``), and B0 had its whole run again (below):
      - 968
    * - bench21b_b0
      - ``timpani_b0``
-     - B0_BENCH
-     - B0_GATE
-     - B0_COV
-     - B0_MUT
-     - B0_WALL
+     - 12 of 12 (29.4)
+     - 24 of 24
+     - 99.0 / 98.7
+     - 30 of 30 / 19 of 20
+     - 979
 
 The verdicts, survivors and proved mutants are those of the first set, and the figures of the
 workload did not move.

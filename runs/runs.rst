@@ -400,3 +400,6 @@ Function checks
    * - bench21_a0, bench21_a1, bench21_a2, bench21_110, bench21_b0 (``--only lock,design,bench,coverage,mutants,gatesim``, own --out each)
      - e3a61f1 (bench of release 2.1)
      - every check passes at every level; gate-level 24 of 24 each; mutants 30 of 30 and 20 of 20 on A0, A1, A2 and the grade, 30 of 30 and 19 of 20 on B0 (``noise_capture`` survives); ``12_release_2_1.rst``
+   * - bench21b_a0, bench21b_a1, bench21b_a2, bench21b_110, bench21b_b0 (the same checks again, own --out each)
+     - 4aecf41 (the release's bench, with the monitor's fix)
+     - every check passes at every level; the same verdicts, survivors and proved mutants as the first set; B0 bench simulation 29.4 s; ``12_release_2_1.rst``
