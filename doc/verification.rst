@@ -712,8 +712,9 @@ These remain open:
        only. The other three, the ``overflow`` run at LANES = 18 of the A2, 110 MHz and B0 lists,
        were a fault of the bench. At P = 12 the overflowing frame is aborted before its input row 4
        and sends no word, which the Interface allows, and the monitor gave the next frame's words
-       to it. At 7e82dc2 the run passes on the A2 and B0 builds at LANES = 18. ``make bench-lanes`` has not
-       been run again in full.
+       to it. At 7e82dc2 the run passes on the A2 and B0 builds at LANES = 18, and ``make bench-lanes``
+       at 4aecf41 gave 172 of 180 runs passed, the eight misses being those of the LANES = 27
+       cadences.
    * - Not run
      - The new tests on the A0 and A1 RTL since the Resets table changed (their lists hold none
        of them), and the faults of ``tests/faults`` other than the five new ones with the bench as

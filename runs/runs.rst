@@ -403,3 +403,6 @@ Function checks
    * - bench21b_a0, bench21b_a1, bench21b_a2, bench21b_110, bench21b_b0 (the same checks again, own --out each)
      - 4aecf41 (the release's bench, with the monitor's fix)
      - every check passes at every level; the same verdicts, survivors and proved mutants as the first set; B0 bench simulation 29.4 s; ``12_release_2_1.rst``
+   * - ``make bench-lanes`` on every list, after the monitor's fix
+     - 4aecf41
+     - 172 of 180 runs pass at LANES = 18, 24 and 32; the eight misses are those of cadences and bits that the Interface gives for LANES = 27 only (Testbench, section Other LANES); 19 min 36 s on six threads beside other runs
