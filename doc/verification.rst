@@ -717,6 +717,6 @@ These remain open:
        cadences.
    * - Not run
      - The new tests on the A0 and A1 RTL since the Resets table changed (their lists hold none
-       of them), and the faults of ``tests/faults`` other than the five new ones with the bench as
-       merged. The new tests did run on the netlists: sign-off's gate-level check passed every list
+       of them). Every fault of ``tests/faults`` ran with the release's bench (``make bench-faults``
+       at 4aecf41, 30 of 30 verdicts right), and the new tests did run on the netlists: sign-off's gate-level check passed every list
        with them at every level (runs bench21b_a0 to bench21b_b0, Release 2.1 run record).

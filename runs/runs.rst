@@ -406,3 +406,6 @@ Function checks
    * - ``make bench-lanes`` on every list, after the monitor's fix
      - 4aecf41
      - 172 of 180 runs pass at LANES = 18, 24 and 32; the eight misses are those of cadences and bits that the Interface gives for LANES = 27 only (Testbench, section Other LANES); 19 min 36 s on six threads beside other runs
+   * - ``make bench-faults`` with the release's bench
+     - 4aecf41
+     - 30 of 30 verdicts right: each of the 13 faults fails its runs, the A1 RTL fails its four, the A2 RTL passes the same runs; 59 min with the builds, beside other runs
