@@ -4,7 +4,7 @@ Releases
 Each release of timpani is kept here as it was written at its release, newest first, with its
 targets against the figures of its whole runs. The Status section of release 2.0 gives every
 level's verdict as it stood then. Release 2.0 is the commit 01db39d (tag ``v2.0``), and its
-figures come from run release_b0 at 41f4052. Release 2.1 is the commit RELEASE_21_COMMIT (tag
+figures come from run release_b0 at 41f4052. Release 2.1 is the commit 47cad16 (tag
 ``v2.1``), and the README carries its targets table and status.
 
 Release 2.1
