@@ -69,7 +69,9 @@ since moved to A2. A0, A1 and A2 were built again for release 2.0 with routed DE
 released ones, but their whole runs and the grade's were not repeated, and `make signoff` was not
 run whole. For release 2.1 every level's bench, coverage, mutant and gate-level checks ran again
 with the new bench (runs bench21b_a0 to bench21b_b0 at 4aecf41) and passed, with one B0 survivor
-that no pin can show (Verification, section Stepping B0). The release history's Status section gives each level's own checks, what each release
+that no pin can show (Verification, section Stepping B0). The pending list also holds one row of
+the project's own checks: `make bench-lanes` misses 8 of its 180 runs, all at cadences that the
+Interface gives for LANES = 27 only. The release history's Status section gives each level's own checks, what each release
 closed and the known weaknesses.
 
 ## Releases
