@@ -1048,11 +1048,7 @@ task automatic run_control_change();
   landing = word_time(width, height + 1, 0) + 0.5 * line_period(width) * in_period;
   fork
     frame_gap(0);
-    begin
-      #(landing - 79 * spi_half - $realtime);
-      spi_write(CONTROL, RUN | (control_bits() ^ (PADDING_STRETCH | EXACT_PERIOD)));
-      if (spi_last_rise < landing - 0.01 || spi_last_rise > landing + 0.01) fail("bench: CONTROL write landed off target");
-    end
+    control_landing(RUN | (control_bits() ^ (PADDING_STRETCH | EXACT_PERIOD)), landing);
   join
   wait_done("padding bits changed in the padding lines");
   control_write(RUN);
