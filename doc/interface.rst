@@ -352,15 +352,19 @@ Resets
    * - ``rst_n`` low
      - pin, asynchronous assert, synchronous release in each domain
      - everything, registers to their reset values, ``out_clk`` divider
-     - ``CONTROL.run`` is 0, so input words are dropped and counted until software sets it
+     - ``CONTROL.run`` is 0, so input words are dropped and counted until software sets it;
+       ``STATUS.frame_done`` (B1) is 0
    * - ``CONTROL.pipe_reset`` = 1
      - register
      - the ``clk`` datapath, the output port (not its divider) and the input FIFO on both sides
-     - the receiver drops and counts words while the bit is 1, and afterwards until the next ``in_frame``
+     - the receiver drops and counts words while the bit is 1, and afterwards until the next
+       ``in_frame``; in B1 an emptied frame sets ``STATUS.frame_done`` (Frame end)
    * - ``CONTROL.in_reset`` = 1
      - register
      - the ``in_clk`` receiver and the input FIFO on both sides, and aborts the open frame (no framing error)
-     - words are not seen while the bit is 1; afterwards they are dropped until the next ``in_frame``
+     - words are not seen while the bit is 1; afterwards they are dropped until the next
+       ``in_frame``; in B1 the aborted frame sets ``STATUS.frame_done`` once its slots have left
+       (Frame end)
    * - ``spi_cs_n`` high
      - pin
      - the SPI shifter and bit counter, asynchronously
@@ -464,16 +468,19 @@ Registers are 16 bits. Fields not listed read 0.
      - build parameters
    * - 0x001
      - ``CONTROL``
-     - ``[0]`` run, ``[1]`` pipe_reset, ``[2]`` in_reset, ``[3]`` padding_stretch (A2), ``[4]`` exact_period (A2)
+     - ``[0]`` run, ``[1]`` pipe_reset, ``[2]`` in_reset, ``[3]`` padding_stretch (A2), ``[4]`` exact_period (A2),
+       ``[5]`` temporal_bypass (B1)
      - 0
      - RW
-     - see Resets; clearing run aborts the open frame; bits 3 and 4 see Cadence and framing
+     - see Resets; clearing run aborts the open frame; bits 3 and 4 see Cadence and framing, bit 5
+       Temporal bypass
    * - 0x002
      - ``STATUS``
-     - ``[0]`` overflow, ``[1]`` framing, ``[2]`` weight_refused, ``[3]`` reserved, ``[4]`` dropped
+     - ``[0]`` overflow, ``[1]`` framing, ``[2]`` weight_refused, ``[3]`` reserved, ``[4]`` dropped,
+       ``[5]`` frame_done (B1)
      - 0
      - R, clear on read
-     - sticky event flags
+     - sticky event flags; bit 5 see Frame end
    * - 0x003
      - ``DROP_COUNT``
      - ``[15:0]``
@@ -575,6 +582,70 @@ slot, and ``exact_period`` from the next line period measured. The latency rule 
 only when both bits stay the same from its first word to its last padding slot, so software writes
 them with ``run`` or between frames. ``STATUS[3]`` is reserved and reads 0 in stepping A0. In stepping A1 it is a sticky flag that any
 requantizer's saturation on a pixel inside the frame sets (Specification, section Stepping A1).
+``CONTROL[5]`` and ``STATUS[5]`` read 0 and ignore writes in steppings A0 to B0. In stepping B1 they
+are ``temporal_bypass`` and ``frame_done``, described below.
+
+Temporal bypass
+~~~~~~~~~~~~~~~
+
+While ``temporal_bypass`` is 1, the recursive filter takes the denoised value alone: the new state
+of every pixel is ``y`` (Specification, section Motion and temporal filter), whatever the blend
+table and the motion index, and the display pixel is the inverse transform of ``y``. The previous
+state still arrives on the input port and still forms the difference ``e``, and the motion index is
+still computed, but neither changes the output. With the bit at 0 the filter is the recursion
+``s_new = s_prev + ((w * e) >> 8)``. The largest blend weight is 255/256, so the recursion alone
+never reaches ``y``: the bypass shows the network's output without the previous frame, and a run's
+first frame can start from it.
+
+Like the other parameters the bit is used directly, so software writes it between frames, after
+``STATUS.frame_done`` has been set for the previous frame. A write during a frame changes the
+output from a pixel that is not specified. The first frame after the bit is cleared is filtered
+against the previous states that the controller sends, which are then the bypassed frame's ``y``.
+
+Frame end
+~~~~~~~~~
+
+``frame_done`` tells software that a frame's last output word has been sent and that no slot of
+it remains in the chip, so that parameters and weights may be changed. The chip is quiet in a core
+cycle in which all of these hold: the sequencer has no frame, right-edge slot or padding line in
+progress, no slot remains in the datapath, the output port's holding FIFO is empty, and
+``out_valid`` is 0. The flag is set at the end of the first quiet cycle that follows a cycle that
+was not quiet, with the same rule for the read's sampling cycle as the other flags.
+
+For a frame that ends normally, the chip stays busy from the frame's first slot through the gaps
+between lines and the four padding lines, and becomes quiet when ``out_valid`` falls after the
+word of pixel (H-1, W-1). ``out_valid`` falls one core cycle before the rising edge of ``out_clk``
+that samples it low, and the flag is set at that rising edge, about 50 core cycles after the last
+padding slot starts. The frame gap of the input port (at least eight line times) leaves ample
+time for this before the next frame. A frame whose words are all dropped, for instance with
+``run`` at 0, starts no slot and sets nothing, and neither does a reset of a chip that is already
+quiet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame ended by
+     - ``frame_done``
+   * - its last padding line (normal end)
+     - set when ``out_valid`` falls after the frame's last word
+   * - ``run`` cleared, or ``in_reset`` set, while the frame is open
+     - the frame stops without right-edge slots or padding lines; set once the slots already
+       started have left the datapath and their words have been sent
+   * - ``run`` cleared, or ``in_reset`` set, during the padding lines
+     - the padding lines run to their end; set as for a normal end
+   * - ``pipe_reset`` set
+     - the sequencer, datapath and holding FIFO are emptied; set when ``out_valid`` falls at the
+       next rising edge of ``out_clk``, if a slot or a word was under way
+   * - ``in_frame`` before the frame's H lines, or during its padding lines (framing error)
+     - the next frame starts at once, so the chip does not become quiet between the two frames and
+       the flag is set only at the end of the next frame
+   * - ``rst_n``
+     - cleared, and not set until a slot has run
+
+Once the flag is set, a weight access with ``run`` at 0 and ``pipe_reset`` at 0 is accepted, from
+the core cycle after the flag is set on, since with ``run`` at 0 no slot starts and the weight
+store's condition (no slot in progress or in the pipeline) holds. After a ``pipe_reset`` the access
+must wait until the bit is cleared.
 
 Weights
 ~~~~~~~
@@ -588,7 +659,7 @@ lanes and rows are never read.
 
 The weights may be written and read only while ``CONTROL.run`` is 0 and no pixel slot is in
 progress or in the pipeline (about 200 core cycles after the last word of a frame, its padding
-lines included). A weight access at any other time is refused: a write is ignored, a read returns
+lines included; in B1 ``STATUS.frame_done`` shows it, see Frame end). A weight access at any other time is refused: a write is ignored, a read returns
 0, and either sets ``STATUS.weight_refused``. A weight access while ``pipe_reset`` is 1 is
 refused likewise, since the weight store's port is then in reset.
 
@@ -598,4 +669,4 @@ Parameter writes during a frame
 ``WIDTH`` and ``HEIGHT`` are shadowed, as the input port section says. Every other parameter
 (transform, offsets, shifts, biases, tables) is used directly: a write during a frame changes the
 output from a pixel that is not specified. Software changes them between frames, after the last
-output word of the previous frame.
+output word of the previous frame, which B1 shows with ``STATUS.frame_done``.
