@@ -5,7 +5,7 @@
 ECO_A2 := $(ECO_BUILD)/a2
 ECO_A2_PATCHES := eco/a2/padding_stretch.patch eco/a2/exact_period.patch
 ECO_A2_RTL := $(patsubst rtl/%,$(ECO_A2)/rtl/%,$(RTL_FILES))
-ECO_A2_SCRIPTS := eco/a2/apply.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl flow/setup.tcl flow/report.tcl \
+ECO_A2_SCRIPTS := eco/a2/apply.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl eco/reach_rule.tcl flow/setup.tcl flow/report.tcl \
   $(SDC_FILES) CLK_PERIOD=$(CLK_PERIOD)
 ECO_A2_SIGNOFF_CONFIG := signoff/timpani_a2.toml
 ECO_A1_USED := $(ECO_A1)/route/spares_used.tsv

@@ -36,3 +36,90 @@ $(B1_BUILD)/synth/$(DESIGN).v: $(B1_STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	TOP=$(DESIGN) LANES=$(LANES) SDC=$(SDC) RTL_FILES="$(B1_RTL)" RESULTS=$(@D) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: eco-b1 eco-b1-route eco-b1-gates eco-b1-timing eco-b1-gds eco-b1-xor eco-b1-equivalence eco-b1-layers \
+  eco-b1-spares
+
+eco-b1: eco-b1-gates eco-b1-timing eco-b1-xor eco-b1-equivalence eco-b1-spares
+eco-b1-route: $(B1_BUILD)/route/$(DESIGN).odb
+eco-b1-gates: $(B1_BUILD)/gate_count.rpt
+eco-b1-timing: $(B1_BUILD)/timing/stages.rpt
+eco-b1-gds: $(B1_BUILD)/gds/$(DESIGN).gds
+eco-b1-xor: $(B1_BUILD)/xor_b0.rst
+eco-b1-equivalence: $(B1_BUILD)/equivalence/passed
+eco-b1-spares: $(B1_BUILD)/spares.rpt
+
+# The change on the routed B0 database, which is read in place and never written
+B1_SCRIPTS := eco/b1/apply.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl eco/reach_rule.tcl flow/setup.tcl \
+  flow/report.tcl $(SDC_FILES) CLK_PERIOD=$(CLK_PERIOD)
+B1_USED := $(B1_BUILD)/route/spares_used.tsv
+
+$(B1_STAMPS)/route.sha: FORCE | $(B0_ROUTED_DB)
+	@$(STAMP) $@ $(B0_ROUTED_DB) $(B1_SCRIPTS) "LAYOUT=$(LAYOUT_VERSION)"
+
+$(B1_BUILD)/route/$(DESIGN).odb: $(B1_STAMPS)/route.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$(B0_ROUTED_DB) SDC=$(SDC) RESULTS=$(@D) $(LAYOUT_RUN) -log $(@D)/apply.log \
+	  eco/b1/apply.tcl > /dev/null || { tail -20 $(@D)/apply.log; exit 1; }
+
+# Spares used by each change, once the report has refused the B0 DEF as a changed one
+$(B1_BUILD)/gate_count.rpt: $(B1_BUILD)/route/$(DESIGN).odb eco/a1/gate_count.py
+	$(PYTHON) eco/a1/gate_count.py --self-test --before $(B0_BUILD)/route/$(DESIGN).def \
+	  --after $(B1_BUILD)/route/$(DESIGN).def --used $(B1_USED)
+	$(PYTHON) eco/a1/gate_count.py --before $(B0_BUILD)/route/$(DESIGN).def --after $(B1_BUILD)/route/$(DESIGN).def \
+	  --used $(B1_USED) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Setup slack of the changed stages at slow and hold slack at fast, in B0 and B1, on the change
+# script's own extraction
+B1_TIMING := $(B1_BUILD)/timing
+
+define b1_stage_slack
+	DB=$(1) SPEF=$(2) USED=$(3) ENDPOINTS=$(B1_TIMING)/endpoints.txt SDC=$(SDC) STAGE_CORNER=$(4) PATH_DELAY=$(5) \
+	  REPORT=$(B1_TIMING)/$(6).rpt $(LAYOUT_RUN) -log $(B1_TIMING)/$(6).log eco/a2/stage_slack.tcl > /dev/null \
+	  || { tail -5 $(B1_TIMING)/$(6).log; exit 1; }
+endef
+
+$(B1_TIMING)/stages.rpt: $(B1_BUILD)/route/$(DESIGN).odb eco/a2/stage_slack.tcl eco/stage_timing.tcl
+	@mkdir -p $(@D)
+	$(call b1_stage_slack,$<,$(B1_BUILD)/route/$(DESIGN).spef,$(B1_USED),slow,max,b1_setup_slow)
+	$(call b1_stage_slack,$<,$(B1_BUILD)/route/$(DESIGN).fast.spef,$(B1_USED),fast,min,b1_hold_fast)
+	$(call b1_stage_slack,$(B0_ROUTED_DB),$(B0_BUILD)/route/$(DESIGN).slow.spef,none,slow,max,b0_setup_slow)
+	$(call b1_stage_slack,$(B0_ROUTED_DB),$(B0_BUILD)/route/$(DESIGN).fast.spef,none,fast,min,b0_hold_fast)
+	@for run in b0_setup_slow b1_setup_slow b0_hold_fast b1_hold_fast; do \
+	  grep -h -E 'stage_(setup|hold)_slack_ns' $(@D)/$$run.rpt | sed "s/^/$$run /"; done > $@
+	@cat $@
+
+# GDS of the B1 layout and the XOR against B0: nothing below Metal1 may differ, and on Metal1 and up
+# every difference must touch a wire of a net that the change rerouted
+$(B1_STAMPS)/gds.sha: FORCE | $(B1_BUILD)/route/$(DESIGN).odb
+	@$(STAMP) $@ $(B1_BUILD)/route/$(DESIGN).def $(ECO_GDS_INPUTS)
+
+$(B1_BUILD)/gds/$(DESIGN).gds: $(B1_STAMPS)/gds.sha
+	$(call eco_gds,$(B1_BUILD)/route/$(DESIGN).def)
+
+$(B1_BUILD)/xor_b0.rst: $(B0_BUILD)/gds/$(DESIGN).gds $(B1_BUILD)/gds/$(DESIGN).gds eco/a1/xor_base.py
+	$(KLAYOUT_PYTHON) eco/a1/xor_base.py --self-test --before $(B0_BUILD)/gds/$(DESIGN).gds \
+	  --work $(B1_BUILD)/xor_self_test > $(B1_BUILD)/xor_self_test.log 2>&1 || { cat $(B1_BUILD)/xor_self_test.log; exit 1; }
+	@tail -1 $(B1_BUILD)/xor_self_test.log
+	$(KLAYOUT_PYTHON) eco/a1/xor_base.py --before $(B0_BUILD)/gds/$(DESIGN).gds --after $(B1_BUILD)/gds/$(DESIGN).gds \
+	  --names B0,B1 --target eco-b1-xor --def-before $(B0_BUILD)/route/$(DESIGN).def \
+	  --def-after $(B1_BUILD)/route/$(DESIGN).def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map --nets $(B1_BUILD)/route/touched_nets.txt --report $@.new \
+	  > $(@:.rst=.log) 2>&1 || { cat $(@:.rst=.log); exit 1; }
+	@mv $@.new $@
+	@tail -1 $(@:.rst=.log)
+
+# Proof: the B1 layout's netlist against the B1 RTL, after a copy of that netlist with one planted
+# wrong change (the two data inputs of the STATUS[5] read-back mux swapped) has been refused with a
+# counterexample (exit 1). An undecided proof of the planted copy fails the self-test.
+$(B1_STAMPS)/equivalence.sha: FORCE | $(B1_BUILD)/route/$(DESIGN).odb $(B1_BUILD)/synth/$(DESIGN).v
+	@$(STAMP) $@ $(B1_BUILD)/route/$(DESIGN).v $(B1_RTL) $(wildcard $(B1_BUILD)/synth/stages/*) \
+	  tools/equivalence.sh tools/eco_equivalence.sh LANES=$(LANES) "EQUIVALENCE=$(EQUIVALENCE_VERSION)"
+
+$(B1_BUILD)/planted.v: $(B1_BUILD)/route/$(DESIGN).odb eco/plant.py
+	$(PYTHON) eco/plant.py $(B1_BUILD)/route/$(DESIGN).v $@ eco_b1_misc5
+
+$(B1_BUILD)/equivalence/passed: $(B1_STAMPS)/equivalence.sha $(B1_BUILD)/planted.v
+	$(call eco_proofs,B1,$(B1_BUILD),$(B1_RTL))

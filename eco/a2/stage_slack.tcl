@@ -1,4 +1,5 @@
-# Setup slack of the stages that a change touches, functional mode, slow corner, on extracted wires
+# Setup slack of the stages that a change touches, functional mode, slow corner, on extracted wires,
+# or hold slack with PATH_DELAY=min (at the fast corner, STAGE_CORNER=fast)
 # Reads DB, SPEF, SDC, CLK_PERIOD and USED (a list of used spares, or none for the layout before the
 # change), and writes REPORT. The endpoints are the registers that the used spares reach; the report
 # before the change takes the same endpoints from a list (ENDPOINTS) that the report after it writes.
@@ -73,15 +74,17 @@ if {[dict size $endpoints] == 0} {
   error "stage slack: no endpoint found"
 }
 
+set delay [expr {[info exists ::env(PATH_DELAY)] ? $::env(PATH_DELAY) : "max"}]
+set check [dict get {max setup min hold} $delay]
 set report [open $::env(REPORT) w]
 dict for {change pins} $endpoints {
-  set paths [find_timing_paths -to [get_pins [dict keys $pins]] -path_delay max -group_path_count 1]
+  set paths [find_timing_paths -to [get_pins [dict keys $pins]] -path_delay $delay -group_path_count 1]
   if {[llength $paths] == 0} {
-    error "stage slack: no setup path ends at the $change endpoints"
+    error "stage slack: no $check path ends at the $change endpoints"
   }
   set path [lindex $paths 0]
   puts $report [format "%s %d endpoints, worst %.3f ns at %s from %s" $change [dict size $pins] \
     [get_property $path slack] [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-  puts $report [format "stage_setup_slack_ns %s %.3f" $change [get_property $path slack]]
+  puts $report [format "stage_%s_slack_ns %s %.3f" $check $change [get_property $path slack]]
 }
 close $report
