@@ -102,6 +102,7 @@ Motion and temporal filter
    w     = BLEND[index]
    s_new = s + ((w * e) >> 8)
 
+In stepping B1, ``CONTROL.temporal_bypass`` set makes ``s_new = y`` (section Stepping B1).
 ``s_new`` always lies between ``s`` and ``y``, so it needs no clamp. The motion shift lets software
 put the index's range above the residual noise: with noise of 16 LSB per electron in z, a shift of
 3 or 4 keeps a static area's index low while a moving edge still reaches 31.
@@ -810,3 +811,88 @@ I/O cells), the bond pads and the seal ring. Its area, 6,721,280 um², is now a 
 sign-off. Tests may still be added; a change to the RTL needs a
 reason from a sign-off report, a review finding or a failing test, and goes through the same
 review as the plan.
+
+Stepping B1
+-----------
+
+B1 is a metal-only stepping of B0 under the rules of A1 and A2: nothing below Metal1 differs from
+B0, no cell is added, moved or resized, and each change is built from B0's placed spare cells
+within 30 gates. It adds a bypass of the recursive filter and a flag for the end of a frame
+(Interface, sections Temporal bypass and Frame end). Both bits reset to 0, and with the bypass at 0
+and the flag unread B1 behaves as B0.
+
+B1's RTL is B0's RTL with the two patches of ``eco/b1`` applied, and the change is a script on a
+copy of B0's routed database (``eco/b1/apply.tcl``). Like the A1 and A2 scripts it finds registers
+by their RTL names, decodes and group terms by their logic function, and spares by their tied
+inputs.
+
+Temporal bypass
+~~~~~~~~~~~~~~~
+
+The filter's second stage registers ``product = w * e`` and the third adds ``product >> 8`` to the
+state and keeps 12 bits. Only the product's bits 8 to 19 reach those 12 bits, and synthesis keeps
+only those 12 registers. With the bypass set, each of them loads bit ``k - 8`` of the difference
+instead of the multiplier's bit ``k``, so the sum is ``s + e = y`` modulo 4096, which is ``y``
+itself. The filter receives ``e`` and ``s`` but never ``y``, so this is the one place where ``y`` can be
+formed without an adder.
+
+``CONTROL[5]`` is a spare flop beside the register file's write strobe, with the cluster's ``mux2``
+as its load enable, and reads back through a second ``mux2`` on the misc read register's bit 5,
+selected by the read strobe and the CONTROL decode of the address's low four bits. The register
+file sits near x = 1250 to 1480 um, y = 1170 to 1340 um, and the product registers near x = 710
+to 990 um, y = 770 to 800 um, about 900 um away. The select reaches the filter through two spare
+inverters, halfway and three quarters of the way, and each carries six of the twelve product muxes,
+so half of them see the bit inverted and take their inputs the other way round. The muxes are
+taken nearest their registers, the high bits first, since those end the multiplier's longest carry
+paths.
+
+Frame done
+~~~~~~~~~~
+
+The chip is quiet when the sequencer is idle (no frame, right-edge slot or padding line open), no
+tap of the datapath's token line is set (``slot_start`` and tokens 1 to 40), the output FIFO is
+empty and ``out_valid`` is 0. A spare flop ``active`` stores the complement of quiet, so that its
+reset value reads as quiet, and the flag is set when the chip is quiet and ``active`` is 1. The
+flag's own flop follows the STATUS rules: ``flag_next = event | (flag & ~status_read)``. The weight
+access condition of B0 already ORs the taps in groups of 4 to 16, one of them with the idle flag,
+so the script takes the four largest group nets (39 taps and idle), reads the other two taps at their
+registers, and joins them with the FIFO's empty term and ``out_valid`` in a tree of two-input gates.
+The empty term and ``out_valid`` come from the east side of the core, 930 and 1,600 um away, so each
+leaves its source through a spare inverter, and ``out_valid`` passes a second one halfway. The
+register file's decode of STATUS on the low address bits selects the flag into the read-back mux
+after the CONTROL one.
+
+Spares and timing
+~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make eco-b1`` on B0's released routed database (DEF 8a6b8f2b). The
+stage report times every register that the used spares reach, setup at slow with the 5% OCV
+derates and hold at fast, on the change script's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gates
+     - Flops
+     - Setup at slow, B0 to B1 (ns)
+     - Hold at fast, B0 to B1 (ns)
+   * - temporal bypass
+     - 17: 14 mux2, one nor2, two inverters
+     - 1
+     - +2.067 to +1.766 (``product[19]``, from the weight register)
+     - +0.189 to +0.256 (``product[10]``, from ``difference_delayed[2]``)
+   * - frame done
+     - 17: eight nor2, three nand2, five inverters, one mux2
+     - 2
+     - +4.530 to +2.415 (the flag, from ``tokens[5]``)
+     - +0.189 to +0.278 (the flag, from ``active``)
+
+The B0 figures are those of the same endpoints before the change. The longest new wire is the
+first relay of the bypass select, 1,199 um from its inverter to the second relay and six muxes:
+0.19 pF and a 1.20 ns transition at slow, within the cells' 0.3 pF and 2.5 ns. The bypass flop
+launches on the free-running ``clk`` tree into the product registers behind their stage gate, the
+kind of path of review finding B0-2. Its path passes 1,200 um of wire and two inverters before the
+mux, so its hold slack at fast is large, while the tightest new hold path is the difference
+register into a product mux, both behind stage gates.
+
