@@ -4,7 +4,7 @@
 # The layout's netlist loses its scan_out ports in a copy, and the pads of those ports are tied low at
 # the core side, as the RTL ties them. The pads are boxes, so a constant on the scan_en port stops at
 # its pad: the copy holds the pad's core net at 0 instead, and with that nothing else of the chains
-# shows. Fill, antenna diodes and bond pads carry no logic; spare gates and flops are unread.
+# shows. The reference's pad is held the same way, for the clock gates' test enable of B0 and later. Fill, antenna diodes and bond pads carry no logic; spare gates and flops are unread.
 set -eu
 out=$1
 netlist=$2
@@ -36,7 +36,7 @@ body = body[:tail] + f"  assign {pad.group(1).strip()} = 1'b0;\n" + body[tail:]
 open(sys.argv[2], "w").write(stripped + body)
 PY
 
-exec "$(dirname "$0")/equivalence.sh" --remove-port scan_out \
+exec "$(dirname "$0")/equivalence.sh" --remove-port scan_out --tie-pad pad_scan_en \
   --ignore sg13g2_fill_1 --ignore sg13g2_fill_2 --ignore sg13g2_fill_4 --ignore sg13g2_fill_8 \
   --ignore sg13g2_decap_4 --ignore sg13g2_decap_8 --ignore sg13g2_antennanp --ignore bondpad_70x70 \
   "$out" "$out/layout.v" "$@"

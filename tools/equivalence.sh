@@ -1,17 +1,20 @@
 #!/bin/sh
 # Proves a netlist equal to the RTL with eqcheck.
 # Usage: tools/equivalence.sh [--remove-port PORT]... [--ignore CELL]... OUT_DIR NETLIST STAGES_DIR LANES RTL_FILES...
-# --remove-port takes an output off the reference that the netlist no longer has, and --ignore names
-# cells of a layout netlist (fill, antenna diodes) that carry no logic. eqcheck refuses paths through
+# --remove-port takes an output off the reference that the netlist no longer has, --ignore names
+# cells of a layout netlist (fill, antenna diodes) that carry no logic, and --tie-pad holds the core
+# side of an input pad at 0 in the reference, as a layout netlist's copy holds it. eqcheck refuses paths through
 # symbolic links and inputs in its working folder, so it runs in the real folder of OUT_DIR with its
 # inputs copied into in/ below it. Only its exit 0 passes.
 set -eu
 remove_ports=""
 ignored=""
+tied_pads=""
 while [ $# -gt 0 ]; do
   case $1 in
     --remove-port) remove_ports="$remove_ports --remove-port $2"; shift 2 ;;
     --ignore) ignored="${ignored:+$ignored, }$2"; shift 2 ;;
+    --tie-pad) tied_pads="$tied_pads $2"; shift 2 ;;
     *) break ;;
   esac
 done
@@ -36,6 +39,24 @@ cp -r "$stages" "$work/in/stages"
 gatesyn ref --top timpani -G "LANES=$lanes" --all-boxes $remove_ports \
   $(for library in $libraries; do printf -- '--lib %s ' "$platform/lib/$library.lib"; done) \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+
+# The pads are boxes, so a constant on a port stops at its pad: a tied pad's core net is driven by 0
+for pad in $tied_pads; do
+  python3 - "$work/in/ref.v" "$pad" <<'PY'
+import re
+import sys
+
+path, pad = sys.argv[1:3]
+text = open(path).read()
+match = re.search(rf"sg13g2_IOPadIn {re.escape(pad)} \((?:[^;]*?)\.p2c\(([^)]*)\)", text)
+if not match or not match.group(1).strip():
+    sys.exit(f"equivalence: the reference has no pad {pad} with a core net")
+text = text[:match.start(1)] + text[match.end(1):]
+tail = text.index("endmodule", match.start())
+text = text[:tail] + f"  assign {match.group(1).strip()} = 1'b0;\n" + text[tail:]
+open(path, "w").write(text)
+PY
+done
 
 # Job: every clock listed, scan shift off, and no pulse rule across the three clocks
 # Registers are free (mode replace): register by register, the unread and constant bits that
