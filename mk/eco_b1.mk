@@ -123,3 +123,53 @@ $(B1_BUILD)/planted.v: $(B1_BUILD)/route/$(DESIGN).odb eco/plant.py
 
 $(B1_BUILD)/equivalence/passed: $(B1_STAMPS)/equivalence.sha $(B1_BUILD)/planted.v
 	$(call eco_proofs,B1,$(B1_BUILD),$(B1_RTL))
+
+# Clock gate activity on the B1 RTL and both B1 netlists, with the extra bench of B1's configuration
+.PHONY: b1-gates
+
+b1-gates: b1-rtl $(B1_BUILD)/synth/$(DESIGN).v $(B1_BUILD)/route/$(DESIGN).odb
+	@$(MAKE) --no-print-directory b0-gates GATES=build/tb/gates_b1 GATES_LEVEL=B1 GATES_CONFIG=$(B1_SIGNOFF_CONFIG) \
+	  GATES_RTL="$(B1_RTL)" GATES_RTL_READY=$(B1_RTL_DIR)/patched GATES_SYNTH_NETLIST=$(B1_BUILD)/synth/$(DESIGN).v \
+	  GATES_LAYOUT_NETLIST=$(B1_BUILD)/route/$(DESIGN).v
+
+# Floorplan targets and bond-pad terminals of the B1 layout, as for B0
+eco-b1-layers: $(B1_BUILD)/route/$(DESIGN).odb
+	$(PYTHON) scripts/check_floorplan.py --def $(B1_BUILD)/route/$(DESIGN).def --settings flow/floorplan.tcl \
+	  --settings flow/macros.tcl --settings $(B0_HOOKS)/outline.tcl --signoff $(B1_SIGNOFF_CONFIG) --stage routed --chains 4
+	$(PYTHON) scripts/pad_terminals.py --def $(B1_BUILD)/route/$(DESIGN).def > $(B1_BUILD)/pad_terminals.rpt \
+	  || { cat $(B1_BUILD)/pad_terminals.rpt; exit 1; }
+	@tail -1 $(B1_BUILD)/pad_terminals.rpt
+
+# Scan shift through the four chains and the four-state reset, on the stitched netlist of the B1
+# layout and on the synthesized B1 netlist, each after its self-test
+.PHONY: b1-scan-sim b1-xprop-sim
+B1_DFT := DFT_DB=$(B1_BUILD)/route/$(DESIGN).odb DFT_BUILD=$(B1_BUILD)/dft DFT_SYNTH_DB=$(B1_BUILD)/synth/$(DESIGN).v
+
+b1-scan-sim b1-xprop-sim: $(B1_BUILD)/route/$(DESIGN).odb $(B1_BUILD)/synth/$(DESIGN).v
+	@$(MAKE) --no-print-directory $(patsubst b1-%,%,$@) $(B1_DFT)
+
+# Sign-off of B1: the whole run, recorded, unless SIGNOFF_CHECKS narrows it
+B1_SIGNOFF_OUT ?= $(B1_BUILD)/signoff
+.PHONY: signoff-b1 signoff-b1-run
+
+signoff-b1-run: b1-rtl $(B1_BUILD)/synth/$(DESIGN).v $(B1_BUILD)/gds/$(DESIGN).gds
+	$(call signoff_run,$(B1_SIGNOFF_CONFIG),$(B1_SIGNOFF_OUT))
+
+# B0 rebuilt to GDS (which leaves its released database as it is), then every B1 step, counted like
+# the B0 sign-off
+SIGNOFF_B1_STEPS := eco-b1-gates eco-b1-timing eco-b1-xor eco-b1-equivalence eco-b1-layers eco-b1-spares b1-scan-sim \
+  b1-xprop-sim b1-gates signoff-b1-run
+
+signoff-b1:
+	@echo "== signoff-b1: B0 to GDS"
+	@$(MAKE) --no-print-directory b0-gds || { echo "signoff-b1: the B0 build stopped, so nothing was checked"; \
+	  echo "signoff-b1: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_B1_STEPS); do \
+	  echo "== signoff-b1: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "signoff-b1: failed:$$failures"; fi; \
+	echo "signoff-b1: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

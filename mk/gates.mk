@@ -7,6 +7,12 @@ GATES_BENCH := tb/timpani_tb.sv tb/gate_activity.sv
 GATES_SYNTH_NETLIST := build/b0/synth/$(DESIGN).v
 GATES_LAYOUT_NETLIST := build/b0/handoff/$(DESIGN).v
 
+# The stepping judged: B0 unless a later stepping's make passes its own (b1-gates in mk/eco_b1.mk)
+GATES_LEVEL := B0
+GATES_CONFIG := signoff/$(DESIGN)_b0.toml
+GATES_RTL = $(B0_RTL)
+GATES_RTL_READY = $(B0_RTL_DIR)/patched
+
 # Cells of the netlists: functions from the typical Liberty, the gate cell and pads from
 # tb/models/sg13g2_cells.sv, and empty pad fillers and corners
 GATES_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -24,7 +30,7 @@ GATES_FAULT_NAMES := $(basename $(notdir $(GATES_FAULT_PATCHES)))
 # The runs of the extra bench in signoff/timpani_b0.toml that loads tb/gate_activity.sv, at 10 ns
 define gates_runs
 	$(PYTHON) -c 'import sys, tomllib; \
-	  benches = [bench for bench in tomllib.load(open("signoff/timpani_b0.toml", "rb")).get("extra_bench", []) \
+	  benches = [bench for bench in tomllib.load(open("$(GATES_CONFIG)", "rb")).get("extra_bench", []) \
 	             if "tb/gate_activity.sv" in bench["files"]]; \
 	  sys.exit("b0-gates: no extra bench with tb/gate_activity.sv") if len(benches) != 1 else None; \
 	  [print(":".join(entry.split() + ["+period_ns=10"])) for entry in benches[0]["plusargs"]]'
@@ -57,31 +63,31 @@ $(GATES_CELLS): $(GATES)/cells/inputs.sha
 	@test "$$(grep -c '^module sg13g2_Filler' $@.new)" -ge 1 || { echo "b0-gates: no pad filler model in $@"; exit 1; }
 	@mv $@.new $@
 
-# Builds: B0 RTL, its synthesized netlist and the netlist of its routed layout
-$(GATES)/rtl/inputs.sha: FORCE | $(B0_RTL_DIR)/patched
-	@$(STAMP) $@ $(B0_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(GATES_BENCH) mk/gates.mk
+# Builds: the RTL, its synthesized netlist and the netlist of its routed layout
+$(GATES)/rtl/inputs.sha: FORCE | $(GATES_RTL_READY)
+	@$(STAMP) $@ $(GATES_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(GATES_BENCH) mk/gates.mk
 
 $(GATES)/rtl/obj/bench: $(GATES)/rtl/inputs.sha
-	$(call gates_build,B0 RTL,$(BENCH_MODELS) $(B0_RTL))
+	$(call gates_build,$(GATES_LEVEL) RTL,$(BENCH_MODELS) $(GATES_RTL))
 
 $(GATES)/synth/inputs.sha: FORCE $(GATES_CELLS)
 	@$(STAMP) $@ $(GATES_SYNTH_NETLIST) $(BENCH_MODELS) $(GATES_CELLS) $(BENCH_FILES) $(GATES_BENCH) mk/gates.mk
 
 $(GATES)/synth/obj/bench: $(GATES)/synth/inputs.sha $(GATES_CELLS)
-	$(call gates_build,B0 synthesized netlist,$(BENCH_MODELS) $(GATES_CELLS) $(GATES_SYNTH_NETLIST))
+	$(call gates_build,$(GATES_LEVEL) synthesized netlist,$(BENCH_MODELS) $(GATES_CELLS) $(GATES_SYNTH_NETLIST))
 
 $(GATES)/layout/inputs.sha: FORCE $(GATES_CELLS)
 	@$(STAMP) $@ $(GATES_LAYOUT_NETLIST) $(BENCH_MODELS) $(GATES_CELLS) $(BENCH_FILES) $(GATES_BENCH) mk/gates.mk
 
 $(GATES)/layout/obj/bench: $(GATES)/layout/inputs.sha $(GATES_CELLS)
-	$(call gates_build,B0 layout netlist,$(BENCH_MODELS) $(GATES_CELLS) $(GATES_LAYOUT_NETLIST))
+	$(call gates_build,$(GATES_LEVEL) layout netlist,$(BENCH_MODELS) $(GATES_CELLS) $(GATES_LAYOUT_NETLIST))
 
 # The runs on each build
 b0-gates:
 	@$(MAKE) --no-print-directory -j 3 $(GATES)/rtl/obj/bench $(GATES)/synth/obj/bench $(GATES)/layout/obj/bench
 	@$(call gates_runs) > $(GATES)/entries.txt
 	@for build in rtl synth layout; do \
-	  while read -r run; do $(call gates_line,PASS,B0-$$build,$(GATES)/$$build/obj/bench,$(GATES)/$$build/runs,$$run); done \
+	  while read -r run; do $(call gates_line,PASS,$(GATES_LEVEL)-$$build,$(GATES)/$$build/obj/bench,$(GATES)/$$build/runs,$$run); done \
 	    < $(GATES)/entries.txt; \
 	done > $(GATES)/runs.txt
 	@sh tb/bench_runs.sh $(GATES)/runs.txt $(GATES_THREADS)
