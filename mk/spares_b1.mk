@@ -48,4 +48,4 @@ $(B1_SPARE_MAP) &: $(B1_SPARES)/map.sha $(B1_SPARES)/check.rpt
 
 b1-spare-map-doc: $(B1_SPARE_MAP)
 	@mkdir -p doc/spares/b1
-	cp $(B1_SPARE_MAP) doc/spares/b1/
+	cp $(filter-out %/reach.csv,$(B1_SPARE_MAP)) doc/spares/b1/
