@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/timpani.toml
 SIGNOFF_OUT := build/signoff
 PLACED_DEF := $(BUILD)/detail_place/$(DESIGN).def
 
-.PHONY: test-model config-check function-check early-check floorplan-check ci doc-picture
+.PHONY: test-model config-check function-check ci-function early-check floorplan-check ci doc-picture
 
 # Reference model unit tests
 test-model:
@@ -33,8 +33,12 @@ floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/floorplan.tcl --settings flow/macros.tcl \
 	  --signoff $(SIGNOFF_CONFIG) --stage placed --chains 4
 
-CI_STEPS := test-model config-check function-check ci-flow early-check floorplan-check \
-  b0-function-check b0-ci-flow b0-early-check b0-floorplan-check
+# The function checks of A0, B0 and B1 run side by side, each on four cores
+ci-function:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function-check b0-function-check b1-function-check
+
+CI_STEPS := test-model config-check ci-function ci-flow early-check floorplan-check \
+  b0-ci-flow b0-early-check b0-floorplan-check
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -157,7 +157,7 @@ signoff-b1-run: b1-rtl $(B1_BUILD)/synth/$(DESIGN).v $(B1_BUILD)/gds/$(DESIGN).g
 
 # B0 rebuilt to GDS (which leaves its released database as it is), then every B1 step, counted like
 # the B0 sign-off
-SIGNOFF_B1_STEPS := eco-b1-gates eco-b1-timing eco-b1-xor eco-b1-equivalence eco-b1-layers eco-b1-spares b1-scan-sim \
+SIGNOFF_B1_STEPS := eco-b1-gates eco-b1-timing eco-b1-xor eco-b1-equivalence b1-synth-equivalence eco-b1-layers eco-b1-spares b1-scan-sim \
   b1-xprop-sim b1-gates signoff-b1-run
 
 signoff-b1:
@@ -173,3 +173,32 @@ signoff-b1:
 	if [ $$failed -gt 0 ]; then echo "signoff-b1: failed:$$failures"; fi; \
 	echo "signoff-b1: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of B1, by the main flow's rules on build/b1, which has no clock tree stage and so is
+# taken as the change left it
+.PHONY: b1-handoff
+
+b1-handoff: $(B1_BUILD)/route/$(DESIGN).odb $(B1_BUILD)/gds/$(DESIGN).gds
+	@$(MAKE) --no-print-directory handoff BUILD=$(B1_BUILD) RTL_FILES="$(B1_RTL)" FLOW_HOOKS=$(B0_HOOKS) \
+	  SIGNOFF_CONFIG=$(B1_SIGNOFF_CONFIG)
+
+# CI: lock, design and bench of the B1 configuration on the B1 RTL
+.PHONY: b1-function-check
+
+b1-function-check: b1-rtl
+	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/b1_function
+
+# Proof of the synthesized B1 netlist against the B1 RTL, as the main flow proves its own
+.PHONY: b1-synth-equivalence
+
+b1-synth-equivalence: $(B1_BUILD)/synth_equivalence/passed
+
+$(B1_STAMPS)/synth_equivalence.sha: FORCE | $(B1_BUILD)/synth/$(DESIGN).v
+	@$(STAMP) $@ $(B1_BUILD)/synth/$(DESIGN).v $(B1_RTL) tools/equivalence.sh LANES=$(LANES) \
+	  "EQUIVALENCE=$(EQUIVALENCE_VERSION)"
+
+$(B1_BUILD)/synth_equivalence/passed: $(B1_STAMPS)/synth_equivalence.sha
+	$(EQUIVALENCE_RUN) $(@D) $(B1_BUILD)/synth/$(DESIGN).v $(B1_BUILD)/synth/stages $(LANES) $(B1_RTL) \
+	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	@grep -h Verdict $(@D)/eqcheck.log | tail -1 | cut -c1-120
+	@date -u +%FT%TZ > $@

@@ -379,7 +379,7 @@ def reach_summary(reach):
              f"For every standard cell the map counts the free spare gates and flops whose centres lie within "
              f"{REACH_UM:.0f} um of its own, in {BASE} and after the {STEPPING} changes, where the used spares count "
              f"as cells. The requirement asks for {GATES_IN_REACH} gates and {FLOPS_IN_REACH} flop. The counts of "
-             "every cell are in ``reach.csv``, and the marked cells in the picture are those that have the fewest "
+             "every cell are in ``reach.csv`` of the map's build folder (make b1-spare-map), and the marked cells in the picture are those that have the fewest "
              "gates after the change.", ""]
     lost = [before[name][0] - gates for name, (gates, _) in after.items() if name in before and gates < before[name][0]]
     lost_flops = [name for name, (_, flops) in after.items() if name in before and flops < before[name][1]]
