@@ -9,7 +9,7 @@ SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES := 6
 SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check \
-  clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110 signoff-b0
+  clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110 signoff-b0 signoff-b1 b1-spare-map
 
 # A whole run renews runs/signoff.csv; a narrowed one records nothing
 SIGNOFF_RECORD ?= $(if $(SIGNOFF_CHECKS),,--record)
