@@ -395,3 +395,162 @@ stable at its token, slots are never closer than eight cycles, and a stretched n
 only adds an idle cycle. No gated flop has a synchronous reset, and no gated register is read
 before its first load after ``rst_n`` or ``pipe_reset``. It recomputed the power estimate to
 34.5 mW within about 1 mW. Nothing was simulated or laid out for the review.
+
+Stepping B1
+-----------
+
+The B1 plan (Specification, section Stepping B1, with the Interface's sections Temporal bypass,
+Frame end, Resets and Weights) was reviewed after the change script had run, against the
+requirements and the plan, with the B1 RTL and the B1 layout (DEF cb7ed94a) as the ground. The
+cases were worked by hand through the RTL, cycle by cycle. On the layout the review ran static
+timing from the bypass flop and through every existing net that the change rerouted (setup at
+slow with the 5% OCV derates, hold at fast, on the change's own extraction), counted the free
+spares within 100 um of every cell, and looked up the longest new wire in the slow library.
+Cases B1-1 to B1-4 were then run in a short directed simulation of the B1 RTL with frames of
+64 x 16 pixels (the review's probe), which is not part of the committed bench. Sign-off was not
+run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1-1
+     - Frame k ends and sets ``frame_done``, and software first reads ``STATUS`` while frame k+1
+       is in its padding lines, for instance when it decides to load new weights. The read
+       returns the flag of frame k. Software then clears ``run``, but that does not stop padding
+       lines, so the sequencer stays busy for up to four line periods (about 33,000 core cycles
+       at W = 1024), and every ``WEIGHT`` write in that time is ignored and sets
+       ``weight_refused``. Frame end says that an access with ``run`` at 0 is accepted from the
+       cycle after the flag is set, which holds only if ``run`` was already 0 in that cycle.
+       Software that relies on it loads part of its weights, and the next frames use a mix of
+       old and new ones. In the review's probe the write was refused, and frame k+1 set its own
+       flag 26 us after its last word.
+     - medium
+     - Interface text: the flag reports a change to quiet since the last ``STATUS`` read, and a
+       chip that is quiet when ``run`` is cleared sets no flag. Before a weight access software
+       clears ``run``, reads ``STATUS`` to discard an older flag, and then waits until
+       ``frame_done`` reads 1 or four line periods and 100 core cycles have passed.
+     - bench run ``framedone`` (planned): the flag left unread over the next frame, ``run``
+       cleared in that frame's padding lines, weight writes refused until the padding ends and
+       accepted after the wait
+   * - B1-2
+     - The ``pipe_reset`` row of Frame end sets the flag "if a slot or a word was under way" when
+       ``out_valid`` falls at the next ``out_clk`` rise. A ``pipe_reset`` written in the gap
+       between two lines of an open frame, after the previous line's slots and words have left
+       (the shortest gap of 128 core cycles leaves about 30 such cycles, a longer gap more), finds
+       no slot and no word, yet the flag is set at the end of the first cycle of the reset,
+       because the sequencer still had the frame open. The same holds between two padding lines.
+       With a slot in the datapath and ``out_valid`` already 0, the datapath reset asserts
+       asynchronously from the register, so the flag is set at the end of the first cycle after
+       the write takes effect, up to three cycles before the ``out_clk`` edge that the row names.
+       In the review's probe the reset took effect 3.9 us after the last slot token and the last
+       ``out_valid``, and the flag was set.
+     - low
+     - Row text: the flag is set at the end of the first cycle of the reset in which
+       ``out_valid`` is 0, if the chip was not quiet (a frame, right-edge slot or padding line
+       open, a slot in the datapath, or a word in the output port).
+     - bench run ``softresets`` with a ``STATUS`` read after each reset, one of them in the gap
+       between two lines (planned)
+   * - B1-3
+     - A frame that loses words never reaches pixel (H-1, W-1). At 9.09 ns a controller that
+       sends 12 words in every 20 ``in_clk`` cycles overflows every 128-word line (Interface,
+       section Cadence and framing), and a controller that stops after fewer than H lines leaves
+       its frame open in the same way. The sequencer stays busy, so no flag is set, and an
+       ``in_frame`` that follows aborts the frame and starts the next one at once, so that frame
+       never sets it. Software that waits for ``frame_done`` before a parameter change waits until
+       it clears ``run``. The table of Frame end lists neither case. In the review's probe a
+       frame stopped after row 9 of 16 had set no flag 100 us later, and clearing ``run`` set it.
+     - low
+     - A row for a frame that loses words or ends short: it stays open and sets the flag only
+       when ``run`` is cleared or ``in_reset`` is set (as in that row), or at the end of a later
+       frame.
+     - bench run ``overflow`` with a ``STATUS`` read after the frame (planned)
+   * - B1-4
+     - An ``in_frame`` that leaves the input FIFO within about 47 cycles after the frame's last
+       padding slot starts is no framing error, since every padding slot has started. The last
+       rows are still in the datapath and the output port, so the chip never becomes quiet, and
+       a frame that ended normally sets no flag, unlike the row for a normal end. This needs a
+       frame gap of about four line periods, half of what the input port requires, so only a
+       controller that breaks the gap rule meets it. In the review's probe a frame sent from the
+       cycle in which its predecessor's last padding slot began gave no framing error and one flag
+       for the two frames.
+     - low
+     - Frame end text: frames closer together than the frame gap may share one flag.
+     - bench run ``framedone`` (planned), with one frame gap of four line periods
+   * - B1-5
+     - Temporal bypass says that the recursion alone never reaches ``y`` because the largest
+       blend weight is 255/256. The shift rounds toward minus infinity, so a falling pixel does
+       reach it. With s = 1000, y = 999 and w = 255, ``(255 * -1) >> 8`` is -1 and ``s_new`` is
+       999, which is ``y``. At w = 255 this holds for every e from -255 to -1, while a rising
+       pixel with e = 1 keeps s.
+     - low
+     - Interface text: the recursion reaches ``y`` only for falling pixels (at w = 255, within
+       255 LSB), so it cannot stand in for the bypass.
+     - documents only
+   * - B1-6
+     - Specification, section Spares and timing, names the bypass's hold path ``product[10]`` from
+       ``difference_delayed[2]``, while the stage report gives ``product[18]`` from
+       ``difference_delayed[10]`` (+0.256 ns). The B0 figures +0.189 ns (hold, both rows) and
+       +4.530 ns (setup, frame done) belong to ``read_misc[5]``, through its own hold loop and from
+       ``access_address[1]``. It is the one endpoint of the frame-done list with a timed path in
+       B0, because the spare flops' tied inputs have none. Those pairs are therefore of different
+       paths, though the text calls them the same endpoints before and after.
+     - low
+     - Name the path of each figure, and give ``read_misc[5]`` a row of its own.
+     - the change's stage report (``make eco-b1-timing``)
+   * - B1-7
+     - After B1 no free spare ``mux2`` lies within 100 um of any of the 12 product registers
+       (the nearest are 237 to 473 um away), because the bypass uses the twelve clusters around
+       them. The reach rule still holds there, but a later change that puts a spare flop into a
+       gated filter stage cannot have the cluster's ``mux2`` as its hold loop, as Outline and
+       spares asks.
+     - low
+     - None in B1, because the bypass needs those muxes at its registers. Outline and spares
+       should say that such a hold loop can be built from three nand2 and an inverter in reach.
+     - the review's count of free spares on the B1 layout
+   * - B1-8
+     - The plan's figures come from ``make eco-b1``, which also makes ``eco-b1-spares``, but at
+       c51ec2d no rule makes the B1 spare report, so in a clean checkout the target stops with
+       "No rule to make target" and the reach rule of the B1 layout is checked by nothing but
+       the change script's own screening of the spares it takes.
+     - low
+     - A rule for the spare check of the B1 layout, with the used spares counted as cells.
+     - ``make eco-b1-spares`` (fails at c51ec2d); the review's count of free spares on the B1
+       layout
+
+The other cases found no fault. With the bypass set, each product register takes the difference
+that was stored with its state in the difference lines, so the sum is ``y`` and the display pixel
+is its inverse. The next frame after the bit is cleared is filtered against ``y``, and a write
+during a frame switches at a slot boundary, since the product stage reads the bit once per slot.
+``rst_n`` clears the bypass, the flag and ``active``, so the first quiet cycle after the release
+sets nothing, and a ``CONTROL`` or ``STATUS`` read in the first transfer after it returns 0 in bit
+5. ``pipe_reset`` and ``in_reset`` clear neither bit, and ``spi_cs_n`` touches neither. A flag
+event in the read's sampling cycle is returned by the next read. ``run`` cleared or ``in_reset``
+set in an open frame sets the flag once the started slots have left, and during the padding lines
+as for a normal end. An early ``in_frame`` leaves the sequencer's idle flag high for one cycle, but
+``slot_start`` of the new frame covers that cycle, and a new frame that waits for its slot finds
+the previous slot still in the token line, so no flag comes between the two frames. Through the
+gaps between lines and padding lines ``frame_open`` or ``tail_active`` keeps the sequencer busy,
+and a word after line H-1 is dropped without a slot. With ``run`` already 0 when the flag is set, a
+weight access in the next cycle is accepted. The flag is set at the core edge on which ``out_clk``
+rises after ``out_valid`` falls, 46 to 49 cycles after the last padding slot's ``slot_start``. At
+the shortest frame gap it comes about 33,000 core cycles (332 us) before the next frame's first
+word at W = 1024, and about 900 cycles (9 us) before it at W = 16, which leaves room for a
+``STATUS`` read and a ``CONTROL`` write (6.6 us) but not for a weight load. The three new flops
+stay in their scan chains with clock, scan input and scan enable unchanged, so shift does not see
+their new D pins, capture observes the new logic, and their reset is the register file's, which is
+the ``rst_n`` pin in test mode. The longest new wire, the first bypass relay, measures 1,198.8 um
+routed, with 0.159 pF of wire and 0.030 pF of pins, which gives 1.19 ns in the slow library, within
+0.3 pF and 2.5 ns. The bypass flop reaches the gated product registers with +0.688 ns of hold at
+fast and +5.373 ns of setup at slow. Through every existing net that was rerouted the worst setup
+is +1.766 ns (``product[19]``) and the worst hold +0.118 ns (a scan input fed by
+``difference_delayed[11]``), and the new flops' resets have at least +4.955 ns of recovery at slow
+and +1.097 ns of removal at fast. All 38,854 cells keep at least nine free spare gates (18 cells
+have exactly nine, all near x = 1200 um, y = 920 um) and one spare flop within 100 um. East of x =
+2000 um, beside the keep-out included, every cell keeps at least 15 gates and two flops. The gate
+counts of both changes (17 each) match the spare list.
