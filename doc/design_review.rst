@@ -442,9 +442,10 @@ run for the review.
      - The ``pipe_reset`` row of Frame end sets the flag "if a slot or a word was under way" when
        ``out_valid`` falls at the next ``out_clk`` rise. A ``pipe_reset`` written in the gap
        between two lines of an open frame, after the previous line's slots and words have left
-       (the shortest gap of 128 core cycles leaves about 30 such cycles, a longer gap more), finds
-       no slot and no word, yet the flag is set at the end of the first cycle of the reset,
-       because the sequencer still had the frame open. The same holds between two padding lines.
+       (40 to 47 such cycles at the shortest line gap in the review's probe, more at a longer
+       one), finds no slot and no word, yet the flag is set at the end of the first cycle of the
+       reset, because the sequencer still had the frame open. The same holds between two padding
+       lines.
        With a slot in the datapath and ``out_valid`` already 0, the datapath reset asserts
        asynchronously from the register, so the flag is set at the end of the first cycle after
        the write takes effect, up to three cycles before the ``out_clk`` edge that the row names.
