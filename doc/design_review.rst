@@ -431,10 +431,11 @@ run for the review.
        old and new ones. In the review's probe the write was refused, and frame k+1 set its own
        flag 26 us after its last word.
      - medium
-     - Interface text: the flag reports a change to quiet since the last ``STATUS`` read, and a
-       chip that is quiet when ``run`` is cleared sets no flag. Before a weight access software
-       clears ``run``, reads ``STATUS`` to discard an older flag, and then waits until
-       ``frame_done`` reads 1 or four line periods and 100 core cycles have passed.
+     - Interface, section Frame end, now says so: the flag reports a change to quiet since the
+       last ``STATUS`` read, and a chip that is quiet when ``run`` is cleared sets no flag. Before
+       a weight access software clears ``run``, reads ``STATUS`` to discard an older flag, and
+       then waits until ``frame_done`` reads 1 or four line periods and 100 core cycles have
+       passed.
      - bench run ``framedone`` (planned): the flag left unread over the next frame, ``run``
        cleared in that frame's padding lines, weight writes refused until the padding ends and
        accepted after the wait
@@ -452,7 +453,7 @@ run for the review.
        In the review's probe the reset took effect 3.9 us after the last slot token and the last
        ``out_valid``, and the flag was set.
      - low
-     - Row text: the flag is set at the end of the first cycle of the reset in which
+     - The row now says: the flag is set at the end of the first cycle of the reset in which
        ``out_valid`` is 0, if the chip was not quiet (a frame, right-edge slot or padding line
        open, a slot in the datapath, or a word in the output port).
      - bench run ``softresets`` with a ``STATUS`` read after each reset, one of them in the gap
@@ -467,9 +468,8 @@ run for the review.
        it clears ``run``. The table of Frame end lists neither case. In the review's probe a
        frame stopped after row 9 of 16 had set no flag 100 us later, and clearing ``run`` set it.
      - low
-     - A row for a frame that loses words or ends short: it stays open and sets the flag only
-       when ``run`` is cleared or ``in_reset`` is set (as in that row), or at the end of a later
-       frame.
+     - Frame end has a row for it now: the frame stays open and sets the flag only when ``run``
+       is cleared or ``in_reset`` is set, or at the end of a later frame.
      - bench run ``overflow`` with a ``STATUS`` read after the frame (planned)
    * - B1-4
      - An ``in_frame`` that leaves the input FIFO within about 47 cycles after the frame's last
@@ -481,7 +481,8 @@ run for the review.
        cycle in which its predecessor's last padding slot began gave no framing error and one flag
        for the two frames.
      - low
-     - Frame end text: frames closer together than the frame gap may share one flag.
+     - Frame end now says that frames closer together than the frame gap may share one flag,
+       and that the flag reports a change to quiet, not which frame ended.
      - bench run ``framedone`` (planned), with one frame gap of four line periods
    * - B1-5
      - Temporal bypass says that the recursion alone never reaches ``y`` because the largest
@@ -490,8 +491,8 @@ run for the review.
        999, which is ``y``. At w = 255 this holds for every e from -255 to -1, while a rising
        pixel with e = 1 keeps s.
      - low
-     - Interface text: the recursion reaches ``y`` only for falling pixels (at w = 255, within
-       255 LSB), so it cannot stand in for the bypass.
+     - Interface, section Temporal bypass, now says that the recursion reaches ``y`` only for a
+       falling pixel at w = 255 with ``e`` from -255 to -1.
      - documents only
    * - B1-6
      - Specification, section Spares and timing, names the bypass's hold path ``product[10]`` from
@@ -502,7 +503,8 @@ run for the review.
        B0, because the spare flops' tied inputs have none. Those pairs are therefore of different
        paths, though the text calls them the same endpoints before and after.
      - low
-     - Name the path of each figure, and give ``read_misc[5]`` a row of its own.
+     - The table now gives sign-off's figures by endpoint group, each with its path, with a row
+       of its own for ``read_misc[5]`` and for each new flop.
      - the change's stage report (``make eco-b1-timing``)
    * - B1-7
      - After B1 no free spare ``mux2`` lies within 100 um of any of the 12 product registers
@@ -511,8 +513,9 @@ run for the review.
        gated filter stage cannot have the cluster's ``mux2`` as its hold loop, as Outline and
        spares asks.
      - low
-     - None in B1, because the bypass needs those muxes at its registers. Outline and spares
-       should say that such a hold loop can be built from three nand2 and an inverter in reach.
+     - None in B1, because the bypass needs those muxes at its registers. The Specification,
+       section Stepping B1, says that such a hold loop can be built from three nand2 and an
+       inverter in reach.
      - the review's count of free spares on the B1 layout
    * - B1-8
      - The plan's figures come from ``make eco-b1``, which also makes ``eco-b1-spares``, but at
@@ -520,9 +523,9 @@ run for the review.
        "No rule to make target" and the reach rule of the B1 layout is checked by nothing but
        the change script's own screening of the spares it takes.
      - low
-     - A rule for the spare check of the B1 layout, with the used spares counted as cells.
-     - ``make eco-b1-spares`` (fails at c51ec2d); the review's count of free spares on the B1
-       layout
+     - A rule for the spare check of the B1 layout, with the used spares counted as cells
+       (``mk/spares_b1.mk``).
+     - ``make eco-b1-spares`` (failed at c51ec2d; passes from 6edde6f on)
 
 The other cases found no fault. With the bypass set, each product register takes the difference
 that was stored with its state in the difference lines, so the sum is ``y`` and the display pixel

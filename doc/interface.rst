@@ -594,8 +594,10 @@ table and the motion index, and the display pixel is the inverse transform of ``
 state still arrives on the input port and still forms the difference ``e``, and the motion index is
 still computed, but neither changes the output. With the bit at 0 the filter is the recursion
 ``s_new = s_prev + ((w * e) >> 8)``. The largest blend weight is 255/256, so the recursion alone
-never reaches ``y``: the bypass shows the network's output without the previous frame, and a run's
-first frame can start from it.
+reaches ``y`` only where the shift, which rounds toward minus infinity, makes up the rest: for a
+falling pixel at w = 255 with ``e`` from -255 to -1. Elsewhere part of the previous state stays in
+``s_new``. The bypass shows the network's output without the previous frame, and a run's first
+frame can start from it.
 
 Like the other parameters the bit is used directly, so software writes it between frames, after
 ``STATUS.frame_done`` has been set for the previous frame. A write during a frame changes the
@@ -616,10 +618,11 @@ For a frame that ends normally, the chip stays busy from the frame's first slot 
 between lines and the four padding lines, and becomes quiet when ``out_valid`` falls after the
 word of pixel (H-1, W-1). ``out_valid`` falls one core cycle before the rising edge of ``out_clk``
 that samples it low, and the flag is set at that rising edge, about 50 core cycles after the last
-padding slot starts. The frame gap of the input port (at least eight line times) leaves ample
-time for this before the next frame. A frame whose words are all dropped, for instance with
-``run`` at 0, starts no slot and sets nothing, and neither does a reset of a chip that is already
-quiet.
+padding slot starts. An ``in_frame`` that reaches the sequencer before then finds the chip still
+busy, so two frames closer together than the input port's frame gap (eight line times) may share
+one flag. A frame whose words are all dropped, for instance with ``run`` at 0, starts no slot and
+sets nothing, and neither does a reset of a chip that is already quiet. The flag therefore
+reports that the chip has become quiet since the last ``STATUS`` read, not which frame ended.
 
 .. list-table::
    :header-rows: 1
@@ -634,18 +637,28 @@ quiet.
    * - ``run`` cleared, or ``in_reset`` set, during the padding lines
      - the padding lines run to their end; set as for a normal end
    * - ``pipe_reset`` set
-     - the sequencer, datapath and holding FIFO are emptied; set when ``out_valid`` falls at the
-       next rising edge of ``out_clk``, if a slot or a word was under way
+     - the sequencer, datapath and holding FIFO are emptied; if the chip was not quiet (a frame,
+       right-edge slot or padding line open, a slot in the datapath or a word in the output
+       port), set at the end of the first cycle of the reset in which ``out_valid`` is 0: at the
+       next rising edge of ``out_clk`` if a word is on the pins, else one cycle after the reset
+       takes effect
+   * - a frame that loses words (overflow) or whose controller stops before H lines
+     - the frame stays open and the chip busy, so the flag is set only when ``run`` is cleared or
+       ``in_reset`` set (as above), or at the end of a later frame
    * - ``in_frame`` before the frame's H lines, or during its padding lines (framing error)
      - the next frame starts at once, so the chip does not become quiet between the two frames and
        the flag is set only at the end of the next frame
    * - ``rst_n``
      - cleared, and not set until a slot has run
 
-Once the flag is set, a weight access with ``run`` at 0 and ``pipe_reset`` at 0 is accepted, from
-the core cycle after the flag is set on, since with ``run`` at 0 no slot starts and the weight
-store's condition (no slot in progress or in the pipeline) holds. After a ``pipe_reset`` the access
-must wait until the bit is cleared.
+When the flag is set while ``run`` is already 0 and ``pipe_reset`` is 0, a weight access is
+accepted from the next core cycle on, since with ``run`` at 0 no slot starts and the weight store's
+condition (no slot in progress or in the pipeline) holds. Clearing ``run`` does not stop the last
+line's right-edge slots or the padding lines, which then still run for up to four line periods,
+and a chip that is already quiet when ``run`` is cleared sets no flag. Before a weight access
+software therefore clears ``run``, reads ``STATUS`` to discard an older flag, and then waits until
+``frame_done`` reads 1 or four line periods and 100 core cycles have passed, whichever comes
+first. After a ``pipe_reset`` the access must also wait until the bit is cleared.
 
 Weights
 ~~~~~~~

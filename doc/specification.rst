@@ -865,9 +865,33 @@ after the CONTROL one.
 Spares and timing
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from ``make eco-b1`` on B0's released routed database (DEF 8a6b8f2b). The
-stage report times every register that the used spares reach, setup at slow with the 5% OCV
-derates and hold at fast, on the change script's own extraction.
+The figures below come from sign-off's timing of the B1 layout and of B0's released layout (DEF
+8a6b8f2b), functional mode, setup at slow with the 5% OCV derates and hold at fast, on sign-off's
+own extraction (runs ``b1_pre``, a ``--only logic,timing,frozen`` run at db6ecab on the DEF cb7ed94a, and release_b0_21b
+for B0). The spare flops' D pins have no timed path in B0, since their inputs are tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Setup at slow, B0 / B1 (ns)
+     - Hold at fast, B0 / B1 (ns)
+   * - product register bits 8 to 19 (bypass)
+     - +2.178 / +1.884, ``product[19]`` from the weight register
+     - +0.462 / +0.254; B0 ``product[19]`` from ``difference_delayed[12]``, B1 ``product[18]`` from
+       ``difference_delayed[10]`` through its mux
+   * - misc read register bit 5 (both read-backs)
+     - +4.602 / +3.753, from ``access_address[1]``
+     - +0.188 / +0.291; B0 its own hold loop, B1 from the flag
+   * - bypass flop
+     - none / +8.160, from the ``CONTROL`` write strobe
+     - none / +0.316, from ``access_data[5]``
+   * - ``active`` flop
+     - none / +2.938, from ``tokens[5]``
+     - none / +0.662, from ``tokens[40]``
+   * - flag flop
+     - none / +2.472, from ``tokens[5]``
+     - none / +0.275, from ``active``
 
 .. list-table::
    :header-rows: 1
@@ -875,24 +899,25 @@ derates and hold at fast, on the change script's own extraction.
    * - Change
      - Gates
      - Flops
-     - Setup at slow, B0 to B1 (ns)
-     - Hold at fast, B0 to B1 (ns)
    * - temporal bypass
      - 17: 14 mux2, one nor2, two inverters
      - 1
-     - +2.067 to +1.766 (``product[19]``, from the weight register)
-     - +0.189 to +0.256 (``product[10]``, from ``difference_delayed[2]``)
    * - frame done
      - 17: eight nor2, three nand2, five inverters, one mux2
      - 2
-     - +4.530 to +2.415 (the flag, from ``tokens[5]``)
-     - +0.189 to +0.278 (the flag, from ``active``)
 
-The B0 figures are those of the same endpoints before the change. The longest new wire is the
+``make eco-b1-timing`` gives the same picture on the change script's own extraction (bypass
++1.766 ns setup at ``product[19]``, +0.256 ns hold at ``product[18]``). The longest new wire is the
 first relay of the bypass select, 1,199 um from its inverter to the second relay and six muxes:
 0.19 pF and a 1.20 ns transition at slow, within the cells' 0.3 pF and 2.5 ns. The bypass flop
 launches on the free-running ``clk`` tree into the product registers behind their stage gate, the
 kind of path of review finding B0-2. Its path passes 1,200 um of wire and two inverters before the
-mux, so its hold slack at fast is large, while the tightest new hold path is the difference
-register into a product mux, both behind stage gates.
+mux, so it keeps +0.688 ns of hold at fast (stage report), while the tightest new hold path is
+the difference register into a product mux, both behind stage gates.
+
+The bypass takes the twelve spare clusters nearest the product registers, so after B1 no free
+``mux2`` lies within 100 um of them (the nearest are 237 to 473 um away). A later change that puts a
+spare flop into a gated filter stage can build its hold loop from three nand2 and an inverter in
+reach instead of the cluster's ``mux2``. Every cell still has at least nine spare gates and a
+spare flop within 100 um (``doc/spares/b1``).
 
