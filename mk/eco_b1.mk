@@ -198,6 +198,7 @@ $(B1_STAMPS)/synth_equivalence.sha: FORCE | $(B1_BUILD)/synth/$(DESIGN).v
 	  "EQUIVALENCE=$(EQUIVALENCE_VERSION)"
 
 $(B1_BUILD)/synth_equivalence/passed: $(B1_STAMPS)/synth_equivalence.sha
+	@mkdir -p $(@D)
 	$(EQUIVALENCE_RUN) $(@D) $(B1_BUILD)/synth/$(DESIGN).v $(B1_BUILD)/synth/stages $(LANES) $(B1_RTL) \
 	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	@grep -h Verdict $(@D)/eqcheck.log | tail -1 | cut -c1-120
