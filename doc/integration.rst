@@ -247,6 +247,25 @@ a new order with different lengths, and the spare cells sit in new places, so th
 and the spare map are B0's own (``doc/spares/b0``). B0 ships as a 100 MHz part. The 110 MHz grade
 stays a bin of the A2 masks; B0 has not been judged at 9.09 ns.
 
+B1 is a metal-only stepping of B0: every layer below Metal1 is B0's, so it fits B0's package,
+probe card and pin order, and its scan chains and scan patterns are B0's, since the spare flops it
+uses stay in their places in the chains. It adds two register bits and is otherwise B0.
+
+=========  ======================================  ==================================================
+Stepping   ``CONTROL[5]``                          ``STATUS[5]``
+=========  ======================================  ==================================================
+A0 to B0   reads 0, writes ignored                 reads 0
+B1         ``temporal_bypass``: the new state is   ``frame_done``: sticky, clear on read, set when the
+           the denoised value ``y``                chip becomes quiet after a frame's last word
+=========  ======================================  ==================================================
+
+Software that changes parameters or weights between frames waits for ``frame_done`` instead of a
+timed delay, as the Interface's section Frame end gives it: clear ``run`` where weights are to be
+written, read ``STATUS`` once to discard an older flag, then wait for the flag or four line
+periods and 100 core cycles. Software can tell B1 by writing ``CONTROL[5]`` and reading it back.
+``temporal_bypass`` is written between frames like the other parameters. B1 ships as a 100 MHz
+part, and its spare map is ``doc/spares/b1``.
+
 Production test
 ---------------
 
@@ -469,7 +488,7 @@ inputs changes.
    * - ``make layout``
      - synthesis, floorplan, placement, clock trees, routing and GDS under ``build/timpani/``
    * - ``make signoff``
-     - every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (``signoff-a1``), A2 (``signoff-a2``), the spare maps and the grade (``signoff-110``) and B0 (``signoff-b0``), one whole run after another
+     - every stage from a clean state to GDS, the whole recorded sign-off run and the project's own checks, then A1 (``signoff-a1``), A2 (``signoff-a2``), the spare maps and the grade (``signoff-110``), B0 (``signoff-b0``) and B1 (``signoff-b1`` and its spare map), one whole run after another
    * - ``make signoff-a1``
      - the A1 change on the routed A0 database, gate count, index-stage timing, XOR, equivalence, bench and the whole A1 sign-off run
    * - ``make handoff``
@@ -494,5 +513,7 @@ inputs changes.
      - the clock gate activity check of B0 on its RTL and both netlists; its planted faults
    * - ``make b0-route``, ``make signoff-b0``, ``make b0-handoff``, ``make b0-spare-map``
      - stepping B0: the main stages on the B0 RTL into ``build/b0/`` with the settings of ``b0/flow/``; the whole recorded B0 run and the A0 checks on B0's layout, with nine spare gates in reach and the gated clock report; B0's hand-off views; its spare map (``b0-spare-map-doc`` copies it to ``doc/spares/b0/``)
+   * - ``make eco-b1``, ``make signoff-b1``, ``make b1-handoff``, ``make b1-spare-map``
+     - stepping B1: the change on B0's routed database into ``build/b1/`` with its gate count, stage timing, XOR against B0, proofs and spare check; the B1 steps with scan shift, four-state reset, clock gate activity (``b1-gates``) and the whole recorded B1 run; B1's hand-off views; its spare map (``b1-spare-map-doc`` copies it to ``doc/spares/b1/``)
    * - ``make scan-sim xprop-sim spares-check``
      - scan shift through the four chains, four-state reset, spare distribution
