@@ -49,8 +49,11 @@ import sys
 path, pad = sys.argv[1:3]
 text = open(path).read()
 match = re.search(rf"sg13g2_IOPadIn {re.escape(pad)} \((?:[^;]*?)\.p2c\(([^)]*)\)", text)
-if not match or not match.group(1).strip():
-    sys.exit(f"equivalence: the reference has no pad {pad} with a core net")
+if not match:
+    sys.exit(f"equivalence: the reference has no pad {pad}")
+if not match.group(1).strip():
+    print(f"equivalence: nothing reads the core side of {pad} in the reference")
+    sys.exit(0)
 text = text[:match.start(1)] + text[match.end(1):]
 tail = text.index("endmodule", match.start())
 text = text[:tail] + f"  assign {match.group(1).strip()} = 1'b0;\n" + text[tail:]
