@@ -285,9 +285,13 @@ def motion_index(y, states, motion_shift, pad=pad_zero, a1_index=False):
     return index
 
 
-def temporal_filter(states, y, blend_weight):
+def temporal_filter(states, y, blend_weight, bypass=False):
+    """New state of the recursion, or with bypass (CONTROL.temporal_bypass of B1) y itself."""
     states = np.asarray(states, dtype=np.int64)
-    error = np.asarray(y, dtype=np.int64) - states
+    y = np.asarray(y, dtype=np.int64)
+    if bypass:
+        return np.broadcast_to(y, np.broadcast_shapes(y.shape, states.shape)).copy()
+    error = y - states
     return states + ((np.asarray(blend_weight, dtype=np.int64) * error) >> 8)
 
 
@@ -321,10 +325,11 @@ class FrameResult:
         return sum(self.flags[i].astype(np.int64) << i for i in range(FLAGS))
 
 
-def process_frame(registers, weights, pixels, states, pad=pad_zero, a1_index=False):
+def process_frame(registers, weights, pixels, states, pad=pad_zero, a1_index=False, bypass=False):
     """Run one frame: raw pixels and previous states in, display, new state and flags out.
 
-    a1_index selects the blend index of the A1 stepping (see motion_index)."""
+    a1_index selects the blend index of the A1 stepping (see motion_index), and bypass the temporal
+    bypass of B1, which makes the new state y."""
     parameters = decode_registers(registers)
     pixels = np.asarray(pixels, dtype=np.int64)
     states = np.asarray(states, dtype=np.int64)
@@ -353,7 +358,7 @@ def process_frame(registers, weights, pixels, states, pad=pad_zero, a1_index=Fal
     y = residual(z, n, parameters.residual_shift)
     index = motion_index(y, states, parameters.motion_shift, pad=pad, a1_index=a1_index)
     blend_weight = np.asarray(parameters.blend, dtype=np.int64)[index]
-    new_state = temporal_filter(states, y, blend_weight)
+    new_state = temporal_filter(states, y, blend_weight, bypass=bypass)
     display = inverse_transform(new_state, parameters.inv_gain, parameters.inv_offset, parameters.inv_bias)
 
     flags = np.concatenate([input_saturated[np.newaxis], saturated1, saturated2, saturated3])

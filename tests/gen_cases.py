@@ -136,11 +136,14 @@ def clean_state(registers, electrons):
 
 @dataclass
 class Case:
-    """Registers and raw pixels of every frame. A state of None takes the new state of the frame before."""
+    """Registers and raw pixels of every frame. A state of None takes the new state of the frame before.
+
+    bypass, where given, holds CONTROL.temporal_bypass (B1) of every frame."""
     registers: list
     frames: list
     states: list
     weights: np.ndarray = None
+    bypass: list = None
 
 
 def case_basic(rng, weights):
@@ -217,6 +220,20 @@ def case_edge(rng, weights):
     scenes = [background + 90 * (columns < EDGE_COLUMN + 1 + f) for f in range(-1, 3)]
     raw = [np.clip(np.rint(scene + DARK_OFFSET), 0, 16383).astype(np.int64) for scene in scenes]
     return Case([registers] * 3, raw[1:], [model.transform(raw[0], 0x4000, 0), None, None])
+
+
+def case_bypass(rng, weights):
+    """Bypassed, recursive, then bypassed again, each frame on the new states of the one before.
+
+    The first frame's states lie a little off the clean scene, so that the recursion moves them
+    only part of the way to y, and its top four rows are random, which gives differences of every
+    size and sign."""
+    registers = design_registers(weights, 16, 16)
+    scene = gradient(16, 16) + disk(16, 16, 8.5, 6.5, 4, 1200)
+    frames = [expose(rng, scene) for _ in range(3)]
+    states = np.clip(clean_state(registers, scene) + rng.integers(-40, 41, size=(16, 16)), 0, 4095)
+    states[:4] = rng.integers(0, 4096, size=(4, 16))
+    return Case([registers] * 3, frames, [states, None, None], bypass=[True, False, True])
 
 
 # Requantizer cases: which one saturates in each frame, and the bias writes that select it
@@ -378,6 +395,7 @@ CASES = {
     "edge": (case_edge, 1008),
     "requantizers": (case_requantizers, 1009),
     "padsaturation": (case_padsaturation, 1010),
+    "bypass": (case_bypass, 1011),
 }
 
 # Every case has a variant with the blend index of the A1 stepping (folder NAME_a1), from the same
@@ -397,12 +415,27 @@ def run_case(case, weights, a1_index=False):
     """Inputs and model results of every frame, each frame's missing state taken from the one before."""
     inputs = []
     results = []
-    for registers, pixels, state in zip(case.registers, case.frames, case.states):
+    frame_bypass = case.bypass or [False] * len(case.frames)
+    for registers, pixels, state, bypassed in zip(case.registers, case.frames, case.states, frame_bypass):
         if state is None:
             state = results[-1].state
         inputs.append((pixels, state))
-        results.append(model.process_frame(registers, weights, pixels, state, a1_index=a1_index))
+        results.append(model.process_frame(registers, weights, pixels, state, a1_index=a1_index,
+                                           bypass=bypassed))
     return inputs, results
+
+
+def check_bypass_frames(case, weights, inputs, results, a1_index):
+    """Every frame of the bypass case must give other words with the bit inverted."""
+    for frame, ((pixels, state), result, bypassed) in enumerate(zip(inputs, results, case.bypass)):
+        other = model.process_frame(case.registers[frame], weights, pixels, state, a1_index=a1_index,
+                                    bypass=not bypassed)
+        differ = int(((result.state << 14 | result.display) != (other.state << 14 | other.display)).sum())
+        print(f"  frame {frame}, bypass {int(bypassed)}: {differ} words change with the bit inverted")
+        if differ < pixels.size // 2:
+            sys.exit(f"bypass: frame {frame} changes only {differ} words with the bit inverted")
+        if bypassed and not (result.state == result.y).all():
+            sys.exit(f"bypass: frame {frame} is bypassed but its new state is not y")
 
 
 def write_case(folder, name, case, inputs, results, weights):
@@ -431,6 +464,9 @@ def write_case(folder, name, case, inputs, results, weights):
     write_hex(folder / "input.hex", input_words, 7, "{state[11:0], pixel[13:0]}, frames in raster order")
     write_hex(folder / "expect.hex", expect_words, 7, "{new_state[11:0], display[13:0]}, frames in raster order")
     write_hex(folder / "sat.hex", flag_words, 3, "saturation flags, bit i = requantizer i, frames in raster order")
+    if case.bypass:
+        write_hex(folder / "bypass.hex", [int(value) for value in case.bypass], 1,
+                  "CONTROL.temporal_bypass of every frame, set with run before the frame")
     return len(input_words)
 
 
@@ -482,6 +518,8 @@ def main():
             check_requantizer_frames(results)
         if name == "padsaturation":
             check_padding_frames(case, case_weights, results)
+        if name == "bypass":
+            check_bypass_frames(case, case_weights, inputs, results, a1_index=False)
 
         # The saturation case must reach every flag and every clamp
         if name == "saturation":
@@ -505,6 +543,8 @@ def main():
                     for result, base_result in zip(results, base_results))
         if words == 0 and base in A1_MUST_CHANGE:
             sys.exit(f"{name}: the A1 index changes no output word of {base}")
+        if base == "bypass":
+            check_bypass_frames(case, case_weights, inputs, results, a1_index=True)
         if base == "edge" and not (results[0].index[:, EDGE_COLUMN] > base_results[0].index[:, EDGE_COLUMN]).all():
             sys.exit(f"{name}: the centre term does not win on every row of column {EDGE_COLUMN} in frame 0")
         a1_total += write_case(arguments.out / name, name, case, inputs, results, case_weights)

@@ -14,7 +14,7 @@ import timpani_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["basic", "rect", "wide", "workload", "motion", "saturation", "widthchange", "edge", "requantizers",
-              "padsaturation"]
+              "padsaturation", "bypass"]
 CASE_NAMES += [name + "_a1" for name in CASE_NAMES]
 
 
@@ -157,6 +157,35 @@ def test_blend_stays_between_s_and_y():
     new = model.temporal_filter(states, y, weights)
     assert (new >= np.minimum(states, y)).all() and (new <= np.maximum(states, y)).all()
     assert (new[0] == states).all() and new[255].tolist() == [4079, 0, 15, 1999, 2000, 7]
+
+
+def test_bypass_by_hand():
+    states, y, weights = [100, 200, 50, 50], [200, 100, 49, 51], [128, 128, 1, 255]
+    assert model.temporal_filter(states, y, weights, bypass=True).tolist() == y
+    assert model.temporal_filter(states, y, weights).tolist() == [150, 150, 49, 50]
+
+
+def test_bypassed_frame_is_y_whatever_the_states():
+    rng = np.random.default_rng(11)
+    registers = model.encode_registers(width=16, height=16, shifts=(3, 6, 5, 5), residual_shift=3, motion_shift=2,
+                                       blend=[int(value) for value in rng.integers(0, 256, 32)],
+                                       inv_bias=[int(value) for value in rng.integers(-128, 128, 16)])
+    weights = rng.integers(-128, 128, 216)
+    pixels = rng.integers(0, 16384, (16, 16))
+    states = [rng.integers(0, 4096, (16, 16)) for _ in range(2)]
+    parameters = model.decode_registers(registers)
+
+    bypassed = [model.process_frame(registers, weights, pixels, state, bypass=True) for state in states]
+    recursive = model.process_frame(registers, weights, pixels, states[0])
+    for result in bypassed:
+        assert (result.state == result.y).all()
+        assert (result.display == model.inverse_transform(result.y, parameters.inv_gain, parameters.inv_offset,
+                                                          parameters.inv_bias)).all()
+    assert (bypassed[0].state == bypassed[1].state).all() and (bypassed[0].display == bypassed[1].display).all()
+
+    # the motion index is still computed, and the recursion does not reach y
+    assert (bypassed[0].index == recursive.index).all()
+    assert (recursive.state != recursive.y).sum() > 128
 
 
 # Inverse transform
@@ -320,6 +349,8 @@ def test_case_files_agree(name):
     for word in read_hex(folder / "writes.hex"):
         registers[next(key for key, address in model.ADDRESSES.items() if address == word >> 16)] = word & 0xFFFF
     weights = [value - 256 if value > 127 else value for value in read_hex(folder / "weights.hex")]
+    bypass = read_hex(folder / "bypass.hex") if (folder / "bypass.hex").exists() else [0] * frames
+    assert len(bypass) == frames
     start = 0
     for frame, (height, width) in enumerate(sizes):
         change = folder / f"writes_f{frame}.hex"
@@ -330,7 +361,7 @@ def test_case_files_agree(name):
         end = start + height * width
         words_in = inputs[start:end].reshape(height, width)
         result = model.process_frame(registers, weights, words_in & 0x3FFF, words_in >> 14,
-                                     a1_index=name.endswith("_a1"))
+                                     a1_index=name.endswith("_a1"), bypass=bool(bypass[frame]))
         assert ((result.state << 14 | result.display).ravel() == expected[start:end]).all()
         assert (result.flag_words().ravel() == flags[start:end]).all()
         if frame + 1 < frames and sizes[frame + 1] == (height, width):
