@@ -21,6 +21,7 @@ int sent_index [MAX_SENT];
 int sent_mode [MAX_SENT];
 bit sent_closed [MAX_SENT];
 int sent_words [MAX_SENT];
+realtime sent_last [MAX_SENT];
 realtime in_time [SLOTS][MAX_PIXELS];
 real latency [SLOTS][MAX_PIXELS];
 
@@ -50,6 +51,7 @@ function automatic int add_sent(input int index, input int mode);
   sent_mode[sent] = mode;
   sent_closed[sent] = 1'b0;
   sent_words[sent] = 0;
+  sent_last[sent] = -1.0;
   // stale times from an earlier frame would hide an early word: mark them unknown
   for (int i = 0; i < MAX_PIXELS; i++) in_time[sent % SLOTS][i] = 1.0e18;
   sent_count++;
@@ -306,6 +308,7 @@ function automatic void take_word(input logic valid, input logic frame, input lo
 
   position++;
   sent_words[current] = position;
+  sent_last[current] = out_edge;
   if (position == width * height) begin
     sent_closed[current] = 1'b1;
     if (sent_mode[current] == FULL || sent_mode[current] == OPTIONAL) check_spread(current);

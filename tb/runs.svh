@@ -150,7 +150,7 @@ register_t registers [$];
 
 function automatic void list_registers();
   registers.delete();
-  registers.push_back('{15'h001, a2 ? 16'h001F : 16'h0007, 16'h0000});
+  registers.push_back('{15'h001, b1 ? 16'h003F : a2 ? 16'h001F : 16'h0007, 16'h0000});
   registers.push_back('{15'h004, 16'h07FF, 16'd1024});
   registers.push_back('{15'h005, 16'h07FF, 16'd1024});
   registers.push_back('{15'h008, 16'hFFFF, 16'h4000});
@@ -225,7 +225,7 @@ task automatic run_hard_resets();
   spi_expect(WEIGHT, {8'h00, ~case_weights[0]}, "weight write as the first access after rst_n");
   list_registers();
   foreach (registers[i]) spi_expect(registers[i].address, registers[i].reset, "after rst_n");
-  spi_expect(STATUS, 16'h0000, "after rst_n");
+  spi_expect_raw(STATUS, 16'h0000, "after rst_n");
   spi_expect(DROP_COUNT, 16'h0000, "after rst_n");
   configure();
   start_run();
@@ -257,7 +257,7 @@ task automatic run_spi();
   list_registers();
   foreach (registers[i])
     spi_expect(registers[i].address, registers[i].address == BLEND + 31 ? 16'h005A : registers[i].reset, "reset value");
-  spi_expect(STATUS, 16'h0000, "reset value");
+  spi_expect_raw(STATUS, 16'h0000, "reset value");
   spi_expect(DROP_COUNT, 16'h0000, "reset value");
 
   // every RW register: all ones, all zeros, then a distinct value in each, read back together
@@ -281,13 +281,14 @@ task automatic run_spi();
     spi_expect(address, pattern & registers[i].mask, "distinct values");
   end
 
-  // CONTROL bits one at a time; A2 has two more
-  for (int b = 0; b < (a2 ? 5 : 3); b++) begin
+  // CONTROL bits one at a time: three in A0 and A1, five in A2 and B0, six in B1
+  for (int b = 0; b < (b1 ? 6 : a2 ? 5 : 3); b++) begin
     spi_write(CONTROL, 16'(1 << b));
     spi_expect(CONTROL, 16'(1 << b), "CONTROL bit");
   end
   spi_write(CONTROL, 16'hFFF8);
-  spi_expect(CONTROL, a2 ? PADDING_STRETCH | EXACT_PERIOD : 16'h0000, "CONTROL unused bits");
+  spi_expect(CONTROL, b1 ? PADDING_STRETCH | EXACT_PERIOD | TEMPORAL_BYPASS : a2 ? PADDING_STRETCH | EXACT_PERIOD : 16'h0000,
+             "CONTROL unused bits");
 
   // size clamps
   foreach (sizes[i]) begin
@@ -301,7 +302,7 @@ task automatic run_spi();
   spi_write(CONFIG, ~config_value);
   spi_expect(CONFIG, config_value, "CONFIG after a write");
   spi_write(STATUS, 16'hFFFF);
-  spi_expect(STATUS, 16'h0000, "STATUS after a write");
+  spi_expect_raw(STATUS, 16'h0000, "STATUS after a write");
   spi_write(DROP_COUNT, 16'hFFFF);
   spi_expect(DROP_COUNT, 16'h0000, "DROP_COUNT after a write");
 

@@ -5,6 +5,8 @@ realtime spi_launch = 5.0;
 realtime spi_gap = 100.0;
 realtime spi_cs_rise = 0.0;
 realtime spi_last_rise = 0.0;
+realtime spi_rise16 = 0.0;
+realtime spi_rise24 = 0.0;
 
 // With cut_ns >= 0, spi_cs_n rises cut_ns after the last clock's rise, while spi_sclk is still high.
 task automatic spi_transfer(input bit write, input logic [14:0] address, input logic [15:0] data,
@@ -31,6 +33,8 @@ task automatic spi_transfer(input bit write, input logic [14:0] address, input l
         fail($sformatf("spi_miso is %b at clock %0d of a %s of 0x%03h", spi_miso, i + 1,
                        write ? "write" : "read", address));
     end
+    if (i == 15) spi_rise16 = $realtime;
+    if (i == 23) spi_rise24 = $realtime;
     if (i == 39) spi_last_rise = $realtime;
     if (i == clocks - 1 && cut_ns >= 0.0) begin
       #(cut_ns);
@@ -58,13 +62,27 @@ task automatic spi_write(input logic [14:0] address, input logic [15:0] data);
   spi_transfer(1'b1, address, data, unused);
 endtask
 
+// With +b1 the STATUS checks of the runs of A0 to B0 leave out frame_done, which only the runs of
+// B1 judge, through the raw reads
 task automatic spi_read(input logic [14:0] address, output logic [15:0] data);
+  spi_transfer(1'b0, address, 16'h0000, data);
+  if (b1 && address == STATUS) data &= ~FRAME_DONE;
+endtask
+
+task automatic spi_read_raw(input logic [14:0] address, output logic [15:0] data);
   spi_transfer(1'b0, address, 16'h0000, data);
 endtask
 
 task automatic spi_expect(input logic [14:0] address, input logic [15:0] expected, input string what);
   logic [15:0] data;
   spi_read(address, data);
+  if (data !== expected)
+    fail($sformatf("%s: register 0x%03h reads 0x%04h, expected 0x%04h", what, address, data, expected));
+endtask
+
+task automatic spi_expect_raw(input logic [14:0] address, input logic [15:0] expected, input string what);
+  logic [15:0] data;
+  spi_read_raw(address, data);
   if (data !== expected)
     fail($sformatf("%s: register 0x%03h reads 0x%04h, expected 0x%04h", what, address, data, expected));
 endtask

@@ -26,11 +26,13 @@ module timpani_tb;
   localparam logic [15:0] IN_RESET = 16'h0004;
   localparam logic [15:0] PADDING_STRETCH = 16'h0008;
   localparam logic [15:0] EXACT_PERIOD = 16'h0010;
+  localparam logic [15:0] TEMPORAL_BYPASS = 16'h0020;
   localparam logic [15:0] OVERFLOW = 16'h0001;
   localparam logic [15:0] FRAMING = 16'h0002;
   localparam logic [15:0] REFUSED = 16'h0004;
   localparam logic [15:0] SATURATED = 16'h0008;
   localparam logic [15:0] DROPPED = 16'h0010;
+  localparam logic [15:0] FRAME_DONE = 16'h0020;
 
   // clocks and pins
   real clk_period = 10.0;
@@ -106,6 +108,8 @@ module timpani_tb;
   bit a1 = 1'b0;
   // +a2: A1, and CONTROL[4:3] read back
   bit a2 = 1'b0;
+  // +b1: A2, with CONTROL[5] temporal_bypass and STATUS[5] frame_done
+  bit b1 = 1'b0;
   // +padding_stretch, +exact_period: set in every CONTROL write that the runs make
   bit padding_stretch = 1'b0;
   bit exact_period = 1'b0;
@@ -321,6 +325,7 @@ module timpani_tb;
   endtask
 
   `include "runs.svh"
+  `include "runs_b1.svh"
 
   // run selection
   string test = "basic";
@@ -371,6 +376,9 @@ module timpani_tb;
       // a line period of 65 in_clk cycles, 286.06 core cycles at 9.09 ns (see Latency spread)
       "exactperiod":   begin in_phase = 3.9;  rise_delay = 4.0; fall_delay = 4.0; line_gap = 34; end
       "controlbits":   begin in_phase = 6.2;  rise_delay = 4.0; fall_delay = 5.0; end
+      "bypass":        begin in_phase = 11.3; rise_delay = 5.0; fall_delay = 6.0; end
+      // in_clk locked to clk, so that identical frames end at the same core cycle
+      "framedone":     begin period = 4.0 * clk_period; in_phase = 3.3; rise_delay = 7.0; fall_delay = 3.0; end
       default: begin
         fail({"unknown run ", name});
         finish_run();
@@ -443,6 +451,8 @@ module timpani_tb;
       "wrongcadence": run_wrong_cadence();
       "exactperiod": run_model_case("basic");
       "controlbits": run_control_bits();
+      "bypass":     run_bypass();
+      "framedone":  run_frame_done();
       default:      run_model_case(name);
     endcase
   endtask
@@ -451,7 +461,8 @@ module timpani_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("cases=%s", case_root));
-    a2 = $test$plusargs("a2");
+    b1 = $test$plusargs("b1");
+    a2 = $test$plusargs("a2") || b1;
     a1 = $test$plusargs("a1") || a2;
     padding_stretch = $test$plusargs("padding_stretch");
     exact_period = $test$plusargs("exact_period");
