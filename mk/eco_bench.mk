@@ -84,8 +84,9 @@ eco-a2-bench: $(BENCH_A2)/a2/obj/bench
 	done < $(BENCH_A2)/entries.txt > $(BENCH_A2)/runs.txt
 	@sh tb/bench_runs.sh $(BENCH_A2)/runs.txt $(BENCH_A2_THREADS)
 
-# Each fault against its runs, the same runs on the A2 RTL, and the A1 RTL against runs that expect A2
-bench-faults: $(BENCH_A2)/a1/obj/bench $(BENCH_A2)/a2/obj/bench
+# Each fault against its runs, the same runs on the A2 RTL, and the A1 RTL against runs that expect A2,
+# then the lines of B1's faults (mk/eco_b1_bench.mk)
+bench-faults: $(BENCH_A2)/a1/obj/bench $(BENCH_A2)/a2/obj/bench $(B1_FAULTS)/runs.txt
 	@test -n "$(BENCH_FAULT_NAMES)" || { echo "bench-faults: no patch in tests/faults"; exit 1; }
 	@$(MAKE) --no-print-directory -j $(BENCH_A2_THREADS) $(foreach name,$(BENCH_FAULT_NAMES),$(BENCH_FAULTS)/$(name)/obj/bench)
 	@mkdir -p $(BENCH_FAULTS)
@@ -101,5 +102,6 @@ bench-faults: $(BENCH_A2)/a1/obj/bench $(BENCH_A2)/a2/obj/bench
 	  $(call bench_a2_line,FAIL,A1,$(BENCH_A2)/a1/obj/bench,$(BENCH_FAULTS)/a1,$$run); \
 	  $(call bench_a2_line,PASS,A2,$(BENCH_A2)/a2/obj/bench,$(BENCH_FAULTS)/a2,$$run); \
 	done | sort -u >> $(BENCH_FAULTS)/runs.txt
+	@cat $(B1_FAULTS)/runs.txt >> $(BENCH_FAULTS)/runs.txt
 	@sort -u -o $(BENCH_FAULTS)/runs.txt $(BENCH_FAULTS)/runs.txt
 	@sh tb/bench_runs.sh $(BENCH_FAULTS)/runs.txt $(BENCH_A2_THREADS)
