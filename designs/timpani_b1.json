@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload +a1 +a2 +b1",
       "+test=basic,controlchange +a1 +a2 +b1",
-      "+test=edge +a1 +a2 +b1",
+      "+test=edge,bypass +a1 +a2 +b1",
       "+test=wide +a1 +a2 +b1",
       "+test=motion,padsaturation +a1 +a2 +b1",
       "+test=requantizers +a1 +a2 +b1",
@@ -75,7 +75,7 @@
       "+test=hardresets +a1 +a2 +b1",
       "+test=spi,cutread +a1 +a2 +b1",
       "+test=framing,overflow +a1 +a2 +b1",
-      "+test=testmode +a1 +a2 +b1"
+      "+test=framedone,testmode +a1 +a2 +b1"
     ]
   },
   "spec": "doc/specification.rst",
