@@ -70,3 +70,23 @@ $(B1_FAULTS)/runs.txt: FORCE $(B1_BENCH)/obj/bench $(B1_FAULTS)/b0/obj/bench
 # B1's verdicts alone
 b1-bench-faults: $(B1_FAULTS)/runs.txt
 	@sh tb/bench_runs.sh $(B1_FAULTS)/runs.txt $(BENCH_A2_THREADS)
+
+# The runs added for B1 on the synthesized B1 netlist (make b1-synth), with the cell models that
+# mk/gates.mk writes from the typical Liberty
+B1_SYNTH_BENCH := $(B1_BENCH)/synth
+B1_SYNTH_CELLS := build/tb/gates/cells/cells.v
+B1_SYNTH_RUNS := +test=framedone:+a1:+a2:+b1:+period_ns=10 +test=bypass:+a1:+a2:+b1:+period_ns=10
+
+.PHONY: b1-bench-synth
+
+$(B1_SYNTH_BENCH)/inputs.sha: FORCE $(B1_SYNTH_CELLS) | $(B1_BUILD)/synth/$(DESIGN).v
+	@$(STAMP) $@ $(B1_BUILD)/synth/$(DESIGN).v $(BENCH_MODELS) $(B1_SYNTH_CELLS) $(BENCH_FILES) mk/eco_b1_bench.mk
+
+$(B1_SYNTH_BENCH)/obj/bench: $(B1_SYNTH_BENCH)/inputs.sha
+	$(call bench_a2_build,B1 synthesized netlist,$(B1_SYNTH_CELLS) $(B1_BUILD)/synth/$(DESIGN).v)
+
+b1-bench-synth: $(B1_SYNTH_BENCH)/obj/bench
+	@for run in $(B1_SYNTH_RUNS); do \
+	  $(call bench_a2_line,PASS,B1-synth,$(B1_SYNTH_BENCH)/obj/bench,$(B1_SYNTH_BENCH)/runs,$$run); \
+	done > $(B1_SYNTH_BENCH)/runs.txt
+	@sh tb/bench_runs.sh $(B1_SYNTH_BENCH)/runs.txt $(BENCH_A2_THREADS)
