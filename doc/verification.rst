@@ -458,6 +458,65 @@ sign-off's power check. The netlist runs of ``make b0-gates`` start from the sim
 initial values, not from the random and all-ones starts of sign-off's gate-level check, and the
 gate activity check is not part of that check.
 
+Stepping B1
+-----------
+
+B1 adds two bits to B0 (Interface, sections Temporal bypass and Frame end). With ``+b1`` the bench
+reads and writes ``CONTROL[5]`` in the ``spi`` run and treats ``STATUS[5]`` as ``frame_done``, and
+two new runs check the bits. ``designs/timpani_b1.json`` is B0's list with ``+b1`` appended, and
+it keeps its twelve runs because ``bypass`` runs after ``edge`` and ``framedone`` before
+``testmode``. ``framedone`` locks ``in_clk`` to four core cycles, so it must come first in its run.
+Without ``+b1`` every run sends and checks exactly what it did before, so the lists of A0 to B0
+stay as they were. The older runs leave ``frame_done`` out of their ``STATUS`` checks, except where
+the Interface fixes it at 0: the reset values, after ``rst_n`` and after a write to ``STATUS``.
+
+``bypass`` sends three frames of the case ``bypass``, bypassed, on the recursion and bypassed again,
+each on the new states of the one before. Every word is compared with the reference model, which
+takes the bypass as an option (``s_new = y``). The bit is written with ``run`` before the first
+frame and between the later frames, each time after ``frame_done`` has been read, and it is read
+back after every write. The second frame shows that clearing the bit brings the recursion back,
+filtered against the first frame's ``y`` as the controller sends it.
+
+``framedone`` goes through every row of the Interface's Frame end table. For a frame that ends
+normally the set edge is known at the pins: it is the ``out_clk`` rise that samples ``out_valid``
+low after the frame's last word. A read samples in some core cycle between its 16th and 24th
+``spi_sclk`` rises, so a poll judges each read against the edge with that window and a core cycle
+of margin. The race of the flag with a read is found by halving the offset of a pair of reads over
+identical frames, until the first read takes the flag in its own sampling cycle and the next read
+must return it. The same two offsets are then tried with ``in_clk`` moved one, two and three core
+cycles later, since only a change of phase tells a flag tied to the ``out_clk`` edge from one that
+follows the datapath. The run also makes weight accesses right after the flag and after each reset,
+checks that ``pipe_reset`` and ``in_reset`` keep ``CONTROL[5]`` and that ``rst_n`` clears both
+bits, and that no flag comes after ``rst_n`` or for a frame of dropped words. The testbench's
+README describes each part and its rule (Testbench, section Stepping B1).
+
+Four planted faults of B1 are in ``tests/faults/b1`` and run in ``make bench-faults``: the bypass
+missing one product bit, ``frame_done`` without the output port's idle term, ``frame_done`` lost
+when it falls in a read's sampling cycle, and ``frame_done`` set on the quiet level instead of its
+first cycle. At commit 601240b, with the bench built from the same files as ``make bench-faults``
+builds it but outside make, each fault failed the run it names (Testbench, section Stepping B1,
+for the first misses), and the twelve runs of B1's list passed on the B1 RTL in 20.3 s of summed
+wall time. The runs of the B0 RTL with ``+b1``, the whole of ``make bench-faults`` and the sign-off
+command's checks on B1's list have not been run with this bench yet.
+
+The bench cannot see these parts of the change:
+
+* The effect of ``CONTROL[5]`` written during a frame. The Interface leaves the output from some
+  pixel on unspecified, so the bench writes the bit only between frames, or keeps it through an
+  aborted frame.
+* A flag that is set a fixed number of core cycles early or late, the same in every phase, as long
+  as the race stays inside the read's window of 64 core cycles. The Interface does not fix the
+  read's sampling cycle, so the race offset (128 core cycles before the set edge on the B1 RTL) is
+  only held constant across phases. ``frame_done_early`` comes about five cycles early and is
+  caught only because that lead changes with the phase.
+* The end of an aborted frame. The Interface gives no time for it, so the bench allows the flag up
+  to 210 core cycles after the write that aborts the frame, from the figure of about 200 cycles in
+  its Weights section, and requires only that it does not come before the frame's last word.
+* The terms of the quiet condition one by one. They are seen together, through the set edge of
+  each frame end.
+* ``frame_done`` in the older runs, which only mask it, and in the gate activity extra bench, whose
+  runs were not extended.
+
 Results
 -------
 
