@@ -436,9 +436,8 @@ run for the review.
        a weight access software clears ``run``, reads ``STATUS`` to discard an older flag, and
        then waits until ``frame_done`` reads 1 or four line periods and 100 core cycles have
        passed.
-     - bench run ``framedone`` (planned): the flag left unread over the next frame, ``run``
-       cleared in that frame's padding lines, weight writes refused until the padding ends and
-       accepted after the wait
+     - no committed run: the review's probe only (Verification, section Stepping B1, lists the
+       case as not reached by the bench)
    * - B1-2
      - The ``pipe_reset`` row of Frame end sets the flag "if a slot or a word was under way" when
        ``out_valid`` falls at the next ``out_clk`` rise. A ``pipe_reset`` written in the gap
@@ -456,8 +455,8 @@ run for the review.
      - The row now says: the flag is set at the end of the first cycle of the reset in which
        ``out_valid`` is 0, if the chip was not quiet (a frame, right-edge slot or padding line
        open, a slot in the datapath, or a word in the output port).
-     - bench run ``softresets`` with a ``STATUS`` read after each reset, one of them in the gap
-       between two lines (planned)
+     - bench run ``framedone``: ``pipe_reset`` in an open frame, with the weight access right
+       after it; the gap between two lines in the review's probe only
    * - B1-3
      - A frame that loses words never reaches pixel (H-1, W-1). At 9.09 ns a controller that
        sends 12 words in every 20 ``in_clk`` cycles overflows every 128-word line (Interface,
@@ -470,7 +469,7 @@ run for the review.
      - low
      - Frame end has a row for it now: the frame stays open and sets the flag only when ``run``
        is cleared or ``in_reset`` is set, or at the end of a later frame.
-     - bench run ``overflow`` with a ``STATUS`` read after the frame (planned)
+     - no committed run: the review's probe only (listed in Verification, section Stepping B1)
    * - B1-4
      - An ``in_frame`` that leaves the input FIFO within about 47 cycles after the frame's last
        padding slot starts is no framing error, since every padding slot has started. The last
@@ -483,7 +482,7 @@ run for the review.
      - low
      - Frame end now says that frames closer together than the frame gap may share one flag,
        and that the flag reports a change to quiet, not which frame ended.
-     - bench run ``framedone`` (planned), with one frame gap of four line periods
+     - no committed run: the review's probe only (listed in Verification, section Stepping B1)
    * - B1-5
      - Temporal bypass says that the recursion alone never reaches ``y`` because the largest
        blend weight is 255/256. The shift rounds toward minus infinity, so a falling pixel does

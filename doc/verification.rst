@@ -496,8 +496,20 @@ when it falls in a read's sampling cycle, and ``frame_done`` set on the quiet le
 first cycle. At commit 601240b, with the bench built from the same files as ``make bench-faults``
 builds it but outside make, each fault failed the run it names (Testbench, section Stepping B1,
 for the first misses), and the twelve runs of B1's list passed on the B1 RTL in 20.3 s of summed
-wall time. The runs of the B0 RTL with ``+b1``, the whole of ``make bench-faults`` and the sign-off
-command's checks on B1's list have not been run with this bench yet.
+wall time. At 0c512c5, ``make bench-faults`` gave all 42 verdicts it must give: the 13 earlier
+faults and the four of B1 each fail their runs, the same runs pass on the A2 and B1 RTL, and the
+A1 RTL fails the runs that expect A2 and the B0 RTL the runs ``bypass``, ``framedone`` and ``spi``
+with ``+b1``. ``make b1-gates`` passed its nine runs (the gate activity extra bench of B1's
+configuration on the B1 RTL and both B1 netlists), and B1's list passed in sign-off's bench check
+(``make b1-function-check``, 17 of 17 items) and in the whole run release_b1, whose gate-level,
+coverage and mutant figures are in the B1 run record. ``make b1-bench-synth`` and
+``make bench-lanes`` were not run with this bench.
+
+The review of the B1 plan found cases that the two runs do not all reach (Design review, section
+Stepping B1). ``framedone`` covers the ``pipe_reset`` row and the reset rows, but no run leaves a
+flag unread over the next frame and clears ``run`` in its padding lines (B1-1), sends a frame that
+loses words and then waits for the flag (B1-3), or sends two frames less than the frame gap apart
+(B1-4). Those cases were run only in the review's own short simulation, which is not committed.
 
 The bench cannot see these parts of the change:
 
