@@ -867,8 +867,8 @@ Spares and timing
 
 The figures below come from sign-off's timing of the B1 layout and of B0's released layout (DEF
 8a6b8f2b), functional mode, setup at slow with the 5% OCV derates and hold at fast, on sign-off's
-own extraction (runs ``b1_pre``, a ``--only logic,timing,frozen`` run at db6ecab on the DEF cb7ed94a, and release_b0_21b
-for B0). The spare flops' D pins have no timed path in B0, since their inputs are tied.
+own extraction (the whole run release_b1 at cc35d09 on the DEF cb7ed94a, and release_b0_21b for
+B0). The earlier ``--only logic,timing,frozen`` run b1_pre gave the same figures. The spare flops' D pins have no timed path in B0, since their inputs are tied.
 
 .. list-table::
    :header-rows: 1

@@ -63,3 +63,118 @@ The B1 spare check passes at eight gates with the 37 used spares counted as cell
 from 10 to 9 (18 cells, all near x = 1200 um, y = 920 um, beside the bypass select's second
 relay), no cell is at eight or without a flop, and the east strip keeps 977 of its 978 gates and
 all 122 flops. No spare ``mux2`` is left within 100 um of the product registers.
+
+Timing of the new logic
+-----------------------
+
+Sign-off's timing of release_b1, functional mode, on its own extraction, by endpoint (the B0
+figures are release_b0_21b's; the spare flops have no timed path in B0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Setup at slow, B0 / B1 (ns)
+     - Hold at fast, B0 / B1 (ns)
+   * - ``product[8]`` to ``product[19]``
+     - +2.178 / +1.884 (``product[19]`` from ``weight[4]``)
+     - +0.462 / +0.254 (B1: ``product[18]`` from ``difference_delayed[10]``)
+   * - ``read_misc[5]``
+     - +4.602 / +3.753 (from ``access_address[1]``)
+     - +0.188 / +0.291 (B1: from the flag)
+   * - bypass flop, ``active``, flag
+     - +8.160, +2.938, +2.472
+     - +0.316, +0.662, +0.275
+
+The worst new paths are thus the bypass's product stage, +1.884 ns of setup at slow, and its
+difference register into a product mux, +0.254 ns of hold at fast. Neither is the design's worst,
+which stays B0's: +0.424 ns of setup (shift and capture at slow) and +0.051 ns of hold (fast).
+
+Whole run
+---------
+
+The first whole run, ``make signoff-b1-run`` at 0c512c5 (``--record -j 6``, 33 minutes), passed
+29 checks and failed two, ``routing`` and ``equiv``::
+
+    FAIL  routing      5 of 6 items passed, 433 s
+    ERROR equiv        5 of 6 items passed, 910 s
+            error registers: 2 of 5346 registers' next states are undecided: u_datapath.u_mac_array.lanes[15].lane_product[8], u_datapath.u_mac_array.lanes[18].lane_product[9]
+    SIGNOFF FAIL timpani_b1 (not signed off): 29 passed; failed: equiv, routing; not applicable: rebuilt, levels, record
+
+The top-layer item is the 48 bond-pad terminals of every level. The equiv item had shown in the
+trial run b1_pre already, and a run with ``patience = 4`` left the same two registers undecided:
+the layout's logic is B0's synthesis, while ``files.synth`` is the B1 RTL synthesized anew, and
+synthesis draws a design's multipliers anew when any of its text changes. Both rows went into the
+pending list with a ``tool:`` reason and the proofs that stand in (the B1 layout and the
+synthesized B1 netlist, each EQUIVALENT to the B1 RTL, and sign-off's ``rtl`` check), but after
+that run had read the list, so **release_b1** is the same target again at cc35d09, which changes
+documents and the pending list only (34 minutes)::
+
+    OPEN  routing      5 of 6 items passed, 476 s
+    OPEN  equiv        5 of 6 items passed, 821 s
+    PASS  gatesim      24 of 24 items passed, 1654 s
+    PASS  mutants      2 of 2 items passed, 1959 s
+    PASS  drc          3 of 3 items passed, 2075 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN timpani_b1 (not signed off): 29 passed; open: equiv, routing; not applicable: rebuilt, levels, record
+
+Every figure of release_b1 equals b1_whole1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_b0_21b
+     - release_b1
+   * - setup slack, worst (ns)
+     - +0.424
+     - +0.424
+   * - hold slack, worst (ns)
+     - +0.051
+     - +0.051
+   * - power, typical corner, workload (mW)
+     - 34.437
+     - 34.442
+   * - registers, clock tree and gates, pads, SRAMs, other logic (mW)
+     - 12.87, 5.82, 8.78, 3.88, 3.09
+     - 12.87, 5.84, 8.78, 3.88, 3.07
+   * - static IR drop, VDD
+     - 0.24%
+     - 0.24% (2.93 mV)
+   * - cells added, removed, resized, moved; nets rerouted
+     - 
+     - 0, 0, 0, 0; 119
+   * - bench_pixel_cycles, bench_latency_cycles
+     - 8, 102
+     - 8, 102
+   * - coverage, lines and branches
+     - 99.0%, 98.7%
+     - 99.0%, 98.7%
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - gatesim, DRC, LVS
+     - 24 of 24, pass, pass
+     - 24 of 24, pass, pass
+
+The control survivor is B0's (``noise_capture`` stuck at 1, which no pin can show). The frozen
+check finds nothing changed against B0's DEF but the excepted registers and spare flops.
+
+Own checks
+----------
+
+``make b1-scan-sim``: the shift passes through all 5,586 flops of the four chains, after a copy
+with one chain cut has failed. ``make b1-xprop-sim``: every control output is known 8 cycles after
+``rst_n`` rises, on the synthesized B1 netlist and the stitched B1 layout netlist, after a copy
+with the ``out_clk`` divider's reset cut has failed. ``make b1-gates``: the gate activity extra
+bench passes its nine runs on the B1 RTL and both netlists. ``make eco-b1-layers`` and
+``make eco-b1-spares`` pass. ``make b1-handoff`` passes the view check: its Liberty views give
+minimum ``clk`` periods of 8.936, 5.648 and 3.738 ns at slow, typical and fast.
+
+What was not run
+----------------
+
+``make signoff-b1`` was not run as one target; its steps ran one by one as above. ``make
+b1-bench-synth`` and ``make bench-lanes`` were not run with this bench, the hand-off boundary
+check was not run on B1, whole runs of A0, A1, A2, the grade and B0 were not repeated, and ``make signoff`` was not
+run whole. The review's cases B1-1, B1-3 and B1-4 have no committed run.

@@ -7,6 +7,26 @@ level's verdict as it stood then. Release 2.0 is the commit 01db39d (tag ``v2.0`
 figures come from run release_b0 at 41f4052. Release 2.1 is the commit 47cad16 (tag
 ``v2.1``), and the README carries its targets table and status.
 
+Release 2.2
+-----------
+
+Release 2.2 adds stepping B1, a metal-only respin of B0 made from B0's spare cells by a script on
+B0's released routed database (Specification, section Stepping B1). ``CONTROL[5]``
+(``temporal_bypass``) makes the recursive filter take the denoised value alone, and ``STATUS[5]``
+(``frame_done``) tells software that a frame's last word has left and no slot remains (Interface,
+sections Temporal bypass and Frame end). Each change takes 17 spare gates, the bypass one spare flop
+and the flag two. Nothing below Metal1 differs from B0, no cell is added, moved or resized, and
+the B1 layout is proved equivalent to the B1 RTL. The plan was reviewed after the change script
+had run (Design review, section Stepping B1), and its eight findings changed the Interface's text
+and the build rules, not the logic. The bench gained the runs ``bypass`` and ``framedone`` and four
+planted faults, the reference model the bypass, and CI runs the function checks of A0, B0 and B1
+side by side (14 minutes on a clean clone at ba0e3c4). The whole run **release_b1** (``make
+signoff-b1-run`` at cc35d09, recorded) is open on two ``tool:`` rows only, the bond-pad terminals
+of every level and sign-off's ``equiv``, which leaves two lane-multiplier registers undecided
+against the resynthesized RTL. A0, A1, A2 and B0 keep their routed DEFs (2b91ff2e, 6932a945,
+ad1f1de5, 8a6b8f2b); A2's change ran again after its reach bookkeeping moved into a shared script.
+Its record is `runs/13_stepping_b1.rst <13_stepping_b1.rst>`__.
+
 Release 2.1
 -----------
 

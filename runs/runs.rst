@@ -321,6 +321,26 @@ release history (Releases, ``releases.rst``).
      - 0
      - 727,487; utilization 52.0%
      - ``12_release_2_1.rst``
+   * - b1_whole1 (``make signoff-b1-run``, recorded, B1 change on B0's routed database)
+     - 0c512c5, DEF cb7ed94a
+     - SIGNOFF FAIL, 29 passed: ``routing:top_layer`` and ``equiv:registers`` (two lane-multiplier registers undecided) failed, their pending rows added after the run had read the list
+     - +0.424
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 727,487; no cell added, moved or resized; 119 nets rerouted
+     - ``13_stepping_b1.rst``
+   * - release_b1 (``make signoff-b1-run``, recorded)
+     - cc35d09, DEF cb7ed94a
+     - SIGNOFF OPEN, 29 passed, open only the two listed ``tool:`` rows (``routing:top_layer``, ``equiv:registers``); own checks pass; every figure equal to b1_whole1's
+     - +0.424
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 727,487
+     - ``13_stepping_b1.rst``
 
 Function checks
 ---------------
@@ -409,3 +429,6 @@ Function checks
    * - ``make bench-faults`` with the release's bench
      - 4aecf41
      - 30 of 30 verdicts right: each of the 13 faults fails its runs, the A1 RTL fails its four, the A2 RTL passes the same runs; 59 min with the builds, beside other runs
+   * - ``make bench-faults`` with the B1 bench
+     - 0c512c5 (bench built at 601240b, same sources)
+     - 42 of 42 verdicts right: the 13 earlier faults and the four of B1 fail their runs, the A2 and B1 RTL pass them, the A1 RTL fails the runs that expect A2 and the B0 RTL ``bypass``, ``framedone`` and ``spi`` with ``+b1``

@@ -79,3 +79,19 @@ timpani_b0,setup_slack_ns,0.423821
 timpani_b0,synth_cells,31049
 timpani_b0,timed_endpoints,37876
 timpani_b0,wire_length_um,2.88056e+06
+timpani_b1,bench_latency_cycles,102
+timpani_b1,bench_pixel_cycles,8
+timpani_b1,cell_area_um2,727487
+timpani_b1,core_area_um2,3.48272e+06
+timpani_b1,die_area_um2,6.72128e+06
+timpani_b1,excepted_endpoints,813
+timpani_b1,exceptions,18
+timpani_b1,hold_slack_ns,0.051244
+timpani_b1,max_delays_ns,10
+timpani_b1,multicycles,1
+timpani_b1,period_ns,10
+timpani_b1,power_mw,34.4417
+timpani_b1,setup_slack_ns,0.423704
+timpani_b1,synth_cells,30828
+timpani_b1,timed_endpoints,37888
+timpani_b1,wire_length_um,2.89764e+06

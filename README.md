@@ -6,49 +6,49 @@ Anscombe transform, a three-layer 3x3 residual network with int8 weights, a moti
 filter and an inverse transform, and returns the display pixel and the new state on a matching
 port. It runs at 100 MHz with 27 multiply lanes, one pixel every eight cycles (12.5 Mpixel/s), and
 holds its line buffers, state delay, difference lines and weights in nine SRAMs. The chip is one
-flat layout of the pad ring, the SRAMs and about 33,000 logic cells (31,000 in B0) on a
+flat layout of the pad ring, the SRAMs and about 33,000 logic cells (31,000 in B0 and B1) on a
 2848 x 2360 um die.
 
-There are four steppings. A0 is the first base. A1 is a metal-only respin of A0 with two changes
+There are five steppings. A0 is the first base. A1 is a metal-only respin of A0 with two changes
 made from spare cells, and A2 a metal-only respin of A1 whose padding slots follow the
 controller's cadence at a faster clock. B0 is a new base with A2's function and pins whose
-datapath registers sit behind clock gates, for a quarter less power. From release 1.2 the faster
-speed grade, 110 MHz (13.75 Mpixel/s), is a bin of the A2 masks.
+datapath registers sit behind clock gates, for a quarter less power, and B1 a metal-only respin of
+B0 with a bypass of the recursive filter and a frame-done flag. From release 1.2 the faster speed
+grade, 110 MHz (13.75 Mpixel/s), is a bin of the A2 masks.
 
-![timpani B0, routed layout of run release_b0 with the TopMetal mesh hidden (make doc-picture BUILD=build/b0)](doc/layout.png)
+![timpani B0, routed layout of run release_b0 with the TopMetal mesh hidden (make doc-picture BUILD=build/b0); B1 differs from it only in metal](doc/layout.png)
 
 The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
 protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
 the testbench and its reset table (`verification.rst`), the design review table
 (`design_review.rst`) and the spare maps (`spares/`). The runs that decided something have their
-records in [runs/](runs/runs.rst), and every release's narrative, targets table and status is in
-the [release history](runs/releases.rst).
+recor## Targets and results of B1
 
-## Targets and results of B0
+The figures below are those of the whole run of B1, **release_b1** (`make signoff-b1-run` at cc35d09,
+recorded, routed DEF cb7ed94a, release 2.2), and of the project's own checks of `make signoff-b1`'s
+steps on that database. B0's figures, in parentheses, are those of release_b0_21b (at 4aecf41),
+equal to release_b0's in B0's own table under release 2.0 in the release history.
 
-The figures below are those of the latest whole run of B0, **release_b0_21b** (`make signoff-b0`
-at 4aecf41, recorded, routed DEF 8a6b8f2b, release 2.1), and of the project's own checks that the
-same make target ran on that database. Its layout, timing and power equal those of release_b0
-(41f4052, release 2.0); the bench is that of release 2.1. A0's figures for comparison come from
-run release_a0 (at f75c004).
-
-| Target (specification) | B0 measured | Run | Commit | Met |
+| Target (specification) | B1 measured (B0) | Run | Commit | Met |
 |---|---|---|---|---|
-| power on the released workload at 10 ns, at most 37.5 mW (A0 46.76) | 34.44 mW: registers 12.87, clock tree and gates 5.82, pads 8.78, SRAMs 3.88, other logic 3.09 | release_b0_21b | 4aecf41 | yes |
-| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst over func, shift and capture and the three corners (A0 +0.373) | release_b0_21b | 4aecf41 | yes |
-| hold 0.05 ns uncertainty, at fast too | +0.051 ns worst (A0 +0.041) | release_b0_21b | 4aecf41 | yes |
-| port budgets, clock slew and skew at port registers | all pass, as A0 | release_b0_21b | 4aecf41 | yes |
-| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_b0_21b | 4aecf41 | yes |
-| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 | release_b0_21b | 4aecf41 | yes |
-| function of A2, register for register | the twelve runs of B0's list pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); every clock gate opens in its group's load cycles only, within the activity check's allowance (`make b0-gates`, and sign-off's extra bench); equivalence of layout and RTL | release_b0_21b | 4aecf41 | yes |
-| coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants caught with the gate activity bench (29 by the design's own bench; 2 proved equivalent, 1 set aside), 19 of 20 in control logic | release_b0_21b | 4aecf41 | yes (survivors listed in Verification) |
-| size at LANES = 27 (reported) | 31,049 synthesized cells (A0 33,075); 727,487 um² of placed cells | release_b0_21b | 4aecf41 | |
-| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | A0's core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square, pads in A0's order and places | release_b0_21b, floorplan check | 4aecf41 | yes |
-| signals on Metal1 to Metal5 | every signal wire on Metal2 to Metal5 (2,014,466 shapes); the check also reports the bond pads' own pins (`tool:` row as A0) | release_b0_21b, floorplan check | 4aecf41 | open, `tool:` |
-| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b0_21b | 4aecf41 | yes |
-| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b0_21b | 4aecf41 | yes |
-| spares: 2% of instances, 8 gates and 1 flop within 100 um of every cell; no cell left at exactly eight | 5.39% (2,261); every cell has 9 gates and a flop in reach; every spare flop on a free-running clk leaf | release_b0_21b, spare check and map | 4aecf41 | yes |
-| scan and clock gating | four chains shift through all 5,586 flops; 75 new clock gates, test enable `scan_en`; four-state reset passes | release_b0_21b own checks | 4aecf41 | yes |
+| power on the released workload at 10 ns, at most 37.5 mW | 34.44 mW (34.44): registers 12.87, clock tree and gates 5.84, pads 8.78, SRAMs 3.88, other logic 3.07 | release_b1 | cc35d09 | yes |
+| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst (+0.424); the new logic's worst +1.884 ns at slow, `product[19]` | release_b1 | cc35d09 | yes |
+| hold 0.05 ns uncertainty, at fast too | +0.051 ns worst (+0.051); the new logic's worst +0.254 ns at fast, `product[18]` | release_b1 | cc35d09 | yes |
+| port budgets, clock slew and skew at port registers | all pass, as B0 | release_b1 | cc35d09 | yes |
+| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_b1 | cc35d09 | yes |
+| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 | release_b1 | cc35d09 | yes |
+| function of B0 with the temporal bypass and frame-done flag | the twelve runs of B1's list, with the new `bypass` and `framedone`, pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); `make bench-faults` 42 of 42 verdicts, with four planted faults of B1; gate activity 9 of 9 runs (`make b1-gates`) | release_b1 | cc35d09 | yes |
+| layout equal to the RTL | the B1 layout and the synthesized B1 netlist are each proved EQUIVALENT to the B1 RTL (`make eco-b1-equivalence`, `b1-synth-equivalence`), and sign-off's `rtl` check passes; sign-off's `equiv` leaves two lane-multiplier registers undecided against the resynthesized RTL (`tool:` row) | release_b1 | cc35d09 | open, `tool:` |
+| coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants, 19 of 20 in control logic (B0's survivor) | release_b1 | cc35d09 | yes (survivor listed in Verification) |
+| metal-only: nothing below Metal1 changes, no cell added, moved or resized, 30 gates a change | XOR against B0 clean below Metal1; 0 cells added, removed, resized or moved, 119 nets rerouted; temporal bypass 17 gates and 1 flop, frame done 17 gates and 2 flops | `make eco-b1`, release_b1 | cc35d09 | yes |
+| core, die and keep-out as B0 | unchanged: core 2127.84 x 1636.74 um, die 6,721,280 um², keep-out 327.35 um square | release_b1, floorplan check | cc35d09 | yes |
+| signals on Metal1 to Metal5 | every signal wire on Metal5 or below; the check also reports the bond pads' own pins (`tool:` row as B0) | release_b1, floorplan check | cc35d09 | open, `tool:` |
+| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b1 | cc35d09 | yes |
+| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b1 | cc35d09 | yes |
+| spares: 8 gates and 1 flop within 100 um of every cell | 2,224 spares left (5.31%); every cell keeps 9 gates and a flop in reach; no mux2 left beside the filter's product registers | spare check and map (`doc/spares/b1`) | cc35d09 | yes |
+| scan | four chains shift through all 5,586 flops, the three new flops in their places; four-state reset passes on both B1 netlists | own checks | cc35d09 | yes |
+
+ugh all 5,586 flops; 75 new clock gates, test enable `scan_en`; four-state reset passes | release_b0_21b own checks | 4aecf41 | yes |
 
 ## Status
 
@@ -59,10 +59,14 @@ run release_a0 (at f75c004).
 | `timpani-a2` (A2) | not signed off: SIGNOFF OPEN, 30 passed | release_a2 | 403ce23 | `routing:top_layer` (`tool:`), retried in retry_routing_a2 at 68c4d6d |
 | `timpani_110` (110 MHz grade on A2) | not signed off: SIGNOFF OPEN, 29 passed | grade_a2 | 69ba1ba | `routing:top_layer` (`tool:`), `goals:bench_pixel_cycles` (9 against 8) |
 | `timpani_b0` (B0) | not signed off: SIGNOFF OPEN, 29 passed | release_b0_21b (again release_b0 at 41f4052) | 4aecf41 | `routing:top_layer` (`tool:`) |
+| `timpani_b1` (B1) | not signed off: SIGNOFF OPEN, 29 passed | release_b1 | cc35d09 | `routing:top_layer` (`tool:`), `equiv:registers` (`tool:`) |
 
 No level is signed off. The `tool:` row is the same at every level: the top-layer check reports
 the 48 bond pads' port terminals on TopMetal2, while the project's floorplan check holds every
-signal wire of the layout to Metal5 or below. The grade's second row comes from the rounding up of
+signal wire of the layout to Metal5 or below. B1 has a second `tool:` row: sign-off's `equiv`
+leaves two lane-multiplier registers undecided between the B1 layout, whose logic is B0's
+synthesis, and the B1 RTL synthesized anew, where synthesis drew those multipliers differently;
+the project's proofs of the layout and of that netlist against the B1 RTL stand in. The grade's second row comes from the rounding up of
 the controller's 8.0008 cycles a word (Verification, section Open items). The 110 MHz grade on
 the A1 masks (run grade_110 at 2c84134, release 1.1) was not signed off either, and the grade has
 since moved to A2. A0, A1 and A2 were built again for release 2.0 with routed DEFs equal to the
@@ -71,7 +75,9 @@ run whole. For release 2.1 every level's bench, coverage, mutant and gate-level 
 with the new bench (runs bench21b_a0 to bench21b_b0 at 4aecf41) and passed, with one B0 survivor
 that no pin can show (Verification, section Stepping B0). The pending list also holds one row of
 the project's own checks: `make bench-lanes` misses 8 of its 180 runs, all at cadences that the
-Interface gives for LANES = 27 only. The release history's Status section gives each level's own checks, what each release
+Interface gives for LANES = 27 only. For release 2.2 the A2 change ran again
+after its script was shared with B1, with a routed DEF equal to the released one, and the A1 and
+A2 proofs ran again with the changed equivalence script. The release history's Status section gives each level's own checks, what each release
 closed and the known weaknesses.
 
 ## Releases
@@ -84,6 +90,7 @@ Tags don't travel with the branch, so the release commits stand here.
 | 1.1 | c9eef72 | `v1.1` | the 110 MHz grade of the A1 masks | grade_110 (2c84134) |
 | 1.2 | 01f0346 | `v1.2` | stepping A2, and the 110 MHz grade on the A2 masks | release_a2 (403ce23), grade_a2 (69ba1ba), recheck_a0 (737f024), recheck_a1 (3024a86) |
 | 2.0 | 01db39d | `v2.0` | stepping B0 | release_b0 (41f4052) |
+| 2.2 | RELEASE_COMMIT | `v2.2` | stepping B1 (temporal bypass, frame-done flag) from B0's spares | release_b1 (cc35d09) |
 | 2.1 | 47cad16 | `v2.1` | the B0 clock gate activity check, the Verification document's open items, B0's worst paths, the hand-off warnings explained, this README | release_b0_21b (4aecf41); function checks bench21b_a0 to bench21b_b0 (4aecf41) |
 
 Release 2.0 is the commit tagged `v2.0`, 01db39d. Its figures are those of run release_b0 at
@@ -125,5 +132,5 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | `b0/flow/` | stepping B0's stage scripts where they differ from A0's: outline, repair and routing settings, clock gates, added spare gates and the spare flops' place in the chains |
 | `b0/rtl/` | stepping B0's RTL: patches on the A2 copy of the RTL, one per module that the clock gates change |
 | `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2, B0 and the 110 MHz grade, their design files, the locked limits and the pending list |
-| `eco/` | the A1 and A2 steppings' changes as RTL patches and database scripts, and their XOR reports |
+| `eco/` | the A1, A2 and B1 steppings' changes as RTL patches and database scripts, and their XOR reports |
 | `runs/` | the run table, a record of each run that decided something, the recorded sign-off figures and the release history |
