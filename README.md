@@ -90,7 +90,7 @@ Tags don't travel with the branch, so the release commits stand here.
 | 1.1 | c9eef72 | `v1.1` | the 110 MHz grade of the A1 masks | grade_110 (2c84134) |
 | 1.2 | 01f0346 | `v1.2` | stepping A2, and the 110 MHz grade on the A2 masks | release_a2 (403ce23), grade_a2 (69ba1ba), recheck_a0 (737f024), recheck_a1 (3024a86) |
 | 2.0 | 01db39d | `v2.0` | stepping B0 | release_b0 (41f4052) |
-| 2.2 | RELEASE_COMMIT | `v2.2` | stepping B1 (temporal bypass, frame-done flag) from B0's spares | release_b1 (cc35d09) |
+| 2.2 | 73d1c15 | `v2.2` | stepping B1 (temporal bypass, frame-done flag) from B0's spares | release_b1 (cc35d09) |
 | 2.1 | 47cad16 | `v2.1` | the B0 clock gate activity check, the Verification document's open items, B0's worst paths, the hand-off warnings explained, this README | release_b0_21b (4aecf41); function checks bench21b_a0 to bench21b_b0 (4aecf41) |
 
 Release 2.0 is the commit tagged `v2.0`, 01db39d. Its figures are those of run release_b0 at
