@@ -25,7 +25,7 @@ signoff-b1-run`` at cc35d09, recorded) is open on two ``tool:`` rows only, the b
 of every level and sign-off's ``equiv``, which leaves two lane-multiplier registers undecided
 against the resynthesized RTL. A0, A1, A2 and B0 keep their routed DEFs (2b91ff2e, 6932a945,
 ad1f1de5, 8a6b8f2b); A2's change ran again after its reach bookkeeping moved into a shared script.
-Its record is `runs/13_stepping_b1.rst <13_stepping_b1.rst>`__.
+Release 2.2 is the commit tagged ``v2.2``, 73d1c15. Its record is `runs/13_stepping_b1.rst <13_stepping_b1.rst>`__.
 
 Release 2.1
 -----------

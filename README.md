@@ -96,7 +96,8 @@ Tags don't travel with the branch, so the release commits stand here.
 Release 2.0 is the commit tagged `v2.0`, 01db39d. Its figures are those of run release_b0 at
 41f4052, and its release notes, now in the release history, were committed at 3207db5. Release 2.1
 is the commit tagged `v2.1`, 47cad16. It changes no layout, and its B0 figures are those
-of run release_b0_21b at 4aecf41.
+of run release_b0_21b at 4aecf41. Release 2.2 is the commit tagged `v2.2`, 73d1c15. It adds
+B1, whose figures are those of run release_b1 at cc35d09.
 
 ## Building and testing
 
