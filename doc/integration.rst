@@ -156,9 +156,9 @@ section Resets). At power-up:
 
 1. Ramp both supplies with ``rst_n``, ``test_mode`` and ``scan_en`` low. The design gives no order
    between the 1.2 V and 3.3 V supplies.
-2. Start ``clk`` and ``in_clk`` and keep ``rst_n`` low. The Interface document gives no minimum low
-   time, since the assertion is asynchronous. The testbench holds ``rst_n`` low for 20 ``clk``
-   periods with both clocks running, and that sequence is the one that has been simulated.
+2. Start ``clk`` and ``in_clk`` and keep ``rst_n`` low for at least 10 ns (Interface document,
+   section Resets). The testbench holds ``rst_n`` low for 20 ``clk`` periods with both clocks
+   running, and that sequence is the one that has been simulated.
 3. Release ``rst_n``. ``out_clk`` starts toggling, every register holds its reset value and
    ``CONTROL.run`` is 0, so input words are dropped and counted.
 4. Start the first SPI transfer (``spi_cs_n`` falling) 100 ns or more after ``rst_n`` rises.
@@ -170,7 +170,7 @@ The SPI slave works in mode 0 with 40-clock transfers. ``spi_sclk`` must be low 
 falls, and ``spi_cs_n`` must stay high for 100 ns between transfers. After reset the host goes
 through these steps:
 
-1. Reads ``CONFIG`` for LANES and P. The controller must send at most one word every
+1. Reads ``CONFIG`` for LANES and P. The controller must send each line at exactly one word every
    ``ceil(P/4)`` ``in_clk`` cycles, which is every second cycle at LANES = 27.
 2. Writes ``WIDTH``, ``HEIGHT``, the transform, requantizer, filter and inverse transform
    registers, the biases and both tables.
@@ -261,8 +261,9 @@ B1         ``temporal_bypass``: the new state is   ``frame_done``: sticky, clear
 
 Software that changes parameters or weights between frames waits for ``frame_done`` instead of a
 timed delay, as the Interface's section Frame end gives it: clear ``run`` where weights are to be
-written, read ``STATUS`` once to discard an older flag, then wait for the flag or four line
-periods and 100 core cycles. Software can tell B1 by writing ``CONTROL[5]`` and reading it back.
+written, read ``STATUS`` once to discard an older flag, then wait, from the end of that read, for
+the flag or four line periods and 100 core cycles. Software can tell B1 by writing ``CONTROL[5]``
+and reading it back.
 ``temporal_bypass`` is written between frames like the other parameters. B1 ships as a 100 MHz
 part, and its spare map is ``doc/spares/b1``.
 

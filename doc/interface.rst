@@ -90,8 +90,8 @@ for outputs. ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 With ``test_mode`` = 1 and ``scan_en`` = 0 the chip runs on ``clk`` alone and every reset follows
 ``rst_n``. The input port then samples at the edges of ``clk`` instead of ``in_clk``, the first half
 at a falling edge and the second half, ``in_valid`` and ``in_frame`` at the next rising edge. Words
-may come at the functional rates counted in core cycles, at most one every ``4 * ceil(P/4)`` cycles
-and with at least 128 cycles between lines. The clock gates of the ``BIAS``, ``BLEND`` and
+come at the functional rates counted in core cycles, one every ``4 * ceil(P/4)`` cycles within a
+line and with at least 128 cycles between lines. The clock gates of the ``BIAS``, ``BLEND`` and
 ``INV_BIAS`` registers are held open, so at every rising edge of ``clk`` each of these registers
 loads the data of the last SPI write (its low byte for ``BLEND`` and ``INV_BIAS``). The SPI port
 can't be used, because its shifter runs on ``clk`` and ignores ``spi_cs_n``. With ``spi_cs_n`` high
@@ -145,19 +145,19 @@ the rising edge that ends the ``in_clk`` cycle in which it was launched.
 
 In every half the data is stable from 8 ns after its launching edge to 2 ns after the next edge,
 so each sampling edge sits inside a window of at least 12 ns setup and 2 ns hold at the pin.
-``in_data`` carries no meaning while ``in_valid`` is 0.
+``in_data`` and ``in_frame`` carry no meaning while ``in_valid`` is 0.
 
 Cadence and framing
 ~~~~~~~~~~~~~~~~~~~
 
-At 100 MHz the controller sends at most one word every ``ceil(P/4)`` ``in_clk`` cycles, where
-``P = ceil(216/LANES)`` is the pixel slot length in core cycles (the ``CONFIG`` register gives
-both). At LANES = 27 that is one word every two ``in_clk`` cycles. The 110 MHz grade allows a
+At 100 MHz the controller sends each line at exactly one word every ``ceil(P/4)`` ``in_clk``
+cycles, where ``P = ceil(216/LANES)`` is the pixel slot length in core cycles (the ``CONFIG``
+register gives both). A slower cadence breaks the latency rule. At LANES = 27 that is one word
+every two ``in_clk`` cycles. The 110 MHz grade allows a
 second cadence, given below. Words of a frame go in raster order, row by row and left to right.
 Each line is exactly ``W`` words, sent at one cadence without a pause. Between two lines of a frame there are at least 32 ``in_clk`` cycles without a
 word. Between the last word of one frame and the first word of the next there are at least eight
-line periods, where a line period is the time from the first word of one line to the first word of
-the next.
+of the frame's last line period (from the first word of line H-2 to that of line H-1).
 
 In the 110 MHz grade (Specification, section Speed grades) the core takes a word every 8 core
 cycles of 9.09 ns (72.7 ns), which is 1.82 ``in_clk`` cycles. The controller may then keep the
@@ -229,14 +229,14 @@ accepted when ``CONTROL.run`` is 1, no reset holds the input path (``rst_n``, ``
 receiver sees is dropped and counted in ``DROP_COUNT``. Words that arrive while ``rst_n`` or
 ``in_reset`` holds the receiver itself in reset are not seen and are not counted.
 
-Framing errors set ``STATUS.framing``:
+Framing errors set ``STATUS.framing``. They are flagged only while ``run`` is 1.
 
 * A word with ``in_frame`` while a frame is still open, or while the previous frame's padding
   slots and padding lines are still being processed. The old frame is aborted and the new word
   starts a new frame, which is processed normally.
 * A word without ``in_frame`` after the last word of a complete frame and before the next
-  ``in_frame``. The word is dropped and counted. After an aborted frame such words are dropped and
-  counted without an error.
+  ``in_frame``, accepted or dropped. The word is dropped and counted. After an aborted frame, or
+  after ``pipe_reset`` or ``in_reset``, such words are dropped and counted without an error.
 
 A word that finds the input FIFO full sets ``STATUS.overflow`` and is dropped and counted. This
 can only happen when the controller breaks the cadence.
@@ -291,7 +291,9 @@ the controller sent four more lines at the same line period and cadence as its l
 
 The latency is at most 160 core cycles for every pixel of a frame, at every LANES from 18 to 32.
 Within a frame, rows 0 to H-5 stay within one ``out_clk`` period (four core cycles) of each other,
-because ``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``out_clk``. The last six
+because ``in_clk`` and ``clk`` are asynchronous and the output is aligned to ``out_clk``, plus
+W x (P - word period) core cycles where a fast ``in_clk`` brings words faster than one every P core
+cycles (about 1.2 at +150 ppm on a 1024-word line at LANES = 27). The last six
 columns of a line come from padding slots timed by ``clk``, so they may also move by the drift of
 ``in_clk`` against ``clk`` over six word periods. The last four rows come from padding lines
 (Specification, section Sequencing) whose start is extrapolated from a line period measured in
@@ -349,7 +351,7 @@ Resets
      - Source
      - Resets
      - Afterwards
-   * - ``rst_n`` low
+   * - ``rst_n`` low for at least 10 ns
      - pin, asynchronous assert, synchronous release in each domain
      - everything, registers to their reset values, ``out_clk`` divider
      - ``CONTROL.run`` is 0, so input words are dropped and counted until software sets it;
@@ -576,7 +578,7 @@ Status flags are set by events and cleared when ``STATUS`` is read. An event in 
 as the read's sampling cycle is not lost: the read returns the flag as it was before that cycle, and
 the flag stays set for the next read. ``DROP_COUNT`` behaves alike: the read returns the count
 before the sampling cycle, and drops counted in that cycle remain in the counter. ``STATUS[4]`` is
-set whenever ``DROP_COUNT`` counts. ``CONTROL[4:3]`` read 0 and ignore writes in steppings A0 and A1. In stepping A2 they are
+set by every dropped word, also while ``DROP_COUNT`` stays at 0xFFFF. ``CONTROL[4:3]`` read 0 and ignore writes in steppings A0 and A1. In stepping A2 they are
 ``padding_stretch`` and ``exact_period``. ``padding_stretch`` takes effect from the next padding
 slot, and ``exact_period`` from the next line period measured. The latency rule holds for a frame
 only when both bits stay the same from its first word to its last padding slot, so software writes
@@ -654,11 +656,11 @@ reports that the chip has become quiet since the last ``STATUS`` read, not which
 When the flag is set while ``run`` is already 0 and ``pipe_reset`` is 0, a weight access is
 accepted from the next core cycle on, since with ``run`` at 0 no slot starts and the weight store's
 condition (no slot in progress or in the pipeline) holds. Clearing ``run`` does not stop the last
-line's right-edge slots or the padding lines, which then still run for up to four line periods,
-and a chip that is already quiet when ``run`` is cleared sets no flag. Before a weight access
-software therefore clears ``run``, reads ``STATUS`` to discard an older flag, and then waits until
-``frame_done`` reads 1 or four line periods and 100 core cycles have passed, whichever comes
-first. After a ``pipe_reset`` the access must also wait until the bit is cleared.
+line's right-edge slots or the padding lines, which then still run for up to four line periods
+and six slots after the frame's last word, and a chip that is already quiet when ``run`` is cleared sets no flag. Before a weight access
+software therefore clears ``run``, reads ``STATUS`` to discard an older flag, and then waits, from
+the end of that read, until ``frame_done`` reads 1 or four line periods and 100 core cycles have
+passed, whichever comes first. After a ``pipe_reset`` the access must also wait until the bit is cleared.
 
 Weights
 ~~~~~~~

@@ -127,8 +127,8 @@ them.
 Sequencing
 ----------
 
-The sequencer runs one pixel slot of P core cycles for each input word. Input words come at most
-one every ``T = 4 * ceil(P/4)`` core cycles, so the sequencer waits for each word and starts its
+The sequencer runs one pixel slot of P core cycles for each input word. Within a line, input words
+come one every ``T = 4 * ceil(P/4)`` core cycles, so the sequencer waits for each word and starts its
 slot when the word leaves the input FIFO.
 
 The three layers are packed into one slot. In the slot of input pixel (R, C), layer 1 computes

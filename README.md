@@ -22,7 +22,10 @@ The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification
 protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
 the testbench and its reset table (`verification.rst`), the design review table
 (`design_review.rst`) and the spare maps (`spares/`). The runs that decided something have their
-recor## Targets and results of B1
+records in [runs/](runs/runs.rst), and every release's narrative, targets table and status is in
+the [release history](runs/releases.rst).
+
+## Targets and results of B1
 
 The figures below are those of the whole run of B1, **release_b1** (`make signoff-b1-run` at cc35d09,
 recorded, routed DEF cb7ed94a, release 2.2), and of the project's own checks of `make signoff-b1`'s
@@ -41,14 +44,12 @@ equal to release_b0's in B0's own table under release 2.0 in the release history
 | layout equal to the RTL | the B1 layout and the synthesized B1 netlist are each proved EQUIVALENT to the B1 RTL (`make eco-b1-equivalence`, `b1-synth-equivalence`), and sign-off's `rtl` check passes; sign-off's `equiv` leaves two lane-multiplier registers undecided against the resynthesized RTL (`tool:` row) | release_b1 | cc35d09 | open, `tool:` |
 | coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants, 19 of 20 in control logic (B0's survivor) | release_b1 | cc35d09 | yes (survivor listed in Verification) |
 | metal-only: nothing below Metal1 changes, no cell added, moved or resized, 30 gates a change | XOR against B0 clean below Metal1; 0 cells added, removed, resized or moved, 119 nets rerouted; temporal bypass 17 gates and 1 flop, frame done 17 gates and 2 flops | `make eco-b1`, release_b1 | cc35d09 | yes |
-| core, die and keep-out as B0 | unchanged: core 2127.84 x 1636.74 um, die 6,721,280 um², keep-out 327.35 um square | release_b1, floorplan check | cc35d09 | yes |
+| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | B0's cells and outline: core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square | release_b1, floorplan check | cc35d09 | yes |
 | signals on Metal1 to Metal5 | every signal wire on Metal5 or below; the check also reports the bond pads' own pins (`tool:` row as B0) | release_b1, floorplan check | cc35d09 | open, `tool:` |
 | static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b1 | cc35d09 | yes |
 | DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b1 | cc35d09 | yes |
 | spares: 8 gates and 1 flop within 100 um of every cell | 2,224 spares left (5.31%); every cell keeps 9 gates and a flop in reach; no mux2 left beside the filter's product registers | spare check and map (`doc/spares/b1`) | cc35d09 | yes |
 | scan | four chains shift through all 5,586 flops, the three new flops in their places; four-state reset passes on both B1 netlists | own checks | cc35d09 | yes |
-
-ugh all 5,586 flops; 75 new clock gates, test enable `scan_en`; four-state reset passes | release_b0_21b own checks | 4aecf41 | yes |
 
 ## Status
 
