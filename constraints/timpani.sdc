@@ -1,4 +1,4 @@
-# timpani constraints for one mode: func (default), shift or capture, from SIGNOFF_MODE
+# timpani constraints for one mode: func (default), shift, capture or scan, from SIGNOFF_MODE
 
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -7,8 +7,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift capture}} {
-  error "unknown mode $mode (func, shift or capture)"
+if {$mode ni {func shift capture scan}} {
+  error "unknown mode $mode (func, shift, capture or scan)"
 }
 
 # Core clock period in functional operation: 10 ns, or CLK_PERIOD for a speed grade
@@ -31,13 +31,18 @@ source $constraints_dir/clocks.sdc
 # test_mode is static: 0 in functional operation, 1 on the tester, where the clock muxes put every
 # flop on clk and the reset synchronizers are bypassed.
 # scan_en is held per mode so that shift times only the chains and capture only the functional paths.
+# The scan mode leaves it free: there it is the tester's signal, timed from its pin to every scan
+# enable and clock gate test enable at the switch between shift and capture.
 # rst_n stays high on the tester while it shifts and captures, so it is held in the test modes.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  if {$mode ne "scan"} {
+    # shift: 1, capture: 0 (see above)
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  }
   set_case_analysis 1 [get_ports rst_n]
 }
 

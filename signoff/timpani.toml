@@ -50,11 +50,17 @@ sdc = ["constraints/timpani.sdc"]
 name = "capture"
 sdc = ["constraints/timpani.sdc"]
 
+# Scan leaves scan_en free, so that its path from the pin to every scan enable and clock gate
+# test enable is timed at the switch between shift and capture.
+[[mode]]
+name = "scan"
+sdc = ["constraints/timpani.sdc"]
+
 # Capture runs at the shift clock: the tester pulses clk once at 40 ns between loads. Every
 # crossing between the functional domains is timed here as a plain clk path.
 [[timing.clock]]
 name = "clk"
-modes = ["capture"]
+modes = ["capture", "scan"]
 period_ns = 40
 
 # Tester pins
@@ -62,22 +68,22 @@ period_ns = 40
 # the functional paths run on clk too.
 [[timing.port]]
 name = ["in_data*", "in_valid", "in_frame", "spi_mosi", "spi_cs_n"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan"]
 input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = ["out_clk", "out_data*", "out_valid", "out_frame", "spi_miso"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan"]
 output_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
-modes = ["capture"]
+modes = ["capture", "scan"]
 input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["capture"]
+modes = ["capture", "scan"]
 output_ns = [0.0, 12.0]
 
 # In functional operation the scan pins are idle: scan_in reaches no flop while scan_en is low, and
