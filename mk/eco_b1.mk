@@ -50,7 +50,7 @@ eco-b1-equivalence: $(B1_BUILD)/equivalence/passed
 eco-b1-spares: $(B1_BUILD)/spares.rpt
 
 # The change on the routed B0 database, which is read in place and never written
-B1_SCRIPTS := eco/b1/apply.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl eco/reach_rule.tcl flow/setup.tcl \
+B1_SCRIPTS := eco/b1/apply.tcl eco/b1/scan_enable.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl eco/reach_rule.tcl flow/setup.tcl \
   flow/report.tcl $(SDC_FILES) CLK_PERIOD=$(CLK_PERIOD)
 B1_USED := $(B1_BUILD)/route/spares_used.tsv
 

@@ -36,6 +36,7 @@ INDEX_STAGE = re.compile(r"^u_datapath\.u_motion\.(sum|centre_ge8|centre_low|ind
 PHYSICAL = re.compile(r"^(sg13g2_(fill|decap|antennanp|Filler|Corner)|bondpad)")
 CLOCK_BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 CLOCK_INVERTERS = re.compile(r"^sg13g2_inv_")
+INVERTING_GATES = re.compile(r"^sg13g2_(nand|nor)\d")
 CLUSTER_NAME = re.compile(r"^(spare_\d+)_")
 
 
@@ -215,8 +216,17 @@ def pad_core_net(design, port):
     return None, None
 
 
-def clock_root(design, net):
-    """Walks back through buffers and inverters to a pad: (pad, inverted), or (None, why)."""
+def tied_input(design, inst):
+    """The one net on all inputs of a cell, or None."""
+    pins = design.lef.masters[design.master(inst)]["pins"]
+    nets = {design.net_of.get((inst, pin)) for pin, direction in pins.items() if direction == "INPUT"}
+    return nets.pop() if len(nets) == 1 else None
+
+
+def clock_root(design, net, tied_gates=False):
+    """Walks back through buffers and inverters to a pad: (pad, inverted), or (None, why). With
+    tied_gates, a NAND or NOR gate whose inputs all sit on one net counts as an inverter, as in the
+    delay chain of spare gates behind the scan_en pad."""
     inverted = False
     for _ in range(64):
         driver = design.driver(net)
@@ -226,6 +236,12 @@ def clock_root(design, net):
         master = design.master(inst)
         if master.startswith("sg13g2_IOPad"):
             return inst, inverted
+        if tied_gates and INVERTING_GATES.match(master):
+            net = tied_input(design, inst)
+            if net is None:
+                return None, f"it passes {inst} ({master}), whose inputs are not on one net"
+            inverted = not inverted
+            continue
         if CLOCK_INVERTERS.match(master):
             inverted = not inverted
         elif not CLOCK_BUFFERS.match(master):
@@ -507,7 +523,7 @@ def check_flops(design, report, spares, chains):
         if len(loads) != 1 or not (loads[0][1] == "SCD" or loads[0][0] in out_pads):
             problems.append(f"{name}/Q drives {len(loads)} pins beyond buffers, such as {loads[0] if loads else None}, "
                             "where only the next scan input belongs")
-        enable, _ = clock_root(design, design.net_of.get((name, "SCE")))
+        enable, _ = clock_root(design, design.net_of.get((name, "SCE")), tied_gates=True)
         if enable != enable_pad:
             problems.append(f"{name}/SCE is not on scan_en")
         if name not in position:
@@ -658,7 +674,32 @@ def self_test(def_path, chains, work, used=None, wanted_gates=GATES_IN_REACH):
         return 1
     print("self-test: PASS, the check refused the copy")
     shutil.rmtree(work, ignore_errors=True)
+    if enable_self_test(design, chains, used):
+        return 1
     return used_self_test(design, chains, used) if used is not None else 0
+
+
+def enable_self_test(design, chains, used):
+    """Where scan_en passes gates with tied inputs, moving one input of the first to a tie net must fail."""
+    _, net = pad_core_net(design, "scan_en")
+    gates = [inst for inst, _pin in design.loads(net) if INVERTING_GATES.match(design.master(inst))]
+    if not gates:
+        print("self-test: scan_en passes no gate with tied inputs in this DEF, so that rule was not tried")
+        return 0
+    gate = gates[0]
+    pins = [pin for pin, direction in design.lef.masters[design.master(gate)]["pins"].items() if direction == "INPUT"]
+    tie = next(name for name, connections in design.nets.items()
+               if any(design.master(inst) in TIES for inst, _pin in connections))
+    saved = design.net_of[(gate, pins[-1])]
+    design.net_of[(gate, pins[-1])] = tie
+    report = run(design, chains, quiet=True, used=used)
+    design.net_of[(gate, pins[-1])] = saved
+    print(f"self-test: {gate}/{pins[-1]} moved from scan_en's chain to {tie}; failed: {', '.join(report.failed) or 'nothing'}")
+    if "spares/flops" not in report.failed:
+        print("self-test: FAIL, the check passed a scan enable through a gate of two signals")
+        return 1
+    print("self-test: PASS, the check refused the moved input")
+    return 0
 
 
 def used_self_test(design, chains, used):

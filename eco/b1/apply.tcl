@@ -335,6 +335,7 @@ dict for {name entry} $flops {
   rewire [$flop findITerm RESET_B] [roomy [dict get $signals $reset] $flop]
   lappend used [list $change $name $flop]
 }
+source eco/b1/scan_enable.tcl
 route_and_write
 
 # Fast-corner parasitics for the hold report of the changed stages
