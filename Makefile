@@ -140,7 +140,7 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha
 # is handed off by the same rules. A folder with a routed database but no clock tree stage is taken as
 # it stands, and any other builds its GDS first.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_MODES := func shift capture
+HANDOFF_MODES := func shift capture scan
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_DB := $(BUILD)/route/$(DESIGN).odb
 HANDOFF_GDS := $(BUILD)/gds/$(DESIGN).gds

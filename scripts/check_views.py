@@ -11,8 +11,8 @@ from pathlib import Path
 # Nominal conditions of the kit's corners, which each Liberty view must carry
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
 
-# Mode straps that each mode's SDC must hold, (test_mode, scan_en)
-MODE_STRAPS = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("1", "0")}
+# Mode straps that each mode's SDC must hold, (test_mode, scan_en), where free is no case analysis
+MODE_STRAPS = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("1", "0"), "scan": ("1", "free")}
 
 # Least spread of total wire capacitance, and of each output's clock-to-output delay, between
 # neighbouring corners
@@ -132,9 +132,12 @@ def sdc_straps(path):
     straps = []
     for port in ("test_mode", "scan_en"):
         case = re.search(rf"^set_case_analysis\s+(\d)\s+\[get_ports\s+\{{?{port}\}}?\]", text, re.M)
-        if not case:
+        if case:
+            straps.append(case.group(1))
+        elif port == "scan_en":
+            straps.append("free")
+        else:
             raise ViewError(f"{path.name}: no case analysis on {port}")
-        straps.append(case.group(1))
     return tuple(straps)
 
 
@@ -342,7 +345,10 @@ def write_good(directory):
                                                      .replace("PERIOD", period))
         (directory / f"top.{corner}.spef").write_text(GOOD["spef"].replace("SCALE", scale))
     for mode, (test, scan) in MODE_STRAPS.items():
-        (directory / f"top.{mode}.sdc").write_text(GOOD["sdc"].replace("TEST", test).replace("SCAN", scan))
+        text = GOOD["sdc"].replace("TEST", test)
+        if scan == "free":
+            text = text.replace("set_case_analysis SCAN [get_ports {scan_en}]\n", "")
+        (directory / f"top.{mode}.sdc").write_text(text.replace("SCAN", scan))
 
 
 def edit(path, old, new):
@@ -366,6 +372,8 @@ FAULTS = {
     "spef_other_nets": lambda d: edit(d / "top.slow.spef", "*D_NET *2 1.5", "*D_NET *3 1.5"),
     "sdc_wrong_mode": lambda d: edit(d / "top.shift.sdc", "set_case_analysis 1 [get_ports {scan_en}]",
                                      "set_case_analysis 0 [get_ports {scan_en}]"),
+    "sdc_scan_en_held": lambda d: edit(d / "top.scan.sdc", "set_case_analysis 1 [get_ports {test_mode}]\n",
+                                       "set_case_analysis 1 [get_ports {test_mode}]\nset_case_analysis 0 [get_ports {scan_en}]\n"),
     "view_missing": lambda d: (d / "top.capture.sdc").unlink(),
 }
 
@@ -406,7 +414,7 @@ def main():
     parser.add_argument("--dir", type=Path, help="folder of the hand-off views")
     parser.add_argument("--design", default="timpani")
     parser.add_argument("--corners", default="slow typ fast")
-    parser.add_argument("--modes", default="func shift capture")
+    parser.add_argument("--modes", default="func shift capture scan")
     parser.add_argument("--self-test", action="store_true", help="plant each fault in small views and expect a failure")
     arguments = parser.parse_args()
     if arguments.self_test:
