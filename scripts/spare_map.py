@@ -19,7 +19,7 @@ GENERATOR = "scripts/spare_map.py"
 CHANGES_BY_STEPPING = {"A1": ["blend_index", "saturation_flag"],
                        "A2": ["blend_index", "saturation_flag", "padding_stretch", "exact_period"],
                        "B0": [],
-                       "B1": ["temporal_bypass", "frame_done"]}
+                       "B1": ["temporal_bypass", "frame_done", "scan_enable"]}
 CHANGES = CHANGES_BY_STEPPING["A1"]
 STEPPING = "A1"
 BASE = "A0"
@@ -30,10 +30,11 @@ BASE_OF = {"A1": "A0", "A2": "A0", "B0": "B0", "B1": "B0"}
 REACH_STEPPINGS = {"B1"}
 LISTING_COLUMNS = ["change", "signal", "instance", "master"]
 CHANGE_STEPPINGS = {"blend_index": "A1", "saturation_flag": "A1", "padding_stretch": "A2", "exact_period": "A2",
-                    "temporal_bypass": "B1", "frame_done": "B1"}
+                    "temporal_bypass": "B1", "frame_done": "B1", "scan_enable": "B1"}
 CHANGE_TITLES = {"blend_index": "blend index", "saturation_flag": "saturation flag",
                  "padding_stretch": "padding stretch", "exact_period": "exact period",
-                 "temporal_bypass": "temporal bypass", "frame_done": "frame done"}
+                 "temporal_bypass": "temporal bypass", "frame_done": "frame done",
+                 "scan_enable": "scan enable hold"}
 LISTED_CELLS = 40
 UNIT = re.compile(r"^(u_[^.]*)(\.u_[^.]*)*(?=\.)")
 CLUSTER = re.compile(r"^spare_(\d+|index|extra_\d+)_")
@@ -61,6 +62,7 @@ LAYERS = {
     "legend": (30, 0x202020, 0x202020, 0),
     "temporal_bypass": (24, 0x900000, 0xe00000, 0),
     "frame_done": (25, 0x8a4b00, 0xff9900, 0),
+    "scan_enable": (28, 0x5a0080, 0xb000ff, 0),
     "reach_fewest": (26, 0xd000d0, 0xffffff, 1),
     "reach_short": (27, 0x000000, 0x000000, 0),
 }
