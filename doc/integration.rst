@@ -300,10 +300,34 @@ shift    1            25 MHz (40 ns period, 50% duty)
 capture  0            one 40 ns cycle between loads
 =======  ===========  ===============================
 
-Timing in the shift and capture modes is closed for a tester that drives ``scan_in``, ``scan_en``,
-``in_data``, ``in_valid``, ``in_frame``, ``spi_mosi`` and ``spi_cs_n`` between 0 and 12 ns after a
-rising edge of ``clk``, and strobes ``scan_out``, ``out_clk``, ``out_data``, ``out_valid``,
-``out_frame`` and ``spi_miso`` from 28 ns after that edge up to the next rising edge. The scan shift
+Timing in the shift and capture modes is closed for a tester that drives ``scan_in``, ``in_data``,
+``in_valid``, ``in_frame``, ``spi_mosi`` and ``spi_cs_n`` between 0 and 12 ns after a rising edge
+of ``clk``, and strobes ``scan_out``, ``out_clk``, ``out_data``, ``out_valid``, ``out_frame`` and
+``spi_miso`` from 28 ns after that edge up to the next rising edge. Those two modes hold
+``scan_en`` constant, and the scan mode times its change between them in the same 0 to 12 ns
+window, from the pin to every scan enable and clock gate test enable. B1 meets it at every corner,
+and its tester drives ``scan_en`` in that window like the other inputs. The earlier steppings miss
+it, since their ``scan_en`` tree reaches the nearest scan enables before the clock's hold edge:
+
+=========  =====================================  ==========================================
+Stepping   ``scan_en`` in the scan mode           ``scan_en`` on the tester
+=========  =====================================  ==========================================
+A0         hold -1.257 ns at slow, -0.603 at      changes only while ``clk`` is stopped, at
+           fast; setup -0.295 ns at slow, to the  least 40 ns after the last edge of ``clk``
+           input port's falling-edge flops        and 40 ns before the next one
+A1         hold -1.257 ns at slow, -0.603 at      as A0
+           fast; setup -0.296 ns at slow
+A2         hold -1.258 ns at slow, -0.603 at      as A0
+           fast; setup -0.306 ns at slow
+B0         hold -0.566 ns at slow, -0.376 at      as A0
+           fast; setup +3.261 ns at slow
+B1         hold +0.444 ns at fast, +1.885 at      between 0 and 12 ns after a rising edge of
+           slow; setup +0.778 ns at slow          ``clk``
+=========  =====================================  ==========================================
+
+The figures are sign-off's worst slack of the paths from ``scan_en`` over the slow, typical and
+fast corners (run scan_timing at 9ff35a8 for A0 to B0, the whole run release_b1_23 for B1).
+The 110 MHz grade is tested as A2, since the test modes run ``clk`` at 40 ns in every grade. The scan shift
 simulation of the stitched netlist strobes ``scan_out`` 15 ns after the rising edge and finds the
 chain lengths above. The project makes no test patterns and has no fault coverage figure.
 
@@ -320,8 +344,8 @@ Only the functional mode's SDC differs from A2's. When the grade stood on the A1
 because a timing model holds the chip's arcs and checks and no clock period, and the GDS, LEF,
 netlist, SPEF, scan order and the test modes' SDC do not depend on the core clock.
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the pad cells at 3.0 V,
-3.3 V and 3.6 V. Each corner's Liberty view and SPEF and each mode's SDC are written in a session of
-their own. The Liberty views model the functional mode. Each SPEF is extracted with its corner's
+3.3 V and 3.6 V. Each corner's Liberty view and SPEF and the SDC of each mode (func, shift, capture and
+scan) are written in a session of their own. The Liberty views model the functional mode. Each SPEF is extracted with its corner's
 model, the platform's extraction rules with vias at their LEF resistance and the capacitance at
 112%, 100% and 88% for slow, typ and fast. Nets on a port are left out of the SPEF, because the pad
 cells' Liberty pins already hold the bond pad's load. A view check, once it has refused a planted

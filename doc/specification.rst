@@ -298,7 +298,10 @@ The functional mode has ``test_mode`` = 0 and ``scan_en`` = 0. In test mode a cl
 puts every flop on ``clk``, every reset comes straight from ``rst_n``, and the clock gates are held
 open by their test enable. The shift mode has ``scan_en`` = 1 with ``clk`` at 40 ns, and the
 capture mode ``scan_en`` = 0, also at 40 ns, where the domains' flops are timed against each
-other on one clock.
+other on one clock. The scan mode, also at 40 ns, leaves ``scan_en`` free as a tester input in the
+0 to 12 ns window, so that its path to every scan enable and clock gate test enable is timed when
+it switches between shift and capture. The flow repairs timing in the first three modes only, and
+sign-off times all four.
 
 The input port's clock tree is small: 270 registers on the rising edge of ``in_clk`` and 13 that
 capture the first half of each word on its falling edge. The plan aimed at about 0.9 ns of
@@ -862,6 +865,25 @@ leaves its source through a spare inverter, and ``out_valid`` passes a second on
 register file's decode of STATUS on the low address bits selects the flag into the read-back mux
 after the CONTROL one.
 
+Scan enable hold
+~~~~~~~~~~~~~~~~
+
+B0's ``scan_en`` tree is shorter than the clock tree at the flops it reaches. With the tester's
+0 ns minimum input delay, a rising ``scan_en`` reaches the nearest scan enables before the hold
+edge of the clock that launched it, by up to 0.566 ns at slow and 0.376 ns at fast, and the
+setup side has some 3 ns to spare. B1 therefore delays the whole tree at its root: the pad's net
+drives a chain of six spare gates (one nand2 and five nor2, each with its inputs joined, so that
+each inverts), and the last one drives the tree's two first buffers (``eco/b1/scan_enable.tcl``).
+Spare gates side by side add only about 0.05 ns each, so the chain runs back and forth between the
+tree's first buffers and spare clusters 150 um to the west, and each drive-1 gate carries that
+wire. A nor2 output rises through two series transistors and a nand2 output falls through two, so
+the leading nand2 makes the rising edge, which holds the least, the slower one. The chain costs
+the scan enables of the input port and SPI shifter, which capture on the falling edge 8 ns after
+the tester's latest change, some 2.5 ns of their setup slack.
+
+The spares come from the clusters nearest the tree's root, and every cell keeps at least nine
+spare gates and a spare flop within 100 um.
+
 Spares and timing
 ~~~~~~~~~~~~~~~~~
 
@@ -905,6 +927,9 @@ B0). The earlier ``--only logic,timing,frozen`` run b1_pre gave the same figures
    * - frame done
      - 17: eight nor2, three nand2, five inverters, one mux2
      - 2
+   * - scan enable hold
+     - 6: five nor2, one nand2
+     - 0
 
 ``make eco-b1-timing`` gives the same picture on the change script's own extraction (bypass
 +1.766 ns setup at ``product[19]``, +0.256 ns hold at ``product[18]``). The longest new wire is the
