@@ -679,6 +679,16 @@ def self_test(def_path, chains, work, used=None, wanted_gates=GATES_IN_REACH):
     return used_self_test(design, chains, used) if used is not None else 0
 
 
+def refuses(design, chains, used, change, items, fault):
+    """Run the check on a changed design or list; True when every item named fails."""
+    report = run(design, chains, quiet=True, used=used)
+    print(f"self-test: {change}; failed: {', '.join(report.failed) or 'nothing'}")
+    if not all(item in report.failed for item in items):
+        print(f"self-test: FAIL, the check {fault}")
+        return False
+    return True
+
+
 def enable_self_test(design, chains, used):
     """Where scan_en passes gates with tied inputs, moving one input of the first to a tie net must fail."""
     _, net = pad_core_net(design, "scan_en")
@@ -692,11 +702,10 @@ def enable_self_test(design, chains, used):
                if any(design.master(inst) in TIES for inst, _pin in connections))
     saved = design.net_of[(gate, pins[-1])]
     design.net_of[(gate, pins[-1])] = tie
-    report = run(design, chains, quiet=True, used=used)
+    refused = refuses(design, chains, used, f"{gate}/{pins[-1]} moved from scan_en's chain to {tie}",
+                      ["spares/flops"], "passed a scan enable through a gate of two signals")
     design.net_of[(gate, pins[-1])] = saved
-    print(f"self-test: {gate}/{pins[-1]} moved from scan_en's chain to {tie}; failed: {', '.join(report.failed) or 'nothing'}")
-    if "spares/flops" not in report.failed:
-        print("self-test: FAIL, the check passed a scan enable through a gate of two signals")
+    if not refused:
         return 1
     print("self-test: PASS, the check refused the moved input")
     return 0
@@ -710,10 +719,8 @@ def used_self_test(design, chains, used):
         print("self-test: FAIL, the list of used spares needs a gate and a flop to be tested")
         return 1
     short = {name: master for name, master in used.items() if name not in (gates[0], flops[0])}
-    report = run(design, chains, quiet=True, used=short)
-    print(f"self-test: {gates[0]} and {flops[0]} left off the used list; failed: {', '.join(report.failed) or 'nothing'}")
-    if "spares/ties" not in report.failed or "spares/flops" not in report.failed:
-        print("self-test: FAIL, the check passed a used gate or flop as a spare")
+    if not refuses(design, chains, short, f"{gates[0]} and {flops[0]} left off the used list",
+                   ["spares/ties", "spares/flops"], "passed a used gate or flop as a spare"):
         return 1
     free = next((name for name in sorted(spare_cells(design))
                  if name not in used and design.master(name) not in TIES and free_spare(design, name)), None)
@@ -721,10 +728,8 @@ def used_self_test(design, chains, used):
         print("self-test: FAIL, no free spare is left to add to the list")
         return 1
     extra = dict(used, **{free: design.master(free)})
-    report = run(design, chains, quiet=True, used=extra)
-    print(f"self-test: free {free} added to the used list; failed: {', '.join(report.failed) or 'nothing'}")
-    if "spares/used" not in report.failed:
-        print("self-test: FAIL, the check took a list that names a free spare")
+    if not refuses(design, chains, extra, f"free {free} added to the used list",
+                   ["spares/used"], "took a list that names a free spare"):
         return 1
     print("self-test: PASS, the check refused both lists")
     return 0
