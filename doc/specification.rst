@@ -889,8 +889,9 @@ Spares and timing
 
 The figures below come from sign-off's timing of the B1 layout and of B0's released layout (DEF
 8a6b8f2b), functional mode, setup at slow with the 5% OCV derates and hold at fast, on sign-off's
-own extraction (the whole run release_b1 at cc35d09 on the DEF cb7ed94a, and release_b0_21b for
-B0). The earlier ``--only logic,timing,frozen`` run b1_pre gave the same figures. The spare flops' D pins have no timed path in B0, since their inputs are tied.
+own extraction (the whole run release_b1_23 at 6bcdd26 on the DEF 04d1b428, and release_b0_21b for
+B0). Release 2.2's B1 layout, without the ``scan_en`` delay, gave figures within 0.02 ns of these
+(run release_b1). The spare flops' D pins have no timed path in B0, since their inputs are tied.
 
 .. list-table::
    :header-rows: 1
@@ -899,21 +900,21 @@ B0). The earlier ``--only logic,timing,frozen`` run b1_pre gave the same figures
      - Setup at slow, B0 / B1 (ns)
      - Hold at fast, B0 / B1 (ns)
    * - product register bits 8 to 19 (bypass)
-     - +2.178 / +1.884, ``product[19]`` from the weight register
-     - +0.462 / +0.254; B0 ``product[19]`` from ``difference_delayed[12]``, B1 ``product[18]`` from
+     - +2.178 / +1.879, ``product[19]`` from the weight register
+     - +0.462 / +0.256; B0 ``product[19]`` from ``difference_delayed[12]``, B1 ``product[18]`` from
        ``difference_delayed[10]`` through its mux
    * - misc read register bit 5 (both read-backs)
-     - +4.602 / +3.753, from ``access_address[1]``
+     - +4.602 / +3.738, from ``access_address[1]``
      - +0.188 / +0.291; B0 its own hold loop, B1 from the flag
    * - bypass flop
-     - none / +8.160, from the ``CONTROL`` write strobe
+     - none / +8.161, from the ``CONTROL`` write strobe
      - none / +0.316, from ``access_data[5]``
    * - ``active`` flop
-     - none / +2.938, from ``tokens[5]``
-     - none / +0.662, from ``tokens[40]``
+     - none / +2.944, from ``tokens[5]``
+     - none / +0.659, from ``tokens[40]``
    * - flag flop
-     - none / +2.472, from ``tokens[5]``
-     - none / +0.275, from ``active``
+     - none / +2.479, from ``tokens[5]``
+     - none / +0.276, from ``active``
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +933,7 @@ B0). The earlier ``--only logic,timing,frozen`` run b1_pre gave the same figures
      - 0
 
 ``make eco-b1-timing`` gives the same picture on the change script's own extraction (bypass
-+1.766 ns setup at ``product[19]``, +0.256 ns hold at ``product[18]``). The longest new wire is the
++1.762 ns setup at ``product[19]``, +0.258 ns hold at ``product[18]``). The longest new wire is the
 first relay of the bypass select, 1,199 um from its inverter to the second relay and six muxes:
 0.19 pF and a 1.20 ns transition at slow, within the cells' 0.3 pF and 2.5 ns. The bypass flop
 launches on the free-running ``clk`` tree into the product registers behind their stage gate, the

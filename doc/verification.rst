@@ -501,8 +501,9 @@ faults and the four of B1 each fail their runs, the same runs pass on the A2 and
 A1 RTL fails the runs that expect A2 and the B0 RTL the runs ``bypass``, ``framedone`` and ``spi``
 with ``+b1``. ``make b1-gates`` passed its nine runs (the gate activity extra bench of B1's
 configuration on the B1 RTL and both B1 netlists), and B1's list passed in sign-off's bench check
-(``make b1-function-check``, 17 of 17 items) and in the whole run release_b1, whose gate-level,
-coverage and mutant figures are in the B1 run record. ``make b1-bench-synth`` and
+(``make b1-function-check``, 17 of 17 items) and in the whole runs release_b1 and, on the layout
+with the ``scan_en`` delay, release_b1_23 at 6bcdd26, whose gate-level (24 of 24), coverage and
+mutant figures are in the B1 run records. ``make b1-gates`` passed its nine runs again at d2917fd. ``make b1-bench-synth`` and
 ``make bench-lanes`` were not run with this bench.
 
 The review of the B1 plan found cases that the two runs do not all reach (Design review, section

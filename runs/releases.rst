@@ -4,8 +4,30 @@ Releases
 Each release of timpani is kept here as it was written at its release, newest first, with its
 targets against the figures of its whole runs. The Status section of release 2.0 gives every
 level's verdict as it stood then. Release 2.0 is the commit 01db39d (tag ``v2.0``), and its
-figures come from run release_b0 at 41f4052. Release 2.1 is the commit 47cad16 (tag
-``v2.1``), and the README carries its targets table and status.
+figures come from run release_b0 at 41f4052. The README carries the targets table and status of
+the latest release.
+
+Release 2.3
+-----------
+
+Release 2.3 times ``scan_en``. The constraints held it by case analysis in every mode, so its
+change between scan shift and capture, which reaches every scan enable and clock gate test
+enable, was never checked. A fourth mode, scan, leaves it free in the tester's 0 to 12 ns window,
+and every level's sign-off times it. Its hold misses on every released layout, since the
+``scan_en`` tree is shorter than the clock tree, by up to 1.26 ns at slow on A0, A1 and A2 and
+0.57 ns on B0; A0's layouts also miss setup to the input port's falling-edge flops by 0.30 ns
+(runs scan_timing at 9ff35a8, listed in the pending list). B1 now delays ``scan_en`` at its root
+through six spare gates (Specification, section Stepping B1), which leaves +0.444 ns of hold at
+fast and +0.778 ns of setup at slow, and the whole run **release_b1_23** (``make signoff-b1-run`` at
+6bcdd26, recorded) gave SIGNOFF OPEN, 29 passed, on
+its two listed ``tool:`` rows alone. The B1 layout of this release therefore differs from
+release 2.2's in metal. A0, A1, A2 and B0 keep their layouts, and their tester changes ``scan_en``
+only while ``clk`` is stopped (Integration notes, section Production test). The hand-off views
+carry the scan mode's SDC. The documents also state the controller's cadence within a line as
+exact, the frame gap in the frame's last line period, the framing errors that ``run`` at 0 and
+the soft resets leave out, ``STATUS.dropped`` at a saturated count, the padding's length after
+``run`` is cleared, and a 10 ns minimum low time of ``rst_n``. Its record is
+`runs/14_scan_enable.rst <14_scan_enable.rst>`__.
 
 Release 2.2
 -----------
@@ -26,6 +48,95 @@ of every level and sign-off's ``equiv``, which leaves two lane-multiplier regist
 against the resynthesized RTL. A0, A1, A2 and B0 keep their routed DEFs (2b91ff2e, 6932a945,
 ad1f1de5, 8a6b8f2b); A2's change ran again after its reach bookkeeping moved into a shared script.
 Release 2.2 is the commit tagged ``v2.2``, 73d1c15. Its record is `runs/13_stepping_b1.rst <13_stepping_b1.rst>`__.
+
+.. list-table:: Targets of B1 at release 2.2 (run release_b1 at cc35d09, B0 in parentheses)
+   :header-rows: 1
+
+   * - Target (specification)
+     - B1 measured (B0)
+     - Run
+     - Commit
+     - Met
+   * - power on the released workload at 10 ns, at most 37.5 mW
+     - 34.44 mW (34.44): registers 12.87, clock tree and gates 5.84, pads 8.78, SRAMs 3.88, other logic 3.07
+     - release_b1
+     - cc35d09
+     - yes
+   * - ``clk`` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode
+     - setup slack +0.424 ns worst (+0.424); the new logic's worst +1.884 ns at slow, ``product[19]``
+     - release_b1
+     - cc35d09
+     - yes
+   * - hold 0.05 ns uncertainty, at fast too
+     - +0.051 ns worst (+0.051); the new logic's worst +0.254 ns at fast, ``product[18]``
+     - release_b1
+     - cc35d09
+     - yes
+   * - port budgets, clock slew and skew at port registers
+     - all pass, as B0
+     - release_b1
+     - cc35d09
+     - yes
+   * - throughput: one pixel every 8 cycles
+     - ``bench_pixel_cycles`` 8
+     - release_b1
+     - cc35d09
+     - yes
+   * - latency at most 160 core cycles, pad to pad
+     - ``bench_latency_cycles`` 102
+     - release_b1
+     - cc35d09
+     - yes
+   * - function of B0 with the temporal bypass and frame-done flag
+     - the twelve runs of B1's list, with the new ``bypass`` and ``framedone``, pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); ``make bench-faults`` 42 of 42 verdicts, with four planted faults of B1; gate activity 9 of 9 runs (``make b1-gates``)
+     - release_b1
+     - cc35d09
+     - yes
+   * - layout equal to the RTL
+     - the B1 layout and the synthesized B1 netlist are each proved EQUIVALENT to the B1 RTL (``make eco-b1-equivalence``, ``b1-synth-equivalence``), and sign-off's ``rtl`` check passes; sign-off's ``equiv`` leaves two lane-multiplier registers undecided against the resynthesized RTL (``tool:`` row)
+     - release_b1
+     - cc35d09
+     - open, ``tool:``
+   * - coverage 90%, mutants
+     - 99.0% lines, 98.7% branches; 30 of 30 mutants, 19 of 20 in control logic (B0's survivor)
+     - release_b1
+     - cc35d09
+     - yes (survivor listed in Verification)
+   * - metal-only: nothing below Metal1 changes, no cell added, moved or resized, 30 gates a change
+     - XOR against B0 clean below Metal1; 0 cells added, removed, resized or moved, 119 nets rerouted; temporal bypass 17 gates and 1 flop, frame done 17 gates and 2 flops
+     - ``make eco-b1``, release_b1
+     - cc35d09
+     - yes
+   * - core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner
+     - B0's cells and outline: core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square
+     - release_b1, floorplan check
+     - cc35d09
+     - yes
+   * - signals on Metal1 to Metal5
+     - every signal wire on Metal5 or below; the check also reports the bond pads' own pins (``tool:`` row as B0)
+     - release_b1, floorplan check
+     - cc35d09
+     - open, ``tool:``
+   * - static IR drop within 3% per rail
+     - 0.24% VDD, 0.16% VSS
+     - release_b1
+     - cc35d09
+     - yes
+   * - DRC (no waiver), LVS, density
+     - 0 markers outside the kit's black boxes; LVS passes
+     - release_b1
+     - cc35d09
+     - yes
+   * - spares: 8 gates and 1 flop within 100 um of every cell
+     - 2,224 spares left (5.31%); every cell keeps 9 gates and a flop in reach; no mux2 left beside the filter's product registers
+     - spare check and map (``doc/spares/b1``)
+     - cc35d09
+     - yes
+   * - scan
+     - four chains shift through all 5,586 flops, the three new flops in their places; four-state reset passes on both B1 netlists
+     - own checks
+     - cc35d09
+     - yes
 
 Release 2.1
 -----------

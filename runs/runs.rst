@@ -341,6 +341,26 @@ release history (Releases, ``releases.rst``).
      - 0
      - 727,487
      - ``13_stepping_b1.rst``
+   * - scan_timing (sign-off ``--only timing`` on each released layout, with the new scan mode)
+     - 9ff35a8; DEFs 2b91ff2e (A0), 6932a945 (A1), ad1f1de5 (A2 and the grade), 8a6b8f2b (B0)
+     - timing group OPEN on every level, only in the scan mode: ``scan_en`` hold at slow, typical and fast, and on A0, A1 and A2 setup at slow to the input port's falling-edge flops; listed in the pending list
+     - -0.295 (A0), -0.296 (A1), -0.306 (A2), +0.424 (B0, ``scan_en`` +3.261)
+     - 
+     - -1.257 (A0, A1), -1.258 (A2), -0.566 (B0)
+     - 
+     - 
+     - as released
+     - ``14_scan_enable.rst``
+   * - release_b1_23 (``make signoff-b1-run``, recorded, B1 with the ``scan_en`` delay)
+     - 6bcdd26, DEF 04d1b428
+     - SIGNOFF OPEN, 29 passed, open only the two listed ``tool:`` rows (``routing:top_layer``, ``equiv:registers``); the scan mode passes at every corner; own checks pass
+     - +0.424 (``scan_en`` +0.778)
+     - 0
+     - +0.052 (``scan_en`` +0.444 at fast)
+     - 
+     - 0
+     - 727,487; no cell added, moved or resized; 127 nets routed again
+     - ``14_scan_enable.rst``
 
 Function checks
 ---------------

@@ -86,12 +86,12 @@ timpani_b1,core_area_um2,3.48272e+06
 timpani_b1,die_area_um2,6.72128e+06
 timpani_b1,excepted_endpoints,813
 timpani_b1,exceptions,18
-timpani_b1,hold_slack_ns,0.051244
+timpani_b1,hold_slack_ns,0.051979
 timpani_b1,max_delays_ns,10
 timpani_b1,multicycles,1
 timpani_b1,period_ns,10
-timpani_b1,power_mw,34.4417
-timpani_b1,setup_slack_ns,0.423704
+timpani_b1,power_mw,34.4428
+timpani_b1,setup_slack_ns,0.423681
 timpani_b1,synth_cells,30828
-timpani_b1,timed_endpoints,37888
-timpani_b1,wire_length_um,2.89764e+06
+timpani_b1,timed_endpoints,55573
+timpani_b1,wire_length_um,2.8987e+06

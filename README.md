@@ -13,10 +13,11 @@ There are five steppings. A0 is the first base. A1 is a metal-only respin of A0 
 made from spare cells, and A2 a metal-only respin of A1 whose padding slots follow the
 controller's cadence at a faster clock. B0 is a new base with A2's function and pins whose
 datapath registers sit behind clock gates, for a quarter less power, and B1 a metal-only respin of
-B0 with a bypass of the recursive filter and a frame-done flag. From release 1.2 the faster speed
+B0 with a bypass of the recursive filter and a frame-done flag, which from release 2.3 also delays
+`scan_en` at its root, so that its change between scan shift and capture keeps hold. From release 1.2 the faster speed
 grade, 110 MHz (13.75 Mpixel/s), is a bin of the A2 masks.
 
-![timpani B0, routed layout of run release_b0 with the TopMetal mesh hidden (make doc-picture BUILD=build/b0); B1 differs from it only in metal](doc/layout.png)
+![timpani B1, routed layout of run release_b1_23 with the TopMetal mesh hidden (make doc-picture BUILD=build/b1)](doc/layout.png)
 
 The documents are in [doc/](doc/): the plan and pixel arithmetic (`specification.rst`), pins,
 protocols and registers (`interface.rst`), integration and production test (`integration.rst`),
@@ -27,42 +28,50 @@ the [release history](runs/releases.rst).
 
 ## Targets and results of B1
 
-The figures below are those of the whole run of B1, **release_b1** (`make signoff-b1-run` at cc35d09,
-recorded, routed DEF cb7ed94a, release 2.2), and of the project's own checks of `make signoff-b1`'s
-steps on that database. B0's figures, in parentheses, are those of release_b0_21b (at 4aecf41),
-equal to release_b0's in B0's own table under release 2.0 in the release history.
+The figures below are those of the whole run of B1, **release_b1_23** (`make signoff-b1-run` at
+6bcdd26, recorded, routed DEF 04d1b428, release 2.3), and of the project's own checks of `make
+signoff-b1`'s steps on that database (at d2917fd, the same layout). B0's figures, in parentheses,
+are those of release_b0_21b (at 4aecf41), and in the scan mode those of run scan_timing (sign-off's
+timing group on B0's released layout at 9ff35a8). Release 2.2's B1 table is in the release history.
 
 | Target (specification) | B1 measured (B0) | Run | Commit | Met |
 |---|---|---|---|---|
-| power on the released workload at 10 ns, at most 37.5 mW | 34.44 mW (34.44): registers 12.87, clock tree and gates 5.84, pads 8.78, SRAMs 3.88, other logic 3.07 | release_b1 | cc35d09 | yes |
-| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst (+0.424); the new logic's worst +1.884 ns at slow, `product[19]` | release_b1 | cc35d09 | yes |
-| hold 0.05 ns uncertainty, at fast too | +0.051 ns worst (+0.051); the new logic's worst +0.254 ns at fast, `product[18]` | release_b1 | cc35d09 | yes |
-| port budgets, clock slew and skew at port registers | all pass, as B0 | release_b1 | cc35d09 | yes |
-| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_b1 | cc35d09 | yes |
-| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 | release_b1 | cc35d09 | yes |
-| function of B0 with the temporal bypass and frame-done flag | the twelve runs of B1's list, with the new `bypass` and `framedone`, pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24); `make bench-faults` 42 of 42 verdicts, with four planted faults of B1; gate activity 9 of 9 runs (`make b1-gates`) | release_b1 | cc35d09 | yes |
-| layout equal to the RTL | the B1 layout and the synthesized B1 netlist are each proved EQUIVALENT to the B1 RTL (`make eco-b1-equivalence`, `b1-synth-equivalence`), and sign-off's `rtl` check passes; sign-off's `equiv` leaves two lane-multiplier registers undecided against the resynthesized RTL (`tool:` row) | release_b1 | cc35d09 | open, `tool:` |
-| coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants, 19 of 20 in control logic (B0's survivor) | release_b1 | cc35d09 | yes (survivor listed in Verification) |
-| metal-only: nothing below Metal1 changes, no cell added, moved or resized, 30 gates a change | XOR against B0 clean below Metal1; 0 cells added, removed, resized or moved, 119 nets rerouted; temporal bypass 17 gates and 1 flop, frame done 17 gates and 2 flops | `make eco-b1`, release_b1 | cc35d09 | yes |
-| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | B0's cells and outline: core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square | release_b1, floorplan check | cc35d09 | yes |
-| signals on Metal1 to Metal5 | every signal wire on Metal5 or below; the check also reports the bond pads' own pins (`tool:` row as B0) | release_b1, floorplan check | cc35d09 | open, `tool:` |
-| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b1 | cc35d09 | yes |
-| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b1 | cc35d09 | yes |
-| spares: 8 gates and 1 flop within 100 um of every cell | 2,224 spares left (5.31%); every cell keeps 9 gates and a flop in reach; no mux2 left beside the filter's product registers | spare check and map (`doc/spares/b1`) | cc35d09 | yes |
-| scan | four chains shift through all 5,586 flops, the three new flops in their places; four-state reset passes on both B1 netlists | own checks | cc35d09 | yes |
+| power on the released workload at 10 ns, at most 37.5 mW | 34.44 mW (34.44): registers 12.87, clock tree and gates 5.84, pads 8.78, SRAMs 3.88, other logic 3.07 | release_b1_23 | 6bcdd26 | yes |
+| `clk` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode | setup slack +0.424 ns worst over func, shift, capture and scan (+0.424); the B1 logic's worst +1.879 ns at slow, `product[19]`; `scan_en` +0.778 ns at slow in the scan mode (+3.261) | release_b1_23 | 6bcdd26 | yes |
+| hold 0.05 ns uncertainty, at fast too | +0.052 ns worst (+0.051 outside the scan mode); the B1 logic's worst +0.256 ns at fast, `product[18]`; `scan_en` +0.444 ns at fast, +1.885 at slow (B0 misses by 0.376 and 0.566) | release_b1_23 | 6bcdd26 | yes |
+| port budgets, clock slew and skew at port registers | all pass, as B0 | release_b1_23 | 6bcdd26 | yes |
+| throughput: one pixel every 8 cycles | `bench_pixel_cycles` 8 | release_b1_23 | 6bcdd26 | yes |
+| latency at most 160 core cycles, pad to pad | `bench_latency_cycles` 102 | release_b1_23 | 6bcdd26 | yes |
+| function of B0 with the temporal bypass and frame-done flag | the twelve runs of B1's list, with `bypass` and `framedone`, pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24; `make bench-faults` gave 42 of 42 verdicts on the same RTL at release 2.2); gate activity 9 of 9 runs (`make b1-gates`) | release_b1_23 | 6bcdd26 | yes |
+| layout equal to the RTL | the B1 layout and the synthesized B1 netlist are each proved EQUIVALENT to the B1 RTL (`make eco-b1-equivalence`, `b1-synth-equivalence`), and sign-off's `rtl` check passes; sign-off's `equiv` leaves two lane-multiplier registers undecided against the resynthesized RTL (`tool:` row) | release_b1_23 | 6bcdd26 | open, `tool:` |
+| coverage 90%, mutants | 99.0% lines, 98.7% branches; 30 of 30 mutants, 19 of 20 in control logic (B0's survivor) | release_b1_23 | 6bcdd26 | yes (survivor listed in Verification) |
+| metal-only: nothing below Metal1 changes, no cell added, moved or resized, 30 gates a change | XOR against B0 clean below Metal1; 0 cells added, removed, resized or moved, 127 nets routed again; temporal bypass 17 gates and 1 flop, frame done 17 gates and 2 flops, scan enable hold 6 gates | `make eco-b1`, release_b1_23 | 6bcdd26 | yes |
+| core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner | B0's cells and outline: core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square | release_b1_23, floorplan check | 6bcdd26 | yes |
+| signals on Metal1 to Metal5 | every signal wire on Metal5 or below (2,017,330 shapes); the check also reports the bond pads' own pins (`tool:` row as B0) | release_b1_23, floorplan check | 6bcdd26 | open, `tool:` |
+| static IR drop within 3% per rail | 0.24% VDD, 0.16% VSS | release_b1_23 | 6bcdd26 | yes |
+| DRC (no waiver), LVS, density | 0 markers outside the kit's black boxes; LVS passes | release_b1_23 | 6bcdd26 | yes |
+| spares: 8 gates and 1 flop within 100 um of every cell | 2,218 spares left (5.29%); every cell keeps 9 gates and a flop in reach; no mux2 left beside the filter's product registers | spare check and map (`doc/spares/b1`) | d2917fd | yes |
+| scan | four chains shift through all 5,586 flops, through the `scan_en` delay chain; four-state reset passes on both B1 netlists | own checks | d2917fd | yes |
 
 ## Status
 
 | Level (configuration) | Verdict | Whole run | Commit | Open rows (signoff/pending) |
 |---|---|---|---|---|
-| `timpani` (A0) | not signed off: SIGNOFF OPEN, 29 passed | release_a0, again as recheck_a0 | f75c004, 737f024 | `routing:top_layer` (`tool:`) |
-| `timpani-a1` (A1) | not signed off: SIGNOFF OPEN, 30 passed | release_a1, again as recheck_a1 | 226d0b5, 3024a86 | `routing:top_layer` (`tool:`) |
-| `timpani-a2` (A2) | not signed off: SIGNOFF OPEN, 30 passed | release_a2 | 403ce23 | `routing:top_layer` (`tool:`), retried in retry_routing_a2 at 68c4d6d |
-| `timpani_110` (110 MHz grade on A2) | not signed off: SIGNOFF OPEN, 29 passed | grade_a2 | 69ba1ba | `routing:top_layer` (`tool:`), `goals:bench_pixel_cycles` (9 against 8) |
-| `timpani_b0` (B0) | not signed off: SIGNOFF OPEN, 29 passed | release_b0_21b (again release_b0 at 41f4052) | 4aecf41 | `routing:top_layer` (`tool:`) |
-| `timpani_b1` (B1) | not signed off: SIGNOFF OPEN, 29 passed | release_b1 | cc35d09 | `routing:top_layer` (`tool:`), `equiv:registers` (`tool:`) |
+| `timpani` (A0) | not signed off: SIGNOFF OPEN, 29 passed; timing group OPEN in the scan mode | release_a0, again as recheck_a0; timing group scan_timing | f75c004, 737f024; 9ff35a8 | `routing:top_layer` (`tool:`), `slack:setup/scan/slow_1p08V_125C`, `slack:hold/scan/*` at three corners |
+| `timpani-a1` (A1) | not signed off: SIGNOFF OPEN, 30 passed; timing group OPEN in the scan mode | release_a1, again as recheck_a1; timing group scan_timing | 226d0b5, 3024a86; 9ff35a8 | `routing:top_layer` (`tool:`), scan mode as A0 |
+| `timpani-a2` (A2) | not signed off: SIGNOFF OPEN, 30 passed; timing group OPEN in the scan mode | release_a2; timing group scan_timing | 403ce23; 9ff35a8 | `routing:top_layer` (`tool:`), retried in retry_routing_a2 at 68c4d6d; scan mode as A0 |
+| `timpani_110` (110 MHz grade on A2) | not signed off: SIGNOFF OPEN, 29 passed; timing group OPEN in the scan mode | grade_a2; timing group scan_timing | 69ba1ba; 9ff35a8 | `routing:top_layer` (`tool:`), `goals:bench_pixel_cycles` (9 against 8), scan mode as A0 |
+| `timpani_b0` (B0) | not signed off: SIGNOFF OPEN, 29 passed; timing group OPEN in the scan mode | release_b0_21b (again release_b0 at 41f4052); timing group scan_timing | 4aecf41; 9ff35a8 | `routing:top_layer` (`tool:`), `slack:hold/scan/*` at three corners |
+| `timpani_b1` (B1) | not signed off: SIGNOFF OPEN, 29 passed | release_b1_23 (release 2.2: release_b1 at cc35d09) | 6bcdd26 | `routing:top_layer` (`tool:`), `equiv:registers` (`tool:`) |
 
-No level is signed off. The `tool:` row is the same at every level: the top-layer check reports
+No level is signed off. Since release 2.3 the constraints have a scan mode in which `scan_en` is
+the tester's signal. It misses hold on every layout before B1, whose `scan_en` tree is shorter
+than the clock tree (by 1.26 ns at slow on A0, A1 and A2, 0.57 ns on B0), and on A0, A1 and A2
+also setup to the input port's falling-edge flops (0.30 ns). Those masks keep it, so their tester
+changes `scan_en` only while `clk` is stopped, at least 40 ns from any edge of `clk` (Integration
+notes, section Production test). B1 delays `scan_en` from spares and meets it. The earlier levels'
+whole runs predate the scan mode; sign-off's timing group ran again on each of them (run
+scan_timing), and every other figure of that group is unchanged. The `tool:` row is the same at every level: the top-layer check reports
 the 48 bond pads' port terminals on TopMetal2, while the project's floorplan check holds every
 signal wire of the layout to Metal5 or below. B1 has a second `tool:` row: sign-off's `equiv`
 leaves two lane-multiplier registers undecided between the B1 layout, whose logic is B0's
@@ -91,8 +100,8 @@ Tags don't travel with the branch, so the release commits stand here.
 | 1.1 | c9eef72 | `v1.1` | the 110 MHz grade of the A1 masks | grade_110 (2c84134) |
 | 1.2 | 01f0346 | `v1.2` | stepping A2, and the 110 MHz grade on the A2 masks | release_a2 (403ce23), grade_a2 (69ba1ba), recheck_a0 (737f024), recheck_a1 (3024a86) |
 | 2.0 | 01db39d | `v2.0` | stepping B0 | release_b0 (41f4052) |
-| 2.2 | 73d1c15 | `v2.2` | stepping B1 (temporal bypass, frame-done flag) from B0's spares | release_b1 (cc35d09) |
 | 2.1 | 47cad16 | `v2.1` | the B0 clock gate activity check, the Verification document's open items, B0's worst paths, the hand-off warnings explained, this README | release_b0_21b (4aecf41); function checks bench21b_a0 to bench21b_b0 (4aecf41) |
+| 2.2 | 73d1c15 | `v2.2` | stepping B1 (temporal bypass, frame-done flag) from B0's spares | release_b1 (cc35d09) |
 
 Release 2.0 is the commit tagged `v2.0`, 01db39d. Its figures are those of run release_b0 at
 41f4052, and its release notes, now in the release history, were committed at 3207db5. Release 2.1
@@ -128,11 +137,11 @@ hold proof), Python 3 with numpy and pytest, and ImageMagick's `convert` for the
 | `rtl/` | SystemVerilog of the chip, one module per file, top `timpani` with its pad cells |
 | `tb/` | the self-checking top-level testbench, its tests, and the scripts that run its lists and planted faults |
 | `model/`, `tests/` | the bit-exact reference model, its tests, the case generator and the cases it wrote |
-| `constraints/` | SDC by clock and interface, modes func, shift and capture |
+| `constraints/` | SDC by clock and interface, modes func, shift, capture and scan |
 | `flow/`, `tools/`, `mk/`, `Makefile` | the layout scripts (OpenROAD commands), the tool settings and the make stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, spares and their map, bond-pad terminals, hand-off views, correlation, content stamps |
 | `b0/flow/` | stepping B0's stage scripts where they differ from A0's: outline, repair and routing settings, clock gates, added spare gates and the spare flops' place in the chains |
 | `b0/rtl/` | stepping B0's RTL: patches on the A2 copy of the RTL, one per module that the clock gates change |
-| `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2, B0 and the 110 MHz grade, their design files, the locked limits and the pending list |
+| `signoff/`, `designs/` | the sign-off configurations of A0, A1, A2, B0, B1 and the 110 MHz grade, their design files, the locked limits and the pending list |
 | `eco/` | the A1, A2 and B1 steppings' changes as RTL patches and database scripts, and their XOR reports |
 | `runs/` | the run table, a record of each run that decided something, the recorded sign-off figures and the release history |
