@@ -182,7 +182,9 @@ netlists, gate activity (9 of 9 runs), the spare map and the hand-off views with
 SDC. ``make signoff-b1`` was not run as one target.
 
 An earlier start of the whole run, at b45e7e8, was cut off by a restart of the machine after its
-first eight groups had passed; nothing of it is kept. Not run again on the earlier levels: their
+first eight groups had passed; nothing of it is kept. The ``tool:`` rows of the earlier levels were tried again with
+``--only routing`` on their released layouts (run retry_routing_23 at 97226d2), and each still
+reports the 48 bond-pad terminals on TopMetal2. Not run again on the earlier levels: their
 whole runs. Only sign-off's timing group saw the new mode there (run scan_timing). The flow's own
 timing repair does not include the scan mode, so a new base layout would have to add it to the
 flow's modes before it can be expected to meet it.

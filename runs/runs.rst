@@ -361,6 +361,16 @@ release history (Releases, ``releases.rst``).
      - 0
      - 727,487; no cell added, moved or resized; 127 nets routed again
      - ``14_scan_enable.rst``
+   * - retry_routing_23 (``--only routing`` of A0, A1, A2, the grade and B0, sign-off 1.6d)
+     - 97226d2 on the released layouts (DEFs 2b91ff2e, 6932a945, ad1f1de5, 8a6b8f2b)
+     - routing 5 of 6 items pass at each level; ``top_layer`` reports the same 48 nets at their bond pads (``tool:`` rows stay)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_scan_enable.rst``
 
 Function checks
 ---------------
