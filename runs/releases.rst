@@ -26,8 +26,8 @@ only while ``clk`` is stopped (Integration notes, section Production test). The 
 carry the scan mode's SDC. The documents also state the controller's cadence within a line as
 exact, the frame gap in the frame's last line period, the framing errors that ``run`` at 0 and
 the soft resets leave out, ``STATUS.dropped`` at a saturated count, the padding's length after
-``run`` is cleared, and a 10 ns minimum low time of ``rst_n``. Its record is
-`runs/14_scan_enable.rst <14_scan_enable.rst>`__.
+``run`` is cleared, and a 10 ns minimum low time of ``rst_n``. Release 2.3 is the commit tagged
+``v2.3``, 5057230. Its record is `runs/14_scan_enable.rst <14_scan_enable.rst>`__.
 
 Release 2.2
 -----------
