@@ -73,7 +73,8 @@ notes, section Production test). B1 delays `scan_en` from spares and meets it. T
 whole runs predate the scan mode; sign-off's timing group ran again on each of them (run
 scan_timing), and every other figure of that group is unchanged. The `tool:` row is the same at every level: the top-layer check reports
 the 48 bond pads' port terminals on TopMetal2, while the project's floorplan check holds every
-signal wire of the layout to Metal5 or below. B1 has a second `tool:` row: sign-off's `equiv`
+signal wire of the layout to Metal5 or below. It was tried again on every level for release 2.3
+(release_b1_23, and retry_routing_23 at 97226d2 on the others), with the same 48 nets. B1 has a second `tool:` row: sign-off's `equiv`
 leaves two lane-multiplier registers undecided between the B1 layout, whose logic is B0's
 synthesis, and the B1 RTL synthesized anew, where synthesis drew those multipliers differently;
 the project's proofs of the layout and of that netlist against the B1 RTL stand in. The grade's second row comes from the rounding up of
@@ -87,7 +88,8 @@ that no pin can show (Verification, section Stepping B0). The pending list also 
 the project's own checks: `make bench-lanes` misses 8 of its 180 runs, all at cadences that the
 Interface gives for LANES = 27 only. For release 2.2 the A2 change ran again
 after its script was shared with B1, with a routed DEF equal to the released one, and the A1 and
-A2 proofs ran again with the changed equivalence script. The release history's Status section gives each level's own checks, what each release
+A2 proofs ran again with the changed equivalence script. For release 2.3 A0, A1, A2 and B0 were built again, with
+routed DEFs equal to the released ones. The release history's Status section gives each level's own checks, what each release
 closed and the known weaknesses.
 
 ## Releases
