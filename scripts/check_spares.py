@@ -216,10 +216,13 @@ def pad_core_net(design, port):
     return None, None
 
 
+def input_pins(design, inst):
+    return [pin for pin, direction in design.lef.masters[design.master(inst)]["pins"].items() if direction == "INPUT"]
+
+
 def tied_input(design, inst):
     """The one net on all inputs of a cell, or None."""
-    pins = design.lef.masters[design.master(inst)]["pins"]
-    nets = {design.net_of.get((inst, pin)) for pin, direction in pins.items() if direction == "INPUT"}
+    nets = {design.net_of.get((inst, pin)) for pin in input_pins(design, inst)}
     return nets.pop() if len(nets) == 1 else None
 
 
@@ -697,7 +700,7 @@ def enable_self_test(design, chains, used):
         print("self-test: scan_en passes no gate with tied inputs in this DEF, so that rule was not tried")
         return 0
     gate = gates[0]
-    pins = [pin for pin, direction in design.lef.masters[design.master(gate)]["pins"].items() if direction == "INPUT"]
+    pins = input_pins(design, gate)
     tie = next(name for name, connections in design.nets.items()
                if any(design.master(inst) in TIES for inst, _pin in connections))
     saved = design.net_of[(gate, pins[-1])]
