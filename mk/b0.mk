@@ -55,7 +55,8 @@ signoff-b0-run:
 
 # The A0 checks on the B0 layout, each with B0's build folder, RTL, database and configuration, so
 # that the stamps find the B0 build as it is and rebuild nothing from another RTL
-B0_OWN_CHECKS := scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check clock-check
+B0_OWN_CHECKS := scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check wide-spacing-check \
+  clock-check
 
 $(addprefix b0-,$(B0_OWN_CHECKS)):
 	@$(B0_MAKE) $(patsubst b0-%,%,$@) $(B0_SETTINGS) DFT_DB=$(B0_ROUTED_DB) DFT_BUILD=$(B0_BUILD)/dft \

@@ -226,7 +226,12 @@ eco-a1-layers: $(ECO_A1)/route/$(DESIGN).odb
 	@tail -1 $(ECO_A1)/pad_terminals.rpt
 
 # Every A1 step, counted like the A0 sign-off: the build with its own checks, the bench, the run
-SIGNOFF_A1_STEPS := eco-a1-gates eco-a1-timing eco-a1-xor eco-a1-equivalence eco-a1-bench eco-a1-layers signoff-a1-run
+.PHONY: eco-a1-wide-spacing
+eco-a1-wide-spacing: $(ECO_A1)/gds/$(DESIGN).gds
+	@$(MAKE) --no-print-directory wide-spacing-check WIDE_SPACING_GDS=$<
+
+SIGNOFF_A1_STEPS := eco-a1-gates eco-a1-timing eco-a1-xor eco-a1-equivalence eco-a1-bench eco-a1-layers eco-a1-wide-spacing \
+  signoff-a1-run
 
 signoff-a1:
 	@passed=0; failed=0; failures=""; \

@@ -172,8 +172,12 @@ signoff-a2-run: $(ECO_A2_SIGNOFF_RUN_CONFIG)
 	$(call signoff_run,$(ECO_A2_SIGNOFF_RUN_CONFIG),$(ECO_BUILD)/signoff_a2)
 
 # Every A2 step, counted like the A1 sign-off
+.PHONY: eco-a2-wide-spacing
+eco-a2-wide-spacing: $(ECO_A2)/gds/$(DESIGN).gds
+	@$(MAKE) --no-print-directory wide-spacing-check WIDE_SPACING_GDS=$<
+
 SIGNOFF_A2_STEPS := eco-a2-gates eco-a2-timing eco-a2-xor eco-a2-equivalence eco-a2-bench eco-a2-layers eco-a2-xprop \
-  eco-a2-spares signoff-a2-run
+  eco-a2-spares eco-a2-wide-spacing signoff-a2-run
 
 signoff-a2:
 	@passed=0; failed=0; failures=""; \

@@ -9,7 +9,7 @@ SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES := 6
 SIGNOFF_STEPS := signoff-run scan-sim xprop-sim spares-check routed-floorplan-check pad-terminals-check keepout-check \
-  clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110 signoff-b0 signoff-b1 b1-spare-map
+  wide-spacing-check clock-check signoff-a1 spare-map signoff-a2 spare-map-a2 signoff-110 signoff-b0 signoff-b1 b1-spare-map
 
 # A whole run renews runs/signoff.csv; a narrowed one records nothing
 SIGNOFF_RECORD ?= $(if $(SIGNOFF_CHECKS),,--record)
@@ -24,7 +24,7 @@ else
 SIGNOFF_RUN_CONFIG := $(BUILD)/config/$(notdir $(SIGNOFF_CONFIG))
 endif
 
-.PHONY: signoff signoff-run routed-floorplan-check pad-terminals-check keepout-check clock-check
+.PHONY: signoff signoff-run routed-floorplan-check pad-terminals-check keepout-check wide-spacing-check clock-check
 
 signoff:
 	@if [ "$(SIGNOFF_CLEAN)" = 1 ]; then $(MAKE) --no-print-directory clean-flow; fi
@@ -83,6 +83,16 @@ pad-terminals-check:
 keepout-check:
 	$(KLAYOUT_PYTHON) flow/check_keepout.py --self-test
 	$(KLAYOUT_PYTHON) flow/check_keepout.py --gds $(BUILD)/gds/$(DESIGN).gds --def $(ROUTED_DEF)
+
+# The kit's spacing beside wide lines (Metal1 to Metal5, and TopMetal2's TM2.bR), wide lines
+# against each other included, which the kit's deck leaves out
+WIDE_SPACING_GDS ?= $(BUILD)/gds/$(DESIGN).gds
+
+wide-spacing-check:
+	$(KLAYOUT_PYTHON) scripts/wide_spacing.py --self-test
+	$(KLAYOUT_PYTHON) scripts/wide_spacing.py --gds $(WIDE_SPACING_GDS) > $(dir $(WIDE_SPACING_GDS))wide_spacing.rpt \
+	  || { cat $(dir $(WIDE_SPACING_GDS))wide_spacing.rpt; exit 1; }
+	@tail -1 $(dir $(WIDE_SPACING_GDS))wide_spacing.rpt
 
 # Clock tree report on the routed design's parasitics, which stops on a fault
 clock-check:
