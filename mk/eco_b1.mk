@@ -50,7 +50,7 @@ eco-b1-equivalence: $(B1_BUILD)/equivalence/passed
 eco-b1-spares: $(B1_BUILD)/spares.rpt
 
 # The change on the routed B0 database, which is read in place and never written
-B1_SCRIPTS := eco/b1/apply.tcl eco/b1/scan_enable.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl eco/reach_rule.tcl flow/setup.tcl \
+B1_SCRIPTS := eco/b1/apply.tcl eco/b1/scan_enable.tcl eco/b1/ring_spacing.tcl eco/a1/netlist_query.tcl eco/spare_edit.tcl eco/reach_rule.tcl flow/setup.tcl \
   flow/report.tcl $(SDC_FILES) CLK_PERIOD=$(CLK_PERIOD)
 B1_USED := $(B1_BUILD)/route/spares_used.tsv
 
@@ -157,8 +157,12 @@ signoff-b1-run: b1-rtl $(B1_BUILD)/synth/$(DESIGN).v $(B1_BUILD)/gds/$(DESIGN).g
 
 # B0 rebuilt to GDS (which leaves its released database as it is), then every B1 step, counted like
 # the B0 sign-off
-SIGNOFF_B1_STEPS := eco-b1-gates eco-b1-timing eco-b1-xor eco-b1-equivalence b1-synth-equivalence eco-b1-layers eco-b1-spares b1-scan-sim \
-  b1-xprop-sim b1-gates signoff-b1-run
+.PHONY: eco-b1-wide-spacing
+eco-b1-wide-spacing: $(B1_BUILD)/gds/$(DESIGN).gds
+	@$(MAKE) --no-print-directory wide-spacing-check WIDE_SPACING_GDS=$<
+
+SIGNOFF_B1_STEPS := eco-b1-gates eco-b1-timing eco-b1-xor eco-b1-equivalence b1-synth-equivalence eco-b1-layers eco-b1-spares \
+  eco-b1-wide-spacing b1-scan-sim b1-xprop-sim b1-gates signoff-b1-run
 
 signoff-b1:
 	@echo "== signoff-b1: B0 to GDS"

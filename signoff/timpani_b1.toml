@@ -13,10 +13,11 @@ gds = "build/b1/gds/timpani.gds"
 # Nothing below Metal1 differs from B0: the B0 cells stay where they were, and only the spare cells
 # that B1 uses take new connections. The bypass changes the logic of the filter's product register,
 # the frame-done flag that of the read sampling register of bit 5, and both take spare flops.
+# The top metals are not frozen as in A1 and A2, because B1 narrows the core ring's outer TopMetal2
+# sides to keep 5 um beside the inner ones and rebuilds the TopVia2 arrays under them.
 [frozen]
 start = "build/b0/route/timpani.def"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
 except = ["spare_*_flop", "u_datapath.u_temporal.product*", "u_spi_regs.read_misc[5]"]
 reason = "the changes of B1 are built from placed spare cells and their new registers are spare flops"
 

@@ -185,19 +185,19 @@ def classify(keys):
     return (set(keys) - metal) | set(FRONT_END.values()), metal
 
 
-def net_blocks(path):
-    """Each regular net's DEF text (connections and routing), by name."""
+def net_blocks(path, section_name="NETS"):
+    """Each net's DEF text (connections and routing) in a section, regular or special nets, by name."""
     blocks = {}
     section = False
     name, lines = None, []
     with open(path) as handle:
         for line in handle:
-            if line.startswith("NETS "):
+            if line.startswith(section_name + " "):
                 section = True
                 continue
             if not section:
                 continue
-            if line.startswith("END NETS"):
+            if line.startswith("END " + section_name):
                 break
             match = re.match(r"\s*- (\S+)", line)
             if match:
@@ -207,12 +207,13 @@ def net_blocks(path):
                 blocks[name] = " ".join(lines)
                 name = None
     if not blocks:
-        sys.exit(f"xor_base: no nets in {path}")
+        sys.exit(f"xor_base: no {section_name} in {path}")
     return blocks
 
 
-def wires(def_path, lef, layer_map, nets):
-    """Wires of the named nets from a DEF, as {GDS layer number: region}."""
+def wires(def_path, lef, layer_map, nets, special=False):
+    """Wires of the named nets from a DEF, as {GDS layer number: region}: their regular routing, or
+    their special routing (supply nets) when asked."""
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = layer_map
@@ -220,7 +221,9 @@ def wires(def_path, lef, layer_map, nets):
     config.read_lef_with_def = False
     config.produce_net_names = True
     config.net_property_name = 1
-    for setting in ("produce_special_routing", "produce_pins", "produce_fills", "produce_obstructions",
+    config.produce_routing = not special
+    config.produce_special_routing = special
+    for setting in ("produce_pins", "produce_fills", "produce_obstructions",
                     "produce_blockages", "produce_cell_outlines", "produce_placement_blockages",
                     "produce_regions"):
         setattr(config, setting, False)
@@ -236,6 +239,20 @@ def wires(def_path, lef, layer_map, nets):
             if str(shape.property(1)).replace("\\", "") in nets:
                 found.setdefault(number, db.Region()).insert(shape.polygon)
     return found, layout.dbu
+
+
+def unmatched_shapes(before, after):
+    """Shapes of either region that the other lacks, as whole polygons."""
+    names_before = {polygon.to_s() for polygon in before.each()}
+    names_after = {polygon.to_s() for polygon in after.each()}
+    found = db.Region()
+    for polygon in before.each():
+        if polygon.to_s() not in names_after:
+            found.insert(polygon)
+    for polygon in after.each():
+        if polygon.to_s() not in names_before:
+            found.insert(polygon)
+    return found
 
 
 def near_wires(wires, number):
@@ -318,16 +335,29 @@ def main():
     blocks_before, blocks_after = net_blocks(args.def_before), net_blocks(args.def_after)
     changed = {name for name in set(blocks_before) | set(blocks_after)
                if blocks_before.get(name) != blocks_after.get(name)}
+    # A supply net whose special wiring changed (the B1 ring) counts as a changed net too
+    special_before, special_after = net_blocks(args.def_before, "SPECIALNETS"), net_blocks(args.def_after, "SPECIALNETS")
+    special = {name for name in set(special_before) | set(special_after)
+               if special_before.get(name) != special_after.get(name)}
+    changed |= special
     with open(args.nets) as handle:
         touched = {line.strip().replace("\\", "") for line in handle if line.strip()}
     if not touched:
         sys.exit(f"xor_base: no nets in {args.nets}")
     moved = sorted(changed - touched)
     untouched_listed = sorted(touched - changed)
-    wires_before, dbu = wires(args.def_before, args.lef, args.layer_map, changed)
-    wires_after, _dbu = wires(args.def_after, args.lef, args.layer_map, changed)
+    wires_before, dbu = wires(args.def_before, args.lef, args.layer_map, changed - special)
+    wires_after, _dbu = wires(args.def_after, args.lef, args.layer_map, changed - special)
     changed_wires = {number: wires_before.get(number, db.Region()) + wires_after.get(number, db.Region())
                      for number in set(wires_before) | set(wires_after)}
+    # Of a supply net only the shapes that one DEF has and the other lacks, whole, since its whole
+    # grid would excuse any difference
+    if special:
+        supply_before, _dbu = wires(args.def_before, args.lef, args.layer_map, special, True)
+        supply_after, _dbu = wires(args.def_after, args.lef, args.layer_map, special, True)
+        for number in set(supply_before) | set(supply_after):
+            differing = unmatched_shapes(supply_before.get(number, db.Region()), supply_after.get(number, db.Region()))
+            changed_wires[number] = changed_wires.get(number, db.Region()) + differing
     log(f"{len(changed)} nets changed in the DEF, "
         f"{sum(region.count() for region in changed_wires.values())} wire shapes")
 

@@ -336,7 +336,13 @@ dict for {name entry} $flops {
   lappend used [list $change $name $flop]
 }
 source eco/b1/scan_enable.tcl
+source eco/b1/ring_spacing.tcl
 route_and_write
+
+# The ring's supply net goes on the XOR's list with the touched nets
+set listing [open $results/touched_nets.txt a]
+puts $listing [join [dict keys $ring_nets] \n]
+close $listing
 
 # Fast-corner parasitics for the hold report of the changed stages
 write_corner_spef fast $results/$design.fast.spef
