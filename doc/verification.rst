@@ -38,7 +38,8 @@ that follows is checked in full against the model, latency included.
        the end of that line and rows 0 and 1 leave the output port
      - an SPI write to a weight, starting 100 ns after ``rst_n`` rises
      - the weight reads back; every RW register reads its reset value, also those the case had
-       written; ``STATUS`` and ``DROP_COUNT`` read 0, since words during the reset are not seen;
+       written; ``STATUS`` and ``DROP_COUNT`` read 0, although every flag of the stepping and the count were set
+       and unread when ``rst_n`` fell;
        every ``out_clk`` phase is two core cycles from 10 cycles after the release; the case is
        loaded again and a frame is correct in full
    * - ``pipe_reset``

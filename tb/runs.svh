@@ -175,8 +175,8 @@ endfunction
 task automatic run_hard_resets();
   int sent;
   int width, height;
-  logic [15:0] unused;
-  realtime landing;
+  logic [15:0] unused, offset_high;
+  realtime landing, launch;
 
   bring_up("basic");
   width = frame_w[0];
@@ -203,6 +203,36 @@ task automatic run_hard_resets();
   frame_gap(0);
   wait_done("cut transfers");
   expect_clean("cut transfers");
+
+  // The flags and DROP_COUNT set from here on stay unread until rst_n, since a read clears them. The
+  // simulator starts every flop at 0, so only a flag set at rst_n shows whether rst_n clears it.
+
+  // framing error and drops: words without in_frame after a complete frame
+  for (int i = 0; i < 5; i++) begin
+    in_cycle(1'b1, 1'b0, 26'($urandom), launch);
+    in_idle(cadence - 1);
+  end
+  in_idle(line_gap);
+
+  // A burst at one word per in_clk cycle overflows the input FIFO, and pipe_reset ends its frame,
+  // which sets frame_done with +b1. A transform offset above the 24-bit clamp saturates the network
+  // input of every pixel, which sets STATUS[3] with +a1.
+  offset_high = 16'h0000;
+  foreach (case_writes[i]) if (case_writes[i][30:16] == GAT_OFFSET_HIGH) offset_high = case_writes[i][15:0];
+  spi_write(GAT_OFFSET_HIGH, 16'h01FF);
+  monitor_on = 1'b0;
+  for (int i = 0; i < 256; i++) in_cycle(1'b1, i == 0, case_input[i % (width * height)], launch);
+  in_idle(1);
+  control_write(RUN | PIPE_RESET);
+  #(100 * clk_period);
+  control_write(RUN);
+  flush_expected();
+  monitor_on = 1'b1;
+  spi_write(GAT_OFFSET_HIGH, offset_high);
+
+  // weight write refused while running
+  spi_write(WEIGHT, {8'h00, ~case_weights[0]});
+  repeat (11) @(posedge in_clk);
 
   // rst_n in mid-line, words keep coming to the end of the line
   sent = add_sent(0, PREFIX);

@@ -16,6 +16,7 @@ module timpani_tb;
   localparam logic [14:0] DROP_COUNT = 15'h003;
   localparam logic [14:0] WIDTH = 15'h004;
   localparam logic [14:0] HEIGHT = 15'h005;
+  localparam logic [14:0] GAT_OFFSET_HIGH = 15'h00A;
   localparam logic [14:0] IN_OFFSET = 15'h00B;
   localparam logic [14:0] BIAS = 15'h010;
   localparam logic [14:0] BLEND = 15'h020;
