@@ -249,7 +249,9 @@ stays a bin of the A2 masks; B0 has not been judged at 9.09 ns.
 
 B1 is a metal-only stepping of B0: every layer below Metal1 is B0's, so it fits B0's package,
 probe card and pin order, and its scan chains and scan patterns are B0's, since the spare flops it
-uses stay in their places in the chains. It adds two register bits and is otherwise B0.
+uses stay in their places in the chains. It adds two register bits and is otherwise B0. Its core
+ring keeps 5 um between the VDD and VSS sides on TopMetal2, where A0 to B0 leave 3 um and break
+the kit's rule TM2.bR (Specification, section Core ring spacing).
 
 =========  ======================================  ==================================================
 Stepping   ``CONTROL[5]``                          ``STATUS[5]``
@@ -326,7 +328,8 @@ B1         hold +0.444 ns at fast, +1.885 at      between 0 and 12 ns after a ri
 =========  =====================================  ==========================================
 
 The figures are sign-off's worst slack of the paths from ``scan_en`` over the slow, typical and
-fast corners (run scan_timing at 9ff35a8 for A0 to B0, the whole run release_b1_23 for B1).
+fast corners (run scan_timing at 9ff35a8 for A0 to B0, the whole runs release_b1_23 and release_b1_24 for B1,
+which gave the same figures).
 The 110 MHz grade is tested as A2, since the test modes run ``clk`` at 40 ns in every grade. The scan shift
 simulation of the stitched netlist strobes ``scan_out`` 15 ns after the rising edge and finds the
 chain lengths above. The project makes no test patterns and has no fault coverage figure.
@@ -542,3 +545,5 @@ inputs changes.
      - stepping B1: the change on B0's routed database into ``build/b1/`` with its gate count, stage timing, XOR against B0, proofs and spare check; the B1 steps with scan shift, four-state reset, clock gate activity (``b1-gates``) and the whole recorded B1 run; B1's hand-off views; its spare map (``b1-spare-map-doc`` copies it to ``doc/spares/b1/``)
    * - ``make scan-sim xprop-sim spares-check``
      - scan shift through the four chains, four-state reset, spare distribution
+   * - ``make wide-spacing-check``
+     - the kit's spacing rules beside wide lines (Metal1 to Metal5 and TopMetal2's TM2.bR), wide lines against each other included, on A0's GDS; ``eco-a1-wide-spacing``, ``eco-a2-wide-spacing``, ``b0-wide-spacing-check`` and ``eco-b1-wide-spacing`` for the steppings

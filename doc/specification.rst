@@ -884,14 +884,31 @@ the tester's latest change, some 2.5 ns of their setup slack.
 The spares come from the clusters nearest the tree's root, and every cell keeps at least nine
 spare gates and a spare flop within 100 um.
 
+Core ring spacing
+~~~~~~~~~~~~~~~~~
+
+The core ring's north and south sides are on TopMetal2, each 10 um wide, with VDD outside and VSS
+3 um inside it. The kit asks for 5 um beside a TopMetal2 line wider than 5 um over a parallel run
+of more than 50 um (rule TM2.bR), and the two sides run side by side for 2164 um. The kit's DRC
+deck measures that rule only from a narrow line to a wide one, so two wide lines pass it, and
+sign-off's DRC showed nothing. The project's wide-spacing check (``make wide-spacing-check``)
+measures wide lines against each other too, and finds the two places on every layout up to B0.
+
+B1 narrows the VDD ring's two TopMetal2 sides to 8 um on their inner edge, which leaves exactly
+5 um to VSS (``eco/b1/ring_spacing.tcl``, sourced by the change script before it routes). The
+56 TopVia2 arrays under those sides, from the TopMetal1 stripes, the ring's corners and the pad
+straps, lose one of their five rows of cuts and move to the middle of the narrower side. TopMetal1
+keeps its shapes, so every stripe and strap still lands on the ring. The TopMetal2 sides carry
+little current along their length, since every 75.6 um a TopMetal1 stripe joins them.
+
 Spares and timing
 ~~~~~~~~~~~~~~~~~
 
 The figures below come from sign-off's timing of the B1 layout and of B0's released layout (DEF
 8a6b8f2b), functional mode, setup at slow with the 5% OCV derates and hold at fast, on sign-off's
-own extraction (the whole run release_b1_23 at 6bcdd26 on the DEF 04d1b428, and release_b0_21b for
-B0). Release 2.2's B1 layout, without the ``scan_en`` delay, gave figures within 0.02 ns of these
-(run release_b1). The spare flops' D pins have no timed path in B0, since their inputs are tied.
+own extraction (the whole run release_b1_24 at df5b02f on the DEF e65d49e6, and release_b0_21b for
+B0). Release 2.3's layout, with the ring's 3 um, gave the same figures (run release_b1_23), and
+release 2.2's, without the ``scan_en`` delay, figures within 0.02 ns of these (run release_b1). The spare flops' D pins have no timed path in B0, since their inputs are tied.
 
 .. list-table::
    :header-rows: 1

@@ -503,8 +503,9 @@ A1 RTL fails the runs that expect A2 and the B0 RTL the runs ``bypass``, ``frame
 with ``+b1``. ``make b1-gates`` passed its nine runs (the gate activity extra bench of B1's
 configuration on the B1 RTL and both B1 netlists), and B1's list passed in sign-off's bench check
 (``make b1-function-check``, 17 of 17 items) and in the whole runs release_b1 and, on the layout
-with the ``scan_en`` delay, release_b1_23 at 6bcdd26, whose gate-level (24 of 24), coverage and
-mutant figures are in the B1 run records. ``make b1-gates`` passed its nine runs again at d2917fd. ``make b1-bench-synth`` and
+with the ``scan_en`` delay, release_b1_23 at 6bcdd26, and release_b1_24 at df5b02f, whose gate-level (24 of 24), coverage and
+mutant figures are in the B1 run records. The bench of 7beb026, whose ``hardresets`` sets every
+flag before its ``rst_n``, passed B1's list with 99.5% of lines and 99.4% of branches (run bench_24). ``make b1-gates`` passed its nine runs again at d2917fd. ``make b1-bench-synth`` and
 ``make bench-lanes`` were not run with this bench.
 
 The review of the B1 plan found cases that the two runs do not all reach (Design review, section

@@ -7,6 +7,25 @@ level's verdict as it stood then. Release 2.0 is the commit 01db39d (tag ``v2.0`
 figures come from run release_b0 at 41f4052. The README carries the targets table and status of
 the latest release.
 
+Release 2.4
+-----------
+
+Release 2.4 mends two faults that no check of the project had shown. The core ring's north and
+south sides stand 3 um apart on TopMetal2, each 10 um wide, where the kit asks for 5 um beside a
+TopMetal2 line wider than 5 um over more than 50 um (TM2.bR). The kit's deck measures that rule
+only from narrow lines to wide ones, and sign-off's DRC passed every layout. A new check of the
+project's own, ``make wide-spacing-check`` and its steps at every level, measures wide lines
+against each other too and finds the two places on A0, A1, A2 and B0 (known issues in the
+README). B1 narrows the VDD sides to 8 um on their inner edge, with their 56 TopVia2 arrays a row
+of cuts shorter (Specification, section Core ring spacing), and the whole run **release_b1_24**
+(``make signoff-b1-run`` at df5b02f, recorded, routed DEF e65d49e6) gave SIGNOFF OPEN on the same
+two ``tool:`` rows as release 2.3, with every other figure as before except the VDD drop, 0.25%
+instead of 0.24%. The B1 XOR now counts a supply net whose special wiring changed, and B1's
+frozen check no longer holds the top metals. The testbench's ``hardresets`` run now sets every
+STATUS flag and DROP_COUNT, unread, before its ``rst_n`` in mid-line, since a flag that ``rst_n``
+does not clear (``status_refused`` without its reset, say) had passed every run. Release 2.4's
+record is `runs/15_ring_spacing.rst <15_ring_spacing.rst>`__.
+
 Release 2.3
 -----------
 
@@ -28,6 +47,95 @@ exact, the frame gap in the frame's last line period, the framing errors that ``
 the soft resets leave out, ``STATUS.dropped`` at a saturated count, the padding's length after
 ``run`` is cleared, and a 10 ns minimum low time of ``rst_n``. Release 2.3 is the commit tagged
 ``v2.3``, 5057230. Its record is `runs/14_scan_enable.rst <14_scan_enable.rst>`__.
+
+.. list-table:: Targets of B1 at release 2.3 (run release_b1_23 at 6bcdd26, B0 in parentheses)
+   :header-rows: 1
+
+   * - Target (specification)
+     - B1 measured (B0)
+     - Run
+     - Commit
+     - Met
+   * - power on the released workload at 10 ns, at most 37.5 mW
+     - 34.44 mW (34.44): registers 12.87, clock tree and gates 5.84, pads 8.78, SRAMs 3.88, other logic 3.07
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - ``clk`` 10 ns at slow_1p08V_125C, 5% OCV, 0.3 ns setup uncertainty, every mode
+     - setup slack +0.424 ns worst over func, shift, capture and scan (+0.424); the B1 logic's worst +1.879 ns at slow, ``product[19]``; ``scan_en`` +0.778 ns at slow in the scan mode (+3.261)
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - hold 0.05 ns uncertainty, at fast too
+     - +0.052 ns worst (+0.051 outside the scan mode); the B1 logic's worst +0.256 ns at fast, ``product[18]``; ``scan_en`` +0.444 ns at fast, +1.885 at slow (B0 misses by 0.376 and 0.566)
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - port budgets, clock slew and skew at port registers
+     - all pass, as B0
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - throughput: one pixel every 8 cycles
+     - ``bench_pixel_cycles`` 8
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - latency at most 160 core cycles, pad to pad
+     - ``bench_latency_cycles`` 102
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - function of B0 with the temporal bypass and frame-done flag
+     - the twelve runs of B1's list, with ``bypass`` and ``framedone``, pass on the RTL and both netlists (17 of 17 items, gatesim 24 of 24; ``make bench-faults`` gave 42 of 42 verdicts on the same RTL at release 2.2); gate activity 9 of 9 runs (``make b1-gates``)
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - layout equal to the RTL
+     - the B1 layout and the synthesized B1 netlist are each proved EQUIVALENT to the B1 RTL (``make eco-b1-equivalence``, ``b1-synth-equivalence``), and sign-off's ``rtl`` check passes; sign-off's ``equiv`` leaves two lane-multiplier registers undecided against the resynthesized RTL (``tool:`` row)
+     - release_b1_23
+     - 6bcdd26
+     - open, ``tool:``
+   * - coverage 90%, mutants
+     - 99.0% lines, 98.7% branches; 30 of 30 mutants, 19 of 20 in control logic (B0's survivor)
+     - release_b1_23
+     - 6bcdd26
+     - yes (survivor listed in Verification)
+   * - metal-only: nothing below Metal1 changes, no cell added, moved or resized, 30 gates a change
+     - XOR against B0 clean below Metal1; 0 cells added, removed, resized or moved, 127 nets routed again; temporal bypass 17 gates and 1 flop, frame done 17 gates and 2 flops, scan enable hold 6 gates
+     - ``make eco-b1``, release_b1_23
+     - 6bcdd26
+     - yes
+   * - core 1.3:1 at 53% utilization; die at most 6,721,300 um²; keep-out a fifth of the core's shorter side in the south-east corner
+     - B0's cells and outline: core 2127.84 x 1636.74 um at 52.0%, die 2848 x 2360 um = 6,721,280 um², keep-out 327.35 um square
+     - release_b1_23, floorplan check
+     - 6bcdd26
+     - yes
+   * - signals on Metal1 to Metal5
+     - every signal wire on Metal5 or below (2,017,330 shapes); the check also reports the bond pads' own pins (``tool:`` row as B0)
+     - release_b1_23, floorplan check
+     - 6bcdd26
+     - open, ``tool:``
+   * - static IR drop within 3% per rail
+     - 0.24% VDD, 0.16% VSS
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - DRC (no waiver), LVS, density
+     - 0 markers outside the kit's black boxes; LVS passes
+     - release_b1_23
+     - 6bcdd26
+     - yes
+   * - spares: 8 gates and 1 flop within 100 um of every cell
+     - 2,218 spares left (5.29%); every cell keeps 9 gates and a flop in reach; no mux2 left beside the filter's product registers
+     - spare check and map (``doc/spares/b1``)
+     - d2917fd
+     - yes
+   * - scan
+     - four chains shift through all 5,586 flops, through the ``scan_en`` delay chain; four-state reset passes on both B1 netlists
+     - own checks
+     - d2917fd
+     - yes
 
 Release 2.2
 -----------

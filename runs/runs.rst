@@ -371,6 +371,26 @@ release history (Releases, ``releases.rst``).
      - 
      - 
      - ``14_scan_enable.rst``
+   * - ring_spacing (the project's wide-spacing check on every released GDS, rebuilt with routed DEFs equal to the released ones)
+     - a45467b; DEFs 2b91ff2e (A0), 6932a945 (A1), ad1f1de5 (A2 and the grade), 8a6b8f2b (B0), 04d1b428 (B1 of release 2.3)
+     - TM2.bR: 2 markers on each, the core ring's two TopMetal2 sides 3 um apart; every other wide-line rule 0; the kit's TopMetal2 table alone reports 0 on A0, B0 and B1
+     - 
+     - 
+     - 
+     - 
+     - 2 (TM2.bR, own check)
+     - as released
+     - ``15_ring_spacing.rst``
+   * - release_b1_24 (``make signoff-b1-run``, recorded, B1 with the ring's TopMetal2 sides 5 um apart)
+     - df5b02f, DEF e65d49e6
+     - SIGNOFF OPEN, 28 passed, open only the two listed ``tool:`` rows; lock N/A in the checkout of the run (``--only lock`` passed at the root); wide-spacing check 0 markers; own checks pass
+     - +0.424 (``scan_en`` +0.778)
+     - 0
+     - +0.052 (``scan_en`` +0.444 at fast)
+     - 
+     - 0
+     - 727,487; no cell added, moved or resized; 127 nets routed again, VDD ring sides narrowed, 56 TopVia2 arrays rebuilt
+     - ``15_ring_spacing.rst``
 
 Function checks
 ---------------
@@ -462,3 +482,6 @@ Function checks
    * - ``make bench-faults`` with the B1 bench
      - 0c512c5 (bench built at 601240b, same sources)
      - 42 of 42 verdicts right: the 13 earlier faults and the four of B1 fail their runs, the A2 and B1 RTL pass them, the A1 RTL fails the runs that expect A2 and the B0 RTL ``bypass``, ``framedone`` and ``spi`` with ``+b1``
+   * - bench_24 (``--only lock,design,bench,coverage,mutants,gatesim`` on every level, own --out)
+     - 7beb026 (``hardresets`` sets every STATUS flag and DROP_COUNT before its ``rst_n``), on the released layouts and release_b1_24's B1
+     - every level passes: bench 17 of 17 items, gatesim 24 of 24; mutants 30 of 30 and 20 of 20 in control logic on A0, A1, A2 and the grade, 30 of 30 and 19 of 20 on B0 and B1 (B0's survivor); lines 99.5% and branches 99.3 to 99.4% on each (B1 was 99.0% and 98.7% with the bench of 6bcdd26); 12 to 19 min a level at 4 cores, three side by side
