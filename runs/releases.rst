@@ -23,8 +23,9 @@ two ``tool:`` rows as release 2.3, with every other figure as before except the 
 instead of 0.24%. The B1 XOR now counts a supply net whose special wiring changed, and B1's
 frozen check no longer holds the top metals. The testbench's ``hardresets`` run now sets every
 STATUS flag and DROP_COUNT, unread, before its ``rst_n`` in mid-line, since a flag that ``rst_n``
-does not clear (``status_refused`` without its reset, say) had passed every run. Release 2.4's
-record is `runs/15_ring_spacing.rst <15_ring_spacing.rst>`__.
+does not clear (``status_refused`` without its reset, say) had passed every run. The function
+checks of every level ran again with it and pass (run bench_24 at 7beb026). Release 2.4 is the
+commit tagged ``v2.4``, bf089e8. Its record is `runs/15_ring_spacing.rst <15_ring_spacing.rst>`__.
 
 Release 2.3
 -----------

@@ -118,7 +118,7 @@ Tags don't travel with the branch, so the release commits stand here.
 | 2.1 | 47cad16 | `v2.1` | the B0 clock gate activity check, the Verification document's open items, B0's worst paths, the hand-off warnings explained, this README | release_b0_21b (4aecf41); function checks bench21b_a0 to bench21b_b0 (4aecf41) |
 | 2.2 | 73d1c15 | `v2.2` | stepping B1 (temporal bypass, frame-done flag) from B0's spares | release_b1 (cc35d09) |
 | 2.3 | 5057230 | `v2.3` | the scan mode, in which `scan_en` is timed at every level; B1's `scan_en` delay from spares | release_b1_23 (6bcdd26); scan_timing (9ff35a8) and retry_routing_23 (97226d2) on the earlier levels |
-| 2.4 | (this release's commit, named below) | `v2.4` | B1's core ring with 5 um between its TopMetal2 sides (TM2.bR); the wide-line spacing check; `hardresets` with every STATUS flag set at its `rst_n` | release_b1_24 (df5b02f); bench_24 (7beb026) on every level |
+| 2.4 | bf089e8 | `v2.4` | B1's core ring with 5 um between its TopMetal2 sides (TM2.bR); the wide-line spacing check; `hardresets` with every STATUS flag set at its `rst_n` | release_b1_24 (df5b02f); bench_24 (7beb026) on every level |
 
 Release 2.0 is the commit tagged `v2.0`, 01db39d. Its figures are those of run release_b0 at
 41f4052, and its release notes, now in the release history, were committed at 3207db5. Release 2.1
@@ -126,7 +126,9 @@ is the commit tagged `v2.1`, 47cad16. It changes no layout, and its B0 figures a
 of run release_b0_21b at 4aecf41. Release 2.2 is the commit tagged `v2.2`, 73d1c15. It adds
 B1, whose figures are those of run release_b1 at cc35d09. Release 2.3 is the commit tagged `v2.3`, 5057230.
 Its B1 figures are those of run release_b1_23 at 6bcdd26, and those of the scan mode on the
-earlier levels come from run scan_timing at 9ff35a8.
+earlier levels come from run scan_timing at 9ff35a8. Release 2.4 is the commit tagged `v2.4`, bf089e8. Its B1
+figures are those of run release_b1_24 at df5b02f, and the function figures of every level those
+of run bench_24 at 7beb026.
 
 ## Building and testing
 
