@@ -34,7 +34,7 @@ df5b02f, recorded, routed DEF e65d49e6, release 2.4), of the project's own check
 signoff-b1`'s steps on that database (at df5b02f), and of the function checks with the bench of
 7beb026 (run bench_24: `--only lock,design,bench,coverage,mutants,gatesim`). B0's figures, in parentheses,
 are those of release_b0_21b (at 4aecf41), and in the scan mode those of run scan_timing (sign-off's
-timing group on B0's released layout at 9ff35a8). Release 2.2's B1 table is in the release history.
+timing group on B0's released layout at 9ff35a8). The B1 tables of releases 2.2 and 2.3 are in the release history.
 
 | Target (specification) | B1 measured (B0) | Run | Commit | Met |
 |---|---|---|---|---|
