@@ -185,30 +185,34 @@ def classify(keys):
     return (set(keys) - metal) | set(FRONT_END.values()), metal
 
 
-def net_blocks(path, section_name="NETS"):
-    """Each net's DEF text (connections and routing) in a section, regular or special nets, by name."""
-    blocks = {}
-    section = False
+def net_blocks(path):
+    """Each net's DEF text (connections and routing) by name, for the regular nets (NETS) and the
+    supply nets (SPECIALNETS), read in one pass."""
+    blocks = {"NETS": {}, "SPECIALNETS": {}}
+    section = None
     name, lines = None, []
     with open(path) as handle:
         for line in handle:
-            if line.startswith(section_name + " "):
-                section = True
+            head = line.split(" ", 1)[0]
+            if head in blocks:
+                section = head
                 continue
-            if not section:
+            if section is None:
                 continue
-            if line.startswith("END " + section_name):
-                break
+            if line.startswith("END " + section):
+                section = None
+                continue
             match = re.match(r"\s*- (\S+)", line)
             if match:
                 name, lines = match.group(1).replace("\\", ""), []
             lines.append(line.strip())
             if line.rstrip().endswith(";") and name is not None:
-                blocks[name] = " ".join(lines)
+                blocks[section][name] = " ".join(lines)
                 name = None
-    if not blocks:
-        sys.exit(f"xor_base: no {section_name} in {path}")
-    return blocks
+    for section_name, found in blocks.items():
+        if not found:
+            sys.exit(f"xor_base: no {section_name} in {path}")
+    return blocks["NETS"], blocks["SPECIALNETS"]
 
 
 def wires(def_path, lef, layer_map, nets, special=False):
@@ -332,11 +336,11 @@ def main():
         parser.error("missing " + ", ".join("--" + name.replace("_", "-") for name in missing))
 
     # Nets whose connections or routing changed, from the two DEFs
-    blocks_before, blocks_after = net_blocks(args.def_before), net_blocks(args.def_after)
+    blocks_before, special_before = net_blocks(args.def_before)
+    blocks_after, special_after = net_blocks(args.def_after)
     changed = {name for name in set(blocks_before) | set(blocks_after)
                if blocks_before.get(name) != blocks_after.get(name)}
     # A supply net whose special wiring changed (the B1 ring) counts as a changed net too
-    special_before, special_after = net_blocks(args.def_before, "SPECIALNETS"), net_blocks(args.def_after, "SPECIALNETS")
     special = {name for name in set(special_before) | set(special_after)
                if special_before.get(name) != special_after.get(name)}
     changed |= special

@@ -72,7 +72,10 @@ proc fit_vias {swire low high strip_low strip_high x_low x_high} {
 }
 
 # Pairs of sides closer than the rule, the outer one narrowed
+# Every pair is judged on the sides as they were before any edit, and the edits follow, so that no
+# side is read after it has been replaced.
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set narrowings {}
 for {set index 0} {$index + 1 < [llength $ring_sides]} {incr index} {
   lassign [lindex $ring_sides $index] lower_net lower_swire lower
   lassign [lindex $ring_sides [expr {$index + 1}]] upper_net upper_swire upper
@@ -82,18 +85,17 @@ for {set index 0} {$index + 1 < [llength $ring_sides]} {incr index} {
   }
   set shortfall [expr {$ring_space - $gap}]
   if {[$lower yMax] < $die_middle} {
-    set net $lower_net
-    set swire $lower_swire
-    set side $lower
-    set low [$side yMin]
-    set high [expr {[$side yMax] - $shortfall}]
+    lappend narrowings [list $lower_net $lower_swire $lower [$lower yMin] [expr {[$lower yMax] - $shortfall}] $upper_net]
   } else {
-    set net $upper_net
-    set swire $upper_swire
-    set side $upper
-    set low [expr {[$side yMin] + $shortfall}]
-    set high [$side yMax]
+    lappend narrowings [list $upper_net $upper_swire $upper [expr {[$upper yMin] + $shortfall}] [$upper yMax] $lower_net]
   }
+}
+if {[llength $narrowings] == 0} {
+  error "no ring side on TopMetal2 closer than $ring_space_um um to the other net's"
+}
+
+foreach narrowing $narrowings {
+  lassign $narrowing net swire side low high other_net
   set old_low [$side yMin]
   set old_high [$side yMax]
   set x_low [$side xMin]
@@ -104,8 +106,5 @@ for {set index 0} {$index + 1 < [llength $ring_sides]} {incr index} {
   dict set ring_nets [$net getName] 1
   utl::report [format "ECO: %s ring side on TopMetal2 at y %.2f um now %.2f um wide, %.2f um from %s, %d via arrays rebuilt" \
     [$net getName] [expr {double($old_low + $old_high) / 2 / $dbu}] [expr {double($high - $low) / $dbu}] \
-    [expr {double($gap + $shortfall) / $dbu}] [expr {$net eq $lower_net ? [$upper_net getName] : [$lower_net getName]}] $rebuilt]
-}
-if {[dict size $ring_nets] == 0} {
-  error "no ring side on TopMetal2 closer than $ring_space_um um to the other net's"
+    [expr {double($ring_space) / $dbu}] [$other_net getName] $rebuilt]
 }
