@@ -26,11 +26,12 @@ RULES = [
 
 
 def check(layout, top, store, rule):
-    """Markers of one rule as edge pairs: wide lines beside any line, wide ones included."""
+    """Markers of one rule as edge pairs: wide lines beside any line, wide ones included. None when the
+    layout has no such layer, which a chip GDS always has."""
     name, (layer, datatype), width, run, space = rule
     index = layout.find_layer(layer, datatype)
     if index is None:
-        return db.EdgePairs()
+        return None
     drawn = db.Region(top.begin_shapes_rec(index), store)
     half = int(round(width / 2 / layout.dbu))
     wide = drawn.sized(-half).sized(half)
@@ -83,15 +84,22 @@ def main():
     top = layout.top_cell()
     store = db.DeepShapeStore()
     total = 0
+    missing = []
     for rule in RULES:
         markers = check(layout, top, store, rule)
+        if markers is None:
+            missing.append(rule[0])
+            print(f"{rule[0]}: FAIL, the GDS has no layer {rule[1][0]}/{rule[1][1]}, so the rule did not run")
+            continue
         count = markers.count()
         total += count
         places = [centre(pair) for pair in markers.each()][:8]
         listed = ", ".join(f"({point.x * layout.dbu:.2f}, {point.y * layout.dbu:.2f})" for point in places)
         print(f"{rule[0]}: {count} markers" + (f" at {listed}" + (" ..." if count > 8 else "") if count else ""))
-    print(f"wide_spacing: {len(RULES)} rules on {args.gds}, {total} markers: {'FAIL' if total else 'PASS'}")
-    return 1 if total else 0
+    failed = total > 0 or missing
+    print(f"wide_spacing: {len(RULES) - len(missing)} of {len(RULES)} rules run on {args.gds}, {total} markers: "
+          f"{'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
