@@ -147,3 +147,9 @@ bench_24 at 7beb026):
      - 17 of 17, 24 of 24
      - 99.5%, 99.3% (B0) and 99.4% (B1)
      - 30 of 30, 19 of 20 (B0's survivor)
+
+After the release, ab77246 makes the ring script decide every narrowing before it replaces any
+side, and parses a DEF's regular and supply nets in one pass in the XOR script. The B1 change at
+ab77246 gave the same routed DEF (e65d49e6) and the same B1, A1 and A2 XOR reports. cdc3b00 makes
+the wide-spacing check fail on a rule whose layer the GDS lacks, and it passed again on B1 (11 of
+11 rules, 0 markers).
